@@ -379,6 +379,28 @@ divided by the starting utilization of 53%. The macros take 14,286 um2
 (eight 256x128 at 1,404 um2, two 256x64 at 702 um2, three 128x64 at 361 um2
 and two register files at 281 um2).
 
+The RTL is frozen at commit e3a1171. The outline that follows from its
+synthesized netlist is given below. The floorplan stage sizes the core
+from the cell area after the scan flops have replaced the plain ones, and
+the die adds a margin of 2.16 um on each side.
+
+=====================================  =====================
+Figure at RTL freeze                   Value
+=====================================  =====================
+synthesized cell area                  17,262 um2
+cell area with scan flops              19,282 um2
+macro area                             14,286 um2
+core area at 53%, on the row grid      63,383 um2
+core, 5:1                              562.95 x 112.59 um
+die                                    567.27 x 116.91 um
+=====================================  =====================
+
+The frozen netlist is about 2.7 times the planned 48,000 placed cells, so
+the core is about 1.2 times as long as the plan's estimate of 460 um, and
+the regions below keep their order at their scaled widths. A later RTL
+change is made only for a reason from a report, a review finding or a
+failing test, and its commit names that reason.
+
 The 256x128 macros are 84 um tall, so they stand in full-height columns
 with their pin edge facing a logic channel. North-south routes cross the
 macros on M5 and M7, and east-west routes cross them on M6 only. The

@@ -15,7 +15,14 @@ source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_res
 set_layer_rc -layer M9 -resistance $m9_res
 set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $gr_adjustment {
+
+# The router gets more of M4, M6 and M7 than the placer was told of. The
+# placer's estimate keeps the higher derating so that it spreads the
+# east-west buses, and the router needs the tracks over the macros, where
+# only M6 runs east-west. Run 07's trial fell from 1,768 to 136 overflowed
+# gcells in 10 iterations with these values.
+set route_adjustment {M2 0.50 M3 0.30 M4 0.15 M5 0.20 M6 0.10 M7 0.10}
+foreach {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_dont_use $dont_use_cells
@@ -35,8 +42,11 @@ if {[catch {detailed_placement} message]} {
 
 # ---------------------------------------------------------------- global route
 pin_access
-tee -quiet -file $reports_dir/6_groute.log \
-  {global_route -congestion_report_file $reports_dir/6_groute_congestion.rpt -verbose}
+# Overflow left after the iterations is reported, not fatal, so that the
+# detailed router and the reports show where it stands.
+tee -file $reports_dir/6_groute.log \
+  {global_route -congestion_iterations 30 -allow_congestion -verbose \
+     -congestion_report_file $reports_dir/6_groute_congestion.rpt}
 
 # ---------------------------------------------------------------- repair
 estimate_parasitics -global_routing
@@ -52,7 +62,7 @@ if {[catch {detailed_placement} message]} {
   utl::warn FLW 153 "detailed_placement: $message; retried with a wider search"
   detailed_placement -max_displacement $cts_max_displacement
 }
-global_route -end_incremental -congestion_report_file $reports_dir/6_groute_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/6_groute_congestion_repair.rpt
 
 # ---------------------------------------------------------------- antennas
 repair_antennas -iterations 3
@@ -74,5 +84,22 @@ foreach corner {ss ff} {
   puts $summary [format "%-28s %.1f ps" "hold WNS $corner"  [sta::worst_slack -corner $corner -min]]
 }
 puts $summary [format "%-28s %d" "instances" [llength [$block getInsts]]]
+foreach report {6_groute_congestion.rpt 6_groute_congestion_repair.rpt} {
+  if {![file exists $reports_dir/$report]} {
+    puts $summary [format "%-28s %s" "overflow, $report" "no report written"]
+    continue
+  }
+  set overflow 0
+  set gcells   0
+  set in [open $reports_dir/$report]
+  while {[gets $in line] >= 0} {
+    if {[regexp {overflow:([0-9]+)} $line -> count]} {
+      incr overflow $count
+      incr gcells
+    }
+  }
+  close $in
+  puts $summary [format "%-28s %d in %d gcells" "overflow, $report" $overflow $gcells]
+}
 close $summary
 puts [exec cat $reports_dir/6_groute_summary.rpt]

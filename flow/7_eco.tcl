@@ -15,7 +15,8 @@ source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_res
 set_layer_rc -layer M9 -resistance $m9_res
 set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $gr_adjustment {
+set route_adjustment {M2 0.50 M3 0.30 M4 0.15 M5 0.20 M6 0.10 M7 0.10}
+foreach {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_dont_use $dont_use_cells
@@ -100,7 +101,7 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: [dict size $touched_insts] cells added, resized or moved, $rerouted nets rerouted"
-global_route -end_incremental -congestion_report_file $reports_dir/7_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/7_eco_congestion.rpt
 
 # ---------------------------------------------------------------- detailed route
 detailed_route \
