@@ -252,9 +252,12 @@ four_state_bad: $(BUILD)/8_final.v | $(LOGS)
 # failure fails the target.
 own_checks: layout_checks sim_checks
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run.
+SIGNOFF_ARGS ?=
+
 signoff: handoff
 	status=0; \
 	$(MAKE) -k own_checks BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
