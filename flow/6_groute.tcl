@@ -42,10 +42,12 @@ if {[catch {detailed_placement} message]} {
 
 # ---------------------------------------------------------------- global route
 pin_access
-# Overflow left after the iterations is reported, not fatal, so that the
-# detailed router and the reports show where it stands.
+# Iterations are bounded because the late ones slow down by an order of
+# magnitude: run 07 reached 17 overflowed gcells in 15 iterations (13 min)
+# and spent over 12 min on its 17th. Overflow left is reported, not fatal,
+# and the detailed router takes it.
 tee -file $reports_dir/6_groute.log \
-  {global_route -congestion_iterations 30 -allow_congestion -verbose \
+  {global_route -congestion_iterations 15 -allow_congestion -verbose \
      -congestion_report_file $reports_dir/6_groute_congestion.rpt}
 
 # ---------------------------------------------------------------- repair
