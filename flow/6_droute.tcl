@@ -7,13 +7,13 @@ set_thread_count $threads
 
 read_db $results_dir/6_groute.odb
 set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ---------------------------------------------------------------- detailed route
-# Guides come from the global route saved in the database.
+# Guides come from the global route saved in the database, and the layer
+# range from set_routing_layers (the router's own layer options are gone).
 detailed_route \
   -output_drc           $reports_dir/6_droute_drc.rpt \
-  -bottom_routing_layer $min_layer \
-  -top_routing_layer    $max_layer \
   -droute_end_iter      $droute_end_iter \
   -drc_report_iter_step 8 \
   -or_seed              1 \

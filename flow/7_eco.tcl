@@ -106,8 +106,6 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 # ---------------------------------------------------------------- detailed route
 detailed_route \
   -output_drc           $reports_dir/7_eco_drc.rpt \
-  -bottom_routing_layer $min_layer \
-  -top_routing_layer    $max_layer \
   -droute_end_iter      $droute_end_iter \
   -or_seed              1 \
   -verbose              1
