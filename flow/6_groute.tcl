@@ -41,6 +41,18 @@ if {[catch {detailed_placement} message]} {
 }
 
 # ---------------------------------------------------------------- global route
+# The tree's root nets carry a double-spacing rule. With overflow left after
+# its iterations, the router drops the rule from one congested clock net and
+# starts all iterations again, once for each such net (GRT-0273), which took
+# run 08 past the stage's time. Clock nets route at default rules instead.
+set rule_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr rule_nets
+  }
+}
+puts "Non-default rules taken off $rule_nets clock nets"
 pin_access
 # Iterations are bounded because the late ones slow down by an order of
 # magnitude: run 07 reached 17 overflowed gcells in 15 iterations (13 min)
