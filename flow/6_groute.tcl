@@ -66,7 +66,11 @@ tee -file $reports_dir/6_groute.log \
 estimate_parasitics -global_routing
 remove_port_clocks
 repair_design
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -max_utilization $cts_max_util
+# Bounded like the tree stage's repair: the clock gate enables that the
+# tree's skew breaks are not repaired by sizing, and unbounded passes on
+# them ran for hours.
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -max_passes $cts_setup_passes \
+  -max_utilization $cts_max_util
 repair_timing -hold -hold_margin $route_hold_margin -max_utilization $cts_max_util
 read_sdc $sdc_func
 
