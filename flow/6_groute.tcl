@@ -58,9 +58,8 @@ pin_access
 # magnitude: run 07 reached 17 overflowed gcells in 15 iterations (13 min)
 # and spent over 12 min on its 17th. Overflow left is reported, not fatal,
 # and the detailed router takes it.
-tee -file $reports_dir/6_groute.log \
-  {global_route -congestion_iterations 15 -allow_congestion -verbose \
-     -congestion_report_file $reports_dir/6_groute_congestion.rpt}
+global_route -congestion_iterations 15 -allow_congestion -verbose \
+  -congestion_report_file $reports_dir/6_groute_congestion.rpt
 
 # ---------------------------------------------------------------- repair
 estimate_parasitics -global_routing
