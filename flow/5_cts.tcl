@@ -1,5 +1,5 @@
 # ===========================================================================
-# 5_cts.tcl -- clock trees with macro and TX taps
+# 5_cts.tcl -- core_clk trunk, tap trees and timed taps
 # ===========================================================================
 
 source flow/settings.tcl
@@ -10,150 +10,400 @@ read_db $results_dir/4_place.odb
 read_corners
 read_sdc $sdc_func
 
+# Clock wires keep the platform's estimate (51 ohm/um), the one that the
+# layout checks use. Tap trees built on the M5 estimate spread up to 15 ps
+# wider in the checks.
 source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_res
 set_layer_rc -layer M9 -resistance $m9_res
-set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
 set block       [ord::get_db_block]
 set known_insts [known_instances]
 set core_net    [[$block findBTerm core_clk] getNet]
+set dbu         [$block getDbUnitsPerMicron]
 
-# ---------------------------------------------------------------- macro clock pins
-# The tree builder would put the 15 macros on a tree of their own, balanced
-# apart from the registers. Their clock pins are taken off core_clk here and
-# hung on the register tree once it is built.
-set macro_clock_pins {}
-foreach iterm [$core_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend macro_clock_pins $iterm
-  }
-}
-foreach iterm $macro_clock_pins {
-  $iterm disconnect
-}
-puts "Macro clock pins taken off the tree: [llength $macro_clock_pins]"
-
-# ---------------------------------------------------------------- trees
-# tx_fclk is data up to its pin and gets no tree of its own.
+# ---------------------------------------------------------------- clocks
+# tx_fclk is data up to its pin and gets no tree of its own. The lane and
+# ring trees are built from their pins in the same call as the core_clk tap
+# trees, because a second call in one session stops in characterization
+# (CTS-0065).
 remove_port_clocks
 repair_clock_inverters
+# The builder follows no clock gate when it is given nets, so the lanes'
+# gated nets are named too.
+set pin_nets {}
+foreach clock [all_clocks] {
+  set port [get_full_name [get_property $clock sources]]
+  if {$port eq "core_clk"} {
+    continue
+  }
+  set net [[$block findBTerm $port] getNet]
+  lappend pin_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    set gated [[$iterm getInst] findITerm GCLK]
+    if {[$iterm isInputSignal] && $gated ne "NULL"} {
+      lappend pin_nets [[$gated getNet] getName]
+    }
+  }
+}
+
+# ---------------------------------------------------------------- core_clk sinks
+set macro_pins    {}
+set gate_pins     {}
+set tx_pins       {}
+set register_pins {}
+foreach iterm [$core_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_pins $iterm
+  } elseif {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+    lappend gate_pins $iterm
+  } elseif {[string match "u_tx.*" [$inst getName]]} {
+    lappend tx_pins $iterm
+  } else {
+    lappend register_pins $iterm
+  }
+}
+foreach iterm [concat $macro_pins $gate_pins $tx_pins $register_pins] {
+  $iterm disconnect
+}
+puts [format "core_clk sinks: %d registers, %d TX registers, %d clock gates, %d macro pins" \
+  [llength $register_pins] [llength $tx_pins] [llength $gate_pins] [llength $macro_pins]]
+
+proc center { box } {
+  global dbu
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+               [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc median { values } {
+  set values [lsort -real $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+# ---------------------------------------------------------------- clock gates
+# The placer passes over wide clock nets, so a gate stands by its enable
+# logic, up to 300 um from its registers. Each gate is moved to the median of
+# its registers, which keeps its branch short and lets the enable take the
+# distance as data.
+set gated_nets  {}
+set gated_sinks [dict create]
+foreach iterm $gate_pins {
+  set gate [$iterm getInst]
+  set net  [[$gate findITerm GCLK] getNet]
+  set xs {}
+  set ys {}
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      lassign [center [[$load getInst] getBBox]] x y
+      lappend xs $x
+      lappend ys $y
+      dict lappend gated_sinks [$gate getName] [$load getName]
+    }
+  }
+  $gate setLocation [expr {round([median $xs] * $dbu)}] [expr {round([median $ys] * $dbu)}]
+  $gate setPlacementStatus PLACED
+  lappend gated_nets [$net getName]
+}
+
+# ---------------------------------------------------------------- trunk
+# A binary trunk at mid height, so that every tap sits the same wire length
+# and buffer depth from the pin. Each node has one buffer for each arm, and
+# arms longer than trunk_repeat_um get a repeater halfway. The last level
+# drives the tap nets, one for each column of the core. Nodes that fall on
+# a macro are moved to the free column beside it.
+set core       [$block getCoreArea]
+set core_left  [expr {[$core xMin] / double($dbu)}]
+set core_width [expr {[$core dx] / double($dbu)}]
+set trunk_y    [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+set tap_count  [expr {1 << $trunk_levels}]
+set tap_width  [expr {$core_width / $tap_count}]
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list \
+      [expr {[$box xMin] / double($dbu) - $macro_halo - 1.0}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu) + $macro_halo + 1.0}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
+
+proc clear_of_macros { x y } {
+  global macro_boxes
+  foreach box $macro_boxes {
+    lassign $box left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      return [expr {$x - $left < $right - $x ? $left : $right}]
+    }
+  }
+  return $x
+}
+
+proc place_clock_buffer { master name net_name x y input } {
+  global block dbu
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  $inst setLocation [expr {round($x * $dbu) - $width / 2}] [expr {round($y * $dbu) - $height / 2}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  if {$input ne ""} {
+    [$inst findITerm A] connect $input
+  }
+  return $net
+}
+
+set taps {}
+proc build_trunk { input x half level } {
+  global trunk_levels trunk_buffer trunk_repeat_um trunk_y taps
+  if {$level == $trunk_levels} {
+    lappend taps $input
+    return
+  }
+  set arm [expr {$half / 2.0}]
+  foreach side {-1 1} name {west east} {
+    set buffer core_trunk_${level}_[expr {int($x)}]_$name
+    set net [place_clock_buffer $trunk_buffer $buffer ${buffer}_clk [clear_of_macros $x $trunk_y] $trunk_y $input]
+    if {$arm > $trunk_repeat_um} {
+      set middle [expr {$x + $side * $arm / 2}]
+      set net [place_clock_buffer $trunk_buffer ${buffer}_repeater ${buffer}_repeater_clk \
+        [clear_of_macros $middle $trunk_y] $trunk_y $net]
+    }
+    build_trunk $net [expr {$x + $side * $arm}] $arm [expr {$level + 1}]
+  }
+}
+build_trunk $core_net [expr {$core_left + $core_width / 2}] [expr {$core_width / 2}] 0
+puts "Trunk: $trunk_levels levels, [llength $taps] taps every [format %.1f $tap_width] um at y [format %.1f $trunk_y]"
+
+proc tap_of { x } {
+  global core_left tap_width tap_count taps
+  set index [expr {int(($x - $core_left) / $tap_width)}]
+  return [lindex $taps [expr {max(0, min($tap_count - 1, $index))}]]
+}
+
+# ---------------------------------------------------------------- tap trees
+# Each register goes to the tap of its column. The tree builder then builds
+# the tap trees and the gated branches, with no balancing between them, and
+# the lane and ring trees.
+foreach iterm $register_pins {
+  $iterm connect [tap_of [lindex [center [[$iterm getInst] getBBox]] 0]]
+}
+set tap_names [lmap net $taps {$net getName}]
 clock_tree_synthesis \
-  -root_buf                     $cts_root_buffer \
-  -buf_list                     $cts_buffers \
+  -clk_nets                      [join [concat $pin_nets $tap_names $gated_nets]] \
+  -root_buf                      $cts_root_buffer \
+  -buf_list                      $cts_buffers \
   -sink_clustering_enable \
-  -sink_clustering_size         $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_um \
-  -macro_clustering_size        $cts_cluster_size \
+  -sink_clustering_size          $cts_cluster_size \
+  -sink_clustering_max_diameter  $cts_cluster_um \
+  -macro_clustering_size         $cts_cluster_size \
   -macro_clustering_max_diameter $cts_cluster_um \
-  -distance_between_buffers     $cts_buffer_um \
+  -distance_between_buffers      $cts_buffer_um \
   -dont_use_dummy_load \
   -repair_clock_nets
 
-proc output_net { inst } {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
-# ---------------------------------------------------------------- leaf buffers
-# A leaf buffer of the core_clk tree drives registers. The macro and TX taps
-# are taken from the net that feeds the leaf buffer nearest to them.
-set core_leaves {}
-set frontier    [list $core_net]
-set buffers     0
+# The nets that can feed a gate, a macro or the TX leaf: every net of the
+# trunk and of the tap trees that drives buffers only
+set feeds {}
+set frontier [list $core_net]
 while {[llength $frontier]} {
   set next {}
   foreach net $frontier {
+    set only_buffers 1
     foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![clock_buffer $inst]} {
-        continue
+      if {[clock_buffer $inst]} {
+        lappend next [[$inst findITerm Y] getNet]
+      } else {
+        set only_buffers 0
       }
-      incr buffers
-      set out [output_net $inst]
-      if {$out eq "NULL"} {
-        continue
-      }
-      lappend next $out
-      foreach load [$out getITerms] {
-        if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
-          lappend core_leaves $inst
-          break
-        }
-      }
+    }
+    if {$only_buffers && $net ne $core_net} {
+      lappend feeds $net
     }
   }
   set frontier $next
 }
-puts "core_clk tree: $buffers buffers, [llength $core_leaves] leaf buffers"
 
-proc feeding_net { x y } {
-  global core_leaves core_net
-  set best     ""
-  set distance 1e30
-  foreach inst $core_leaves {
-    set box [$inst getBBox]
-    set d [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-    if {$d < $distance} {
-      set distance $d
-      set best $inst
+# ---------------------------------------------------------------- macro, gate and TX taps
+# Every macro clock pin gets a buffer of its own. Clock gates within
+# gate_group_um of each other share one buffer, so that a group adds a
+# single load to the net that feeds it. The divider and the TX registers
+# share tx_leaf_buffer. All hang on their column's tap for a first timing.
+set taps_timed {}
+set index 0
+foreach iterm $macro_pins {
+  lassign [center [$iterm getBBox]] x y
+  set net [place_clock_buffer $macro_tap_buffer macro_tap_$index macro_tap_${index}_clk $x $y [tap_of $x]]
+  $iterm connect $net
+  lappend taps_timed [list macro_tap_$index [list [$iterm getName]] $macro_early]
+  incr index
+}
+
+set groups {}
+foreach iterm [lsort -command {apply {{a b} {
+    expr {[lindex [center [[$a getInst] getBBox]] 0] < [lindex [center [[$b getInst] getBBox]] 0] ? -1 : 1}}}} $gate_pins] {
+  lassign [center [[$iterm getInst] getBBox]] x y
+  set found -1
+  for {set i 0} {$i < [llength $groups]} {incr i} {
+    lassign [lindex $groups $i] group_x group_y members
+    if {abs($group_x - $x) + abs($group_y - $y) < $gate_group_um} {
+      set found $i
+      break
     }
   }
-  if {$best eq ""} {
-    return $core_net
-  }
-  return [[$best findITerm A] getNet]
-}
-
-# ---------------------------------------------------------------- macro taps
-# Each macro clock pin takes the net that feeds its nearest leaf buffer, so
-# it sees the clock one buffer ahead of the registers around it. That covers
-# most of the macros' 50 ps input hold.
-foreach iterm $macro_clock_pins {
-  set box [[$iterm getInst] getBBox]
-  set pin_box [$iterm getBBox]
-  $iterm connect [feeding_net [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
-    [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-}
-
-# ---------------------------------------------------------------- TX leaf
-# The divider and the TX data registers share one leaf next to the TX pins,
-# fed like the leaf buffer nearest to them, so that tx_fclk and the data
-# leave with the same clock arrival as the registers around them.
-set tx_registers {}
-foreach inst [$block getInsts] {
-  if {[string match "u_tx.*" [$inst getName]] && [[$inst getMaster] isSequential]} {
-    lappend tx_registers $inst
+  if {$found < 0} {
+    lappend groups [list $x $y [list $iterm]]
+  } else {
+    lset groups $found 2 end+1 $iterm
   }
 }
-set sum_x 0
-set sum_y 0
-foreach inst $tx_registers {
-  set box [$inst getBBox]
-  incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+set index 0
+foreach group $groups {
+  lassign $group x y members
+  set xs {}
+  set ys {}
+  set sinks {}
+  foreach iterm $members {
+    lassign [center [[$iterm getInst] getBBox]] member_x member_y
+    lappend xs $member_x
+    lappend ys $member_y
+    lappend sinks {*}[dict get $gated_sinks [[$iterm getInst] getName]]
+  }
+  set x [median $xs]
+  set net [place_clock_buffer $gate_tap_buffer gate_tap_$index gate_tap_${index}_clk $x [median $ys] [tap_of $x]]
+  foreach iterm $members {
+    $iterm connect $net
+  }
+  lappend taps_timed [list gate_tap_$index $sinks 0]
+  incr index
 }
-set tx_x [expr {$sum_x / [llength $tx_registers]}]
-set tx_y [expr {$sum_y / [llength $tx_registers]}]
-set tx_net    [odb::dbNet_create $block tx_leaf_clk]
-$tx_net setSigType CLOCK
-set tx_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tx_leaf_buffer] tx_leaf_buffer]
-$tx_buffer setLocation $tx_x $tx_y
-$tx_buffer setPlacementStatus PLACED
-[$tx_buffer findITerm A] connect [feeding_net $tx_x $tx_y]
-[$tx_buffer findITerm Y] connect $tx_net
-foreach inst $tx_registers {
-  set clock_pin [$inst findITerm CLK]
-  $clock_pin disconnect
-  $clock_pin connect $tx_net
+puts "Clock gates: [llength $gate_pins] on [llength $groups] gate taps"
+
+set xs {}
+set ys {}
+foreach iterm $tx_pins {
+  lassign [center [[$iterm getInst] getBBox]] x y
+  lappend xs $x
+  lappend ys $y
 }
-puts "TX leaf: [llength $tx_registers] registers on tx_leaf_buffer"
+set tx_x [median $xs]
+set tx_net [place_clock_buffer $tx_leaf_buffer tx_leaf_buffer tx_leaf_clk $tx_x [median $ys] [tap_of $tx_x]]
+foreach iterm $tx_pins {
+  $iterm connect $tx_net
+}
+lappend taps_timed [list tx_leaf_buffer [lmap iterm $tx_pins {$iterm getName}] $tx_leaf_early]
+
+# ---------------------------------------------------------------- timed taps
+# Each tap buffer is fed from the trunk or tap tree net that brings its
+# sinks nearest to the mean register arrival, less the tap's early offset.
+set ::clock_tree_built 1
+read_sdc $sdc_func
+remove_port_clocks
+estimate_parasitics -placement
+
+proc arrival { pin_name } {
+  return [get_property [sta::find_pin $pin_name] arrival_max_rise]
+}
+
+proc mean_arrival { pin_names } {
+  set sum 0.0
+  foreach name $pin_names {
+    set sum [expr {$sum + [arrival $name]}]
+  }
+  return [expr {$sum / [llength $pin_names]}]
+}
+
+set register_names [lmap iterm $register_pins {$iterm getName}]
+set tap_sinks [dict create]
+foreach iterm $register_pins {
+  dict lappend tap_sinks [tap_of [lindex [center [[$iterm getInst] getBBox]] 0]] [$iterm getName]
+}
+set target [mean_arrival $register_names]
+puts [format "Tap trees: mean register arrival %.1f ps" $target]
+
+# A tap tree that arrives well ahead of the mean (a sparse column) gets one
+# more trunk buffer ahead of its root.
+set padded 0
+dict for {net names} $tap_sinks {
+  if {[mean_arrival $names] < $target - $tap_pad_threshold} {
+    insert_buffer -net [$net getName] -buffer_cell $trunk_buffer -buffer_name [$net getName]_pad
+    incr padded
+  }
+}
+if {$padded} {
+  estimate_parasitics -placement
+  set target [mean_arrival $register_names]
+  puts [format "Tap trees: %d padded, mean register arrival %.1f ps" $padded $target]
+}
+
+# The feed that brings a tap's sinks nearest to the mean register arrival,
+# less the tap's early offset. Each tap already taken by a net counts as a
+# little more delay on it. A tap within tap_tolerance of its aim is left.
+proc feed_taps { } {
+  global block feeds taps_timed target tap_tolerance
+  global feed_reach feed_wire_rc feed_wire_delay feed_load_delay
+  set feed_times [dict create]
+  foreach net $feeds {
+    set driver [$net getFirstOutput]
+    lassign [center [[$driver getInst] getBBox]] x y
+    dict set feed_times $net [list $x $y [arrival [$driver getName]]]
+  }
+  set choices {}
+  foreach tap $taps_timed {
+    lassign $tap name sinks early
+    set buffer [$block findInst $name]
+    set input  [$buffer findITerm A]
+    set error  [expr {[mean_arrival $sinks] - $target + $early}]
+    if {abs($error) <= $tap_tolerance} {
+      continue
+    }
+    lassign [center [$buffer getBBox]] x y
+    set wanted [expr {[arrival $name/A] - $error}]
+    set best ""
+    set best_cost 1e30
+    dict for {net feed} $feed_times {
+      lassign $feed feed_x feed_y time
+      set distance [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
+      set wire [expr {$feed_wire_rc * $distance * $distance + $feed_wire_delay * $distance}]
+      set cost [expr {abs($time + $wire - $wanted) + 0.05 * $distance}]
+      if {$distance <= $feed_reach && $cost < $best_cost} {
+        set best_cost $cost
+        set best $net
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    $input disconnect
+    $input connect $best
+    lassign [dict get $feed_times $best] feed_x feed_y time
+    lappend choices [format "%-16s off %+6.1f ps, wanted %6.1f ps, fed by %-44s at %6.1f ps, %5.1f um" \
+      $name $error $wanted [$best getName] $time [expr {abs($feed_x - $x) + abs($feed_y - $y)}]]
+    dict set feed_times $best [list $feed_x $feed_y [expr {$time + $feed_load_delay}]]
+  }
+  puts [join $choices \n]
+}
+
+# The first timing has every tap on its column's tap net, where its input
+# slew is poor. The taps are fed on it, and fed again on the timing that
+# includes them.
+feed_taps
+estimate_parasitics -placement
+set target [mean_arrival $register_names]
+puts [format "Tap trees: mean register arrival %.1f ps with the taps fed" $target]
+feed_taps
 
 # ---------------------------------------------------------------- legalization
 puts "Fences: [join_clock_fences] clock buffers joined"
@@ -161,8 +411,37 @@ detailed_placement
 write_db $results_dir/5_cts_tree.odb
 
 # ---------------------------------------------------------------- reports
-set ::clock_tree_built 1
 read_sdc $sdc_func
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency -digits 1 > $reports_dir/5_cts_latency.rpt
 report_clock_skew -setup -digits 1 > $reports_dir/5_cts_skew.rpt
+
+# Arrival of each tap tree, gated branch, the macros and the TX leaf
+proc report_group { channel name pin_names } {
+  if {![llength $pin_names]} {
+    return
+  }
+  set times [lmap pin $pin_names {arrival $pin}]
+  set times [lsort -real $times]
+  set sum 0.0
+  foreach time $times {
+    set sum [expr {$sum + $time}]
+  }
+  puts $channel [format "%-64s %6d %8.1f %8.1f %8.1f" $name [llength $times] \
+    [lindex $times 0] [expr {$sum / [llength $times]}] [lindex $times end]]
+}
+set report [open $reports_dir/5_cts_taps.rpt w]
+puts $report [format "%-64s %6s %8s %8s %8s" group sinks min mean max]
+foreach net $taps {
+  if {[dict exists $tap_sinks $net]} {
+    report_group $report [$net getName] [dict get $tap_sinks $net]
+  }
+}
+report_group $report registers $register_names
+dict for {gate names} $gated_sinks {
+  report_group $report $gate $names
+}
+report_group $report macros [lmap iterm $macro_pins {$iterm getName}]
+report_group $report tx_leaf [lmap iterm $tx_pins {$iterm getName}]
+close $report
+puts [exec cat $reports_dir/5_cts_taps.rpt]

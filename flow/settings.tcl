@@ -139,17 +139,42 @@ set place_repair_tns   100
 set place_max_util     70
 
 # ---------------------------------------------------------------- clock tree
-# Clock wires are estimated on M5, which carries the trunk (19 ohm/um
-# against the platform's 51 for signal estimates). SLVT buffers keep the
-# insertion inside 350 ps across the 550 um block.
+# The repair stage estimates clock wires on M5 (19 ohm/um against the
+# platform's 51). The tree stage keeps the platform's estimate, which the
+# layout checks use. SLVT buffers throughout.
 set clock_wire_layer   M5
 set cts_root_buffer    BUFx24_ASAP7_75t_SL
 set cts_buffers        {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set cts_cluster_size   20
 set cts_cluster_um     30
-# Trunk repeaters every 80 um of M5
 set cts_buffer_um      80
+# core_clk trunk: 2^levels tap nets at mid height, with a repeater halfway
+# along arms longer than trunk_repeat_um (um)
+set trunk_levels       4
+set trunk_buffer       BUFx24_ASAP7_75t_SL
+set trunk_repeat_um    100
+# A tap tree whose mean arrival is this far ahead of the mean gets a pad
+# buffer (ps).
+set tap_pad_threshold  12
+# Macro, gate group and TX taps. Gates within gate_group_um share a tap.
+set macro_tap_buffer   BUFx8_ASAP7_75t_SL
+set gate_tap_buffer    BUFx12f_ASAP7_75t_SL
+set gate_group_um      25
 set tx_leaf_buffer     BUFx12f_ASAP7_75t_SL
+# Arrival ahead of the mean register arrival (ps). The macros' 30 ps
+# covers most of their 50 ps input hold with the launch clock-to-output.
+set macro_early        30
+set tx_leaf_early      10
+# Each tap is fed from a trunk or tap tree net within feed_reach (um). Its
+# wire counts as feed_wire_rc * d^2 + feed_wire_delay * d (ps), from the
+# platform's clock wire estimate, and every tap already on the net as
+# feed_load_delay (ps). A tap within tap_tolerance (ps) of its aim is left
+# as it is.
+set feed_reach         70
+set feed_wire_rc       3.7e-3
+set feed_wire_delay    0.09
+set feed_load_delay    2
+set tap_tolerance      12
 # Hold is repaired 15 ps past zero at both corners, for routing's change.
 set cts_hold_margin    15
 set cts_setup_margin   5
