@@ -443,6 +443,12 @@ bank 1 macros, to bank 0                   about 540   about 850    about 1.6
 bank 2 macros, to bank 3                   about 540   about 850    about 1.6
 =========================================  ==========  ===========  =========
 
+A lane fence holds the lane's capture registers and FIFO entries, and
+every combinational cell whose inputs all come from inside the fence. Flat
+synthesis leaves the FIFO's read multiplexer and pointer decode without an
+instance name, and outside the fence they pulled all 1,360 entry outputs of
+a lane across its edge (run 10).
+
 9. Clock structure
 ==================
 
@@ -465,16 +471,36 @@ of clock-to-output and buffer, so against the 420 ps limit the leaf must
 arrive within 290 ps. The core_clk tree is planned for a mean insertion
 near 260 ps, with the TX leaf no later than the mean.
 
-The tree as built so far departs from this plan. The clock tree stage
-(flow/5_cts.tcl) builds the core_clk, rx_fclk and ring_clk trees with the
-OpenROAD tree builder from the pins, with SLVT buffers and clock wires
-estimated on M5, and no designed trunk yet. The macros' clock pins are
-taken off core_clk before the tree is built and then joined to the net
-that feeds the leaf buffer nearest to each, which places them one buffer
-ahead of the registers around them. The divider and the TX registers are
-moved to one added leaf buffer (tx_leaf_buffer) that is fed in the same
-way. The figures of each tree are given in the run records, and section 13
-lists the departures with their reasons.
+The clock tree stage (flow/5_cts.tcl) builds this structure as follows.
+
+1. Every core_clk sink is taken off the pin net. The clock gates are moved
+   to the median position of their registers, because the placer leaves a
+   gate beside its enable logic, up to 300 um from its branch.
+2. A binary trunk of BUFx24 SLVT buffers runs at mid height from the core's
+   centre, four levels deep, with a repeater halfway along each arm longer
+   than 100 um. Every one of its 16 tap nets lies at the same wire length
+   and buffer depth from the pin, and each serves one column of the core,
+   35.2 um wide.
+3. Each register joins the tap of its column, and the OpenROAD tree builder
+   builds the 16 tap trees, the gated branches and the rx_fclk and ring_clk
+   trees in one call.
+4. Every macro clock pin gets a buffer of its own, clock gates within 25 um
+   of each other share one, and the divider and the TX registers share
+   tx_leaf_buffer. Each of these buffers is then fed from the trunk or tap
+   tree net that brings its sinks nearest to the mean register arrival, less
+   an early offset of 30 ps for the macros and 10 ps for the TX leaf. A tap
+   tree more than 12 ps ahead of the mean gets one more trunk buffer.
+
+The stage times the tree with the platform's clock wire estimate, which
+the layout checks use, and writes the arrival of every tap tree, gated
+branch, the macros and the TX leaf to 5_cts_taps.rpt. On the placed
+database of the CI rehearsal, with estimated parasitics, this tree gives
+509.8 ps of insertion and 128.8 ps of skew at SS, against 572.1 ps and
+213.2 ps for the tree builder alone (run 09), so both limits are still
+missed. The far ends of the 563 um core lie about 420 um of wire from the
+pin, and the two widest gated branches (the bank 3 head gate and the
+aligner's gate, 256 and 349 registers over up to 172 um) spread by about
+90 ps each. Section 13 lists the departures with their reasons.
 
 10. Power grid
 ==============
@@ -557,7 +583,20 @@ every four stripe pairs after pdngen        fourth pair on one grid from the cor
 tx_fclk is removed during global placement  the timing-driven placer stops inside OpenSTA with
                                             a clock on an output port; the constraints are
                                             read again after it
+the TX leaf arrives with the mean register  an earlier leaf would push the skew further over
+arrival, not before it, and the core_clk    its limit; the far ends of the core lie about
+tree is near 455 ps of mean insertion       420 um of wire from the pin (section 9)
+the router gets lower layer adjustments     only M6 runs east-west over a macro, and the
+than the placer (M4 0.15, M6 and M7 0.10)   placer needs the higher values to spread the
+                                            buses (run 07)
+the read data of banks 0 and 1 goes         the frozen RTL sends each bank's 256 bits to the
+straight to the reader's multiplexer, not   reader's 4:1 multiplexer, so 512 bits cross the
+chained through the bank channels           west columns (run 10)
+clock nets route at default rules           with a double-spacing rule the router restarted
+                                            its iterations once for each congested clock
+                                            net (run 08)
 ==========================================  ==================================================
 
-Congestion and the static drop of the placed design have not been
-measured: global route ran for over 55 minutes without finishing.
+Global route of the placed floorplan ends with no overflow after 20
+iterations (run 07). The static drop has not been measured on a routed
+database.

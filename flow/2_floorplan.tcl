@@ -223,6 +223,68 @@ source flow/pins.tcl
 # need at the fence density.
 # Cells that connect straight to the group's ports join it too, since
 # synthesis names a register after the port that it drives.
+#
+# The lane FIFO's read multiplexer and pointer decode keep no instance
+# name after flat synthesis. Left outside the fence, they pull every entry
+# output (1,360 nets a lane) across its edge, so every combinational cell
+# whose inputs are all driven from inside the fence joins it as well.
+proc fed_logic { members } {
+  set inside [dict create]
+  foreach inst $members {
+    dict set inside $inst 1
+  }
+  set added {}
+  set frontier $members
+  while {$frontier ne {}} {
+    set candidates [dict create]
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        foreach sink [$net getITerms] {
+          set cell [$sink getInst]
+          if {![dict exists $inside $cell]} {
+            dict set candidates $cell 1
+          }
+        }
+      }
+    }
+    set frontier {}
+    foreach cell [dict keys $candidates] {
+      set master [$cell getMaster]
+      if {[$master isBlock] || [$master isSequential] || [$cell isFixed]} {
+        continue
+      }
+      set inputs 0
+      set fed 1
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        incr inputs
+        set driven 0
+        foreach driver [[$iterm getNet] getITerms] {
+          if {[$driver isOutputSignal] && [dict exists $inside [$driver getInst]]} {
+            set driven 1
+          }
+        }
+        if {!$driven} {
+          set fed 0
+          break
+        }
+      }
+      if {$fed && $inputs > 0} {
+        dict set inside $cell 1
+        lappend added $cell
+        lappend frontier $cell
+      }
+    }
+  }
+  return $added
+}
+
 proc fence { name pattern pins x0 x1 } {
   global core_ly row_height fence_density dbu
   set block   [ord::get_db_block]
@@ -241,6 +303,8 @@ proc fence { name pattern pins x0 x1 } {
     }
   }
   set members [lsort -unique $members]
+  set grown [fed_logic $members]
+  set members [concat $members $grown]
   set area 0.0
   foreach inst $members {
     set area [expr {$area + [master_area [$inst getMaster]]}]
@@ -258,8 +322,8 @@ proc fence { name pattern pins x0 x1 } {
   foreach inst $members {
     $group addInst $inst
   }
-  puts [format "  %-12s %5d cells %8.1f um2  x %8.2f to %8.2f  height %6.2f" \
-    $name [llength $members] $area $x0 $x1 $height]
+  puts [format "  %-12s %5d cells (%4d by connection) %8.1f um2  x %8.2f to %8.2f  height %6.2f" \
+    $name [llength $members] [llength $grown] $area $x0 $x1 $height]
 }
 
 puts "Fences"

@@ -22,6 +22,9 @@ Run  Commit      Stage         WNS (ps)   TNS (ns)     Hold     Overflow  DRC   
 05   e3a1171     placement     -23.5      -3.5 (a)     +31 ps   --        --     129,292 (20,106)   05_first_clock_tree.rst
 05   e3a1171     clock tree    -374.6     -326.4       -47.6    --        --     154,534 inst.      05_first_clock_tree.rst
 06   2d9ddb9     global route  --         --           --       1,768     --     --                 06_global_route_trial.rst
+07   2d9ddb9+    global route  --         --           --       0         --     --                 07_route_adjustment.rst
+09   2d9ddb9+    clock tree    --         --           --       --        --     --                 09_trunk_tree.rst
+10   2d9ddb9+    placement     -48.4      -8.9         --       715       --     (54.6% util.)      10_lane_fence_logic.rst
 ===  ==========  ============  =========  ===========  =======  ========  =====  =================  ===================================
 
 Runs 01 and 02 were made on the working tree while the units were being
@@ -31,4 +34,10 @@ repair that the next commit holds. (a) Run 04's TNS is the TX pins against
 an ideal tx_fclk; its core_clk WNS is given. Run 05's clock tree row is
 after the bounded repair, SS setup and SS hold, with estimated
 parasitics, and counts instances with taps and macros. Run 05's layout
-after the tree is in layout_cts.png.
+after the tree is in layout_cts.png. Run 07 is run 06's database routed
+with the router's own layer adjustments of commit 3518da0 and 20
+iterations. Runs 09 and 10 start from the same placed database or
+netlist: run 09 is the trunk tree of the next commit, judged before repair
+with estimated parasitics (core_clk 509.8 ps insertion, 128.8 ps skew),
+and run 10 is the lane fence change, placed and routed globally with the
+placer's adjustments and five iterations.
