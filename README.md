@@ -12,16 +12,17 @@ register ring.
 
 ![Layout of run 05 after the clock tree](runs/layout_cts.png)
 
-**Status: not signed off.** The RTL, the testbench, the protocol models
-and the flow from synthesis to GDS with its hand-off views are written,
-and the project's own checks are in `make signoff`. The block has been
-taken through placement and its first clock trees (run 05). Routing, GDS
-and the whole sign-off run have not completed on a routed database yet.
-The clock trees miss their insertion and skew limits by a wide margin
-(runs/05_first_clock_tree.rst), which is the next work, and the block is
-about 2.7 times its planned size. The RTL is not frozen. The table below
-gives each target against what has been measured, with the run that
-measured it.
+**Status: not signed off.** The RTL is frozen at commit e3a1171, with a
+core of 562.95 x 112.59 um (die 567.27 x 116.91 um) from 17,262 um2 of
+synthesized cells and 14,286 um2 of macros at 53% utilization. The RTL,
+the testbench, the protocol models and the flow from synthesis to GDS with
+its hand-off views are written, and the project's own checks are in `make
+signoff`. The block has been taken through placement, clock trees and
+global routing (runs 05 to 10). No `make signoff` run has reached GDS and
+the whole sign-off run yet. The core_clk tree misses its insertion and
+skew limits (runs/09_trunk_tree.rst), and the block is about 2.7 times its
+planned size. The table below gives each target against what has been
+measured, with the run that measured it.
 
 Known weaknesses, besides the misses in the table: the reorder buffer's
 link-write forwarding and the reader's forwarding of a write in the cycle
@@ -43,19 +44,20 @@ and the sign-off command judge it.
 | CI rehearsal | all steps pass | 4 passed, 0 failed, about 60 minutes at 6 threads | clean export of 2d9ddb9 |
 | Synthesized cells | about 48,000 planned (ceiling 96,000; synthesis may hold 1.5 times that) | 125,423 cells, 17,262 um2 | synthesis of run 05 |
 | Setup at SS after placement | WNS no worse than -47 ps | core_clk -23.5 ps; TX pins -108.5 ps against an ideal tx_fclk | run 05, runs/05_first_clock_tree.rst (placement by 73a4997's flow) |
+| Setup at SS after placement, current floorplan | WNS no worse than -47 ps | core_clk -48.4 ps (missed by 1.4 ps); TX pins -102.2 ps against an ideal tx_fclk | run 10, runs/10_lane_fence_logic.rst |
 | Hold after placement, ideal clocks | no violation | +30.6 ps | run 05 |
 | Placed cells | about 48,000 | 129,292 besides 7,883 taps (missed, 2.7 times) | run 05 |
 | SLVT share | at most 25% of cells | 5.0% after placement | run 05 |
 | Utilization at floorplan | 53% | 53.0% | run 05 |
-| Outline | 5:1, long edges to the neighbours | core 562.95 x 112.59 um | run 05 |
-| core_clk insertion and skew | 350 ps and 80 ps | 172 to 517 ps, skew 345 ps (missed) | run 05 tree, estimated parasitics |
+| Outline at RTL freeze | 5:1, long edges to the neighbours, 53% | core 562.95 x 112.59 um, die 567.27 x 116.91 um | run 05, doc/plan.rst section 8 |
+| core_clk insertion and skew | 350 ps and 80 ps | 509.8 ps and 128.8 ps at SS by checks/core_clock.tcl (missed) | run 09 trunk tree before repair, estimated parasitics |
 | Setup after the tree, bounded repair | no violation | -374.6 ps at SS on a bank skid clock gate enable (missed) | run 05 |
-| RX capture spread per lane | 150 ps | 46.4 and 64.8 ps at SS, 36.7 and 44.7 ps at FF | checks/rx_skew.tcl on a trial tree of the efa0026 placement, estimated |
-| rx_fclk insertion | 350 ps | 200.4 and 197.9 ps at SS | same trial |
-| TX pin window | within 120 ps of tx_fclk | -79.8 to -37.0 ps at SS | same trial |
-| tx_fclk insertion | 420 ps | 777.2 ps at SS (missed) | same trial |
+| RX capture spread per lane | 150 ps | 53.3 and 48.0 ps at SS, 34.8 and 39.5 ps at FF | checks/rx_skew.tcl on run 09's tree, estimated |
+| rx_fclk insertion | 350 ps | 218.1 and 220.0 ps at SS, 144.3 and 149.1 ps at FF | same run |
+| TX pin window | within 120 ps of tx_fclk | -77.5 to -11.6 ps at SS, -36.3 to -6.6 ps at FF | checks/tx_window.tcl on run 09's tree, estimated |
+| tx_fclk insertion | 420 ps | 691.0 ps at SS, 477.7 ps at FF (missed) | same run |
 | Setup and hold at SS and FF, both modes, routed | no violation | not measured | |
-| Global route overflow of the placed floorplan | none | 1,768 gcells, horizontal, M6, M4, M2 (missed) | run 06, runs/06_global_route_trial.rst |
+| Global route overflow of the placed floorplan | none | 0 after 20 iterations with the router's own layer adjustments (1,768 after 5 with the placer's) | run 07, runs/07_route_adjustment.rst |
 | Static IR drop per rail | 3% | not measured | |
 | Routing layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7, supply M8 and M9 | checks/floorplan_check.tcl on run 05 |
 | Floorplan and scan targets | utilization, keep-outs, pin sides, macro orientation, chains | all pass; 8 chains of 4899, 4898, 4899, 4898, 4898, 1528, 1528, 159 flops | checks/floorplan_check.tcl on run 05 |
