@@ -23,6 +23,8 @@ Run  Commit      Stage         WNS (ps)   TNS (ns)     Hold     Overflow  DRC   
 05   e3a1171     clock tree    -374.6     -326.4       -47.6    --        --     154,534 inst.      05_first_clock_tree.rst
 06   2d9ddb9     global route  --         --           --       1,768     --     --                 06_global_route_trial.rst
 07   2d9ddb9+    global route  --         --           --       0         --     --                 07_route_adjustment.rst
+08   1e8aa82     clock tree    -383.8     -314.8       -47.0    --        --     155,565 inst.      08_first_route.rst
+08   1e8aa82     global route  --         --           --       7,224     --     --                 08_first_route.rst
 09   2d9ddb9+    clock tree    --         --           --       --        --     --                 09_trunk_tree.rst
 10   2d9ddb9+    placement     -48.4      -8.9         --       715       --     (54.6% util.)      10_lane_fence_logic.rst
 ===  ==========  ============  =========  ===========  =======  ========  =====  =================  ===================================
