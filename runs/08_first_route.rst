@@ -6,8 +6,9 @@
 Run 08: first pass through routing
 =====================================
 
-Run 08 takes the placed database of the CI rehearsal of 2d9ddb9 through
-the clock tree, global route and detailed route. The tree and its repair
+Run 08 took the placed database of the CI rehearsal of 2d9ddb9 through
+the clock tree and into global route. It was meant to reach detailed
+route, GDS and the whole sign-off run, and did not. The tree and its repair
 were built by ``make cts THREADS=6`` on a clean export of de2e62e, whose
 tree stages equal 2d9ddb9's, with the synthesis to placement results of the
 rehearsal and their stamps. The route stages then ran on clean exports of
@@ -67,3 +68,24 @@ to the read multiplexer outside it, and the tree's repair added about
 15,000 hold buffers, which stay outside the fences, around the same
 edges. Run 10 moves the read multiplexer into the fence on the next
 placement, which removes this overflow at its source.
+
+The stage then spent 80 minutes in repair_design on global-route
+parasitics without finishing its first progress step, and was stopped.
+A stack sample showed why: every repeater that repair_design inserts asks
+for the new nets' parasitics, which reroutes the dirty nets incrementally,
+and on this congested grid each such route runs the router's maze
+passes over the overflow:
+
+.. code-block:: text
+
+   #1  grt::FastRouteCore::getOverflow2Dmaze(int*, int*)
+   #2  grt::FastRouteCore::run()
+   #4  grt::GlobalRouter::updateDirtyRoutes(bool)
+   #5  est::EstimateParasitics::ensureWireParasitic(...)
+   #6  rsz::Resizer::resizeToTargetSlew(...)
+   #7  rsz::RepairDesign::makeRepeater(...)
+
+So run 08 reached no detailed route, no GDS and no sign-off run. Its
+overflow has its cause in the placement, which run 10 changes, and the
+next pass (run 11) starts from that placement with the trunk tree of
+run 09.
