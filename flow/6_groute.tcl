@@ -58,11 +58,21 @@ pin_access
 # magnitude: run 07 reached 17 overflowed gcells in 15 iterations (13 min)
 # and spent over 12 min on its 17th. Overflow left is reported, not fatal,
 # and the detailed router takes it.
+file delete -force $reports_dir/6_groute_congestion.rpt
 global_route -congestion_iterations 15 -allow_congestion -verbose \
   -congestion_report_file $reports_dir/6_groute_congestion.rpt
 
 # ---------------------------------------------------------------- repair
-estimate_parasitics -global_routing
+# The router writes its congestion report only when overflow is left. Then
+# every repeater that the repair inserts would reroute its nets through the
+# router's maze passes over the overflow, which held run 08 for 80 minutes
+# in its first step, so the repair uses placement parasitics instead.
+if {[file exists $reports_dir/6_groute_congestion.rpt]} {
+  utl::warn FLW 156 "Global route left overflow; repair uses placement parasitics."
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics -global_routing
+}
 remove_port_clocks
 repair_design
 # Bounded like the tree stage's repair: the clock gate enables that the
