@@ -27,6 +27,7 @@ Run  Commit      Stage         WNS (ps)   TNS (ns)     Hold     Overflow  DRC   
 08   1e8aa82     global route  --         --           --       7,224     --     --                 08_first_route.rst
 09   2d9ddb9+    clock tree    --         --           --       --        --     --                 09_trunk_tree.rst
 10   2d9ddb9+    placement     -48.4      -8.9         --       715       --     (54.6% util.)      10_lane_fence_logic.rst
+11   f052f48     clock tree    -159.3     -43.6        -43.7    --        --     --                 11_trunk_tree_repair.rst
 ===  ==========  ============  =========  ===========  =======  ========  =====  =================  ===================================
 
 Runs 01 and 02 were made on the working tree while the units were being
@@ -43,3 +44,5 @@ netlist: run 09 is the trunk tree of the next commit, judged before repair
 with estimated parasitics (core_clk 509.8 ps insertion, 128.8 ps skew),
 and run 10 is the lane fence change, placed and routed globally with the
 placer's adjustments and five iterations.
+Run 11's hold is the shift-mode figure before hold repair, which had not
+finished when the run was recorded.

@@ -18,7 +18,7 @@ synthesized cells and 14,286 um2 of macros at 53% utilization. The RTL,
 the testbench, the protocol models and the flow from synthesis to GDS with
 its hand-off views are written, and the project's own checks are in `make
 signoff`. The block has been taken through placement, clock trees and
-global routing (runs 05 to 10). No `make signoff` run has reached GDS and
+global routing (runs 05 to 11). Run 08 stopped in its global route stage, on overflow at the lane fence outlines that the current placement removes. No `make signoff` run has reached GDS and
 the whole sign-off run yet. The core_clk tree misses its insertion and
 skew limits (runs/09_trunk_tree.rst), and the block is about 2.7 times its
 planned size. The table below gives each target against what has been
@@ -50,8 +50,8 @@ and the sign-off command judge it.
 | SLVT share | at most 25% of cells | 5.0% after placement | run 05 |
 | Utilization at floorplan | 53% | 53.0% | run 05 |
 | Outline at RTL freeze | 5:1, long edges to the neighbours, 53% | core 562.95 x 112.59 um, die 567.27 x 116.91 um | run 05, doc/plan.rst section 8 |
-| core_clk insertion and skew | 350 ps and 80 ps | 509.8 ps and 128.8 ps at SS by checks/core_clock.tcl (missed) | run 09 trunk tree before repair, estimated parasitics |
-| Setup after the tree, bounded repair | no violation | -374.6 ps at SS on a bank skid clock gate enable (missed) | run 05 |
+| core_clk insertion and skew | 350 ps and 80 ps | 509.8 ps and 128.8 ps at SS by checks/core_clock.tcl on run 05's placement, 577.2 ps and 185.5 ps on the current one (missed) | runs 09 and 11, trunk tree before repair, estimated parasitics |
+| Setup after the tree, bounded repair | no violation | -159.3 ps at SS on the bank 3 head gate enable, before hold repair (missed) | run 11, runs/11_trunk_tree_repair.rst |
 | RX capture spread per lane | 150 ps | 53.3 and 48.0 ps at SS, 34.8 and 39.5 ps at FF | checks/rx_skew.tcl on run 09's tree, estimated |
 | rx_fclk insertion | 350 ps | 218.1 and 220.0 ps at SS, 144.3 and 149.1 ps at FF | same run |
 | TX pin window | within 120 ps of tx_fclk | -77.5 to -11.6 ps at SS, -36.3 to -6.6 ps at FF | checks/tx_window.tcl on run 09's tree, estimated |
