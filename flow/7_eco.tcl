@@ -71,9 +71,33 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $cts_max_util
 read_sdc $sdc_func
 puts "Fences: [join_clock_fences] clock buffers joined"
-if {[catch {detailed_placement} message]} {
-  utl::warn FLW 155 "detailed_placement: $message; retried with a wider search"
-  detailed_placement -max_displacement $cts_max_displacement
+
+# Cells that the repair left as they were are locked while the new and
+# resized ones are legalized, so that their routed nets keep their wires.
+# If no legal place is found that way, every cell may move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $inst_state $name]} {
+    continue
+  }
+  set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict get $inst_state $name] eq $state} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set legal [expr {![catch {detailed_placement} message]}]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "ECO: [llength $locked] cells locked during legalization"
+if {!$legal} {
+  utl::warn FLW 155 "detailed_placement with unchanged cells locked: $message; retried with every cell free"
+  if {[catch {detailed_placement} message]} {
+    utl::warn FLW 157 "detailed_placement: $message; retried with a wider search"
+    detailed_placement -max_displacement $cts_max_displacement
+  }
 }
 
 set touched_insts [dict create]
