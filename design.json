@@ -109,7 +109,8 @@
    "+test=axi_errors",
    "+test=ring",
    "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
-   "+test=core_reset"
+   "+test=core_reset",
+   "+test=skew"
   ]
  },
  "spec": "doc/plan.rst",

@@ -77,6 +77,7 @@ module rx_stream (
     fall_time[lane] = now;
     if (!word.idle)
       stream.slot_time[word.index] = now;
+    word = stream.delay(lane, word);
     if (!word.idle && !word.lost)
       stream.launch_time[longint'(word.index)] = now;
     valid = !word.idle && !word.lost;

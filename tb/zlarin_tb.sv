@@ -19,6 +19,7 @@ module zlarin_tb;
   real   ring_period_ns;
   real   rx0_phase_ns;
   real   rx1_phase_ns;
+  real   rx1_stretch_ns;
   real   ring_phase_ns;
   string test_name;
   int    seed;
@@ -45,6 +46,7 @@ module zlarin_tb;
 
     core_period_ns = 0.9412;
     rx_period_ns   = 1.28;
+    rx1_stretch_ns = 0.0;
     ring_period_ns = 5.0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -71,9 +73,16 @@ module zlarin_tb;
         #(rx0_phase_ns);
         forever #(rx_period_ns / 2.0) rx_fclk0 = ~rx_fclk0;
       end
+      // a stretched half cycle moves lane 1's phase while the lanes idle
       begin
+        real stretch;
         #(rx1_phase_ns);
-        forever #(rx_period_ns / 2.0) rx_fclk1 = ~rx_fclk1;
+        forever begin
+          stretch        = rx1_stretch_ns;
+          rx1_stretch_ns = 0.0;
+          #(rx_period_ns / 2.0 + stretch);
+          rx_fclk1 = ~rx_fclk1;
+        end
       end
       begin
         #(ring_phase_ns);
@@ -254,7 +263,8 @@ module zlarin_tb;
   typedef enum int {
     PROBE_CUT,        // a lane reset may cut it or hide it
     PROBE_EARLY,      // presented in the first lane cycle after a reset
-    PROBE_RESTART     // the first packet after a reset or a slip
+    PROBE_RESTART,    // the first packet after a reset or a slip
+    PROBE_SKEWED      // behind a restart in mid-stream, outside the first-sop skews
   } probe_kind_t;
 
   localparam int INVALID_CONN   = 23;
@@ -828,6 +838,11 @@ module zlarin_tb;
           count_slack[CNT_CONN_DROPS]++;
           count_slack[CNT_FRAME_ERRORS]++;
         end
+        PROBE_SKEWED: begin
+          count_slack[CNT_RX_PACKETS]++;
+          foreach (PROBE_DROPS[d])
+            count_slack[PROBE_DROPS[d]]++;
+        end
         PROBE_EARLY: begin
           count_slack[CNT_RX_PACKETS]++;
           if (whole) begin
@@ -962,6 +977,7 @@ module zlarin_tb;
       "ring":         test_ring();
       "resets":       test_resets();
       "core_reset":   test_core_reset();
+      "skew":         test_skew();
       default:        mismatch($sformatf("unknown test %s", test_name));
     endcase
 

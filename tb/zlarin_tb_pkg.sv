@@ -46,13 +46,16 @@ package zlarin_tb_pkg;
 
   class lane_streams;
     lane_word_t      lane_queue[2][$];
+    lane_word_t      delay_line[2][$];
+    int              delay_cycles[2];
     longint unsigned next_word;
     realtime         mark_times[$];
     realtime         launch_time[longint unsigned];
     realtime         slot_time[longint];
 
     function new();
-      next_word = 0;
+      next_word    = 0;
+      delay_cycles = '{0, 0};
     endfunction
 
     static function logic [127:0] noise();
@@ -60,7 +63,30 @@ package zlarin_tb_pkg;
     endfunction
 
     function int pending();
-      return lane_queue[0].size() + lane_queue[1].size();
+      int words = lane_queue[0].size() + lane_queue[1].size();
+      foreach (delay_line[lane, i])
+        if (!delay_line[lane][i].idle)
+          words++;
+      return words;
+    endfunction
+
+    // Whole cycles of lane skew. A word leaves its lane delay_cycles edges
+    // after the MAC sent it. A shorter delay is taken up by dropping idle
+    // words, so it is changed only while the stream is idle.
+    function lane_word_t delay(int lane, lane_word_t word);
+      lane_word_t idle_word;
+      idle_word.data  = '0;
+      idle_word.ctrl  = '0;
+      idle_word.idle  = 1'b1;
+      idle_word.lost  = 1'b0;
+      idle_word.mark  = 1'b0;
+      idle_word.index = -1;
+      delay_line[lane].push_back(word);
+      while (delay_line[lane].size() > delay_cycles[lane] + 1 && delay_line[lane][0].idle)
+        void'(delay_line[lane].pop_front());
+      if (delay_line[lane].size() > delay_cycles[lane])
+        return delay_line[lane].pop_front();
+      return idle_word;
     endfunction
 
     // Lane that the next stream word goes to
@@ -77,6 +103,16 @@ package zlarin_tb_pkg;
         return -1.0;
       skew = launch_time[first + 1] - launch_time[first];
       return skew < 0.0 ? -skew : skew;
+    endfunction
+
+    // Arrival of the lane 1 word of a pair after its lane 0 word
+    function bit pair_offset(longint unsigned index, output real offset);
+      longint unsigned first = index & ~longint'(1);
+      offset = 0.0;
+      if (!launch_time.exists(first) || !launch_time.exists(first + 1))
+        return 1'b0;
+      offset = launch_time[first + 1] - launch_time[first];
+      return 1'b1;
     endfunction
 
     // Words from lose_first on, lose_count of them, are spent as idle cycles
@@ -148,6 +184,8 @@ package zlarin_tb_pkg;
     function void flush();
       lane_queue[0].delete();
       lane_queue[1].delete();
+      delay_line[0].delete();
+      delay_line[1].delete();
     endfunction
   endclass
 

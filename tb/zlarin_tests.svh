@@ -1604,3 +1604,150 @@
 
     finish_run();
   endtask
+
+  // ==========================================================================
+  // skew: lane skew over its whole range, restarts in mid-stream
+  // ==========================================================================
+
+  // Lane 1 words arrive skew_ns after their lane 0 partners. Whole cycles
+  // come from the MAC's delay line and the rest from one stretched half
+  // cycle of rx_fclk1, so the stream must be idle.
+  task automatic set_lane_skew(real skew_ns);
+    int      cycles   = int'($floor(skew_ns / rx_period_ns + 0.5));
+    real     fraction = skew_ns - real'(cycles) * rx_period_ns;
+    real     offset;
+    real     stretch;
+    realtime rise;
+
+    clear_stream();
+    @(posedge rx_fclk0);
+    rise = $realtime;
+    @(posedge rx_fclk1);
+    offset = $realtime - rise;
+    if (offset > rx_period_ns / 2.0)
+      offset -= rx_period_ns;
+    stretch = fraction - offset;
+    stretch -= rx_period_ns * $floor(stretch / rx_period_ns);
+    if (stretch > rx_period_ns - 0.0005)
+      stretch = 0.0;
+    rx1_stretch_ns = stretch;
+    u_stream.stream.delay_cycles[0] = cycles < 0 ? -cycles : 0;
+    u_stream.stream.delay_cycles[1] = cycles > 0 ? cycles : 0;
+    repeat (6) @(posedge rx_fclk1);
+  endtask
+
+  // The skew that the lanes showed for the pair of one stream word
+  function automatic void skew_seen(longint unsigned word, real skew_ns, string what);
+    real offset;
+    if (!u_stream.stream.pair_offset(word, offset))
+      mismatch($sformatf("%s: pair of word %0d never left", what, word));
+    else if (offset < skew_ns - 0.002 || offset > skew_ns + 0.002)
+      mismatch($sformatf("%s: lane 1 word %0.3f ns after lane 0, set %0.3f", what, offset, skew_ns));
+  endfunction
+
+  // One word lost in a running stream costs its packet and one resync,
+  // and the next packet is received.
+  task automatic skew_lost_word(int c, int other, int lane, real skew_ns);
+    frame_t          frame = make_only(c, 2048);
+    int              first = word_on_lane(40, lane);
+    longint unsigned middle = u_stream.stream.next_word + 80;
+
+    u_stream.stream.push_frame(frame, 1'b0, 1'b0, first, 1);
+    void'(model.receive(frame, 1'b1));
+    model.count[CNT_LANE_RESYNCS]++;
+    send_expect(make_only(other, 16 * $urandom_range(64, 1)), RESULT_IN_ORDER, "packet after a lost word");
+    send_expect(frame, RESULT_IN_ORDER, "retransmission after a lost word");
+    clear_stream();
+    skew_seen(middle, skew_ns, "lost word");
+  endtask
+
+  // A lane reset in mid-packet while the MAC goes on sending, with gap
+  // idle cycles behind the cut packet. Inside the first-sop skews the next
+  // packet must arrive whole. Outside them the probes may be lost, and the
+  // packets behind them must arrive whole.
+  localparam int SKEW_PROBES = 4;
+
+  task automatic skew_restart(int c, int other, int lane, real skew_ns, int gap);
+    bit              first_sop = skew_ns >= -0.34 && skew_ns <= 1.28;
+    frame_t          frame = make_only(c, 4096);
+    longint unsigned middle;
+    bit [31:0]       resyncs_before;
+    bit [31:0]       resyncs_after;
+
+    clear_stream();
+    reg_read(REG_COUNTERS + 16'(4 * CNT_LANE_RESYNCS), resyncs_before);
+    middle = u_stream.stream.next_word + 64;
+    u_stream.stream.push_frame(frame, 1'b0, 1'b0);
+    void'(model.receive(frame, 1'b1));
+    u_stream.stream.push_idle(gap);
+    if (!first_sop)
+      for (int i = 0; i < SKEW_PROBES; i++)
+        push_probe(16 * $urandom_range(64, 1), PROBE_SKEWED);
+    send_expect(make_only(other, 16 * $urandom_range(64, 1)), RESULT_IN_ORDER,
+                "first packet after a restart");
+    send_expect(make_only(other, 16 * $urandom_range(64, 1)), RESULT_IN_ORDER,
+                "second packet after a restart");
+    repeat (40) @(posedge rx_fclk0);
+    pulse_lane_reset(lane);
+    wait_acked(other, req.next_psn[other] - 24'd1, 2000.0,
+               $sformatf("restart in mid-stream at skew %0.2f ns, lane %0d reset, gap %0d", skew_ns, lane, gap));
+    clear_stream();
+    skew_seen(middle, skew_ns, "restart in mid-stream");
+
+    // Slips after a restart outside the first-sop skews are not bounded
+    reg_read(REG_COUNTERS + 16'(4 * CNT_LANE_RESYNCS), resyncs_after);
+    if (first_sop && resyncs_after != resyncs_before)
+      mismatch($sformatf("restart at skew %0.2f ns counted %0d resyncs", skew_ns, resyncs_after - resyncs_before));
+    model.count[CNT_LANE_RESYNCS] += resyncs_after - resyncs_before;
+    $display("zlarin_tb: skew %0.2f ns, lane %0d reset, gap %0d: %0d resyncs", skew_ns, lane, gap,
+             resyncs_after - resyncs_before);
+    send_expect(frame, RESULT_IN_ORDER, "retransmission after a restart");
+    wait_acked(c, requester::frame_psn(frame), 2000.0,
+               $sformatf("first packet after the stream fell idle, skew %0.2f ns", skew_ns));
+  endtask
+
+  // A lane reset on an idle stream. The first packet after the flush
+  // opens on lane first_lane and must arrive whole.
+  task automatic skew_idle_restart(int c, int lane, int first_lane);
+    frame_t runt;
+    if (u_stream.stream.next_lane() != first_lane) begin
+      for (int i = 0; i < 16; i++)
+        runt.push_back(8'($urandom));
+      send_expect(runt, RESULT_HEADER_ERROR, "frame of one word before an idle restart");
+    end
+    clear_stream();
+    pulse_lane_reset(lane);
+    wait_flush();
+    send_expect(make_only(c, 16 * $urandom_range(64, 1)), RESULT_IN_ORDER,
+                "first packet after a restart on an idle stream");
+  endtask
+
+  task automatic test_skew();
+    int  c = 33;
+    int  other = 34;
+    real skews[] = '{0.0, 1.28, -0.34, 1.5, -0.5, 1.78, 0.4, -1.1, -0.9, 2.1, -1.28, 2.56, 2.4};
+    int  gaps[4] = '{0, 1, 2, 5};
+    int  first = 0;
+    real only;
+
+    // +skew_ns=X +skew_step=N repeats step N of the sweep at skew X
+    if ($value$plusargs("skew_ns=%f", only)) begin
+      void'($value$plusargs("skew_step=%d", first));
+      skews = '{only};
+    end
+
+    start_run();
+    configure_conn(c, 24'($urandom));
+    configure_conn(other, 24'($urandom));
+
+    foreach (skews[i]) begin
+      int step = first + i;
+      set_lane_skew(skews[i]);
+      skew_lost_word(c, other, step % 2, skews[i]);
+      skew_restart(c, other, step % 2, skews[i], gaps[step % 4]);
+      skew_idle_restart(c, 1 - step % 2, step % 2);
+    end
+    wait_acked(c, req.next_psn[c] - 24'd1, 3000.0, "packets after the skew steps");
+
+    finish_run();
+  endtask

@@ -39,6 +39,7 @@ tb/zlarin_tests.svh                 the runs
 tests/cases/gen_icrc_cases.py       generator of the known-answer frames
 tests/cases/icrc_cases.hex          known-answer frames, read by the errors run
 tests/cases/runt_faults.sh          faulty runt bursts that the lanes run must fail
+tests/cases/hunt_wait_mutant.sh     a hunt wait that never counts, which the skew run must fail
 ==================================  ======================================================
 
 1.1 Clocks and resets
@@ -52,7 +53,11 @@ occurs within a few hundred cycles of any run. The lanes and resets runs,
 which restart the beat assembler most often, draw lane 1's phase within
 0.12 ns of lane 0's, so that the MAC can launch every pair within the
 0.3 ns of section 2.2 of the interface specification. The other runs keep
-any phase difference. ring_clk runs at 5.0 ns. Every reset is held low for
+any phase difference. The skew run sets the phase of lane 1 while both
+lanes are idle, by stretching one half cycle of rx_fclk1, and holds the
+words of one lane back by whole cycles at the MAC (section 1.2). The lane 1
+word of every pair then arrives at a set time after its lane 0 word, from
+-1.28 to +2.56 ns. ring_clk runs at 5.0 ns. Every reset is held low for
 100 ns at the start, released at different times, and followed by 80
 core_clk cycles before the first access.
 
@@ -72,7 +77,9 @@ RX lanes           Stream word n goes to lane n mod 2, across packet boundaries.
                    after idle. Control bits carry sop, eop, last_bytes, frame_err and
                    the pair tag (n / 2) mod 2. Bytes beyond the end of an eop word, and
                    whole idle words, carry random data. A word can be dropped on its
-                   lane. The launch time of every word is kept.
+                   lane. Either lane can hold every word back by whole cycles on its
+                   way to the pins. The time at which every word reaches the pins is
+                   kept.
 Requester          Builds RoCE v2 RDMA WRITE frames with correct IPv4 checksum, lengths,
                    pad and ICRC, with random ToS, TTL, UDP source port and BTH reserved
                    byte. Keeps every frame by connection and PSN for retransmission.
@@ -247,6 +254,8 @@ in the first lane cycle after a reset   seen or not; if seen, as above
 (before the flush ends)
 sent while a lane reset is swept over   seen or not; if seen, a frame error or a connection drop
 it, or behind a framing fault
+behind a restart in mid-stream at a     seen or not; if seen, dropped for a frame error, header
+skew outside -0.34 to +1.28 ns          error, unsupported opcode, ICRC error or the connection
 ======================================  ===========================================================
 
 The choices widen the drop counters, RX_PACKETS and LANE_RESYNCS, and the
@@ -374,6 +383,19 @@ test=core_reset     Core reset with the AXI slave in the sixth beat of a burst, 
                     in 1-cycle steps, with a request in the first ring cycle after a
                     reset and a probe after each. Every core reset is followed by a
                     probe before the connections are enabled again.
+test=skew           Lane skew in thirteen steps from -1.28 to +2.56 ns, from the middle   L2
+                    of the range to its ends, each set on an idle stream and measured
+                    at the pins. In each step, one word lost in a running stream (one
+                    resync, and the next packet is received), then a lane reset in
+                    mid-packet at minimum length while the MAC goes on sending, with
+                    0, 1, 2 or 5 idle cycles behind the cut packet. Inside -0.34 to
+                    +1.28 ns the next packet must be received with no resync. Outside
+                    it four probes follow, and the two packets behind them must be
+                    acknowledged within 2 us. The cut packet is resent once the
+                    stream is idle and must be acknowledged within 2 us. Last, a lane
+                    reset on an idle stream, after which the first packet, opening on
+                    lane 0 or lane 1 in turn, must be received. The steps alternate
+                    between the lanes.
 ==================  ====================================================================  ============
 
 The resets run is given ``+verilator+rand+reset+2``, so that the design
@@ -382,8 +404,14 @@ time with Verilator (19 to 43 us of simulated time, 310 us in all). The
 sign-off bench check gave 20.1 s and 36.3 s for the eleven runs together
 (rtl_simulation_s, two runs at a time, on a lightly and a heavily loaded
 shared host), against a limit of 40 s. The phases added for coverage
-(section 9) lengthen the simulated time by 2%. The watchdog ends a run at
-300 us of simulated time.
+(section 9) lengthen the simulated time by 2%. The skew run takes about
+1 s (37 us of simulated time), and ``signoff run signoff/zlarin_rmt.toml
+--only bench -j 2`` gave 11.5 s for the twelve runs together, against
+10.8 s for the eleven runs without it on the same host. The watchdog ends
+a run at 300 us of simulated time.
+
+``+skew_ns=X +skew_step=N`` repeats step N of the skew run alone at a skew
+of X ns, with that step's lane and idle gap.
 
 5. Throughput figure
 ====================
@@ -465,6 +493,22 @@ expect, as stated.
   counts and how many runts are seen depend on the clock phases. The bench
   reads these counters around the burst and requires every runt seen to be
   a header error.
+* The skews of section 2.2 are taken with their ends, so a running stream
+  is received from -1.28 to +2.56 ns and the first sop after a restart in
+  mid-stream from -0.34 to +1.28 ns.
+* A restart in mid-stream at another skew is received at a later sop. The
+  bench takes this to be one of the five sops after the restart on a stream
+  without idle cycles, so the fifth packet is the first that must arrive.
+  Without a bound the promise could not fail, and a block that waits for
+  the stream to fall idle would pass while it drops every packet at line
+  rate.
+* The slips counted after a restart in mid-stream outside -0.34 to +1.28 ns
+  are not bounded. The skew run reads LANE_RESYNCS around each such restart
+  and requires none inside that range.
+* A restart after a gap of two idle words is received at any skew. The
+  skew run requires the first packet after a lane reset on an idle stream
+  to arrive, whichever lane it opens on. The other runs send a probe
+  there (section 3.1), which asks less.
 
 7. Not checked
 ==============
@@ -488,10 +532,12 @@ The bench does not check the items below.
 8. Mutants left alive
 =====================
 
-The sign-off mutant check catches 27 of the 30 mutants drawn over all
-modules and 18 of the 20 drawn in control logic. The five that survive are
-listed below, with the reason that no input within the specification shows
-them at a port.
+Without the skew run, ``signoff run signoff/zlarin_rmt.toml --only mutants
+-j 2`` catches 27 of the 30 mutants drawn over all modules and 18 of the 20
+drawn in control logic. With it, the check stops with an error, because the
+skew run fails on the RTL with no mutant in place (section 10). The
+survivors of the eleven runs are listed below, with the reason that no
+input within the specification shows them at a port.
 
 ================================  ==========================================  ===========================================
 Place                             Change                                      Why no port shows it
@@ -506,29 +552,43 @@ lane_flush.sv, acks_low           lane 1's acknowledge ignored                la
 sram_256x64.sv, record macro      write enable stuck high                     the write falls on the record that is read
                                                                               in the same cycle, and each record is
                                                                               read once
-beat_assembler.sv, hunt_wait      the four-cycle wait for the other lane      the wait ends a wrong pairing after a
-                                  never counts                                restart in mid-stream, where section 2.2
-                                                                              promises reception only at a later sop
 parser.sv, hdr_valid              no header event for one-beat packets        headers are numbered only to order them
                                                                               against older packet ends, and a header
                                                                               always reaches the sequence unit at least
                                                                               a cycle after the previous packet's end
 ================================  ==========================================  ===========================================
 
+The fifth survivor of the eleven runs was the hunt wait of
+beat_assembler.sv that never counts (b_valid stuck at 0 in its condition).
+Step 7 of the skew run catches it: at -1.10 ns, with a lane 1 reset and
+five idle cycles behind the cut packet, only that wait gives up an order
+that is a whole pair off across the gap. Run alone over seeds 1 to 6, the
+step passes six times on the RTL and fails five times with the wait
+removed. The sign-off mutant check, run on a copy of the project whose
+skew run is that step alone, catches 27 of 30 and 19 of 20 (mutant 96 by
+test=skew), with the four survivors above.
+
 9. Coverage
 ===========
 
 The sign-off coverage check merges the line and branch coverage of all
-eleven runs. The figures below come from ``signoff run --only coverage``.
-The first row is the bench of commit f4dbd6b. The reorder buffer and the
-sequence unit changed between that row and the second, which moves the
-totals.
+runs. The sign-off figures below come from ``signoff run
+signoff/zlarin_rmt.toml --only coverage -j 2``. The first row is the bench
+of commit f4dbd6b, and the reorder buffer and the sequence unit changed
+between it and the second. With the skew run the check stops with an error,
+because that run fails (section 10). The per-run coverage files that the
+check leaves are therefore also merged with verilator_coverage, which
+counts the annotated lines of rtl/ that are wholly covered. That measure
+differs from the sign-off one and is given for both benches.
 
 ==========================================  =====================  =====================
 Measurement                                 Lines                  Branches
 ==========================================  =====================  =====================
-bench of commit f4dbd6b                     97.87% (2067 of 2112)  97.25% (920 of 946)
-this bench                                  98.76% (2144 of 2171)  98.22% (939 of 956)
+bench of commit f4dbd6b, sign-off           97.87% (2067 of 2112)  97.25% (920 of 946)
+eleven runs, sign-off                       98.76% (2148 of 2175)  98.24% (947 of 964)
+twelve runs, sign-off                       not measured (error)   not measured (error)
+eleven runs, verilator_coverage             95.71% (1249 of 1305)  not counted
+twelve runs, verilator_coverage             96.48% (1259 of 1305)  not counted
 ==========================================  =====================  =====================
 
 The bar is 90% of each, and it is met without exclusions, so the sign-off
@@ -557,14 +617,12 @@ principle.
 ================================  =====================================================================
 Place                             Why no run reaches it
 ================================  =====================================================================
-beat_assembler.sv, pairing and    a restart in mid-stream at a lane skew beyond the 0.64 ns that the
-hunt (pair_stale, hunt_wait, a    bench's MAC produces, inside the -1.28 ns to +2.56 ns that section
-sop that cannot be trusted, a     2.2 of the interface specification allows
-sop beside an unsettled hunt)
 beat_assembler.sv, a sop beside   the lone sop word and the next sop must reach the core in one
 a pending sop                     cycle, which the phases of the lanes run do not give
-commit_aligner.sv, second beat    reached on the earlier reorder buffer and not on the current one;
-of a queued burst made later      no run is aimed at it
+commit_aligner.sv, second beat    the beat store must be empty behind the first beat of a burst that
+of a queued burst made later      has more to come. In all twelve runs every burst start finds at
+                                  least one more beat there, on the first burst of a packet and on
+                                  the later ones, so the fetch never falls behind the aligner
 commit_responses.sv,              a cancelled last burst when every issued burst has returned, which
 direct_result                     needs the burst to wait for its second beat while the error
                                   response returns
@@ -573,10 +631,88 @@ beyond the window at the end      whose order the interface specification leaves
                                   5.3), changes the PSN state between a header and its end
 ================================  =====================================================================
 
-The sign-off mutant check on this bench still catches 27 of 30 and 18 of
-20, with the five survivors of section 8.
+The skew run reaches the pairing and hunt points of beat_assembler.sv
+that no other run reaches: the stale lane 0 word dropped in pairing, the
+hunt's wait counted and given up after four cycles, a sop that cannot be
+trusted, and a sop beside an unsettled hunt. Their lines are covered in the
+verilator_coverage rows above.
 
 tests/cases/runt_faults.sh builds the bench and runs the lanes run twice
 with a fault in the runt burst: runts spaced two idle cycles apart, which
 overflow no lane, and a packet the model does not know behind them. Both
 runs must end with ``BENCH FAIL`` and the mismatch of the overflow check.
+tests/cases/hunt_wait_mutant.sh builds the bench on the RTL and on a copy
+whose hunt never counts its wait, and runs step 7 of the skew run alone on
+each. The RTL must pass and the copy must fail with the restart mismatch.
+
+10. Failures on the RTL
+=======================
+
+The skew run fails on the RTL. After a lane reset in mid-packet at a skew
+near either end of the range, with the MAC sending on at line rate, the
+beat assembler does not find the stream again while the stream runs. It
+drains, pairs and hunts in turn, finds no sop that it can trust, and drains
+again, so the probes and the packets behind them are all discarded.
+Reception comes back once the stream falls idle. Section 2.2 of the
+interface specification promises reception at a later sop for every skew
+from -1.28 to +2.56 ns (section 6 gives the bench's bound of five sops).
+
+``signoff run signoff/zlarin_rmt.toml --only bench -j 2`` passes the other
+eleven runs and ends the skew run with the mismatches below (bench seed 1,
+lane phases 0.555 and 0.176 ns, core_clk 0.9412 ns).
+
+==========================  ==========  ===================================================
+Step                        Time (ns)   Mismatch
+==========================  ==========  ===================================================
+-0.90 ns, lane 0, gap 0     18575.77    NAK 0x60 for connection 34 PSN 16050f, the first
+                                        packet behind the probes, which was lost
+-0.90 ns, lane 0, gap 0     20329.77    no ACK of connection 34 PSN 160510 within 2 us
++2.10 ns, lane 1, gap 1     23543.88    no ACK of connection 34 PSN 160513 within 2 us
+-1.28 ns, lane 0, gap 2     26773.99    no ACK of connection 34 PSN 160516 within 2 us
++2.56 ns, lane 1, gap 5     29963.61    no ACK of connection 34 PSN 160519 within 2 us
++2.40 ns, lane 0, gap 0     33140.03    no ACK of connection 34 PSN 16051c within 2 us
+==========================  ==========  ===================================================
+
+At -0.90 ns the flush ends at 18312.95 ns (about core cycle 19457). The
+assembler then drains and pairs five times up to 18519.25 ns and starts
+at the sixth sop after the restart, PSN 160510, so PSN 16050f is the one
+packet lost beyond the bound. At the other four steps no packet is
+received until the stream ends. At +2.10 and +2.40 ns the assembler takes
+no sop at all, and at -1.28 and +2.56 ns it takes one sop with the lanes a
+pair apart, which ends in a resync two cycles later. A variant of the run
+with forty probes in place of four, at -1.28, +2.10, +2.40 and +2.56 ns
+with seeds 1 and 2, received none of them either. That variant is not
+kept. The later mismatches of the sign-off run (missing bytes, OOO_STORED,
+PACKETS_DONE and the probe count) follow from the packets lost in these
+steps.
+
+Each step run alone gives the results below over seeds 1 to 6 (P pass, F
+fail), from ``+test=skew +skew_ns=X +skew_step=N +seed=S``.
+
+===========  ====  =====  ===  ================
+Skew (ns)    Step  Lane   Gap  Seeds 1 to 6
+===========  ====  =====  ===  ================
+0.00         0     0      0    P P P P P P
++1.28        1     1      1    P P P P P P
+-0.34        2     0      2    P P P P P P
++1.50        3     1      5    P P P P P P
+-0.50        4     0      0    P P P P P P
++1.78        5     1      1    P P P P P P
++0.40        6     0      2    P P P P P P
+-1.10        7     1      5    P P P P P P
+-0.90        8     0      0    F F P P P P
++2.10        9     1      1    F F F F F F
+-1.28        10    0      2    F F F F F F
++2.56        11    1      5    F F F F F F
++2.40        12    0      0    F F F F F F
+===========  ====  =====  ===  ================
+
+In three of these fails (step 11 with seed 1, step 12 with seeds 2 and 6)
+the cut packet, resent about 2 us after the stream fell idle, was lost as
+well (no ACK of connection 33 within 2 us). The assembler was still
+looking for the stream when the gap came, and section 2.2 promises that a
+restart after a gap of two idle words is received at any skew, so this is
+a second fault.
+
+Lost words and lane resets on an idle stream are received at every skew
+of the run, on both lanes.
