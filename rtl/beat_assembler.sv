@@ -65,6 +65,16 @@ module beat_assembler (
     PACKET_DROP    = 2'd3
   } packet_t;
 
+  // Skew band assumed when the lanes are paired in a running stream
+  // middle: lane 1 words arrive from 0.34 ns early to 1.28 ns late
+  // late:   lane 1 words arrive more than 1.28 ns late
+  // early:  lane 1 words arrive more than 0.34 ns early
+  typedef enum logic [1:0] {
+    BAND_MIDDLE = 2'd0,
+    BAND_LATE   = 2'd1,
+    BAND_EARLY  = 2'd2
+  } band_t;
+
   // =========================================================================
   // State
   // =========================================================================
@@ -89,6 +99,9 @@ module beat_assembler (
   logic         settled;
   logic         skipped;
   logic [1:0]   hunt_wait;
+  band_t        band;
+  logic         unproven;
+  logic         failed;
 
   // =========================================================================
   // Words in stream order
@@ -130,15 +143,22 @@ module beat_assembler (
   // (cut), and every later word is kept. The first word to reach each head
   // after the cut is taken as the other's neighbour. Equal tags put the
   // lane 0 word first (2k, 2k+1), unequal tags the lane 1 word (2k+1,
-  // 2k+2). Without a gap in the stream, unequal tags and a lane 0 word that
-  // arrived first mean 2k and 2k+3 instead, so the lane 0 word is dropped.
+  // 2k+2). Without a gap in the stream the heads can be a whole pair
+  // further apart, which the tags cannot show, so one word is dropped
+  // first as the skew band says. In the middle band, unequal tags and a
+  // lane 0 word that arrived first mean 2k and 2k+3, so the lane 0 word is
+  // dropped. In the early band unequal tags always mean 2k and 2k+3, so
+  // the lane 0 word is dropped. In the late band equal tags mean 2k and
+  // 2k-3, so the lane 1 word is dropped.
   logic heads_empty;
   logic tags_differ;
-  logic pair_stale;
+  logic pair_stale0;
+  logic pair_stale1;
 
   assign heads_empty = !lane0_valid && !lane1_valid;
   assign tags_differ = (lane0_ctrl[CTRL_PAIR_TAG] != lane1_ctrl[CTRL_PAIR_TAG]);
-  assign pair_stale  = tags_differ && lane0_first && !gap;
+  assign pair_stale0 = tags_differ && !gap && (band == BAND_EARLY || (band == BAND_MIDDLE && lane0_first));
+  assign pair_stale1 = !tags_differ && !gap && (band == BAND_LATE);
 
   // ---------------------------------------------------------------- admission
   // admit_ok counts an admission from the cycle after the admit pulse, so a
@@ -236,8 +256,10 @@ module beat_assembler (
 
     end else if (mode == MODE_PAIR) begin
       if (lane0_valid && lane1_valid) begin
-        if (pair_stale) begin
+        if (pair_stale0) begin
           drain0 = 1'b1;
+        end else if (pair_stale1) begin
+          drain1 = 1'b1;
         end else begin
           pair      = 1'b1;
           mode_next = MODE_HUNT;
@@ -420,9 +442,19 @@ module beat_assembler (
   logic [5:0] bytes_next;
   logic       error_next;
   logic       pair_start;
+  logic       retry;
+  logic       proof;
 
   assign emit       = abandon || (form && (!form_sop || admit_ok));
   assign pair_start = (mode_next == MODE_PAIR) && (mode != MODE_PAIR);
+
+  // An order that no packet boundary has confirmed yet, given up by the
+  // hunt or broken at the first boundary, was a whole pair off. The next
+  // pairing then assumes the next skew band. A drain with no unproven
+  // order (flush, overflow, a fault in a proven order) returns to the
+  // middle band.
+  assign retry = unproven && !flush && !lost && (mode == MODE_HUNT || mode == MODE_RUN) && (mode_next == MODE_DRAIN);
+  assign proof = (take_a && a_sop && after_eop) || (take_b && b_sop && a_eop);
 
   // An abandoned packet ends with one word, whatever it holds
   assign bytes_next = abandon                ? 6'd16
@@ -448,6 +480,9 @@ module beat_assembler (
       settled          <= 1'b0;
       skipped          <= 1'b0;
       hunt_wait        <= '0;
+      band             <= BAND_MIDDLE;
+      failed           <= 1'b0;
+      unproven         <= 1'b0;
       beat_count       <= '0;
       beat_valid       <= 1'b0;
       beat_sop         <= 1'b0;
@@ -517,6 +552,22 @@ module beat_assembler (
         hunt_wait <= hunt_wait + 2'd1;
       else
         hunt_wait <= '0;
+
+      // skew band of the next pairing
+      // The band moves in the first drain cycle, from a registered retry,
+      // so that mode_next does not reach it. The drain lasts at least
+      // three cycles, so the next pairing still sees the new band.
+      failed <= retry;
+      if (failed)
+        band <= (band == BAND_MIDDLE) ? BAND_LATE
+              : (band == BAND_LATE)   ? BAND_EARLY
+              :                         BAND_MIDDLE;
+      else if (mode == MODE_DRAIN && !unproven)
+        band <= BAND_MIDDLE;
+      if (pair)
+        unproven <= 1'b1;
+      else if (proof || flush || lost)
+        unproven <= 1'b0;
 
       if (emit)
         beat_count <= form_sop ? 8'd1 : beat_count + 8'd1;

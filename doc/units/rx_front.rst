@@ -226,17 +226,46 @@ hunt   In stream order, words are discarded up to a sop that can be trusted.
 run    Every word must carry its expected pair tag and follow the framing.
 =====  ============================================================================
 
-The pair tag gives each word's stream position modulo 4, so the pairing is
-right when the two head words are at most one position apart. After a gap
-in the stream, when the first words after the cut are the first of a
-packet, this holds for any skew. Without a gap, the first word on each lane
-after the cut is the first written after one common instant, and the rule
-holds while lane 1 words arrive from 0 to 1.28 ns after their lane 0
-partners. The assembler widens this: when the heads were empty together in
-two cycles running there was a gap, and the rule above is used. Otherwise
-unequal tags and a lane 0 word that arrived in an earlier cycle than the
-lane 1 word mean positions 2k and 2k+3, so the lane 0 word is dropped and
-the next one is paired.
+The pair tag gives each word's stream position modulo 4, so the tags alone
+pair the lanes right only when the two head words are at most one position
+apart. After a gap in the stream, when the first words after the cut are the
+first of a packet, this holds for any skew. The assembler takes both heads
+empty together in two cycles running as a gap, and then pairs by the tags
+alone. Without a gap, the first word on each lane after the cut is the first
+written after one common instant, so the heads can be a whole pair further
+apart than the tags show, depending on the skew. The assembler therefore
+pairs a running stream under an assumed skew band (``band``) and drops one
+head word first where the band calls for it. The rules of each band are
+listed below.
+
+======  ======================  ====================  ==============================
+Band    Skew                    Equal tags            Unequal tags
+======  ======================  ====================  ==============================
+middle  -0.34 to 1.28 ns        lane 0 word first     lane 0 word dropped if it
+                                                      arrived in an earlier cycle,
+                                                      otherwise lane 1 word first
+late    above 1.28 ns           lane 1 word dropped   lane 1 word first
+early   below -0.34 ns          lane 0 word first     lane 0 word dropped
+======  ======================  ====================  ==============================
+
+After a drop the assembler waits for the next word of that lane and applies
+the same rule again, which then pairs. A lane 1 word that arrives more than
+T late leaves the lane 1 head a pair behind the lane 0 head, which the late
+band corrects. A lane 1 word that arrives more than T - Tc early can reach
+its head in the same core cycle as a lane 0 word that follows it, so the
+arrival order does not show that the lane 0 head is stale, and the early
+band drops it whatever the order.
+
+Every restart begins in the middle band, which is the only band used at the
+first attempt, so a restart inside that band is found at its first sop. An
+order chosen without a gap is unproven (``unproven``) until a sop is taken
+directly after an eop. When the hunt gives up an unproven order, or the
+order breaks the framing in run, the lanes were a whole pair off. The
+assembler then drains and pairs again in the next band, in the order
+middle, late, early, middle. At any skew of section 4.4 one band pairs right
+at every attempt, so the stream is found at the third attempt at the
+latest. A flush, a lane overflow or a framing fault after the order was
+proven returns the assembler to the middle band.
 
 A sop found while hunting starts a packet only if it is the first word
 taken since the lanes were paired, if the word before it in stream order
@@ -259,18 +288,22 @@ Situation                                      Skew tolerated
 running stream, one word lost                  -1.28 to 2.56 ns (depth 10)
 restart, both heads empty for two core cycles  any
 before the first sop and its partner arrive
-restart in the middle of a stream, paired      -0.34 to 1.28 ns (T - Tc early,
-right at the first attempt                     T late)
+restart in the middle of a stream, received    -0.34 to 1.28 ns (T - Tc early,
+at its first sop                               T late)
+restart in the middle of a stream, received    -1.28 to 2.56 ns
+by the third attempt
 =============================================  ================================
 
-A restart in the middle of a stream outside that range may pair the lanes
-a whole pair off. The check at the first sop catches this in most cases,
-and the lanes are drained and paired again, so the stream is found after a
-few attempts or at the next gap. In the unit test the stream was found
-again after the overflow flood, which leaves no gap, for skews from -1.1 to
-1.7 ns. A packet that starts on the first word after pairing is taken
-without that check, and if the pairing was wrong it fails its ICRC and the
-framing check of section 4.5 finds the lanes again.
+A failed attempt costs the packet at whose sop the hunt gave up the order.
+A packet that starts on the first word after pairing is taken without the
+sop check, and if the pairing was wrong it fails its ICRC and the framing
+check at its end starts the next attempt, so that attempt costs two
+packets. In the skew run of the top-level testbench, with seeds 1 to 12,
+restarts in the middle of a stream at -1.10, -0.90 and -1.28 ns needed at
+most two further attempts, and those at 1.78, 2.10, 2.40 and 2.56 ns at
+most one. In the unit test the stream is found again after the overflow
+flood, which leaves no gap, at skews of -1.28, -1.1, -0.9, -0.6, 1.5, 1.8,
+2.1, 2.4 and 2.56 ns (seeds 1 and 2).
 
 4.5 Faults
 ----------
@@ -288,7 +321,9 @@ A has the wrong pair tag                     one word was lost: the position mov
                                              tag fault before any word is taken is
                                              the same loss and is not counted again
 sop inside a packet, or a non-sop word       the lanes are off by a whole pair,
-after an eop in run                          which the tag cannot show: drain
+after an eop in run                          which the tag cannot show: drain,
+                                             and pair in the next band if the
+                                             order was unproven
 lane overflow pulse                          drain, because two words may be lost
 ===========================================  =======================================
 
