@@ -473,18 +473,23 @@ near 260 ps, with the TX leaf no later than the mean.
 
 The clock tree stage (flow/5_cts.tcl) builds this structure as follows.
 
-1. Every core_clk sink is taken off the pin net. The clock gates are moved
+1. A clock gate with more than 40 registers is cloned, one copy for each
+   group of about 40 registers, split by location. A wide branch needs a
+   deep tree below its gate, so the gate's clock must arrive that much
+   earlier than the registers' clock, and its enable loses the difference.
+   The copies share the enable and the test enable.
+2. Every core_clk sink is taken off the pin net. The clock gates are moved
    to the median position of their registers, because the placer leaves a
    gate beside its enable logic, up to 300 um from its branch.
-2. A binary trunk of BUFx24 SLVT buffers runs at mid height from the core's
+3. A binary trunk of BUFx24 SLVT buffers runs at mid height from the core's
    centre, four levels deep, with a repeater halfway along each arm longer
    than 100 um. Every one of its 16 tap nets lies at the same wire length
    and buffer depth from the pin, and each serves one column of the core,
    35.2 um wide.
-3. Each register joins the tap of its column, and the OpenROAD tree builder
+4. Each register joins the tap of its column, and the OpenROAD tree builder
    builds the 16 tap trees, the gated branches and the rx_fclk and ring_clk
    trees in one call.
-4. Every macro clock pin gets a buffer of its own, clock gates within 25 um
+5. Every macro clock pin gets a buffer of its own, clock gates within 25 um
    of each other share one, and the divider and the TX registers share
    tx_leaf_buffer. Each of these buffers is then fed from the trunk or tap
    tree net that brings its sinks nearest to the mean register arrival, less

@@ -49,6 +49,80 @@ foreach clock [all_clocks] {
   }
 }
 
+proc center { box } {
+  global dbu
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+               [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc median { values } {
+  set values [lsort -real $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+# ---------------------------------------------------------------- wide gated branches
+# A gate with hundreds of registers needs a deep tree below it, so its clock
+# must arrive that much ahead of the registers' clock, and its enable loses
+# the difference (run 11: the bank 3 head gate, 256 registers). Such a gate
+# is cloned, one copy for each group of about gate_branch_sinks registers,
+# split by location. The copies share the gate's enable and test enable.
+proc split_sinks { sinks count } {
+  if {$count < 2 || [llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  set points [lmap iterm $sinks {list $iterm {*}[center [[$iterm getInst] getBBox]]}]
+  set xs [lsort -real [lmap point $points {lindex $point 1}]]
+  set ys [lsort -real [lmap point $points {lindex $point 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lmap point [lsort -real -index $axis $points] {lindex $point 0}]
+  set first [expr {$count / 2}]
+  set cut [expr {[llength $sorted] * $first / $count}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+                 [split_sinks [lrange $sorted $cut end] [expr {$count - $first}]]]
+}
+
+set wide_gates 0
+set gate_copies 0
+foreach iterm [$core_net getITerms] {
+  set gate   [$iterm getInst]
+  set output [$gate findITerm GCLK]
+  if {![$iterm isInputSignal] || $output eq "NULL"} {
+    continue
+  }
+  set loads [lmap load [[$output getNet] getITerms] {
+    if {![$load isInputSignal]} continue
+    set load
+  }]
+  set count [expr {int(ceil([llength $loads] / double($gate_branch_sinks)))}]
+  if {$count < 2} {
+    continue
+  }
+  set groups [split_sinks $loads $count]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_branch$index]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block [[$output getNet] getName]_branch$index]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach load $group {
+      $load disconnect
+      $load connect $net
+    }
+    $copy setLocation {*}[$gate getLocation]
+    $copy setPlacementStatus PLACED
+    if {[$gate getGroup] ne "NULL"} {
+      [$gate getGroup] addInst $copy
+    }
+    incr gate_copies
+  }
+  incr wide_gates
+}
+puts "Wide gated branches: $wide_gates gates, $gate_copies copies"
+
 # ---------------------------------------------------------------- core_clk sinks
 set macro_pins    {}
 set gate_pins     {}
@@ -74,17 +148,6 @@ foreach iterm [concat $macro_pins $gate_pins $tx_pins $register_pins] {
 }
 puts [format "core_clk sinks: %d registers, %d TX registers, %d clock gates, %d macro pins" \
   [llength $register_pins] [llength $tx_pins] [llength $gate_pins] [llength $macro_pins]]
-
-proc center { box } {
-  global dbu
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-               [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-
-proc median { values } {
-  set values [lsort -real $values]
-  return [lindex $values [expr {[llength $values] / 2}]]
-}
 
 # ---------------------------------------------------------------- clock gates
 # The placer passes over wide clock nets, so a gate stands by its enable

@@ -160,6 +160,8 @@ set tap_pad_threshold  12
 set macro_tap_buffer   BUFx8_ASAP7_75t_SL
 set gate_tap_buffer    BUFx12f_ASAP7_75t_SL
 set gate_group_um      25
+# A gate with more registers than this is cloned, one copy for each group.
+set gate_branch_sinks   40
 set tx_leaf_buffer     BUFx12f_ASAP7_75t_SL
 # Arrival ahead of the mean register arrival (ps). The macros' 30 ps
 # covers most of their 50 ps input hold with the launch clock-to-output.
