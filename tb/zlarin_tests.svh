@@ -1722,19 +1722,63 @@
                 "first packet after a restart on an idle stream");
   endtask
 
-  task automatic test_skew();
-    int  c = 33;
-    int  other = 34;
-    real skews[] = '{0.0, 1.28, -0.34, 1.5, -0.5, 1.78, 0.4, -1.1, -0.9, 2.1, -1.28, 2.56, 2.4};
-    int  gaps[4] = '{0, 1, 2, 5};
-    int  first = 0;
-    real only;
+  // A lane reset in mid-packet, and the MAC stops a few words after the
+  // flush, while the assembler may still be pairing or hunting on a wrong
+  // order. Sweeping the cut probe's length moves the stop through those
+  // stages. The packet behind the stop leaves after the flush bound, so
+  // the gap before it is far longer than two words, and it must arrive.
+  task automatic skew_stop(int other, int lane, real skew_ns, int tail, bit short_probe);
+    packet_t p = roce::default_packet();
+    frame_t  frame;
+    string   cut = $sformatf("%0d words", tail);
 
-    // +skew_ns=X +skew_step=N repeats step N of the sweep at skew X
+    clear_stream();
+    p.dest_qp        = {17'h1CAFE, 7'(INVALID_CONN)};
+    p.payload_length = 16 * tail - 76;
+    p.payload_seed   = $urandom;
+    push_probe_frame(roce::build_frame(p), PROBE_CUT);
+    if (short_probe) begin
+      push_probe(16, PROBE_SKEWED);
+      cut = {cut, " and a short probe"};
+    end
+    repeat (10) @(posedge rx_fclk0);
+    pulse_lane_reset(lane);
+    wait_flush();
+
+    u_stream.stream.push_idle(2);
+    frame = make_only(other, 16 * $urandom_range(16, 1));
+    send_expect(frame, RESULT_IN_ORDER, "first packet after the stream stopped");
+    wait_acked(other, requester::frame_psn(frame), 2000.0,
+               $sformatf("stop after a restart at skew %0.2f ns, lane %0d reset, %s", skew_ns, lane, cut));
+  endtask
+
+  task automatic test_skew();
+    int        c = 33;
+    int        other = 34;
+    real       skews[] = '{0.0, 1.28, -0.34, 1.5, -0.5, 1.78, 0.4, -1.1, -0.9, 2.1, -1.28, 2.56, 2.4};
+    int        gaps[4] = '{0, 1, 2, 5};
+    real       stops[] = '{2.56, -1.28};
+    int        tail_first = 60;
+    int        tail_last = 100;
+    int        first = 0;
+    real       only;
+    bit [31:0] resyncs_before;
+    bit [31:0] resyncs_after;
+
+    // +skew_ns=X +skew_step=N repeats step N of the sweep at skew X.
+    // +skew_stop runs the stops alone, and +stop_ns, +tail_first and
+    // +tail_last narrow them.
     if ($value$plusargs("skew_ns=%f", only)) begin
       void'($value$plusargs("skew_step=%d", first));
       skews = '{only};
+      stops = '{};
     end
+    if ($test$plusargs("skew_stop"))
+      skews = '{};
+    if ($value$plusargs("stop_ns=%f", only))
+      stops = '{only};
+    void'($value$plusargs("tail_first=%d", tail_first));
+    void'($value$plusargs("tail_last=%d", tail_last));
 
     start_run();
     configure_conn(c, 24'($urandom));
@@ -1747,7 +1791,19 @@
       skew_restart(c, other, step % 2, skews[i], gaps[step % 4]);
       skew_idle_restart(c, 1 - step % 2, step % 2);
     end
-    wait_acked(c, req.next_psn[c] - 24'd1, 3000.0, "packets after the skew steps");
+
+    // Stops after a restart, at both ends. Slips there are not bounded.
+    reg_read(REG_COUNTERS + 16'(4 * CNT_LANE_RESYNCS), resyncs_before);
+    foreach (stops[i]) begin
+      set_lane_skew(stops[i]);
+      for (int tail = tail_first; tail <= tail_last; tail += 2)
+        skew_stop(other, (tail / 2 + i) % 2, stops[i], tail, tail % 4 == 0);
+    end
+    clear_stream();
+    reg_read(REG_COUNTERS + 16'(4 * CNT_LANE_RESYNCS), resyncs_after);
+    model.count[CNT_LANE_RESYNCS] += resyncs_after - resyncs_before;
+    if (skews.size() > 0)
+      wait_acked(c, req.next_psn[c] - 24'd1, 3000.0, "packets after the skew steps");
 
     finish_run();
   endtask

@@ -395,7 +395,11 @@ test=skew           Lane skew in thirteen steps from -1.28 to +2.56 ns, from the
                     stream is idle and must be acknowledged within 2 us. Last, a lane
                     reset on an idle stream, after which the first packet, opening on
                     lane 0 or lane 1 in turn, must be received. The steps alternate
-                    between the lanes.
+                    between the lanes. Then 21 stops at +2.56 ns and 21 at -1.28 ns: a
+                    lane reset in mid-packet, after which the MAC sends the rest of a
+                    cut probe of 60 to 100 words (every other one followed by a short
+                    probe) and stops, and after the flush bound one packet, which must
+                    be acknowledged within 2 us.
 ==================  ====================================================================  ============
 
 The resets run is given ``+verilator+rand+reset+2``, so that the design
@@ -404,14 +408,19 @@ time with Verilator (19 to 43 us of simulated time, 310 us in all). The
 sign-off bench check gave 20.1 s and 36.3 s for the eleven runs together
 (rtl_simulation_s, two runs at a time, on a lightly and a heavily loaded
 shared host), against a limit of 40 s. The phases added for coverage
-(section 9) lengthen the simulated time by 2%. The skew run takes about
-1 s (37 us of simulated time), and ``signoff run signoff/zlarin_rmt.toml
---only bench -j 2`` gave 11.5 s for the twelve runs together, against
-10.8 s for the eleven runs without it on the same host. The watchdog ends
-a run at 300 us of simulated time.
+(section 9) lengthen the simulated time by 2%. Without its stops the skew
+run takes about 1 s (29 us of simulated time). A stop whose packet arrives
+takes about 0.23 us, so the 42 stops add about 10 us. On the RTL the skew
+run takes 2.95 s and 116 us, because every stop after the first lost
+packet waits 2 us for its ACK (section 10), and ``signoff run
+signoff/zlarin_rmt.toml --only bench -j 2`` gave 11.2 s for the twelve
+runs together (rtl_simulation_s). The watchdog ends a run at 300 us of
+simulated time.
 
 ``+skew_ns=X +skew_step=N`` repeats step N of the skew run alone at a skew
-of X ns, with that step's lane and idle gap.
+of X ns, with that step's lane and idle gap. ``+skew_stop`` runs the stops
+alone, and ``+stop_ns=X +tail_first=N +tail_last=M`` limits them to one
+skew and to cut packets of N to M words.
 
 5. Throughput figure
 ====================
@@ -509,6 +518,12 @@ expect, as stated.
   skew run requires the first packet after a lane reset on an idle stream
   to arrive, whichever lane it opens on. The other runs send a probe
   there (section 3.1), which asks less.
+* A stream that stops soon after a restart in mid-stream and starts again
+  after an idle gap is also a restart after a gap, whatever the assembler
+  was doing when the stream stopped. The skew run sends the packet behind
+  the stop only after the 64-cycle flush bound of section 6 of the
+  interface specification, so the gap is always far longer than two idle
+  words, and the packet must arrive.
 
 7. Not checked
 ==============
@@ -532,12 +547,13 @@ The bench does not check the items below.
 8. Mutants left alive
 =====================
 
-Without the skew run, ``signoff run signoff/zlarin_rmt.toml --only mutants
--j 2`` catches 27 of the 30 mutants drawn over all modules and 18 of the 20
-drawn in control logic. With it, the check stops with an error, because the
-skew run fails on the RTL with no mutant in place (section 10). The
-survivors of the eleven runs are listed below, with the reason that no
-input within the specification shows them at a port.
+``signoff run signoff/zlarin_rmt.toml --only mutants -j 2`` stops with an
+error, because the skew run fails on the RTL with no mutant in place
+(section 10.2). The same check, run on a copy of the project whose skew run
+keeps its stops at -1.28 ns only, which pass on the RTL, catches 27 of the
+30 mutants drawn over all modules and 19 of the 20 drawn in control logic,
+where one more is proved equivalent. The survivors are listed below, with
+the reason that no input within the specification shows them at a port.
 
 ================================  ==========================================  ===========================================
 Place                             Change                                      Why no port shows it
@@ -558,37 +574,35 @@ parser.sv, hdr_valid              no header event for one-beat packets        he
                                                                               a cycle after the previous packet's end
 ================================  ==========================================  ===========================================
 
-The fifth survivor of the eleven runs was the hunt wait of
-beat_assembler.sv that never counts (b_valid stuck at 0 in its condition).
-Step 7 of the skew run catches it: at -1.10 ns, with a lane 1 reset and
-five idle cycles behind the cut packet, only that wait gives up an order
-that is a whole pair off across the gap. Run alone over seeds 1 to 6, the
-step passes six times on the RTL and fails five times with the wait
-removed. The sign-off mutant check, run on a copy of the project whose
-skew run is that step alone, catches 27 of 30 and 19 of 20 (mutant 96 by
-test=skew), with the four survivors above.
+The hunt wait of beat_assembler.sv that never counts (b_valid stuck at 0
+in its condition) is mutant 95 of that check, and only the stops of the
+skew run catch it. Its thirteen steps pass with the wait removed on seeds
+1 to 3, because the assembler now pairs again in the next skew band while
+the stream runs and finds it without the wait. The wait is needed when
+the stream stops while the hunt holds a wrong order, so that one lane
+waits for a word that never comes. Run alone at -1.28 ns with cut probes
+of 70 to 90 words, the stops pass on the RTL and fail with the wait
+removed on seeds 1 to 3, and tests/cases/hunt_wait_mutant.sh repeats this
+on seed 1.
 
 9. Coverage
 ===========
 
 The sign-off coverage check merges the line and branch coverage of all
-runs. The sign-off figures below come from ``signoff run
-signoff/zlarin_rmt.toml --only coverage -j 2``. The first row is the bench
-of commit f4dbd6b, and the reorder buffer and the sequence unit changed
-between it and the second. With the skew run the check stops with an error,
-because that run fails (section 10). The per-run coverage files that the
-check leaves are therefore also merged with verilator_coverage, which
-counts the annotated lines of rtl/ that are wholly covered. That measure
-differs from the sign-off one and is given for both benches.
+runs. The figures below come from ``signoff run signoff/zlarin_rmt.toml
+--only coverage -j 2``. The first row is the bench of commit f4dbd6b, and
+the reorder buffer and the sequence unit changed between it and the
+second. The third row is the skew run before its stops were added, on the
+beat assembler of commit f4c8cc6. With the stops, the check stops with an
+error, because the skew run fails on the RTL (section 10.2).
 
 ==========================================  =====================  =====================
 Measurement                                 Lines                  Branches
 ==========================================  =====================  =====================
-bench of commit f4dbd6b, sign-off           97.87% (2067 of 2112)  97.25% (920 of 946)
-eleven runs, sign-off                       98.76% (2148 of 2175)  98.24% (947 of 964)
-twelve runs, sign-off                       not measured (error)   not measured (error)
-eleven runs, verilator_coverage             95.71% (1249 of 1305)  not counted
-twelve runs, verilator_coverage             96.48% (1259 of 1305)  not counted
+bench of commit f4dbd6b                     97.87% (2067 of 2112)  97.25% (920 of 946)
+eleven runs                                 98.76% (2148 of 2175)  98.24% (947 of 964)
+twelve runs, skew run without its stops     99.18%                 98.77%
+twelve runs, skew run with its stops        not measured (error)   not measured (error)
 ==========================================  =====================  =====================
 
 The bar is 90% of each, and it is met without exclusions, so the sign-off
@@ -634,85 +648,76 @@ beyond the window at the end      whose order the interface specification leaves
 The skew run reaches the pairing and hunt points of beat_assembler.sv
 that no other run reaches: the stale lane 0 word dropped in pairing, the
 hunt's wait counted and given up after four cycles, a sop that cannot be
-trusted, and a sop beside an unsettled hunt. Their lines are covered in the
-verilator_coverage rows above.
+trusted, and a sop beside an unsettled hunt.
 
 tests/cases/runt_faults.sh builds the bench and runs the lanes run twice
 with a fault in the runt burst: runts spaced two idle cycles apart, which
 overflow no lane, and a packet the model does not know behind them. Both
 runs must end with ``BENCH FAIL`` and the mismatch of the overflow check.
 tests/cases/hunt_wait_mutant.sh builds the bench on the RTL and on a copy
-whose hunt never counts its wait, and runs step 7 of the skew run alone on
-each. The RTL must pass and the copy must fail with the restart mismatch.
+whose hunt never counts its wait, and runs the stops of the skew run at
+-1.28 ns with cut probes of 70 to 90 words alone on each. The RTL must pass
+and the copy must fail with a stop mismatch. Its only argument is the
+output folder (build/hunt_wait_mutant by default).
 
-10. Failures on the RTL
-=======================
+10. Faults found
+================
 
-The skew run fails on the RTL. After a lane reset in mid-packet at a skew
-near either end of the range, with the MAC sending on at line rate, the
-beat assembler does not find the stream again while the stream runs. It
-drains, pairs and hunts in turn, finds no sop that it can trust, and drains
-again, so the probes and the packets behind them are all discarded.
-Reception comes back once the stream falls idle. Section 2.2 of the
-interface specification promises reception at a later sop for every skew
-from -1.28 to +2.56 ns (section 6 gives the bench's bound of five sops).
+10.1 Restart in mid-stream near the ends of the skew range
+------------------------------------------------------------
 
-``signoff run signoff/zlarin_rmt.toml --only bench -j 2`` passes the other
-eleven runs and ends the skew run with the mismatches below (bench seed 1,
+On the earlier RTL the skew run failed in its steps at -0.90, +2.10,
+-1.28, +2.56 and +2.40 ns. After a lane reset in mid-packet, with the MAC
+sending on at line rate, the beat assembler paired the lanes again in the
+same wrong order every time and found the stream only once it fell idle.
+The beat assembler was changed for this, and now pairs again under the
+next skew band after an unproven order fails (RX front, sections 4.3 to
+4.5). On the current RTL all thirteen steps pass on seed 1 in the
+sign-off bench check.
+
+10.2 Stop after a restart at +2.56 ns
+-------------------------------------
+
+The stops of the skew run fail on the current RTL at +2.56 ns. ``signoff
+run signoff/zlarin_rmt.toml --only bench -j 2`` passes the other eleven
+runs and ends the skew run with the first mismatch below (bench seed 1,
 lane phases 0.555 and 0.176 ns, core_clk 0.9412 ns).
 
-==========================  ==========  ===================================================
-Step                        Time (ns)   Mismatch
-==========================  ==========  ===================================================
--0.90 ns, lane 0, gap 0     18575.77    NAK 0x60 for connection 34 PSN 16050f, the first
-                                        packet behind the probes, which was lost
--0.90 ns, lane 0, gap 0     20329.77    no ACK of connection 34 PSN 160510 within 2 us
-+2.10 ns, lane 1, gap 1     23543.88    no ACK of connection 34 PSN 160513 within 2 us
--1.28 ns, lane 0, gap 2     26773.99    no ACK of connection 34 PSN 160516 within 2 us
-+2.56 ns, lane 1, gap 5     29963.61    no ACK of connection 34 PSN 160519 within 2 us
-+2.40 ns, lane 0, gap 0     33140.03    no ACK of connection 34 PSN 16051c within 2 us
-==========================  ==========  ===================================================
+==========================================  ===========  ==========================================
+Stop                                        Time (ns)    Mismatch
+==========================================  ===========  ==========================================
++2.56 ns, lane 0 reset, cut probe of 64     28382.93     no ACK of connection 34 PSN 16051f within
+words and a short probe                                  2 us
+same                                        28570.39     NAK 0x60 for PSN 16051f when the next
+                                                         stop's packet arrived, so the packet was
+                                                         lost, not late
+==========================================  ===========  ==========================================
 
-At -0.90 ns the flush ends at 18312.95 ns (about core cycle 19457). The
-assembler then drains and pairs five times up to 18519.25 ns and starts
-at the sixth sop after the restart, PSN 160510, so PSN 16050f is the one
-packet lost beyond the bound. At the other four steps no packet is
-received until the stream ends. At +2.10 and +2.40 ns the assembler takes
-no sop at all, and at -1.28 and +2.56 ns it takes one sop with the lanes a
-pair apart, which ends in a resync two cycles later. A variant of the run
-with forty probes in place of four, at -1.28, +2.10, +2.40 and +2.56 ns
-with seeds 1 and 2, received none of them either. That variant is not
-kept. The later mismatches of the sign-off run (missing bytes, OOO_STORED,
-PACKETS_DONE and the probe count) follow from the packets lost in these
-steps.
+Every later stop of the run then fails for want of that packet, which
+gives 51 mismatches in all (the log shows the first 40), so the stops at
+-1.28 ns are not judged on seed 1. Run
+alone (``+skew_stop +stop_ns=X +tail_first=70 +tail_last=90``), the stops
+at -1.28 ns pass on seeds 1 to 3, and those at +2.56 ns fail on seeds 2
+and 3 (cut probes of 78 and 82 words).
 
-Each step run alone gives the results below over seeds 1 to 6 (P pass, F
-fail), from ``+test=skew +skew_ns=X +skew_step=N +seed=S``.
+A trace of the assembler in the failing stop shows the cause. The flush
+ends at 26320.89 ns, and the drain's cut falls as the stream stops. The
+last lane 1 word arrives two cycles after its lane 0 neighbour, so it is
+left alone at its head after the cut. From 26324.66 ns the assembler waits
+to pair, and sees no gap because that head is never empty. At 26391.54 ns,
+71 core cycles later, the packet's sop reaches the lane 0 head and is
+paired with the stale word. The order is a whole pair off, and the packet
+is drained with it. The stop with a cut probe of 82 words on seed 1, run
+alone, fails in the same way, after a hunt that had paired the lanes again
+when both heads were empty for a single cycle. Section 2.2 of the interface specification promises that a
+restart after a gap of two idle words is received at any skew, and the gap
+here is about 70 core cycles.
 
-===========  ====  =====  ===  ================
-Skew (ns)    Step  Lane   Gap  Seeds 1 to 6
-===========  ====  =====  ===  ================
-0.00         0     0      0    P P P P P P
-+1.28        1     1      1    P P P P P P
--0.34        2     0      2    P P P P P P
-+1.50        3     1      5    P P P P P P
--0.50        4     0      0    P P P P P P
-+1.78        5     1      1    P P P P P P
-+0.40        6     0      2    P P P P P P
--1.10        7     1      5    P P P P P P
--0.90        8     0      0    F F P P P P
-+2.10        9     1      1    F F F F F F
--1.28        10    0      2    F F F F F F
-+2.56        11    1      5    F F F F F F
-+2.40        12    0      0    F F F F F F
-===========  ====  =====  ===  ================
-
-In three of these fails (step 11 with seed 1, step 12 with seeds 2 and 6)
-the cut packet, resent about 2 us after the stream fell idle, was lost as
-well (no ACK of connection 33 within 2 us). The assembler was still
-looking for the stream when the gap came, and section 2.2 promises that a
-restart after a gap of two idle words is received at any skew, so this is
-a second fault.
+The stops do not reach a stop inside a wrongly paired packet that opened
+on the first word after pairing. A trace of the stops at both ends on
+seeds 1 and 2 shows no unproven open packet left waiting when the stream
+stops, so whether the packet after the gap arrives in that case is not
+tested.
 
 Lost words and lane resets on an idle stream are received at every skew
 of the run, on both lanes.

@@ -1,18 +1,18 @@
 #!/bin/bash
 # ===========================================================================
-# hunt_wait_mutant.sh -- skew run against a hunt wait that never counts
+# hunt_wait_mutant.sh -- skew run stops against a hunt wait that never counts
 # ===========================================================================
 
 set -u
 cd "$(dirname "$0")/../.."
 
-out=build/hunt_wait_mutant
+out=${1:-build/hunt_wait_mutant}
 rm -rf "$out"
 mkdir -p "$out/rtl"
 
 # ---------------------------------------------------------------- mutant
 # The copy's hunt never counts the cycles that one lane waits for the
-# other, so an order that is a whole pair off across a gap is kept.
+# other, so a wrong order is kept when the stream stops during the hunt.
 cp rtl/*.sv "$out/rtl/"
 sed -i 's/if (mode == MODE_HUNT && !settled && !a_valid && b_valid)/if (1'"'"'b0)/' "$out/rtl/beat_assembler.sv"
 if cmp -s rtl/beat_assembler.sv "$out/rtl/beat_assembler.sv"; then
@@ -40,18 +40,18 @@ for design in original mutant; do
 done
 
 # ---------------------------------------------------------------- runs
-# Step 7 of the skew run alone: -1.10 ns, lane 1 reset, five idle cycles
-# behind the cut packet. The RTL must pass and the mutant must fail it.
+# The stops of the skew run at -1.28 ns, cut packets of 70 to 90 words.
+# The RTL must pass and the mutant must lose a packet behind a stop.
 status=0
 for design in original mutant; do
-  timeout 120 "$out/$design/bench" +verilator+seed+1 +test=skew +skew_ns=-1.1 +skew_step=7 \
-    +period_ns=0.9412 > "$out/$design.log" 2>&1
+  timeout 120 "$out/$design/bench" +verilator+seed+1 +test=skew +skew_stop +stop_ns=-1.28 \
+    +tail_first=70 +tail_last=90 +period_ns=0.9412 > "$out/$design.log" 2>&1
   last=$(grep -v '^- ' "$out/$design.log" | tail -n 1)
   if [ $design = original ] && [ "$last" != "BENCH PASS" ]; then
-    echo "FAIL: step 7 of the skew run fails on the RTL, see $out/$design.log"
+    echo "FAIL: the stops at -1.28 ns fail on the RTL, see $out/$design.log"
     status=1
   elif [ $design = mutant ] && { [ "$last" != "BENCH FAIL" ] ||
-                                 ! grep -q "restart in mid-stream at skew -1.10 ns" "$out/$design.log"; }; then
+                                 ! grep -q "stop after a restart at skew -1.28 ns" "$out/$design.log"; }; then
     echo "FAIL: the hunt wait mutant was not caught, see $out/$design.log"
     status=1
   else
