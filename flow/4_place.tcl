@@ -88,7 +88,13 @@ read_sdc $sdc_func
 puts "Fences: [join_fences] timing repair buffers joined"
 
 # ---------------------------------------------------------------- legalization
-detailed_placement
+# Port buffers that join a lane fence stand by their pins, where the fence
+# is densest. If the default search finds no site for some of them, the
+# search is widened to the whole fence.
+if {[catch {detailed_placement} message]} {
+  utl::warn FLW 158 "detailed_placement: $message; retried with a wider search"
+  detailed_placement -max_displacement $cts_max_displacement
+}
 optimize_mirroring
 if {[catch {check_placement -verbose -report_file_name $reports_dir/4_place_legality.rpt} message]
     || ([string is integer -strict $message] && $message > 0)} {
