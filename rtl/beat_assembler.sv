@@ -99,6 +99,7 @@ module beat_assembler (
   logic         settled;
   logic         skipped;
   logic [1:0]   hunt_wait;
+  logic [2:0]   pair_wait;
   band_t        band;
   logic         unproven;
   logic         failed;
@@ -151,11 +152,13 @@ module beat_assembler (
   // the lane 0 word is dropped. In the late band equal tags mean 2k and
   // 2k-3, so the lane 1 word is dropped.
   logic heads_empty;
+  logic head_alone;
   logic tags_differ;
   logic pair_stale0;
   logic pair_stale1;
 
   assign heads_empty = !lane0_valid && !lane1_valid;
+  assign head_alone  = lane0_valid != lane1_valid;
   assign tags_differ = (lane0_ctrl[CTRL_PAIR_TAG] != lane1_ctrl[CTRL_PAIR_TAG]);
   assign pair_stale0 = tags_differ && !gap && (band == BAND_EARLY || (band == BAND_MIDDLE && lane0_first));
   assign pair_stale1 = !tags_differ && !gap && (band == BAND_LATE);
@@ -264,6 +267,12 @@ module beat_assembler (
           pair      = 1'b1;
           mode_next = MODE_HUNT;
         end
+      end else if (pair_wait == 3'd7) begin
+        // A word left alone at its head when the stream stopped would pair
+        // with the first word after the gap. No skew keeps a partner away
+        // for eight cycles, so the lone word is dropped and the gap is seen.
+        drain0 = lane0_valid;
+        drain1 = lane1_valid;
       end
 
     end else if (!a_valid) begin
@@ -480,6 +489,7 @@ module beat_assembler (
       settled          <= 1'b0;
       skipped          <= 1'b0;
       hunt_wait        <= '0;
+      pair_wait        <= '0;
       band             <= BAND_MIDDLE;
       failed           <= 1'b0;
       unproven         <= 1'b0;
@@ -552,6 +562,10 @@ module beat_assembler (
         hunt_wait <= hunt_wait + 2'd1;
       else
         hunt_wait <= '0;
+      if (mode == MODE_PAIR && head_alone && !drain0 && !drain1)
+        pair_wait <= pair_wait + 3'd1;
+      else
+        pair_wait <= '0;
 
       // skew band of the next pairing
       // The band moves in the first drain cycle, from a registered retry,

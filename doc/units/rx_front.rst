@@ -221,7 +221,8 @@ drain  Every head word is popped. Once each lane has shown no word behind its
        more cycle (the cut). Every word after the cut is kept on both lanes.
 pair   Waits for a word at both heads and takes them as neighbours in the
        stream. Equal tags put the lane 0 word first (2k, 2k+1), unequal tags
-       the lane 1 word (2k+1, 2k+2), except as described below.
+       the lane 1 word (2k+1, 2k+2), except as described below. A word
+       that waits alone at its head for eight cycles is popped.
 hunt   In stream order, words are discarded up to a sop that can be trusted.
 run    Every word must carry its expected pair tag and follow the framing.
 =====  ============================================================================
@@ -275,6 +276,17 @@ may be off by a whole pair. Until a packet has started, the hunt also pairs
 the lanes again when both heads are empty, and drains when one lane's head
 has waited four cycles for the other, which a correct order never needs.
 
+When the stream stops soon after a cut, one lane can keep the last words
+written before the stop while their neighbours on the other lane were
+drained. The first of them would pair with the first word after the gap,
+a whole pair off, and its head would never be empty for the gap to be
+seen. The assembler therefore pops a word that has waited alone at its
+head in pair for eight cycles (``pair_wait``), one word at a time. At any
+skew of section 4.4 a partner reaches its head within four cycles (three
+were seen in the skew run), so a word that waits longer has lost its
+neighbour. Once the lone words are popped, both heads are empty, the gap
+is seen, and the next packet is paired by the tags alone.
+
 4.4 Skew tolerance
 ------------------
 
@@ -288,6 +300,9 @@ Situation                                      Skew tolerated
 running stream, one word lost                  -1.28 to 2.56 ns (depth 10)
 restart, both heads empty for two core cycles  any
 before the first sop and its partner arrive
+stream stopped after a restart, one word left  any, if the next first word
+alone at a head                                reaches its head at least 10
+                                               core cycles after the lone word
 restart in the middle of a stream, received    -0.34 to 1.28 ns (T - Tc early,
 at its first sop                               T late)
 restart in the middle of a stream, received    -1.28 to 2.56 ns
@@ -303,7 +318,8 @@ restarts in the middle of a stream at -1.10, -0.90 and -1.28 ns needed at
 most two further attempts, and those at 1.78, 2.10, 2.40 and 2.56 ns at
 most one. In the unit test the stream is found again after the overflow
 flood, which leaves no gap, at skews of -1.28, -1.1, -0.9, -0.6, 1.5, 1.8,
-2.1, 2.4 and 2.56 ns (seeds 1 and 2).
+2.1, 2.4 and 2.56 ns (seeds 1 and 2). The stops of the skew run, at -1.28
+and 2.56 ns with cut probes of 60 to 100 words, pass on seeds 1 to 6.
 
 4.5 Faults
 ----------
