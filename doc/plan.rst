@@ -399,7 +399,11 @@ The frozen netlist is about 2.7 times the planned 48,000 placed cells, so
 the core is about 1.2 times as long as the plan's estimate of 460 um, and
 the regions below keep their order at their scaled widths. A later RTL
 change is made only for a reason from a report, a review finding or a
-failing test, and its commit names that reason.
+failing test, and its commit names that reason. The beat assembler was
+changed once since the freeze (commit f4c8cc6), for the mid-stream restarts
+at wide lane skew that the testbench's skew run failed. The floorplan of
+the changed netlist keeps the same core (63,382.5 um2, at 52.9% effective
+utilization in the CI rehearsal of da6a290).
 
 The 256x128 macros are 84 um tall, so they stand in full-height columns
 with their pin edge facing a logic channel. North-south routes cross the

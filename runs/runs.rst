@@ -28,6 +28,9 @@ Run  Commit      Stage         WNS (ps)   TNS (ns)     Hold     Overflow  DRC   
 09   2d9ddb9+    clock tree    --         --           --       --        --     --                 09_trunk_tree.rst
 10   2d9ddb9+    placement     -48.4      -8.9         --       715       --     (54.6% util.)      10_lane_fence_logic.rst
 11   f052f48     clock tree    -159.3     -43.6        -43.7    --        --     --                 11_trunk_tree_repair.rst
+12   3cb8c43     clock tree    -180.0     -40.0        -55.4    --        --     155,664 inst.      12_make_signoff.rst
+12   3cb8c43     global route  --         --           --       3,546     --     --                 12_make_signoff.rst
+13   da6a290     clock tree    -106.4     -33.6        -41.2    --        --     --                 13_gate_cloning.rst
 ===  ==========  ============  =========  ===========  =======  ========  =====  =================  ===================================
 
 Runs 01 and 02 were made on the working tree while the units were being
@@ -44,5 +47,26 @@ netlist: run 09 is the trunk tree of the next commit, judged before repair
 with estimated parasitics (core_clk 509.8 ps insertion, 128.8 ps skew),
 and run 10 is the lane fence change, placed and routed globally with the
 placer's adjustments and five iterations.
-Run 11's hold is the shift-mode figure before hold repair, which had not
-finished when the run was recorded.
+Runs 11 and 13 give the shift-mode hold before hold repair, which had not
+finished when the run was recorded. Run 13 is the gate cloning of da6a290
+on run 11's placed database, judged after two setup repair passes.
+Run 12 is the first ``make signoff`` from a clean export. Its clock tree
+row is after setup and hold repair, and its hold is the functional SS
+figure (-212.6 ps at FF).
+
+CI rehearsals
+=============
+
+Before landing, .ci/run is run on a clean export of the commit with an
+empty environment (``env -i``). The rehearsals that decided something are
+listed below.
+
+==========  =======  ===========  ============================================================
+Commit      Threads  Result       Note
+==========  =======  ===========  ============================================================
+37ac3f6     4        4 passed     about 60 minutes
+da6a290     4        1 passed,    placement stopped with DPL-0036 on 19 input buffers at a
+                     3 failed     lane fence after the beat assembler change; the function
+                                  checks passed (12 of 12 runs, 99.18% lines, 98.77%
+                                  branches, 27 of 30 mutants); fixed in 1cdc26f
+==========  =======  ===========  ============================================================

@@ -547,13 +547,11 @@ The bench does not check the items below.
 8. Mutants left alive
 =====================
 
-``signoff run signoff/zlarin_rmt.toml --only mutants -j 2`` stops with an
-error, because the skew run fails on the RTL with no mutant in place
-(section 10.2). The same check, run on a copy of the project whose skew run
-keeps its stops at -1.28 ns only, which pass on the RTL, catches 27 of the
-30 mutants drawn over all modules and 19 of the 20 drawn in control logic,
-where one more is proved equivalent. The survivors are listed below, with
-the reason that no input within the specification shows them at a port.
+``signoff run signoff/zlarin_rmt.toml --only mutants -j 2`` on the beat
+assembler of commit dc8b44b catches 27 of the 30 mutants drawn over all
+modules and 19 of the 20 drawn in control logic, where one more is proved
+equivalent. The survivors are listed below, with the reason that no input
+within the specification shows them at a port.
 
 ================================  ==========================================  ===========================================
 Place                             Change                                      Why no port shows it
@@ -576,7 +574,8 @@ parser.sv, hdr_valid              no header event for one-beat packets        he
 
 The hunt wait of beat_assembler.sv that never counts (b_valid stuck at 0
 in its condition) is mutant 95 of that check, and only the stops of the
-skew run catch it. Its thirteen steps pass with the wait removed on seeds
+skew run catch it. A mutant of the lone-word wait of commit dc8b44b is
+caught by the ooo run. Its thirteen steps pass with the wait removed on seeds
 1 to 3, because the assembler now pairs again in the next skew band while
 the stream runs and finds it without the wait. The wait is needed when
 the stream stops while the hunt holds a wrong order, so that one lane
@@ -593,8 +592,9 @@ runs. The figures below come from ``signoff run signoff/zlarin_rmt.toml
 --only coverage -j 2``. The first row is the bench of commit f4dbd6b, and
 the reorder buffer and the sequence unit changed between it and the
 second. The third row is the skew run before its stops were added, on the
-beat assembler of commit f4c8cc6. With the stops, the check stops with an
-error, because the skew run fails on the RTL (section 10.2).
+beat assembler of commit f4c8cc6. With the stops, the check stopped with
+an error on that beat assembler, because the skew run failed (section
+10.2). The last row is the beat assembler of commit dc8b44b.
 
 ==========================================  =====================  =====================
 Measurement                                 Lines                  Branches
@@ -602,7 +602,7 @@ Measurement                                 Lines                  Branches
 bench of commit f4dbd6b                     97.87% (2067 of 2112)  97.25% (920 of 946)
 eleven runs                                 98.76% (2148 of 2175)  98.24% (947 of 964)
 twelve runs, skew run without its stops     99.18%                 98.77%
-twelve runs, skew run with its stops        not measured (error)   not measured (error)
+twelve runs, skew run with its stops        99.18% (2180 of 2198)  98.77% (966 of 978)
 ==========================================  =====================  =====================
 
 The bar is 90% of each, and it is met without exclusions, so the sign-off
@@ -678,10 +678,11 @@ sign-off bench check.
 10.2 Stop after a restart at +2.56 ns
 -------------------------------------
 
-The stops of the skew run fail on the current RTL at +2.56 ns. ``signoff
-run signoff/zlarin_rmt.toml --only bench -j 2`` passes the other eleven
-runs and ends the skew run with the first mismatch below (bench seed 1,
-lane phases 0.555 and 0.176 ns, core_clk 0.9412 ns).
+The stops of the skew run failed at +2.56 ns on the beat assembler of
+commit f4c8cc6. ``signoff run signoff/zlarin_rmt.toml --only bench -j 2``
+passed the other eleven runs and ended the skew run with the first
+mismatch below (bench seed 1, lane phases 0.555 and 0.176 ns, core_clk
+0.9412 ns).
 
 ==========================================  ===========  ==========================================
 Stop                                        Time (ns)    Mismatch
@@ -721,3 +722,13 @@ tested.
 
 Lost words and lane resets on an idle stream are received at every skew
 of the run, on both lanes.
+
+The beat assembler was changed for this in commit dc8b44b. A word that
+waits alone at its head for eight cycles while the lanes are being paired
+is now dropped, so that both heads fall empty and the gap is seen (RX
+front, section 4.3). With it, all twelve runs pass in the sign-off bench
+check, and the skew run and its stops alone at +2.56 and -1.28 ns pass on
+seeds 1 to 6. A stop followed by a gap shorter than about eight idle words
+is not covered by this change: the lone word can still be paired with the
+next sop, which is then received only at a later sop after a retry. The
+skew run does not test such a gap.
