@@ -62,6 +62,9 @@ instances                   155,664       155,665
 The setup figure is 20.7 ps worse than after the two setup passes
 (-159.3 ps), from the hold buffers and the wider legalization.
 
+The layout after the repair is in layout_run12_cts.png, drawn by
+flow/layout_png.py from a DEF of 12b's 5_cts.odb.
+
 2. Global route
 ===============
 

@@ -68,5 +68,10 @@ Commit      Threads  Result       Note
 da6a290     4        1 passed,    placement stopped with DPL-0036 on 19 input buffers at a
                      3 failed     lane fence after the beat assembler change; the function
                                   checks passed (12 of 12 runs, 99.18% lines, 98.77%
-                                  branches, 27 of 30 mutants); fixed in 1cdc26f
+                                  branches, 27 of 30 mutants)
+1cdc26f     8        4 passed     placement legalized with the wider search; the skew run's
+                                  stop fault, coverage and mutants stood in pending (OPEN)
+dc8b44b     8        4 passed     57 minutes; 12 of 12 runs, 99.18% lines, 98.77% branches,
+                                  27 of 30 and 19 of 20 mutants; core_clk -46.8 ps and TX
+                                  pins -93.9 ps after placement, 54.6% utilization
 ==========  =======  ===========  ============================================================

@@ -10,24 +10,34 @@ connections with ACK and NAK responses on a forwarded-clock TX lane.
 Configuration, the connection tables and 22 counters sit on the chip's 8-bit
 register ring.
 
-![Layout of run 05 after the clock tree](runs/layout_cts.png)
+![Layout of run 12 after the clock tree and its repair, with the lane fences at the south edge](runs/layout_run12_cts.png)
 
 **Status: not signed off.** The RTL is frozen at commit e3a1171, with a
 core of 562.95 x 112.59 um (die 567.27 x 116.91 um) from 17,262 um2 of
-synthesized cells and 14,286 um2 of macros at 53% utilization. The RTL,
+synthesized cells and 14,286 um2 of macros at 53% utilization. It has been
+changed since in the beat assembler alone, at f4c8cc6 and dc8b44b, for the
+two faults that the testbench's skew run found; the core area is
+unchanged. The RTL,
 the testbench, the protocol models and the flow from synthesis to GDS with
 its hand-off views are written, and the project's own checks are in `make
 signoff`. The block has been taken through placement, clock trees and
-global routing (runs 05 to 11). Run 08 stopped in its global route stage, on overflow at the lane fence outlines that the current placement removes. No `make signoff` run has reached GDS and
+global routing (runs 05 to 13). The first `make signoff` run from a clean
+export (run 12, commit 3cb8c43) spent 3 h 11 min in the clock tree's
+repair, most of it inserting 16,347 hold buffers, and was in its global
+route stage when it was stopped. No `make signoff` run has reached GDS and
 the whole sign-off run yet. The core_clk tree misses its insertion and
 skew limits (runs/09_trunk_tree.rst), and the block is about 2.7 times its
 planned size. The table below gives each target against what has been
 measured, with the run that measured it.
 
-Known weaknesses, besides the misses in the table: the reorder buffer's
-link-write forwarding and the reader's forwarding of a write in the cycle
-of its lookup are reached by no bench; five mutants survive for which no
-specified input shows a difference (doc/units/testbench.rst, section 8); a
+Known weaknesses, besides the misses in the table: after a stream stop
+that leaves one word alone at a lane head, a restart after a gap of fewer
+than about eight idle words can be received only at a later sop, and no
+run tests such a gap (doc/units/testbench.rst, section 10.2); the
+reorder buffer's link-write forwarding and the reader's forwarding of a
+write in the cycle of its lookup are reached by no bench; four mutants
+survive for which no specified input shows a difference
+(doc/units/testbench.rst, section 8); a
 connection retired with waiting packets keeps their chunks until a core
 reset (interface specification, section 5.3); the scan shift check learns
 each chain's polarity rather than computing it; the four-state check covers
@@ -37,21 +47,22 @@ and the sign-off command judge it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, sustained workload (`FIGURE gbps`) | at least 200 Gb/s | 200.00 Gb/s | `signoff --only design,bench,coverage` on commit e3a1171's RTL with the bench of 12e2fe4 |
-| Bench runs passing | all 11 | 11 of 11 | same run |
-| Coverage, all runs | 90% of lines and of branches | 98.76% lines, 98.22% branches, no exclusions | `signoff --only coverage`, same tree |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 (90%) | `signoff --only mutants`, same tree |
-| CI rehearsal | all steps pass | 4 passed, 0 failed, about 60 minutes at 6 threads | clean export of 2d9ddb9 |
+| Throughput, sustained workload (`FIGURE gbps`) | at least 200 Gb/s | 200.00 Gb/s | `signoff --only bench` in the CI rehearsal of dc8b44b |
+| Bench runs passing | all 12 | 12 of 12 | same run |
+| Coverage, all runs | 90% of lines and of branches | 99.18% lines, 98.77% branches, no exclusions | `signoff --only coverage`, same run |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 19 of 20 (95%) | `signoff --only mutants`, same run |
+| CI rehearsal | all steps pass | 4 passed, 0 failed, 57 minutes at 8 threads | clean export of dc8b44b, `env -i` (runs/runs.rst) |
 | Synthesized cells | about 48,000 planned (ceiling 96,000; synthesis may hold 1.5 times that) | 125,423 cells, 17,262 um2 | synthesis of run 05 |
 | Setup at SS after placement | WNS no worse than -47 ps | core_clk -23.5 ps; TX pins -108.5 ps against an ideal tx_fclk | run 05, runs/05_first_clock_tree.rst (placement by 73a4997's flow) |
-| Setup at SS after placement, current floorplan | WNS no worse than -47 ps | core_clk -48.4 ps (missed by 1.4 ps); TX pins -102.2 ps against an ideal tx_fclk | run 10, runs/10_lane_fence_logic.rst |
+| Setup at SS after placement, current floorplan | WNS no worse than -47 ps | core_clk -46.8 ps; TX pins -93.9 ps against an ideal tx_fclk (run 10 on the earlier RTL: -48.4 ps, missed by 1.4 ps) | CI rehearsal of dc8b44b, 8 threads; run 10 |
 | Hold after placement, ideal clocks | no violation | +30.6 ps | run 05 |
 | Placed cells | about 48,000 | 129,292 besides 7,883 taps (missed, 2.7 times) | run 05 |
 | SLVT share | at most 25% of cells | 5.0% after placement | run 05 |
 | Utilization at floorplan | 53% | 53.0% | run 05 |
 | Outline at RTL freeze | 5:1, long edges to the neighbours, 53% | core 562.95 x 112.59 um, die 567.27 x 116.91 um | run 05, doc/plan.rst section 8 |
-| core_clk insertion and skew | 350 ps and 80 ps | 509.8 ps and 128.8 ps at SS by checks/core_clock.tcl on run 05's placement, 577.2 ps and 185.5 ps on the current one (missed) | runs 09 and 11, trunk tree before repair, estimated parasitics |
-| Setup after the tree, bounded repair | no violation | -159.3 ps at SS on the bank 3 head gate enable, before hold repair (missed) | run 11, runs/11_trunk_tree_repair.rst |
+| core_clk insertion and skew | 350 ps and 80 ps | 509.8 ps and 128.8 ps at SS by checks/core_clock.tcl on run 05's placement, 577.2 ps and 185.5 ps on the current one (missed); 526.8 ps latest sink and 136.9 ps spread with the wide gates cloned, from the stage's own report (missed) | runs 09, 11 and 13, trunk tree before repair, estimated parasitics |
+| Setup after the tree, bounded repair | no violation | -180.0 ps at SS after hold repair, -159.3 ps before it (missed); -106.4 ps before hold repair with the wide gates cloned (missed) | runs 12 and 13, runs/12_make_signoff.rst, runs/13_gate_cloning.rst |
+| Hold after the tree and hold repair | no violation | -55.4 ps at SS, -212.6 ps at FF, estimated (missed) | run 12 |
 | RX capture spread per lane | 150 ps | 53.3 and 48.0 ps at SS, 34.8 and 39.5 ps at FF | checks/rx_skew.tcl on run 09's tree, estimated |
 | rx_fclk insertion | 350 ps | 218.1 and 220.0 ps at SS, 144.3 and 149.1 ps at FF | same run |
 | TX pin window | within 120 ps of tx_fclk | -77.5 to -11.6 ps at SS, -36.3 to -6.6 ps at FF | checks/tx_window.tcl on run 09's tree, estimated |
