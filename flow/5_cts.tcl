@@ -470,7 +470,10 @@ feed_taps
 
 # ---------------------------------------------------------------- legalization
 puts "Fences: [join_clock_fences] clock buffers joined"
-detailed_placement
+if {[catch {detailed_placement} message]} {
+  utl::warn FLW 159 "detailed_placement: $message; retried with a wider search"
+  detailed_placement -max_displacement $cts_max_displacement
+}
 write_db $results_dir/5_cts_tree.odb
 
 # ---------------------------------------------------------------- reports

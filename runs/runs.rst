@@ -31,6 +31,7 @@ Run  Commit      Stage         WNS (ps)   TNS (ns)     Hold     Overflow  DRC   
 12   3cb8c43     clock tree    -180.0     -40.0        -55.4    --        --     155,664 inst.      12_make_signoff.rst
 12   3cb8c43     global route  --         --           --       3,546     --     --                 12_make_signoff.rst
 13   da6a290     clock tree    -106.4     -33.6        -41.2    --        --     --                 13_gate_cloning.rst
+14   dc8b44b     placement     -46.8      -27.7 (b)    --       --        --     (54.6% util.)      runs.rst (below)
 ===  ==========  ============  =========  ===========  =======  ========  =====  =================  ===================================
 
 Runs 01 and 02 were made on the working tree while the units were being
@@ -50,7 +51,14 @@ placer's adjustments and five iterations.
 Runs 11 and 13 give the shift-mode hold before hold repair, which had not
 finished when the run was recorded. Run 13 is the gate cloning of da6a290
 on run 11's placed database, judged after two setup repair passes.
-Run 12 is the first ``make signoff`` from a clean export. Its clock tree
+Run 14 is ``make signoff`` at 8 threads on a clean export of dc8b44b. Its
+placement equals the CI rehearsal's (core_clk -46.8 ps; (b) TNS with the
+TX pins, which give -93.9 ps against an ideal tx_fclk). Its tree stage
+cloned 19 gates into 118 copies and then stopped in the final
+legalization on one slew repair buffer (DPL-0036 on load_slew23803),
+which had no retry there. The next commit adds the wider search that the
+later stages use, and ``make cts`` on run 14's placement then legalized
+with it (FLW-0159) and wrote the tree database. Run 12 is the first ``make signoff`` from a clean export. Its clock tree
 row is after setup and hold repair, and its hold is the functional SS
 figure (-212.6 ps at FF).
 
