@@ -47,7 +47,7 @@ FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/2_floorplan.tcl flow/settings.tcl fl
 PDN_INPUTS       := $(BUILD)/2_floorplan.odb flow/3_pdn.tcl flow/settings.tcl
 PLACE_INPUTS     := $(BUILD)/3_pdn.odb flow/4_place.tcl flow/settings.tcl flow/common.tcl \
                     flow/scan_stitch.tcl $(SDC_FILES)
-CTS_INPUTS       := $(BUILD)/4_place.odb flow/5_cts.tcl flow/settings.tcl flow/common.tcl $(SDC_FILES)
+CTS_INPUTS       := $(BUILD)/4_place.odb flow/5_cts.tcl flow/scan_reorder.tcl flow/settings.tcl flow/common.tcl $(SDC_FILES)
 REPAIR_INPUTS    := $(BUILD)/5_cts_tree.odb flow/5_cts_repair.tcl flow/settings.tcl flow/common.tcl \
                     $(SDC_FILES)
 GROUTE_INPUTS    := $(BUILD)/5_cts.odb flow/6_groute.tcl flow/settings.tcl flow/common.tcl $(SDC_FILES)

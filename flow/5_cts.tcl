@@ -468,6 +468,9 @@ set target [mean_arrival $register_names]
 puts [format "Tap trees: mean register arrival %.1f ps with the taps fed" $target]
 feed_taps
 
+# ---------------------------------------------------------------- scan order
+source flow/scan_reorder.tcl
+
 # ---------------------------------------------------------------- legalization
 puts "Fences: [join_clock_fences] clock buffers joined"
 if {[catch {detailed_placement} message]} {
