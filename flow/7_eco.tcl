@@ -25,8 +25,11 @@ set block       [ord::get_db_block]
 set known_insts [known_instances]
 
 # ---------------------------------------------------------------- parasitics
+# OpenRCX keeps its result in the database. The timer reads it from SPEF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
+write_spef $results_dir/7_eco_input.spef
+read_spef $results_dir/7_eco_input.spef
 report_checks -path_delay max -group_path_count $report_paths -digits 1 -format end \
   > $reports_dir/7_eco_before.rpt
 report_checks -path_delay min -group_path_count $report_paths -digits 1 -format end \
@@ -144,6 +147,8 @@ write_db $results_dir/7_eco.odb
 
 # ---------------------------------------------------------------- reports
 extract_parasitics -ext_model_file $rcx_rules
+write_spef $results_dir/7_eco.spef
+read_spef $results_dir/7_eco.spef
 report_checks -path_delay max -group_path_count $report_paths -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 1 > $reports_dir/7_eco_paths.rpt
 report_checks -path_delay min -group_path_count $report_paths -format full_clock_expanded \
