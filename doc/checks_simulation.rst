@@ -63,8 +63,8 @@ the four clocks have different phases, so the domains shift at unrelated
 times. Chain i is driven from the clock that the flow's setting
 ``scan_chain_clocks`` names for it (chains 0 to 4 on core_clk, 5 on
 rx_fclk0, 6 on rx_fclk1 and 7 on ring_clk). The chain lengths come from the
-chain report that the stitch writes (reports/scan_chains.txt beside the
-netlist, or a third argument).
+chain report that the clock tree stage writes after it reorders the chains
+(reports/scan_chains.txt beside the netlist, or a third argument).
 
 Before the simulation the script checks the following, and fails on any
 difference:

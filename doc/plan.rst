@@ -526,8 +526,11 @@ each other macro, added to the cells' power from the workload.
 Scan chains are built per clock domain, with no chain crossing domains:
 chains 0 to 4 on core_clk, chain 5 on rx_fclk0, chain 6 on rx_fclk1 and
 chain 7 on ring_clk. Flip-flops are replaced by scan flops before placement
-and stitched by location after global placement. No chain ends on a
-synchronizer's first stage. In shift, scan_en holds every clock gate open,
+and stitched by location after global placement. Once the clock tree is
+built, each chain keeps its flip-flops but is reordered to visit them one
+clock leaf at a time, so that only the step from one leaf to the next sees
+clock skew in its hold check. No chain ends on a synchronizer's first
+stage. In shift, scan_en holds every clock gate open,
 and test_mode bypasses the reset synchronizers. SLVT cells are at most 25%
 of all cells, to hold leakage across the 24 ports.
 
