@@ -73,6 +73,10 @@ if {[file exists $reports_dir/6_groute_congestion.rpt]} {
 } else {
   estimate_parasitics -global_routing
 }
+# Incremental routing starts ahead of the repair, so that the router knows
+# every net that the repair creates. Started after it, the legalizer's moves
+# of new buffers crashed the router (run 15, signal 11 in addDirtyNet).
+global_route -start_incremental
 remove_port_clocks
 repair_design
 # Bounded like the tree stage's repair: the clock gate enables that the
@@ -84,7 +88,6 @@ repair_timing -hold -hold_margin $route_hold_margin -max_utilization $cts_max_ut
 read_sdc $sdc_func
 
 puts "Fences: [join_clock_fences] clock buffers joined"
-global_route -start_incremental
 if {[catch {detailed_placement} message]} {
   utl::warn FLW 153 "detailed_placement: $message; retried with a wider search"
   detailed_placement -max_displacement $cts_max_displacement
