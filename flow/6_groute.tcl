@@ -102,7 +102,13 @@ check_placement -verbose -report_file_name $reports_dir/6_groute_legality.rpt
 write_db $results_dir/6_groute.odb
 
 # ---------------------------------------------------------------- reports
-estimate_parasitics -global_routing
+# After the incremental pass with overflow left, the estimator finds no
+# global routes (EST-0005 in run 15), and the reports then use placement
+# parasitics.
+if {[catch {estimate_parasitics -global_routing} message]} {
+  utl::warn FLW 160 "estimate_parasitics -global_routing: $message; reports use placement parasitics"
+  estimate_parasitics -placement
+}
 report_checks -path_delay max -group_path_count $report_paths -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 1 > $reports_dir/6_groute_paths.rpt
 report_checks -path_delay min -group_path_count $report_paths -digits 1 \
