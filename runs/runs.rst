@@ -32,6 +32,8 @@ Run  Commit      Stage         WNS (ps)   TNS (ns)     Hold     Overflow  DRC   
 12   3cb8c43     global route  --         --           --       3,546     --     --                 12_make_signoff.rst
 13   da6a290     clock tree    -106.4     -33.6        -41.2    --        --     --                 13_gate_cloning.rst
 14   dc8b44b     placement     -46.8      -27.7 (b)    --       --        --     (54.6% util.)      runs.rst (below)
+15   d4b4344     clock tree    -136.1     -43.7        -20.2    --        --     143,255 inst.      15_scan_reorder.rst
+15   d4b4344     global route  -130.1     -12.3        --       17        --     --                 15_scan_reorder.rst
 ===  ==========  ============  =========  ===========  =======  ========  =====  =================  ===================================
 
 Runs 01 and 02 were made on the working tree while the units were being
@@ -58,7 +60,13 @@ cloned 19 gates into 118 copies and then stopped in the final
 legalization on one slew repair buffer (DPL-0036 on load_slew23803),
 which had no retry there. The next commit adds the wider search that the
 later stages use, and ``make cts`` on run 14's placement then legalized
-with it (FLW-0159) and wrote the tree database. Run 12 is the first ``make signoff`` from a clean export. Its clock tree
+with it (FLW-0159) and wrote the tree database.
+Run 15 is ``make signoff`` on the scan reorder commits with run 14's
+placement. Its clock tree row is after the tree repair, and its global
+route row after the repair on global-route parasitics, whose hold was
+repaired with 437 buffers but not reported again. It stopped when the
+machine was replaced, before detailed routing.
+Run 12 is the first ``make signoff`` from a clean export. Its clock tree
 row is after setup and hold repair, and its hold is the functional SS
 figure (-212.6 ps at FF).
 

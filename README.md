@@ -24,7 +24,11 @@ signoff`. The block has been taken through placement, clock trees and
 global routing (runs 05 to 13). The first `make signoff` run from a clean
 export (run 12, commit 3cb8c43) spent 3 h 11 min in the clock tree's
 repair, most of it inserting 16,347 hold buffers, and was in its global
-route stage when it was stopped. No `make signoff` run has reached GDS and
+route stage when it was stopped. Run 15 (d4b4344) reorders the scan chains leaf by leaf once the tree is
+built, which cut the tree's repair to 28 minutes and 3,525 hold buffers and
+its global route to 17 overflowing edges. It stopped in global route when
+the machine was replaced (runs/15_scan_reorder.rst).
+No `make signoff` run has reached GDS and
 the whole sign-off run yet. The core_clk tree misses its insertion and
 skew limits (runs/09_trunk_tree.rst), and the block is about 2.7 times its
 planned size. The table below gives each target against what has been
@@ -61,14 +65,14 @@ and the sign-off command judge it.
 | Utilization at floorplan | 53% | 53.0% | run 05 |
 | Outline at RTL freeze | 5:1, long edges to the neighbours, 53% | core 562.95 x 112.59 um, die 567.27 x 116.91 um | run 05, doc/plan.rst section 8 |
 | core_clk insertion and skew | 350 ps and 80 ps | 509.8 ps and 128.8 ps at SS by checks/core_clock.tcl on run 05's placement, 577.2 ps and 185.5 ps on the current one (missed); 526.8 ps latest sink and 136.9 ps spread with the wide gates cloned, from the stage's own report (missed) | runs 09, 11 and 13, trunk tree before repair, estimated parasitics |
-| Setup after the tree, bounded repair | no violation | -180.0 ps at SS after hold repair, -159.3 ps before it (missed); -106.4 ps before hold repair with the wide gates cloned (missed) | runs 12 and 13, runs/12_make_signoff.rst, runs/13_gate_cloning.rst |
-| Hold after the tree and hold repair | no violation | -55.4 ps at SS, -212.6 ps at FF, estimated (missed) | run 12 |
+| Setup after the tree, bounded repair | no violation | -136.1 ps at SS after setup and hold repair, -130.1 ps after repair at global route (missed); -180.0 ps in run 12 before the scan reorder | run 15, runs/15_scan_reorder.rst; run 12 |
+| Hold after the tree and hold repair | no violation | -20.2 ps at SS after the tree, estimated (missed); FF figure -180.9 ps is on the TX pins, where the flow mixes corners; run 12 before the reorder: -55.4 ps at SS | run 15; run 12 |
 | RX capture spread per lane | 150 ps | 53.3 and 48.0 ps at SS, 34.8 and 39.5 ps at FF | checks/rx_skew.tcl on run 09's tree, estimated |
 | rx_fclk insertion | 350 ps | 218.1 and 220.0 ps at SS, 144.3 and 149.1 ps at FF | same run |
 | TX pin window | within 120 ps of tx_fclk | -77.5 to -11.6 ps at SS, -36.3 to -6.6 ps at FF | checks/tx_window.tcl on run 09's tree, estimated |
 | tx_fclk insertion | 420 ps | 691.0 ps at SS, 477.7 ps at FF (missed) | same run |
 | Setup and hold at SS and FF, both modes, routed | no violation | not measured | |
-| Global route overflow of the placed floorplan | none | 0 after 20 iterations with the router's own layer adjustments (1,768 after 5 with the placer's) | run 07, runs/07_route_adjustment.rst |
+| Global route overflow of the placed floorplan | none | 17 edges after the tree and its repair (missed; 3,546 in run 12); the placed floorplan alone: 0 after 20 iterations | run 15; run 07, runs/07_route_adjustment.rst |
 | Static IR drop per rail | 3% | not measured | |
 | Routing layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7, supply M8 and M9 | checks/floorplan_check.tcl on run 05 |
 | Floorplan and scan targets | utilization, keep-outs, pin sides, macro orientation, chains | all pass; 8 chains of 4899, 4898, 4899, 4898, 4898, 1528, 1528, 159 flops | checks/floorplan_check.tcl on run 05 |
