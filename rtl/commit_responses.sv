@@ -60,8 +60,24 @@ module commit_responses
   logic             patch_live;
   logic             direct_result;
 
-  assign response       = axi_bvalid && axi_bready;
-  assign response_error = (axi_bresp != 2'b00);
+  // Each response is registered at the port and counted a cycle later.
+  // The port's input delay leaves too little of the cycle for the burst
+  // bookkeeping and the failed-connection decode behind it.
+  logic       b_valid;
+  logic [1:0] b_resp;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      b_valid <= 1'b0;
+    else
+      b_valid <= axi_bvalid && axi_bready;
+  end
+
+  always_ff @(posedge clk)
+    b_resp <= axi_bresp;
+
+  assign response       = b_valid;
+  assign response_error = (b_resp != 2'b00);
   assign response_last  = last_flags[flag_read];
   assign burst_allow    = (outstanding != 5'd16);
 

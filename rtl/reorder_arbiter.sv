@@ -23,6 +23,7 @@ module reorder_arbiter (
   output logic [3:0]      push,
   output logic [3:0]      push_slot,
   output logic [3:0]      pop,
+  output logic [3:0]      skid_full,
   output logic [3:0][7:0] address,
 
   output logic            skids_empty,
@@ -37,42 +38,39 @@ module reorder_arbiter (
   // ---------------------------------------------------------------- per bank
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic requested;
-    logic skid_full;
+    logic skid_is_full;
     logic hold;
     logic [1:0] count_after_pop;
 
     assign requested = read_valid && (read_bank == bank);
-    assign skid_full = (skid_count[bank] == 2'd2);
+    assign skid_is_full = (skid_count[bank] == 2'd2);
 
     // A read of a row with a write still queued for it waits, because the
     // macro would return the old word.
     assign hold = (skid_count[bank] != 2'd0 && skid_head_chunk[bank] == read_chunk)
-               || (skid_full && skid_tail_chunk[bank] == read_chunk)
+               || (skid_is_full && skid_tail_chunk[bank] == read_chunk)
                || (write_valid[bank] && write_chunk[bank] == read_chunk);
 
     // A full skid gives the bank to the write, so the skid never overflows.
-    assign grant[bank] = requested && !hold && !(skid_full && write_valid[bank]);
+    assign grant[bank] = requested && !hold && !(skid_is_full && write_valid[bank]);
 
     logic       bank_read;
     logic       bank_write;
-    logic       bank_from_skid;
     logic       bank_pop;
     logic [7:0] bank_address;
 
     always_comb begin
-      bank_read      = 1'b0;
-      bank_write     = 1'b0;
-      bank_from_skid = 1'b0;
-      bank_pop       = 1'b0;
-      bank_address   = write_chunk[bank];
+      bank_read    = 1'b0;
+      bank_write   = 1'b0;
+      bank_pop     = 1'b0;
+      bank_address = write_chunk[bank];
       if (grant[bank]) begin
         bank_read    = 1'b1;
         bank_address = read_chunk;
       end else if (skid_count[bank] != 2'd0) begin
-        bank_write     = 1'b1;
-        bank_from_skid = 1'b1;
-        bank_pop       = 1'b1;
-        bank_address   = skid_head_chunk[bank];
+        bank_write   = 1'b1;
+        bank_pop     = 1'b1;
+        bank_address = skid_head_chunk[bank];
       end else if (write_valid[bank]) begin
         bank_write = 1'b1;
       end
@@ -80,7 +78,12 @@ module reorder_arbiter (
 
     assign op_read[bank]   = bank_read;
     assign op_write[bank]  = bank_write;
-    assign from_skid[bank] = bank_from_skid;
+    // The data selects of a bank see only the registered count, so that the
+    // late grant reaches no more than the bank's enables. A bank with a
+    // queued write writes from its skid whenever it writes, and a full skid
+    // is never pushed without a pop.
+    assign from_skid[bank] = (skid_count[bank] != 2'd0);
+    assign skid_full[bank] = skid_is_full;
     assign pop[bank]       = bank_pop;
     assign address[bank]   = bank_address;
     assign push[bank]      = write_valid[bank] && (grant[bank] || skid_count[bank] != 2'd0);

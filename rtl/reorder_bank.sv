@@ -14,6 +14,7 @@ module reorder_bank (
   input  logic         push,
   input  logic         push_slot,
   input  logic         pop,
+  input  logic         skid_full,
   input  logic [255:0] new_data,
 
   output logic [255:0] read_data
@@ -42,7 +43,7 @@ module reorder_bank (
   );
 
   always_ff @(posedge head_clk)
-    skid_head <= (push && !push_slot) ? new_data : skid_tail;
+    skid_head <= skid_full ? skid_tail : new_data;
 
   always_ff @(posedge tail_clk)
     skid_tail <= new_data;

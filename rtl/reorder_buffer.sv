@@ -231,6 +231,7 @@ module reorder_buffer
   logic [3:0]        from_skid;
   logic [3:0]        push;
   logic [3:0]        push_slot;
+  logic [3:0]        skid_full;
   logic [3:0]        pop;
   logic [3:0][7:0]   address;
   logic              skids_empty;
@@ -258,6 +259,7 @@ module reorder_buffer
     .push               (push),
     .push_slot          (push_slot),
     .pop                (pop),
+    .skid_full          (skid_full),
     .address            (address),
     .skids_empty        (skids_empty),
     .skids_below_full   (skids_below_full)
@@ -280,6 +282,7 @@ module reorder_buffer
     .push      (push[0]),
     .push_slot (push_slot[0]),
     .pop       (pop[0]),
+    .skid_full (skid_full[0]),
     .new_data  (write_data),
     .read_data (bank0_data)
   );
@@ -295,6 +298,7 @@ module reorder_buffer
     .push      (push[1]),
     .push_slot (push_slot[1]),
     .pop       (pop[1]),
+    .skid_full (skid_full[1]),
     .new_data  (write_data),
     .read_data (bank1_data)
   );
@@ -310,6 +314,7 @@ module reorder_buffer
     .push      (push[2]),
     .push_slot (push_slot[2]),
     .pop       (pop[2]),
+    .skid_full (skid_full[2]),
     .new_data  (write_data),
     .read_data (bank2_data)
   );
@@ -325,6 +330,7 @@ module reorder_buffer
     .push      (push[3]),
     .push_slot (push_slot[3]),
     .pop       (pop[3]),
+    .skid_full (skid_full[3]),
     .new_data  (write_data),
     .read_data (bank3_data)
   );

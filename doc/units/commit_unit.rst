@@ -176,7 +176,8 @@ burst leaves only after its address has been accepted, and the beats that
 follow leave on every cycle with axi_wready: the reorder buffer's runs
 never stall and the beat queue covers the credit loop, so the stages behind
 W are never empty inside a burst. axi_wready reaches only the W output and
-skid registers. axi_bready is high outside reset.
+skid registers. axi_bready is high outside reset, and each response is
+registered at the port and counted in the cycle after its handshake.
 
 A packet ends at the address stage when its last burst is issued or
 cancelled, or at its marker, and then takes its completion entry. Each

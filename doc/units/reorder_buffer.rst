@@ -219,6 +219,13 @@ new write                                      written
 The skid never holds more than two entries, because an entry is queued only
 by a read, which a full skid refuses, or together with a drain.
 
+The data selects of a bank depend only on the registered skid count, so
+that the late grant reaches the macro enables and the two skid gates of
+each bank but none of its 512 data bits. The macro write data is the skid
+head whenever the skid holds an entry, because such a bank writes only
+from its skid, and the skid head takes the tail only when the skid is
+full, because a full skid is always drained.
+
 6.2 Reads without stalls
 ------------------------
 
