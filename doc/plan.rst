@@ -403,7 +403,11 @@ failing test, and its commit names that reason. The beat assembler was
 changed once since the freeze (commit f4c8cc6), for the mid-stream restarts
 at wide lane skew that the testbench's skew run failed. The floorplan of
 the changed netlist keeps the same core (63,382.5 um2, at 52.9% effective
-utilization in the CI rehearsal of da6a290).
+utilization in the CI rehearsal of da6a290). Commit cdc32a1 registers the
+AXI B channel at the port and takes the reorder banks' data selects from
+the registered skid count, for the two worst setup path groups after the
+clock tree of run 15 (runs/15_scan_reorder.rst). Its core is unchanged,
+and its placed core_clk slack is -4.2 ps against -46.8 ps before.
 
 The 256x128 macros are 84 um tall, so they stand in full-height columns
 with their pin edge facing a logic channel. North-south routes cross the

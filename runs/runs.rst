@@ -34,6 +34,7 @@ Run  Commit      Stage         WNS (ps)   TNS (ns)     Hold     Overflow  DRC   
 14   dc8b44b     placement     -46.8      -27.7 (b)    --       --        --     (54.6% util.)      runs.rst (below)
 15   d4b4344     clock tree    -136.1     -43.7        -20.2    --        --     143,255 inst.      15_scan_reorder.rst
 15   d4b4344     global route  -130.1     -12.3        --       17        --     --                 15_scan_reorder.rst
+17   cdc32a1     placement     -4.2       -3.1 (b)     --       --        --     (54.5% util.)      runs.rst (below)
 ===  ==========  ============  =========  ===========  =======  ========  =====  =================  ===================================
 
 Runs 01 and 02 were made on the working tree while the units were being
@@ -66,6 +67,10 @@ placement. Its clock tree row is after the tree repair, and its global
 route row after the repair on global-route parasitics, whose hold was
 repaired with 437 buffers but not reported again. It stopped when the
 machine was replaced, before detailed routing.
+Run 17 is ``make signoff`` at 8 threads on cdc32a1, which registers the
+B channel and takes the bank data selects from the skid count. Its
+placement is the CI rehearsal's (core_clk -4.2 ps; TX pins -103.0 ps
+against an ideal tx_fclk).
 Run 12 is the first ``make signoff`` from a clean export. Its clock tree
 row is after setup and hold repair, and its hold is the functional SS
 figure (-212.6 ps at FF).
@@ -90,4 +95,9 @@ da6a290     4        1 passed,    placement stopped with DPL-0036 on 19 input bu
 dc8b44b     8        4 passed     57 minutes; 12 of 12 runs, 99.18% lines, 98.77% branches,
                                   27 of 30 and 19 of 20 mutants; core_clk -46.8 ps and TX
                                   pins -93.9 ps after placement, 54.6% utilization
+cdc32a1     8        4 passed     77 minutes beside a flow run, with HOME unset and the
+                                  machine's tool variables kept; 12 of 12 runs, 99.18% lines,
+                                  98.78% branches, 27 of 30 and 18 of 20 mutants; core_clk
+                                  -4.2 ps and TX pins -103.0 ps after placement, 54.5%
+                                  utilization
 ==========  =======  ===========  ============================================================

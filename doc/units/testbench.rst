@@ -547,11 +547,12 @@ The bench does not check the items below.
 8. Mutants left alive
 =====================
 
-``signoff run signoff/zlarin_rmt.toml --only mutants -j 2`` on the beat
-assembler of commit dc8b44b catches 27 of the 30 mutants drawn over all
-modules and 19 of the 20 drawn in control logic, where one more is proved
-equivalent. The survivors are listed below, with the reason that no input
-within the specification shows them at a port.
+``signoff run signoff/zlarin_rmt.toml --only mutants`` on commit cdc32a1
+(the CI rehearsal of that commit) catches 27 of the 30 mutants drawn over
+all modules and 18 of the 20 drawn in control logic. The survivors are
+listed below, with the reason that no input within the specification shows
+them at a port. The reason for the bank arbiter's mutant is an argument
+from the reorder buffer description, section 6.2, and was not proved.
 
 ================================  ==========================================  ===========================================
 Place                             Change                                      Why no port shows it
@@ -566,6 +567,11 @@ lane_flush.sv, acks_low           lane 1's acknowledge ignored                la
 sram_256x64.sv, record macro      write enable stuck high                     the write falls on the record that is read
                                                                               in the same cycle, and each record is
                                                                               read once
+reorder_arbiter.sv, grant         a full skid no longer gives the bank to     no run reaches a full skid while the
+                                  a new write                                 reader asks for its bank; a run starts
+                                                                              only with every skid below full, and
+                                                                              between two reads of a bank its skid
+                                                                              drains an entry
 parser.sv, hdr_valid              no header event for one-beat packets        headers are numbered only to order them
                                                                               against older packet ends, and a header
                                                                               always reaches the sequence unit at least

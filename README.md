@@ -15,9 +15,10 @@ register ring.
 **Status: not signed off.** The RTL is frozen at commit e3a1171, with a
 core of 562.95 x 112.59 um (die 567.27 x 116.91 um) from 17,262 um2 of
 synthesized cells and 14,286 um2 of macros at 53% utilization. It has been
-changed since in the beat assembler alone, at f4c8cc6 and dc8b44b, for the
-two faults that the testbench's skew run found; the core area is
-unchanged. The RTL,
+changed since in the beat assembler, at f4c8cc6 and dc8b44b, for the
+two faults that the testbench's skew run found, and at cdc32a1 in the
+commit and reorder units, for the worst setup paths of run 15; the core
+area is unchanged. The RTL,
 the testbench, the protocol models and the flow from synthesis to GDS with
 its hand-off views are written, and the project's own checks are in `make
 signoff`. The block has been taken through placement, clock trees and
@@ -39,7 +40,7 @@ that leaves one word alone at a lane head, a restart after a gap of fewer
 than about eight idle words can be received only at a later sop, and no
 run tests such a gap (doc/units/testbench.rst, section 10.2); the
 reorder buffer's link-write forwarding and the reader's forwarding of a
-write in the cycle of its lookup are reached by no bench; four mutants
+write in the cycle of its lookup are reached by no bench; five mutants
 survive for which no specified input shows a difference
 (doc/units/testbench.rst, section 8); a
 connection retired with waiting packets keeps their chunks until a core
@@ -51,14 +52,14 @@ and the sign-off command judge it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, sustained workload (`FIGURE gbps`) | at least 200 Gb/s | 200.00 Gb/s | `signoff --only bench` in the CI rehearsal of dc8b44b |
+| Throughput, sustained workload (`FIGURE gbps`) | at least 200 Gb/s | 200.00 Gb/s | `signoff --only bench` in the CI rehearsal of cdc32a1 |
 | Bench runs passing | all 12 | 12 of 12 | same run |
-| Coverage, all runs | 90% of lines and of branches | 99.18% lines, 98.77% branches, no exclusions | `signoff --only coverage`, same run |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 19 of 20 (95%) | `signoff --only mutants`, same run |
-| CI rehearsal | all steps pass | 4 passed, 0 failed, 57 minutes at 8 threads | clean export of dc8b44b, `env -i` (runs/runs.rst) |
+| Coverage, all runs | 90% of lines and of branches | 99.18% lines, 98.78% branches, no exclusions | `signoff --only coverage`, same run |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 (90%) | `signoff --only mutants`, same run |
+| CI rehearsal | all steps pass | 4 passed, 0 failed, 77 minutes at 8 threads beside a flow run | clean export of cdc32a1, HOME unset (runs/runs.rst) |
 | Synthesized cells | about 48,000 planned (ceiling 96,000; synthesis may hold 1.5 times that) | 125,423 cells, 17,262 um2 | synthesis of run 05 |
 | Setup at SS after placement | WNS no worse than -47 ps | core_clk -23.5 ps; TX pins -108.5 ps against an ideal tx_fclk | run 05, runs/05_first_clock_tree.rst (placement by 73a4997's flow) |
-| Setup at SS after placement, current floorplan | WNS no worse than -47 ps | core_clk -46.8 ps; TX pins -93.9 ps against an ideal tx_fclk (run 10 on the earlier RTL: -48.4 ps, missed by 1.4 ps) | CI rehearsal of dc8b44b, 8 threads; run 10 |
+| Setup at SS after placement, current floorplan | WNS no worse than -47 ps | core_clk -4.2 ps; TX pins -103.0 ps against an ideal tx_fclk (missed); dc8b44b: core_clk -46.8 ps, TX pins -93.9 ps | CI rehearsal of cdc32a1, 8 threads; of dc8b44b |
 | Hold after placement, ideal clocks | no violation | +30.6 ps | run 05 |
 | Placed cells | about 48,000 | 129,292 besides 7,883 taps (missed, 2.7 times) | run 05 |
 | SLVT share | at most 25% of cells | 5.0% after placement | run 05 |
