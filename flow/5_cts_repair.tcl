@@ -22,12 +22,20 @@ set block       [ord::get_db_block]
 set known_insts [known_instances]
 estimate_parasitics -placement
 
-# ---------------------------------------------------------------- timing repair
-# Shift hold is repaired first: scan paths are disabled in func, and their
-# buffers add nothing there. Func setup and hold follow. Setup repair is
-# bounded in passes, because clock gate enables that the tree's skew
-# breaks cannot be repaired by sizing.
+# ---------------------------------------------------------------- slew and wire length
+# The tree stage moves a cloned gate and its copies to their branches,
+# and their shared enable net is not buffered again. In run 17 the bank 2
+# tail gate moved from x = 180 um to 431 um, and one buffer at 126 um drove
+# all seven copies, with 945 ps of slew and 313 ps of wire at their
+# enables.
 remove_port_clocks
+repair_design
+
+# ---------------------------------------------------------------- timing repair
+# Func setup is repaired first, in bounded passes, because clock gate
+# enables that the tree's skew breaks cannot be repaired by sizing. Shift
+# hold follows: scan paths are disabled in func, and their buffers add
+# nothing there. Func hold comes last.
 repair_timing -setup -setup_margin $cts_setup_margin -max_passes $cts_setup_passes \
   -max_utilization $cts_max_util
 read_sdc constraints/zlarin_rmt_shift.sdc
