@@ -66,9 +66,9 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 # ---------------------------------------------------------------- tie cells
 # Synthesis maps every constant bit to one tie cell of each kind. The low
-# tie's net reached 139 loads across the die, and the output buffers of the
-# constant ports behind it showed 516 ps of slew against a 320 ps limit
-# (run 17), so each load gets a tie cell of its own.
+# tie's net had 139 pins across the die, and the output buffers of the
+# constant ports behind it showed up to 516 ps of slew against a 320 ps
+# limit (run 17), so each load gets a tie cell of its own.
 foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
   set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
   repair_tie_fanout -separation 0 $library/$cell/$port

@@ -34,7 +34,10 @@ Run  Commit      Stage         WNS (ps)   TNS (ns)     Hold     Overflow  DRC   
 14   dc8b44b     placement     -46.8      -27.7 (b)    --       --        --     (54.6% util.)      runs.rst (below)
 15   d4b4344     clock tree    -136.1     -43.7        -20.2    --        --     143,255 inst.      15_scan_reorder.rst
 15   d4b4344     global route  -130.1     -12.3        --       17        --     --                 15_scan_reorder.rst
-17   cdc32a1     placement     -4.2       -3.1 (b)     --       --        --     (54.5% util.)      runs.rst (below)
+16   d4b4344     clock tree    -136.2     -43.7        -19.4    --        --     143,255 inst.      17_response_register.rst
+16   d4b4344     global route  --         --           --       12        --     --                 17_response_register.rst
+17   cdc32a1     placement     -4.2       -3.1 (b)     --       --        --     (54.5% util.)      17_response_register.rst
+17   cdc32a1     clock tree    -189.1     -12.1        -30.5    --        --     142,797 inst.      17_response_register.rst
 ===  ==========  ============  =========  ===========  =======  ========  =====  =================  ===================================
 
 Runs 01 and 02 were made on the working tree while the units were being
@@ -67,10 +70,13 @@ placement. Its clock tree row is after the tree repair, and its global
 route row after the repair on global-route parasitics, whose hold was
 repaired with 437 buffers but not reported again. It stopped when the
 machine was replaced, before detailed routing.
-Run 17 is ``make signoff`` at 8 threads on cdc32a1, which registers the
-B channel and takes the bank data selects from the skid count. Its
-placement is the CI rehearsal's (core_clk -4.2 ps; TX pins -103.0 ps
-against an ideal tx_fclk).
+Run 16 repeats run 15 on a new machine and was stopped by hand in its
+global route repair; its global route row is before that repair. Run 17
+is ``make signoff`` at 8 threads on cdc32a1, which registers the B channel
+and takes the bank data selects from the skid count. Its placement is the
+CI rehearsal's (core_clk -4.2 ps; TX pins -103.0 ps against an ideal
+tx_fclk), and its clock tree WNS is on the TX pins, with -187.5 ps the
+worst core_clk path.
 Run 12 is the first ``make signoff`` from a clean export. Its clock tree
 row is after setup and hold repair, and its hold is the functional SS
 figure (-212.6 ps at FF).
