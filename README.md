@@ -28,7 +28,11 @@ repair, most of it inserting 16,347 hold buffers, and was in its global
 route stage when it was stopped. Run 15 (d4b4344) reorders the scan chains leaf by leaf once the tree is
 built, which cut the tree's repair to 28 minutes and 3,525 hold buffers and
 its global route to 17 overflowing edges. It stopped in global route when
-the machine was replaced (runs/15_scan_reorder.rst).
+the machine was replaced (runs/15_scan_reorder.rst). Commit cdc32a1 registers
+the AXI B channel and takes the reorder banks' data selects from the skid
+count, which took the placed core_clk slack from -46.8 to -4.2 ps and the
+TNS after the tree from -43.7 to -12.1 ns (run 17,
+runs/17_response_register.rst). Run 17 did not reach detailed routing.
 No `make signoff` run has reached GDS and
 the whole sign-off run yet. The core_clk tree misses its insertion and
 skew limits (runs/09_trunk_tree.rst), and the block is about 2.7 times its
@@ -66,8 +70,8 @@ and the sign-off command judge it.
 | Utilization at floorplan | 53% | 53.0% | run 05 |
 | Outline at RTL freeze | 5:1, long edges to the neighbours, 53% | core 562.95 x 112.59 um, die 567.27 x 116.91 um | run 05, doc/plan.rst section 8 |
 | core_clk insertion and skew | 350 ps and 80 ps | 509.8 ps and 128.8 ps at SS by checks/core_clock.tcl on run 05's placement, 577.2 ps and 185.5 ps on the current one (missed); 526.8 ps latest sink and 136.9 ps spread with the wide gates cloned, from the stage's own report (missed) | runs 09, 11 and 13, trunk tree before repair, estimated parasitics |
-| Setup after the tree, bounded repair | no violation | -136.1 ps at SS after setup and hold repair, -130.1 ps after repair at global route (missed); -180.0 ps in run 12 before the scan reorder | run 15, runs/15_scan_reorder.rst; run 12 |
-| Hold after the tree and hold repair | no violation | -20.2 ps at SS after the tree, estimated (missed); FF figure -180.9 ps is on the TX pins, where the flow mixes corners; run 12 before the reorder: -55.4 ps at SS | run 15; run 12 |
+| Setup after the tree, bounded repair | no violation | cdc32a1: -189.1 ps on the TX pins and -187.5 ps core_clk at SS, TNS -12.1 ns, after setup and hold repair (missed); d4b4344: -136.1 ps, TNS -43.7 ns, and -130.1 ps after repair at global route | run 17, runs/17_response_register.rst; run 15 |
+| Hold after the tree and hold repair | no violation | cdc32a1: -30.5 ps at SS, estimated (missed); d4b4344: -20.2 ps; the FF figures (-190.5 and -180.9 ps) are on the TX pins, where the flow mixes corners | run 17; run 15 |
 | RX capture spread per lane | 150 ps | 53.3 and 48.0 ps at SS, 34.8 and 39.5 ps at FF | checks/rx_skew.tcl on run 09's tree, estimated |
 | rx_fclk insertion | 350 ps | 218.1 and 220.0 ps at SS, 144.3 and 149.1 ps at FF | same run |
 | TX pin window | within 120 ps of tx_fclk | -77.5 to -11.6 ps at SS, -36.3 to -6.6 ps at FF | checks/tx_window.tcl on run 09's tree, estimated |
