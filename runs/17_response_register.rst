@@ -71,9 +71,13 @@ instances                              143,255          142,797
 =====================================  ===============  ===============
 
 The worst setup path of run 17 after the tree is on the TX pins (tx_valid),
-where the flow's timing is known to be off. The worst core_clk paths now
-end at the enables of the bank 2 tail gate and its six copies (-187.5 ps
-and less), and only 59 endpoints fail after the setup passes.
+where the flow's timing is known to be off. A probe that read the repaired
+tree database with the SS libraries alone, as the sign-off command times
+one corner at a time, gave the TX pins +50.6 ps of setup slack (tx_valid)
+and a worst slack of -187.5 ps with a TNS of -6.4 ns. The worst core_clk
+paths end at the enables of the bank 2 tail gate and its six copies
+(-187.5 to -159.0 ps), and the tree repair's setup passes left 59 failing
+endpoints.
 
 4. Bank 2 tail gate enables
 ===========================

@@ -70,7 +70,7 @@ and the sign-off command judge it.
 | Utilization at floorplan | 53% | 53.0% | run 05 |
 | Outline at RTL freeze | 5:1, long edges to the neighbours, 53% | core 562.95 x 112.59 um, die 567.27 x 116.91 um | run 05, doc/plan.rst section 8 |
 | core_clk insertion and skew | 350 ps and 80 ps | 509.8 ps and 128.8 ps at SS by checks/core_clock.tcl on run 05's placement, 577.2 ps and 185.5 ps on the current one (missed); 526.8 ps latest sink and 136.9 ps spread with the wide gates cloned, from the stage's own report (missed) | runs 09, 11 and 13, trunk tree before repair, estimated parasitics |
-| Setup after the tree, bounded repair | no violation | cdc32a1: -189.1 ps on the TX pins and -187.5 ps core_clk at SS, TNS -12.1 ns, after setup and hold repair (missed); d4b4344: -136.1 ps, TNS -43.7 ns, and -130.1 ps after repair at global route | run 17, runs/17_response_register.rst; run 15 |
+| Setup after the tree, bounded repair | no violation | cdc32a1: -187.5 ps core_clk at SS, TNS -12.1 ns, after setup and hold repair (missed); the TX pins give -189.1 ps in the flow's two-corner session and +50.6 ps with SS alone loaded; d4b4344: -136.1 ps, TNS -43.7 ns, and -130.1 ps after repair at global route | run 17, runs/17_response_register.rst; run 15 |
 | Hold after the tree and hold repair | no violation | cdc32a1: -30.5 ps at SS, estimated (missed); d4b4344: -20.2 ps; the FF figures (-190.5 and -180.9 ps) are on the TX pins, where the flow mixes corners | run 17; run 15 |
 | RX capture spread per lane | 150 ps | 53.3 and 48.0 ps at SS, 34.8 and 39.5 ps at FF | checks/rx_skew.tcl on run 09's tree, estimated |
 | rx_fclk insertion | 350 ps | 218.1 and 220.0 ps at SS, 144.3 and 149.1 ps at FF | same run |
