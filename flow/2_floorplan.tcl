@@ -69,9 +69,16 @@ source $platform_dir/openRoad/make_tracks.tcl
 # tie's net had 139 pins across the die, and the output buffers of the
 # constant ports behind it showed up to 516 ps of slew against a 320 ps
 # limit (run 17), so each load gets a tie cell of its own.
+# The new cells are left unplaced for the placer: placed beside loads that
+# have no place yet, they sat off the rows and failed the supply check.
 foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
   set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
   repair_tie_fanout -separation 0 $library/$cell/$port
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] in {TIELOx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L}} {
+    $inst setPlacementStatus NONE
+  }
 }
 
 # ---------------------------------------------------------------- macro lookup
