@@ -111,7 +111,11 @@ such as the buffers of tx_data[55] and axi_awlen[4]. Their inputs share
 the one low tie cell that synthesis maps every constant bit to, whose net
 has 139 pins across the die. Commit 2bc5590 gives each constant load its own
 tie cell at the floorplan (146 low and 131 high in a trial of the
-floorplan stage, with the same fence contents as before).
+floorplan stage, with the same fence contents as before). Its CI rehearsal
+stopped in the power grid stage with PSM-0069, because the tie cells of
+the macros' constant pins had been placed beside macros that had no place
+yet, off the rows. Commit 4081db9 leaves the new tie cells unplaced for
+the placer, and the floorplan and power grid stages then pass.
 
 6. Not run
 ==========

@@ -106,4 +106,7 @@ cdc32a1     8        4 passed     77 minutes beside a flow run, with HOME unset 
                                   98.78% branches, 27 of 30 and 18 of 20 mutants; core_clk
                                   -4.2 ps and TX pins -103.0 ps after placement, 54.5%
                                   utilization
+2bc5590     8        1 passed,    the power grid stage stopped with PSM-0069: the tie cells
+                     3 failed     of the macros' constant pins were placed off the rows; the
+                                  function checks passed (27 of 30 and 18 of 20 mutants)
 ==========  =======  ===========  ============================================================
