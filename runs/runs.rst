@@ -38,6 +38,7 @@ Run  Commit      Stage         WNS (ps)   TNS (ns)     Hold     Overflow  DRC   
 16   d4b4344     global route  --         --           --       12        --     --                 17_response_register.rst
 17   cdc32a1     placement     -4.2       -3.1 (b)     --       --        --     (54.5% util.)      17_response_register.rst
 17   cdc32a1     clock tree    -189.1     -12.1        -30.5    --        --     142,797 inst.      17_response_register.rst
+17   cdc32a1     global route  --         --           --       1         --     --                 17_response_register.rst
 ===  ==========  ============  =========  ===========  =======  ========  =====  =================  ===================================
 
 Runs 01 and 02 were made on the working tree while the units were being
@@ -76,7 +77,8 @@ is ``make signoff`` at 8 threads on cdc32a1, which registers the B channel
 and takes the bank data selects from the skid count. Its placement is the
 CI rehearsal's (core_clk -4.2 ps; TX pins -103.0 ps against an ideal
 tx_fclk), and its clock tree WNS is on the TX pins, with -187.5 ps the
-worst core_clk path.
+worst core_clk path. Its global route row is before the repair at global
+route, which had not ended when the run was stopped.
 Run 12 is the first ``make signoff`` from a clean export. Its clock tree
 row is after setup and hold repair, and its hold is the functional SS
 figure (-212.6 ps at FF).
