@@ -117,7 +117,24 @@ the macros' constant pins had been placed beside macros that had no place
 yet, off the rows. Commit 4081db9 leaves the new tie cells unplaced for
 the placer, and the floorplan and power grid stages then pass.
 
-6. Not run
+6. Global route
+===============
+
+Global routing of run 17's repaired tree converged in 15 iterations with
+one overflowing edge, on M6 (run 16: 12, run 15: 17), and 1,774,879 um of
+wire.
+
+=======  ======  ======  ======  ======  ======  ======
+Layer    M2      M3      M4      M5      M6      M7
+=======  ======  ======  ======  ======  ======  ======
+usage    44.6%   37.3%   44.3%   15.5%   37.1%   2.2%
+overflow 0       0       0       0       1       0
+=======  ======  ======  ======  ======  ======  ======
+
+Because one edge overflowed, the repair that follows used placement
+parasitics (FLW-0156).
+
+7. Not run
 ==========
 
 Runs 16 and 17 were stopped when the session ended or, for run 16, by
