@@ -77,7 +77,7 @@ and the sign-off command judge it.
 | TX pin window | within 120 ps of tx_fclk | -77.5 to -11.6 ps at SS, -36.3 to -6.6 ps at FF | checks/tx_window.tcl on run 09's tree, estimated |
 | tx_fclk insertion | 420 ps | 691.0 ps at SS, 477.7 ps at FF (missed) | same run |
 | Setup and hold at SS and FF, both modes, routed | no violation | not measured | |
-| Global route overflow of the placed floorplan | none | 17 edges after the tree and its repair (missed; 3,546 in run 12); the placed floorplan alone: 0 after 20 iterations | run 15; run 07, runs/07_route_adjustment.rst |
+| Global route overflow of the placed floorplan | none | 1 edge (M6) after the tree and its repair (missed; 17 in run 15, 3,546 in run 12); the placed floorplan alone: 0 after 20 iterations | run 17; run 15; run 07, runs/07_route_adjustment.rst |
 | Static IR drop per rail | 3% | not measured | |
 | Routing layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7, supply M8 and M9 | checks/floorplan_check.tcl on run 05 |
 | Floorplan and scan targets | utilization, keep-outs, pin sides, macro orientation, chains | all pass; 8 chains of 4899, 4898, 4899, 4898, 4898, 1528, 1528, 159 flops | checks/floorplan_check.tcl on run 05 |
