@@ -132,15 +132,19 @@ overflow 0       0       0       0       1       0
 =======  ======  ======  ======  ======  ======  ======
 
 Because one edge overflowed, the repair that follows used placement
-parasitics (FLW-0156).
+parasitics (FLW-0156). Its repair_design buffered 17 nets with 32 buffers,
+and setup repair started from -128.3 ps over 1,027 endpoints, the worst at
+the enable of a completion queue entry's clock gate
+(u_commit.u_responses.g_entry[15].u_gate). Run 17 was stopped by hand in
+that repair, so that the CI rehearsal of the floorplan change
+could finish before the end of the session.
 
 7. Not run
 ==========
 
-Runs 16 and 17 were stopped when the session ended or, for run 16, by
-hand. Detailed routing, the ECO, the final stage, the GDS, the views, the
-project's own checks and the sign-off command did not run on either. A
-shakeout copy of run 16's tree database with the repairs removed from the
-stage scripts was started to exercise the later stages and stopped in
-global route, before detailed routing, so those stages have still never
-run on this design.
+Runs 16 and 17 were stopped by hand. Detailed routing, the ECO, the
+final stage, the GDS, the views, the project's own checks and the sign-off
+command did not run on either. A shakeout copy of run 16's tree database,
+with the repairs removed from the stage scripts, was started to exercise
+the later stages and was stopped in global route, before detailed
+routing, so those stages have still never run on this design.
