@@ -111,4 +111,7 @@ cdc32a1     8        4 passed     77 minutes beside a flow run, with HOME unset 
 2bc5590     8        1 passed,    the power grid stage stopped with PSM-0069: the tie cells
                      3 failed     of the macros' constant pins were placed off the rows; the
                                   function checks passed (27 of 30 and 18 of 20 mutants)
+4081db9     8        4 passed     77 minutes beside a flow run until its last 30 minutes;
+                                  tie cells at the floorplan; core_clk +6.7 ps and TX pins
+                                  -136.1 ps after placement, TNS -3.0 ns, 54.5% utilization
 ==========  =======  ===========  ============================================================
