@@ -481,39 +481,48 @@ near 260 ps, with the TX leaf no later than the mean.
 
 The clock tree stage (flow/5_cts.tcl) builds this structure as follows.
 
-1. A clock gate with more than 40 registers is cloned, one copy for each
-   group of about 40 registers, split by location. A wide branch needs a
-   deep tree below its gate, so the gate's clock must arrive that much
-   earlier than the registers' clock, and its enable loses the difference.
-   The copies share the enable and the test enable.
+1. A clock gate with more than 40 registers, or whose registers span more
+   than 50 um (half perimeter), is cloned, one copy for each group, split by
+   location. A wide branch needs a deep tree below its gate, so the gate's
+   clock must arrive that much earlier than the registers' clock, and its
+   enable loses the difference. The copies share the enable and the test
+   enable.
 2. Every core_clk sink is taken off the pin net. The clock gates are moved
    to the median position of their registers, because the placer leaves a
    gate beside its enable logic, up to 300 um from its branch.
-3. A binary trunk of BUFx24 SLVT buffers runs at mid height from the core's
-   centre, four levels deep, with a repeater halfway along each arm longer
-   than 100 um. Every one of its 16 tap nets lies at the same wire length
-   and buffer depth from the pin, and each serves one column of the core,
-   35.2 um wide.
-4. Each register joins the tap of its column, and the OpenROAD tree builder
-   builds the 16 tap trees, the gated branches and the rx_fclk and ring_clk
-   trees in one call.
+3. A binary trunk of BUFx16f SLVT buffers runs at mid height from the
+   core's centre, four levels deep, with a repeater halfway along each arm
+   longer than 100 um. Its last level drives two tap nets for each of the
+   16 columns of the core (35.2 um wide), one for the rows below the trunk
+   and one for those above, all at the same wire length and buffer depth
+   from the pin.
+4. Each clock gate takes the SLVT ICGx1 and drives its registers through
+   one BUFx16f placed beside it. Each register outside a gated branch
+   joins the tap net of its column and half, and the OpenROAD tree builder
+   builds the 32 tap trees and the rx_fclk and ring_clk trees in one call.
 5. Every macro clock pin gets a buffer of its own, clock gates within 25 um
    of each other share one, and the divider and the TX registers share
    tx_leaf_buffer. Each of these buffers is then fed from the trunk or tap
-   tree net that brings its sinks nearest to the mean register arrival, less
-   an early offset of 30 ps for the macros and 10 ps for the TX leaf. A tap
-   tree more than 12 ps ahead of the mean gets one more trunk buffer.
+   tree net that brings its sinks nearest to the mean register arrival,
+   less an early offset of 30 ps for the macros and 10 ps for the TX leaf,
+   and the TX leaf no later than 280 ps. A feed's wire is weighed against
+   the registers of the tap tree that it loads. A tap tree more than 12 ps
+   ahead of the mean gets one more trunk buffer.
 
-The stage times the tree with the platform's clock wire estimate, which
-the layout checks use, and writes the arrival of every tap tree, gated
-branch, the macros and the TX leaf to 5_cts_taps.rpt. On the placed
-database of the CI rehearsal, with estimated parasitics, this tree gives
-509.8 ps of insertion and 128.8 ps of skew at SS, against 572.1 ps and
-213.2 ps for the tree builder alone (run 09), so both limits are still
-missed. The far ends of the 563 um core lie about 420 um of wire from the
-pin, and the two widest gated branches (the bank 3 head gate and the
-aligner's gate, 256 and 349 registers over up to 172 um) spread by about
-90 ps each. Section 13 lists the departures with their reasons.
+The stage times the tree with clock wires estimated on M5 (19 ohm/um), as
+the repair stage does, because the tree is routed on M4 to M7. It writes
+the arrival at each trunk level, tap tree, gated branch, the macros and the
+TX leaf to 5_cts_taps.rpt. On run 18's placement this tree gives register
+arrivals of 299.0 to 351.1 ps (mean 336.2 ps), macros at 296.1 to
+319.1 ps, gated registers no later than 360.3 ps and the TX leaf at
+280.1 ps, all at SS before repair with estimated parasitics. The earlier
+tree, with BUFx24 trunk buffers, one tap net a column and a tree below
+each gate, gave 400.7 to 553.1 ps on the platform's 51 ohm/um estimate, and
+the new tree gives 364 to 456 ps on that estimate (runs/18_detailed_route.rst,
+section 4). Insertion is about 10 ps over the limit and the spread from the
+TX leaf to the latest register is 81.7 ps, so both limits are still missed
+before routing. The far ends of the 563 um core lie about 420 um of wire
+from the pin. Section 13 lists the departures with their reasons.
 
 10. Power grid
 ==============
@@ -599,9 +608,9 @@ every four stripe pairs after pdngen        fourth pair on one grid from the cor
 tx_fclk is removed during global placement  the timing-driven placer stops inside OpenSTA with
                                             a clock on an output port; the constraints are
                                             read again after it
-the TX leaf arrives with the mean register  an earlier leaf would push the skew further over
-arrival, not before it, and the core_clk    its limit; the far ends of the core lie about
-tree is near 455 ps of mean insertion       420 um of wire from the pin (section 9)
+the core_clk tree is near 336 ps of mean   the far ends of the core lie about 420 um of
+insertion, not 260 ps, and the TX leaf is   wire from the pin (section 9); the leaf is held
+held at 280 ps, 56 ps ahead of the mean     early for the tx_fclk insertion limit
 the router gets lower layer adjustments     only M6 runs east-west over a macro, and the
 than the placer (M4 0.15, M6 and M7 0.10)   placer needs the higher values to spread the
                                             buses (run 07)

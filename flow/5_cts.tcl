@@ -10,12 +10,13 @@ read_db $results_dir/4_place.odb
 read_corners
 read_sdc $sdc_func
 
-# Clock wires keep the platform's estimate (51 ohm/um), the one that the
-# layout checks use. Tap trees built on the M5 estimate spread up to 15 ps
-# wider in the checks.
+# Clock wires are estimated on M5 (19 ohm/um), as in the repair stage. The
+# tree is routed on M4 to M7 and checked on its extracted wires, and the
+# platform's 51 ohm/um put about 75 ps more on the trunk alone.
 source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_res
 set_layer_rc -layer M9 -resistance $m9_res
+set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
@@ -81,6 +82,34 @@ proc split_sinks { sinks count } {
                  [split_sinks [lrange $sorted $cut end] [expr {$count - $first}]]]
 }
 
+# One buffer drives each branch, so a group whose registers span more than
+# gate_branch_um (half perimeter) is halved again. Over 80 um, a branch
+# spread its own arrivals by more than 20 ps.
+proc span { sinks } {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [center [[$iterm getInst] getBBox]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+              + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc split_wide { groups } {
+  global gate_branch_um
+  set result {}
+  foreach group $groups {
+    if {[llength $group] > 1 && [span $group] > $gate_branch_um} {
+      lappend result {*}[split_wide [split_sinks $group 2]]
+    } else {
+      lappend result $group
+    }
+  }
+  return $result
+}
+
 set wide_gates 0
 set gate_copies 0
 foreach iterm [$core_net getITerms] {
@@ -94,10 +123,10 @@ foreach iterm [$core_net getITerms] {
     set load
   }]
   set count [expr {int(ceil([llength $loads] / double($gate_branch_sinks)))}]
-  if {$count < 2} {
+  set groups [split_wide [split_sinks $loads $count]]
+  if {[llength $groups] < 2} {
     continue
   }
-  set groups [split_sinks $loads $count]
   set index 0
   foreach group [lrange $groups 1 end] {
     incr index
@@ -154,7 +183,6 @@ puts [format "core_clk sinks: %d registers, %d TX registers, %d clock gates, %d 
 # logic, up to 300 um from its registers. Each gate is moved to the median of
 # its registers, which keeps its branch short and lets the enable take the
 # distance as data.
-set gated_nets  {}
 set gated_sinks [dict create]
 foreach iterm $gate_pins {
   set gate [$iterm getInst]
@@ -171,21 +199,21 @@ foreach iterm $gate_pins {
   }
   $gate setLocation [expr {round([median $xs] * $dbu)}] [expr {round([median $ys] * $dbu)}]
   $gate setPlacementStatus PLACED
-  lappend gated_nets [$net getName]
 }
 
 # ---------------------------------------------------------------- trunk
 # A binary trunk at mid height, so that every tap sits the same wire length
 # and buffer depth from the pin. Each node has one buffer for each arm, and
 # arms longer than trunk_repeat_um get a repeater halfway. The last level
-# drives the tap nets, one for each column of the core. Nodes that fall on
-# a macro are moved to the free column beside it.
-set core       [$block getCoreArea]
-set core_left  [expr {[$core xMin] / double($dbu)}]
-set core_width [expr {[$core dx] / double($dbu)}]
-set trunk_y    [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
-set tap_count  [expr {1 << $trunk_levels}]
-set tap_width  [expr {$core_width / $tap_count}]
+# drives the tap nets, two for each column of the core, one for the rows
+# below the trunk and one for those above. Nodes that fall on a macro are
+# moved to the free column beside it.
+set core         [$block getCoreArea]
+set core_left    [expr {[$core xMin] / double($dbu)}]
+set core_width   [expr {[$core dx] / double($dbu)}]
+set trunk_y      [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+set column_count [expr {1 << $trunk_levels}]
+set column_width [expr {$core_width / $column_count}]
 
 set macro_boxes {}
 foreach inst [$block getInsts] {
@@ -227,13 +255,16 @@ proc place_clock_buffer { master name net_name x y input } {
 set taps {}
 proc build_trunk { input x half level } {
   global trunk_levels trunk_buffer trunk_repeat_um trunk_y taps
-  if {$level == $trunk_levels} {
-    lappend taps $input
-    return
-  }
   set arm [expr {$half / 2.0}]
   foreach side {-1 1} name {west east} {
     set buffer core_trunk_${level}_[expr {int($x)}]_$name
+    if {$level == $trunk_levels - 1} {
+      foreach row {south north} {
+        lappend taps [place_clock_buffer $trunk_buffer ${buffer}_$row ${buffer}_${row}_clk \
+          [clear_of_macros $x $trunk_y] $trunk_y $input]
+      }
+      continue
+    }
     set net [place_clock_buffer $trunk_buffer $buffer ${buffer}_clk [clear_of_macros $x $trunk_y] $trunk_y $input]
     if {$arm > $trunk_repeat_um} {
       set middle [expr {$x + $side * $arm / 2}]
@@ -244,24 +275,45 @@ proc build_trunk { input x half level } {
   }
 }
 build_trunk $core_net [expr {$core_left + $core_width / 2}] [expr {$core_width / 2}] 0
-puts "Trunk: $trunk_levels levels, [llength $taps] taps every [format %.1f $tap_width] um at y [format %.1f $trunk_y]"
+puts "Trunk: $trunk_levels levels, [llength $taps] taps, two to each [format %.1f $column_width] um column, at y [format %.1f $trunk_y]"
 
-proc tap_of { x } {
-  global core_left tap_width tap_count taps
-  set index [expr {int(($x - $core_left) / $tap_width)}]
-  return [lindex $taps [expr {max(0, min($tap_count - 1, $index))}]]
+# ---------------------------------------------------------------- gated branches
+# Each gate drives its registers through one buffer beside it, where the
+# tree builder put a root and a level of its own, and the gate takes its
+# SLVT cell. A branch then has the depth of a tap tree below its tap. The
+# gate keeps its x1 drive, the only one that the shift simulation models.
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+foreach iterm $gate_pins {
+  set gate [$iterm getInst]
+  $gate swapMaster $gate_master
+  set net [[$gate findITerm GCLK] getNet]
+  set loads [lmap load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set load
+  }]
+  lassign [center [$gate getBBox]] x y
+  set leaf [place_clock_buffer $gate_leaf_buffer [$gate getName]_leaf [$net getName]_leaf $x $y $net]
+  foreach load $loads {
+    $load disconnect
+    $load connect $leaf
+  }
+}
+
+proc tap_of { x y } {
+  global core_left column_width column_count trunk_y taps
+  set column [expr {max(0, min($column_count - 1, int(($x - $core_left) / $column_width)))}]
+  return [lindex $taps [expr {2 * $column + ($y >= $trunk_y)}]]
 }
 
 # ---------------------------------------------------------------- tap trees
 # Each register goes to the tap of its column. The tree builder then builds
-# the tap trees and the gated branches, with no balancing between them, and
-# the lane and ring trees.
+# the tap trees, and the lane and ring trees.
 foreach iterm $register_pins {
-  $iterm connect [tap_of [lindex [center [[$iterm getInst] getBBox]] 0]]
+  $iterm connect [tap_of {*}[center [[$iterm getInst] getBBox]]]
 }
 set tap_names [lmap net $taps {$net getName}]
 clock_tree_synthesis \
-  -clk_nets                      [join [concat $pin_nets $tap_names $gated_nets]] \
+  -clk_nets                      [join [concat $pin_nets $tap_names]] \
   -root_buf                      $cts_root_buffer \
   -buf_list                      $cts_buffers \
   -sink_clustering_enable \
@@ -308,9 +360,9 @@ set taps_timed {}
 set index 0
 foreach iterm $macro_pins {
   lassign [center [$iterm getBBox]] x y
-  set net [place_clock_buffer $macro_tap_buffer macro_tap_$index macro_tap_${index}_clk $x $y [tap_of $x]]
+  set net [place_clock_buffer $macro_tap_buffer macro_tap_$index macro_tap_${index}_clk $x $y [tap_of $x $y]]
   $iterm connect $net
-  lappend taps_timed [list macro_tap_$index [list [$iterm getName]] $macro_early]
+  lappend taps_timed [list macro_tap_$index [list [$iterm getName]] $macro_early ""]
   incr index
 }
 
@@ -345,11 +397,12 @@ foreach group $groups {
     lappend sinks {*}[dict get $gated_sinks [[$iterm getInst] getName]]
   }
   set x [median $xs]
-  set net [place_clock_buffer $gate_tap_buffer gate_tap_$index gate_tap_${index}_clk $x [median $ys] [tap_of $x]]
+  set y [median $ys]
+  set net [place_clock_buffer $gate_tap_buffer gate_tap_$index gate_tap_${index}_clk $x $y [tap_of $x $y]]
   foreach iterm $members {
     $iterm connect $net
   }
-  lappend taps_timed [list gate_tap_$index $sinks 0]
+  lappend taps_timed [list gate_tap_$index $sinks 0 ""]
   incr index
 }
 puts "Clock gates: [llength $gate_pins] on [llength $groups] gate taps"
@@ -362,11 +415,12 @@ foreach iterm $tx_pins {
   lappend ys $y
 }
 set tx_x [median $xs]
-set tx_net [place_clock_buffer $tx_leaf_buffer tx_leaf_buffer tx_leaf_clk $tx_x [median $ys] [tap_of $tx_x]]
+set tx_y [median $ys]
+set tx_net [place_clock_buffer $tx_leaf_buffer tx_leaf_buffer tx_leaf_clk $tx_x $tx_y [tap_of $tx_x $tx_y]]
 foreach iterm $tx_pins {
   $iterm connect $tx_net
 }
-lappend taps_timed [list tx_leaf_buffer [lmap iterm $tx_pins {$iterm getName}] $tx_leaf_early]
+lappend taps_timed [list tx_leaf_buffer [lmap iterm $tx_pins {$iterm getName}] $tx_leaf_early $tx_leaf_latest]
 
 # ---------------------------------------------------------------- timed taps
 # Each tap buffer is fed from the trunk or tap tree net that brings its
@@ -391,7 +445,7 @@ proc mean_arrival { pin_names } {
 set register_names [lmap iterm $register_pins {$iterm getName}]
 set tap_sinks [dict create]
 foreach iterm $register_pins {
-  dict lappend tap_sinks [tap_of [lindex [center [[$iterm getInst] getBBox]] 0]] [$iterm getName]
+  dict lappend tap_sinks [tap_of {*}[center [[$iterm getInst] getBBox]]] [$iterm getName]
 }
 set target [mean_arrival $register_names]
 puts [format "Tap trees: mean register arrival %.1f ps" $target]
@@ -412,11 +466,12 @@ if {$padded} {
 }
 
 # The feed that brings a tap's sinks nearest to the mean register arrival,
-# less the tap's early offset. Each tap already taken by a net counts as a
-# little more delay on it. A tap within tap_tolerance of its aim is left.
+# less the tap's early offset, and no later than its latest arrival where
+# it has one. Each tap's wire counts as a little more delay on its net. A
+# tap within tap_tolerance of its aim is left.
 proc feed_taps { } {
   global block feeds taps_timed target tap_tolerance
-  global feed_reach feed_wire_rc feed_wire_delay feed_load_delay
+  global feed_reach feed_wire_rc feed_wire_delay feed_load_delay feed_wire_cost
   set feed_times [dict create]
   foreach net $feeds {
     set driver [$net getFirstOutput]
@@ -425,10 +480,14 @@ proc feed_taps { } {
   }
   set choices {}
   foreach tap $taps_timed {
-    lassign $tap name sinks early
+    lassign $tap name sinks early latest
     set buffer [$block findInst $name]
     set input  [$buffer findITerm A]
-    set error  [expr {[mean_arrival $sinks] - $target + $early}]
+    set aim    [expr {$target - $early}]
+    if {$latest ne ""} {
+      set aim [expr {min($aim, $latest)}]
+    }
+    set error  [expr {[mean_arrival $sinks] - $aim}]
     if {abs($error) <= $tap_tolerance} {
       continue
     }
@@ -440,7 +499,7 @@ proc feed_taps { } {
       lassign $feed feed_x feed_y time
       set distance [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
       set wire [expr {$feed_wire_rc * $distance * $distance + $feed_wire_delay * $distance}]
-      set cost [expr {abs($time + $wire - $wanted) + 0.05 * $distance}]
+      set cost [expr {abs($time + $wire - $wanted) + $feed_wire_cost * $distance}]
       if {$distance <= $feed_reach && $cost < $best_cost} {
         set best_cost $cost
         set best $net
@@ -454,7 +513,8 @@ proc feed_taps { } {
     lassign [dict get $feed_times $best] feed_x feed_y time
     lappend choices [format "%-16s off %+6.1f ps, wanted %6.1f ps, fed by %-44s at %6.1f ps, %5.1f um" \
       $name $error $wanted [$best getName] $time [expr {abs($feed_x - $x) + abs($feed_y - $y)}]]
-    dict set feed_times $best [list $feed_x $feed_y [expr {$time + $feed_load_delay}]]
+    set distance [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
+    dict set feed_times $best [list $feed_x $feed_y [expr {$time + $feed_load_delay * $distance}]]
   }
   puts [join $choices \n]
 }
@@ -499,8 +559,17 @@ proc report_group { channel name pin_names } {
   puts $channel [format "%-64s %6d %8.1f %8.1f %8.1f" $name [llength $times] \
     [lindex $times 0] [expr {$sum / [llength $times]}] [lindex $times end]]
 }
+set trunk_pins [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^core_trunk_(\d+)_\d+_(?:west|east)(_repeater)?(?:_south|_north)?$} [$inst getName] -> level repeater]} {
+    dict lappend trunk_pins "trunk level $level[string map {_ { }} $repeater] outputs" [$inst getName]/Y
+  }
+}
 set report [open $reports_dir/5_cts_taps.rpt w]
 puts $report [format "%-64s %6s %8s %8s %8s" group sinks min mean max]
+foreach name [lsort [dict keys $trunk_pins]] {
+  report_group $report $name [dict get $trunk_pins $name]
+}
 foreach net $taps {
   if {[dict exists $tap_sinks $net]} {
     report_group $report [$net getName] [dict get $tap_sinks $net]

@@ -139,19 +139,23 @@ set place_repair_tns   100
 set place_max_util     70
 
 # ---------------------------------------------------------------- clock tree
-# The repair stage estimates clock wires on M5 (19 ohm/um against the
-# platform's 51). The tree stage keeps the platform's estimate, which the
-# layout checks use. SLVT buffers throughout.
+# Both clock tree stages estimate clock wires on M5 (19 ohm/um against the
+# platform's 51), since the tree is routed on M4 to M7. SLVT buffers
+# throughout.
 set clock_wire_layer   M5
 set cts_root_buffer    BUFx24_ASAP7_75t_SL
 set cts_buffers        {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set cts_cluster_size   20
 set cts_cluster_um     30
 set cts_buffer_um      80
-# core_clk trunk: 2^levels tap nets at mid height, with a repeater halfway
-# along arms longer than trunk_repeat_um (um)
+# core_clk trunk: 2^levels columns at mid height, each with a tap net for
+# the rows below the trunk and one for those above, and a repeater halfway
+# along arms longer than trunk_repeat_um (um). Three levels saved a trunk
+# stage, but the tap trees over 70 by 56 um took it back and spread 35 ps.
+# A trunk arm loads its buffer with 15 to 40 fF, where BUFx16f is 3 to
+# 4 ps faster than BUFx24 at the same input capacitance.
 set trunk_levels       4
-set trunk_buffer       BUFx24_ASAP7_75t_SL
+set trunk_buffer       BUFx16f_ASAP7_75t_SL
 set trunk_repeat_um    100
 # A tap tree whose mean arrival is this far ahead of the mean gets a pad
 # buffer (ps).
@@ -160,22 +164,34 @@ set tap_pad_threshold  12
 set macro_tap_buffer   BUFx8_ASAP7_75t_SL
 set gate_tap_buffer    BUFx12f_ASAP7_75t_SL
 set gate_group_um      25
-# A gate with more registers than this is cloned, one copy for each group.
-set gate_branch_sinks   40
+# A gate with more registers than gate_branch_sinks, or whose registers
+# span more than gate_branch_um, is cloned, one copy for each group. Each
+# gate then drives its registers through one buffer.
+set gate_branch_sinks  40
+set gate_branch_um     50
+set clock_gate_cell    ICGx1_ASAP7_75t_SL
+set gate_leaf_buffer   BUFx16f_ASAP7_75t_SL
 set tx_leaf_buffer     BUFx12f_ASAP7_75t_SL
 # Arrival ahead of the mean register arrival (ps). The macros' 30 ps
 # covers most of their 50 ps input hold with the launch clock-to-output.
+# The TX leaf also arrives by tx_leaf_latest. tx_fclk adds about 130 ps
+# of clock-to-output and buffer to the leaf and must stay within 420 ps,
+# and 10 ps are kept for routing.
 set macro_early        30
 set tx_leaf_early      10
+set tx_leaf_latest     280
 # Each tap is fed from a trunk or tap tree net within feed_reach (um). Its
 # wire counts as feed_wire_rc * d^2 + feed_wire_delay * d (ps), from the
-# platform's clock wire estimate, and every tap already on the net as
-# feed_load_delay (ps). A tap within tap_tolerance (ps) of its aim is left
-# as it is.
-set feed_reach         70
-set feed_wire_rc       3.7e-3
-set feed_wire_delay    0.09
-set feed_load_delay    2
+# M5 clock wire estimate, and adds feed_load_delay (ps/um) to its net. A
+# tap's wire also delays every register on the feed's own tap tree, so
+# the choice weighs it at feed_wire_cost (ps/um): three macro taps with
+# 195 um of wire on one tap net put 12 to 15 ps on its 632 registers.
+# A tap within tap_tolerance (ps) of its aim is left as it is.
+set feed_reach         100
+set feed_wire_rc       1.7e-3
+set feed_wire_delay    0.05
+set feed_load_delay    0.07
+set feed_wire_cost     0.2
 set tap_tolerance      12
 # Hold is repaired 15 ps past zero at both corners, for routing's change.
 set cts_hold_margin    15
