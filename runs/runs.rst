@@ -39,6 +39,9 @@ Run  Commit      Stage         WNS (ps)   TNS (ns)     Hold     Overflow  DRC   
 17   cdc32a1     placement     -4.2       -3.1 (b)     --       --        --     (54.5% util.)      17_response_register.rst
 17   cdc32a1     clock tree    -189.1     -12.1        -30.5    --        --     142,797 inst.      17_response_register.rst
 17   cdc32a1     global route  --         --           --       1         --     --                 17_response_register.rst
+18   3642ebc     clock tree    -95.4      -9.5         -22.4    --        --     143,226 inst.      18_detailed_route.rst
+18   3642ebc     global route  -70.8      --           --       2         --     143,822 inst.      18_detailed_route.rst
+18   3642ebc     detailed rt.  --         --           --       --        56,796 --                 18_detailed_route.rst
 ===  ==========  ============  =========  ===========  =======  ========  =====  =================  ===================================
 
 Runs 01 and 02 were made on the working tree while the units were being
@@ -79,6 +82,13 @@ CI rehearsal's (core_clk -4.2 ps; TX pins -103.0 ps against an ideal
 tx_fclk), and its clock tree WNS is on the TX pins, with -187.5 ps the
 worst core_clk path. Its global route row is before the repair at global
 route, which had not ended when the run was stopped.
+Run 18 is ``make signoff`` at 8 threads on 3642ebc with the CI rehearsal
+of 4081db9's placement (the same inputs). Its clock tree and global route
+WNS are the worst core_clk paths at SS; the TX pins are left out, because
+the flow's two-corner session misjudges them. Its global route row is after
+the repair at global route, on placement parasitics. Its detailed route
+row is the violation count after the router's first pass, where it was
+stopped by hand; no routed database was written.
 Run 12 is the first ``make signoff`` from a clean export. Its clock tree
 row is after setup and hold repair, and its hold is the functional SS
 figure (-212.6 ps at FF).
@@ -86,9 +96,10 @@ figure (-212.6 ps at FF).
 CI rehearsals
 =============
 
-Before landing, .ci/run is run on a clean export of the commit with an
-empty environment (``env -i``). The rehearsals that decided something are
-listed below.
+Before landing, .ci/run is run on a clean export of the commit with HOME
+unset (``env -u HOME``). A fully empty environment (``env -i``) fails,
+because the flow needs the machine's FLOW_HOME. The rehearsals that decided
+something are listed below.
 
 ==========  =======  ===========  ============================================================
 Commit      Threads  Result       Note

@@ -10,7 +10,7 @@ connections with ACK and NAK responses on a forwarded-clock TX lane.
 Configuration, the connection tables and 22 counters sit on the chip's 8-bit
 register ring.
 
-![Layout of run 12 after the clock tree and its repair, with the lane fences at the south edge](runs/layout_run12_cts.png)
+![Layout of run 18 after global route and its repair (cells and macros, no wires)](runs/layout_run18_groute.png)
 
 **Status: not signed off.** The RTL is frozen at commit e3a1171, with a
 core of 562.95 x 112.59 um (die 567.27 x 116.91 um) from 17,262 um2 of
@@ -32,10 +32,19 @@ the machine was replaced (runs/15_scan_reorder.rst). Commit cdc32a1 registers
 the AXI B channel and takes the reorder banks' data selects from the skid
 count, which took the placed core_clk slack from -46.8 to -4.2 ps and the
 TNS after the tree from -43.7 to -12.1 ns (run 17,
-runs/17_response_register.rst). Run 17 did not reach detailed routing.
-No `make signoff` run has reached GDS and
-the whole sign-off run yet. The core_clk tree misses its insertion and
-skew limits (runs/09_trunk_tree.rst), and the block is about 2.7 times its
+runs/17_response_register.rst). Run 18 (3642ebc) is the first to reach
+detailed routing: after the tree repair its worst core_clk path was
+-95.4 ps, after global route and its repair -70.8 ps with two overflowing
+edges, and the detailed router's first pass ended with 56,796 violations
+and a peak of 46.7 GB of memory on a 47 GB machine, for which a swap file
+had to be added. It was stopped by hand at the start of the second pass
+(runs/18_detailed_route.rst). No `make signoff` run has reached a routed
+database, GDS or the whole sign-off run yet. The core_clk tree misses its
+insertion and skew limits: commit 157791f rebuilds the tree with a faster
+trunk, two tap nets a column and one buffer under each clock gate, which
+took the register arrivals before repair from 400.7 to 553.1 ps down to
+299.0 to 351.1 ps on run 18's placement, still about 10 ps over the limit,
+and no routed run has used it yet. The block is about 2.7 times its
 planned size. The table below gives each target against what has been
 measured, with the run that measured it.
 
@@ -52,7 +61,9 @@ reset (interface specification, section 5.3); the scan shift check learns
 each chain's polarity rather than computing it; the four-state check covers
 one power-up reset with quiet inputs; timing of the TX pins in a flow
 session with both corners loaded is wrong, and only the one-corner check
-and the sign-off command judge it.
+and the sign-off command judge it; the detailed router's first pass peaks
+at 46.7 GB, the whole of the machine's memory, and needs a swap file
+(run 18).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -69,15 +80,15 @@ and the sign-off command judge it.
 | SLVT share | at most 25% of cells | 5.0% after placement | run 05 |
 | Utilization at floorplan | 53% | 53.0% | run 05 |
 | Outline at RTL freeze | 5:1, long edges to the neighbours, 53% | core 562.95 x 112.59 um, die 567.27 x 116.91 um | run 05, doc/plan.rst section 8 |
-| core_clk insertion and skew | 350 ps and 80 ps | 509.8 ps and 128.8 ps at SS by checks/core_clock.tcl on run 05's placement, 577.2 ps and 185.5 ps on the current one (missed); 526.8 ps latest sink and 136.9 ps spread with the wide gates cloned, from the stage's own report (missed) | runs 09, 11 and 13, trunk tree before repair, estimated parasitics |
-| Setup after the tree, bounded repair | no violation | cdc32a1: -187.5 ps core_clk at SS, TNS -12.1 ns, after setup and hold repair (missed); the TX pins give -189.1 ps in the flow's two-corner session and +50.6 ps with SS alone loaded; d4b4344: -136.1 ps, TNS -43.7 ns, and -130.1 ps after repair at global route | run 17, runs/17_response_register.rst; run 15 |
-| Hold after the tree and hold repair | no violation | cdc32a1: -30.5 ps at SS, estimated (missed); d4b4344: -20.2 ps; the FF figures (-190.5 and -180.9 ps) are on the TX pins, where the flow mixes corners | run 17; run 15 |
+| core_clk insertion and skew | 350 ps and 80 ps | 157791f's tree: registers 299.0 to 351.1 ps, TX leaf 280.1 ps, spread 81.7 ps, on the M5 wire estimate before repair (missed); run 18's tree: 400.7 to 553.1 ps on the platform's estimate (missed); checks/core_clock.tcl: 509.8 ps and 128.8 ps on run 05's placement, 577.2 ps and 185.5 ps on run 11's (missed) | tree stage on run 18's placement (runs/18_detailed_route.rst, section 4); run 18; runs 09 and 11, estimated parasitics |
+| Setup after the tree, bounded repair | no violation | 3642ebc: -95.4 ps core_clk at SS, TNS -9.5 ns, and -70.8 ps after repair at global route (missed); cdc32a1: -187.5 ps, TNS -12.1 ns; the TX pins give -174.7 ps in the flow's two-corner session and +50.6 ps with SS alone loaded (run 17 probe) | run 18, runs/18_detailed_route.rst; run 17 |
+| Hold after the tree and hold repair | no violation | 3642ebc: -22.4 ps at SS, estimated (missed); cdc32a1: -30.5 ps; the FF figures (-182.9 and -190.5 ps) are on the TX pins, where the flow mixes corners | run 18; run 17 |
 | RX capture spread per lane | 150 ps | 53.3 and 48.0 ps at SS, 34.8 and 39.5 ps at FF | checks/rx_skew.tcl on run 09's tree, estimated |
 | rx_fclk insertion | 350 ps | 218.1 and 220.0 ps at SS, 144.3 and 149.1 ps at FF | same run |
 | TX pin window | within 120 ps of tx_fclk | -77.5 to -11.6 ps at SS, -36.3 to -6.6 ps at FF | checks/tx_window.tcl on run 09's tree, estimated |
 | tx_fclk insertion | 420 ps | 691.0 ps at SS, 477.7 ps at FF (missed) | same run |
 | Setup and hold at SS and FF, both modes, routed | no violation | not measured | |
-| Global route overflow of the placed floorplan | none | 1 edge (M6) after the tree and its repair (missed; 17 in run 15, 3,546 in run 12); the placed floorplan alone: 0 after 20 iterations | run 17; run 15; run 07, runs/07_route_adjustment.rst |
+| Global route overflow of the placed floorplan | none | 2 edges (M4, M6) after the tree and its repair (missed; 1 in run 17, 17 in run 15, 3,546 in run 12); the placed floorplan alone: 0 after 20 iterations | run 18; runs 17, 15; run 07, runs/07_route_adjustment.rst |
 | Static IR drop per rail | 3% | not measured | |
 | Routing layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7, supply M8 and M9 | checks/floorplan_check.tcl on run 05 |
 | Floorplan and scan targets | utilization, keep-outs, pin sides, macro orientation, chains | all pass; 8 chains of 4899, 4898, 4899, 4898, 4898, 1528, 1528, 159 flops | checks/floorplan_check.tcl on run 05 |
