@@ -35,10 +35,11 @@ hold buffers (two repairs)             2,201 and 1,481   2,310 and 1,523
 instances                              142,797           143,226
 =====================================  ================  ================
 
-The repair_design step that d3b9222 added ahead of timing repair took the
-start of setup repair from -974.4 to -276.9 ps. The worst paths that
+With the repair_design step that d3b9222 adds ahead of timing repair and
+the tie cells of 4081db9, setup repair started from -276.9 ps, against
+-974.4 ps in run 17, which had neither. The worst paths that
 remain end at clock gate enables, and the gates of the completion queue
-lead:
+come first:
 
 .. code-block:: text
 
@@ -52,7 +53,8 @@ lead:
 
 Each gate is clocked about 250 ps ahead of the registers that launch its
 enable, because its own branch tree lies below it. The tree of section 4
-takes most of that difference out.
+puts one buffer under each gate in place of that tree, to take most of the
+difference out.
 
 2. Global route
 ===============
@@ -112,7 +114,7 @@ glibc's malloc arenas limited to two was stopped in pin access, before it
 could show anything, to leave the memory to run 18.
 
 Run 18's first pass ended after 45 minutes with 56,796 violations and a
-peak of 46.7 GB, on a machine with 47 GB and no swap:
+peak of 46.7 GB, on a machine with 47 GB of memory:
 
 .. code-block:: text
 
@@ -125,8 +127,8 @@ A 32 GB swap file was added to the machine at 43.8 GB, 80% into the pass,
 and 8.2 GB of it was in use when the pass ended. This is a setting of the
 machine, not of the project, and it must be set again on a new machine
 before detailed routing. Run 18 was stopped by hand at the start of the
-second pass, so that the CI rehearsal of the tree change could finish
-before the end of the session. No routed database was written, and the
+second pass, so that the CI rehearsal of the tree change could have the
+machine. No routed database was written, and the
 violation types of the first pass were not printed at this verbosity.
 
 4. Tree study on run 18's placement
@@ -185,12 +187,14 @@ gate taps on one trunk net, because a tap within tap_tolerance of its aim
 is not moved. The RX lane latencies stayed at 189 to 213 ps.
 
 The new tree was then taken through its repair at 3 threads beside run
-18's detailed route (directory t18). Its setup repair started from
+18's detailed route. Its setup repair started from
 -246.3 ps over 2,140 endpoints, against -276.9 ps over 2,713 in run 18,
 and had reached -74.7 ps after 2,000 iterations (run 18: -170.2 ps after
 2,100). It was stopped there by hand to leave its memory to run 18's
-router, so its repaired figures, hold buffers, routing and extracted
-latencies are not measured. A floorplan and power grid stage with the new
+router. A second repair of the same tree database at 6 threads reached the
+same -74.7 ps after 2,000 iterations and was still in its first setup
+pass when it was stopped by hand, so the repaired figures, hold buffers,
+routing and extracted latencies of the new tree are not measured. A floorplan and power grid stage with the new
 settings passed (2 threads).
 
 Commit 157791f takes the new tree into the flow. Because flow/settings.tcl

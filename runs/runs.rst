@@ -125,4 +125,8 @@ cdc32a1     8        4 passed     77 minutes beside a flow run, with HOME unset 
 4081db9     8        4 passed     77 minutes beside a flow run until its last 30 minutes;
                                   tie cells at the floorplan; core_clk +6.7 ps and TX pins
                                   -136.1 ps after placement, TNS -3.0 ns, 54.5% utilization
+157791f     8        4 passed     74 minutes beside the tree repair of the new tree (6
+                                  threads); core_clk tree change; placement as for 4081db9
+                                  (TX pins -136.1 ps, TNS -3.0 ns, 54.5% utilization), 27 of
+                                  30 and 18 of 20 mutants
 ==========  =======  ===========  ============================================================

@@ -71,7 +71,7 @@ at 46.7 GB, the whole of the machine's memory, and needs a swap file
 | Bench runs passing | all 12 | 12 of 12 | same run |
 | Coverage, all runs | 90% of lines and of branches | 99.18% lines, 98.78% branches, no exclusions | `signoff --only coverage`, same run |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 (90%) | `signoff --only mutants`, same run |
-| CI rehearsal | all steps pass | 4 passed, 0 failed, 77 minutes at 8 threads | clean export of 4081db9, HOME unset (runs/runs.rst); the commits after it change only documents and records |
+| CI rehearsal | all steps pass | 4 passed, 0 failed, 74 minutes at 8 threads | clean export of 157791f, HOME unset (runs/runs.rst); the commits after it change only documents and records |
 | Synthesized cells | about 48,000 planned (ceiling 96,000; synthesis may hold 1.5 times that) | 125,423 cells, 17,262 um2 | synthesis of run 05 |
 | Setup at SS after placement | WNS no worse than -47 ps | core_clk -23.5 ps; TX pins -108.5 ps against an ideal tx_fclk | run 05, runs/05_first_clock_tree.rst (placement by 73a4997's flow) |
 | Setup at SS after placement, current floorplan | WNS no worse than -47 ps | core_clk +6.7 ps; TX pins -136.1 ps against an ideal tx_fclk (missed); cdc32a1: -4.2 and -103.0 ps; dc8b44b: -46.8 and -93.9 ps | CI rehearsals of 4081db9, cdc32a1 and dc8b44b, 8 threads |
