@@ -231,6 +231,164 @@ tapcell \
   -halo_width_x $macro_halo \
   -halo_width_y $macro_halo_y
 
+# ---------------------------------------------------------------- bank channels
+# Each bank's registers are placed in its channel, beside the macro pins
+# that they serve: the write data register and both skid entries of a bit
+# on the row of its wd_in pin, the read data register on the row of its
+# rd_out pin, and the address and controls at the middle of the channel on
+# the rows of addr_in. The low half of the word faces the lo macro, the
+# high half the hi macro. Left to the global placer at 4 threads, bank 0's
+# skid registers went up to 300 um east of their channel (run 20). They are
+# FIRM through global placement and free for every later step.
+set channel_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend channel_rows [list [$box yMin] [$box yMax] [$box xMin] [$box xMax] [$row getOrient] \
+    [[$row getSite] getWidth]]
+}
+
+proc pin_y { inst pin } {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 114 "Macro [$inst getName] has no pin $pin."
+  }
+  set box [$iterm getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Occupied spans per row, keyed by the row's lower edge.
+proc mark { y x0 x1 } {
+  global occupied
+  dict lappend occupied $y [list $x0 $x1]
+}
+
+proc is_free { y x0 x1 } {
+  global occupied
+  if {![dict exists $occupied $y]} {
+    return 1
+  }
+  foreach span [dict get $occupied $y] {
+    if {$x0 < [lindex $span 1] && [lindex $span 0] < $x1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Puts a cell on the free site nearest to x on the row nearest to y, within
+# the span x_min..x_max (database units), searching in the given direction
+# along a row and then on the rows above and below.
+proc place_in_channel { inst x y step x_min x_max } {
+  global bank_rows
+  set width [[$inst getMaster] getWidth]
+  set candidates {}
+  foreach row $bank_rows {
+    lassign $row y0 y1 rx0 rx1 orient site
+    if {$rx0 >= $x_max || $rx1 <= $x_min} {
+      continue
+    }
+    lappend candidates [list [expr {abs(($y0 + $y1) / 2 - $y)}] {*}$row]
+  }
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate distance y0 y1 rx0 rx1 orient site
+    set low  [expr {max($rx0, $x_min)}]
+    set high [expr {min($rx1, $x_max) - $width}]
+    set start [expr {$rx0 + (($x - $rx0) / $site) * $site}]
+    if {$step > 0} {
+      set start [expr {max($start, $rx0 + (($low - $rx0 + $site - 1) / $site) * $site)}]
+    } else {
+      set start [expr {min($start - $width, $rx0 + (($high - $rx0) / $site) * $site)}]
+    }
+    for {set left $start} {$left >= $low && $left <= $high} {incr left [expr {$step * $site}]} {
+      if {[is_free $y0 $left [expr {$left + $width}]]} {
+        $inst setOrient $orient
+        $inst setLocation $left $y0
+        $inst setPlacementStatus FIRM
+        mark $y0 $left [expr {$left + $width}]
+        return
+      }
+    }
+  }
+  utl::error FLW 115 "No free site in the channel for [$inst getName]."
+}
+
+# Registers keep their RTL names after synthesis, with a suffix for the
+# flip-flop kind, so they are looked up by name and bit.
+proc bank_registers { bank } {
+  set pattern "^u_reorder\\.u_bank${bank}\\."
+  append pattern {([a-z_]+)(\\\[([0-9]+)\\\])?(\$|$)}
+  set found [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isSequential] && [regexp $pattern [$inst getName] -> name - bit]} {
+      dict set found "$name $bit" $inst
+    }
+  }
+  return $found
+}
+
+proc bank_register { name bit } {
+  global registers bank
+  if {![dict exists $registers "$name $bit"]} {
+    utl::error FLW 116 "Bank $bank has no register $name $bit."
+  }
+  return [dict get $registers "$name $bit"]
+}
+
+puts "Bank channels"
+set occupied [dict create]
+foreach bank {0 1 2 3} {
+  lassign [lindex $channels $bank] channel_x0 channel_x1
+  set x0  [expr {round(($core_lx + $channel_x0) * $dbu)}]
+  set x1  [expr {round(($core_lx + $channel_x1) * $dbu)}]
+  set mid [expr {($x0 + $x1) / 2}]
+  set bank_rows {}
+  foreach row $channel_rows {
+    if {[lindex $row 2] < $x1 && [lindex $row 3] > $x0} {
+      lappend bank_rows $row
+    }
+  }
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ne "NONE" && ![[$inst getMaster] isBlock]
+        && [$box xMax] > $x0 && [$box xMin] < $x1} {
+      mark [$box yMin] [$box xMin] [$box xMax]
+    }
+  }
+  set lo [macro fakeram_256x128 "bank${bank}(\[^0-9\]|$)" [token lo]]
+  set hi [macro fakeram_256x128 "bank${bank}(\[^0-9\]|$)" [token hi]]
+  set registers [bank_registers $bank]
+  set placed 0
+  foreach {macro side offset x_min x_max step} [list $lo $x0 0 $x0 $mid 1 $hi $x1 128 $mid $x1 -1] {
+    for {set bit 0} {$bit < 128} {incr bit} {
+      set index [expr {$bit + $offset}]
+      set y [pin_y $macro "wd_in\[$bit\]"]
+      foreach name {macro_wdata skid_head skid_tail} {
+        place_in_channel [bank_register $name $index] $side $y $step $x_min $x_max
+        incr placed
+      }
+      set y [pin_y $macro "rd_out\[$bit\]"]
+      place_in_channel [bank_register read_data $index] $side $y $step $x_min $x_max
+      incr placed
+    }
+  }
+  set controls {{macro_ce {}} {macro_we {}}}
+  for {set bit 0} {$bit < 8} {incr bit} {
+    lappend controls [list macro_address $bit]
+  }
+  set y [pin_y $lo "addr_in\[4\]"]
+  set step 1
+  foreach control $controls {
+    place_in_channel [bank_register {*}$control] $mid $y $step $x0 $x1
+    set step [expr {-$step}]
+    incr placed
+  }
+  if {$placed != [dict size $registers]} {
+    utl::error FLW 117 "Bank $bank has [dict size $registers] registers, $placed placed."
+  }
+  puts [format "  bank %d  %4d registers  x %8.2f to %8.2f" $bank $placed \
+    [microns [expr {$x0 - round($core_lx * $dbu)}]] [microns [expr {$x1 - round($core_lx * $dbu)}]]]
+}
+
 # ---------------------------------------------------------------- pins
 source flow/pins.tcl
 

@@ -43,7 +43,7 @@ pdngen
 
 # ---------------------------------------------------------------- macro stacks
 # pdngen stands a stack on every stripe that an M9 strap crosses. Only every
-# fourth stripe pair keeps its stack, counted on one grid from the core
+# Nth stripe pair keeps its stack, counted on one grid from the core
 # origin, so the M6 tracks between stacks are free over every macro alike.
 set core_ly   [[$block getCoreArea] yMin]
 set pair_step [expr {round($stripe_grid * $dbu)}]
@@ -83,7 +83,8 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set bbox [$inst getBBox]
+  set bbox  [$inst getBBox]
+  set every [dict get $stack_every [[$inst getMaster] getName]]
   set count(VDD) 0
   set count(VSS) 0
   foreach net_name {VDD VSS} {
@@ -106,7 +107,7 @@ foreach inst [$block getInsts] {
             continue
           }
           set pair [expr {($y0 - $core_ly + $pair_step / 4) / $pair_step}]
-          if {$pair % $stack_every == 0} {
+          if {$pair % $every == 0} {
             if {[$sbox isVia] && [via_bottom $sbox] eq "M4"} {
               incr count($net_name)
             }

@@ -52,6 +52,16 @@ remove_port_clocks
 global_placement -timing_driven -routability_driven -density $place_density
 read_sdc $sdc_func
 
+# The bank channel registers were held in place for global placement only.
+set released 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+puts "Bank channel registers released: $released"
+
 # Scan chains are stitched by location, once cells have their places.
 source $scan_stitch
 write_db $results_dir/4_place_global.odb

@@ -144,11 +144,13 @@ proc remove_port_clocks { } {
 # ---------------------------------------------------------------- test nets
 # scan_en and test_mode are constant under the case analysis of every mode,
 # so the resizer never times them and left scan_en as one net of 27,785
-# pins (run 05). The case analysis is lifted while repair_design buffers
-# them, and the constraints are read again.
+# pins (run 05). The scan inputs are constant in func too, and two of them
+# reached the first flop of their chain over 330 um with 1.12 ns of slew
+# (run 19). The case analysis is lifted while repair_design buffers these
+# nets, and the constraints are read again.
 proc buffer_test_nets { } {
   global sdc_func
-  unset_case_analysis [get_ports {scan_en test_mode}]
+  unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
   estimate_parasitics -placement
   repair_design
   read_sdc $sdc_func

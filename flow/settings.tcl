@@ -68,7 +68,16 @@ set region_edges      {0.0543 0.2717 0.4457 0.6413}
 # Macro supply stripes repeat every 0.768 um; macros sit on this grid from
 # the core origin so that their via stacks and free M6 tracks line up.
 set stripe_grid       0.768
-set stack_every       4
+# Via stacks from a macro's M4 stripes to M9 stand on every Nth stripe pair.
+# The bank columns keep three pairs in four free for the M6 buses. The
+# register files and small RAMs are crossed by fewer straps and draw up to
+# 6.6 mW each at the workload (run 19), so every pair there has its stack.
+set stack_every {
+  fakeram_256x128     4
+  fakeram_256x64      4
+  fakeram7_128x64     1
+  fakeregfile_128x64  1
+}
 # Macro halos: 2.16 um at the pin edges, two rows above and below
 set macro_halo        2.16
 set macro_halo_y      0.54
