@@ -50,9 +50,36 @@ foreach inst [$block getInsts] {
     dict set next_of $source $inst
 }
 
+# The scan_in port can reach its chain through a string of repair buffers
+# (placement buffers the scan inputs). The chain starts on the net that
+# feeds the first scan input.
+proc head_net {chain} {
+    set net [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
+    while {1} {
+        set buffers {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                return $net
+            }
+            if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                lappend buffers [$iterm getInst]
+            }
+        }
+        if {[llength $buffers] != 1} {
+            return $net
+        }
+        set net [[[lindex $buffers 0] findITerm Y] getNet]
+    }
+}
+
 set old_chains [dict create]
+set head_nets  [dict create]
 for {set chain 0} {$chain < [llength $scan_chain_clocks]} {incr chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set net [head_net $chain]
+    dict set head_nets $chain $net
     set flops {}
     foreach iterm [$net getITerms] {
         if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
@@ -169,7 +196,7 @@ proc remove_unloaded {net} {
 
 set moved 0
 dict for {chain flops} $chains {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set net [dict get $head_nets $chain]
     foreach inst $flops {
         set scan_input [$inst findITerm SI]
         set old_net [$scan_input getNet]
