@@ -55,10 +55,11 @@ B1    the divided TX clock cannot meet its        high      divider and 73 TX re
       window, its insertion and the core skew               leaf, one buffer type on all 74 pins, leaf        routed database; tx_fclk insertion
       together                                              within 290 ps, tree near 260 ps                   from the core_clk pin
 B2    east-west tracks over the macros fall       medium    bank pairs on both sides of the datapath, via     global route of the placed floorplan
-      short of the buses                                    stacks on every fourth stripe pair, macros on     with no overflow, congestion map in
-                                                            the stripe grid, buses registered in each bank    runs/ (run 06: 1,768 gcells
-                                                            channel, a track budget per column                overflow, missed)
-                                                            (specification section 8)
+      short of the buses                                    stacks on every fourth stripe pair of the bank    with no overflow, congestion map in
+                                                            and descriptor macros, macros on the stripe       runs/ (run 06: 1,768 gcells
+                                                            grid, buses registered in each bank channel, a    overflow, missed)
+                                                            track budget per column (specification
+                                                            section 8)
 ====  ==========================================  ========  ================================================  ====================================
 
 2. Second set of cases

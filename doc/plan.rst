@@ -435,10 +435,14 @@ Over a macro the M6 tracks are shared with the via stacks that join its M4
 supply stripes to M9. An 84 um column has 1,312 M6 tracks. Stacks on every
 stripe pair would leave about 600, and about 450 after the router's
 adjustment, against about 800 nets at a column between the datapath and the
-banks. Stacks therefore stand on every fourth stripe pair only, which leaves
-about 1,130 tracks (about 850 after adjustment), and macros are placed on
-the 0.768 um stripe grid so that the free tracks line up from column to
-column. The bus to each bank (256 bits of write data, 256 bits of read data,
+banks. Stacks therefore stand on every fourth stripe pair of the bank and
+descriptor macros, which leaves about 1,130 tracks (about 850 after
+adjustment), and macros are placed on the 0.768 um stripe grid so that the
+free tracks line up from column to column. The register files and the
+128x64 RAMs keep a stack on every pair, because they draw up to 6.6 mW
+each in the workload and dropped 6.9% of the supply with every fourth pair
+(run 19). The buses cross the connection-state region mainly in its free
+band of rows. The bus to each bank (256 bits of write data, 256 bits of read data,
 address and control, about 540 nets) is registered in each bank channel and
 chained through them, so it crosses one macro column at a time. The track
 budget of each crossed column is listed below.
@@ -450,6 +454,18 @@ connection state (free band of rows)       about 540   M2, M4, M6   wide
 bank 1 macros, to bank 0                   about 540   about 850    about 1.6
 bank 2 macros, to bank 3                   about 540   about 850    about 1.6
 =========================================  ==========  ===========  =========
+
+Each bank's registers are placed by the floorplan script in its channel,
+beside the macro pins that they serve. The write data register of a bit
+and the bit's two skid entries sit on the row of its wd_in pin, the read
+data register on the row of its rd_out pin, and the address and control
+registers at the middle of the channel on the rows of addr_in. The low
+half of the word faces the lo macro and the high half the hi macro. The
+1,034 registers of a bank take about a fifth of its channel, and the rest
+is left for the data multiplexers, hold buffers and clock buffers. The
+registers are fixed for global placement only, because at 4 threads the
+placer had moved bank 0's skid registers up to 300 um east of their
+channel (run 20).
 
 A lane fence holds the lane's capture registers and FIFO entries, and
 every combinational cell whose inputs all come from inside the fence. Flat
@@ -529,7 +545,8 @@ from the pin. Section 13 lists the departures with their reasons.
 
 The grid uses M1 and M2 followpin rails and straps on M8 and M9, joined by
 via stacks. The macros' M4 supply pins are joined to M9 by the same stacks,
-on every fourth stripe pair. No signal uses M8 or M9. The static drop must
+on every fourth stripe pair of the bank and descriptor macros and on every
+pair of the register files and 128x64 RAMs (section 8). No signal uses M8 or M9. The static drop must
 stay within 3% per rail, with 1.6 mW for each 256x128 macro and 0.8 mW for
 each other macro, added to the cells' power from the workload.
 
@@ -602,9 +619,10 @@ no soft blockages in the bank channels      the global placer counts every parti
                                             into every fence region, which made the TX fence
                                             fail (GPL-0301); hold-buffer room is not reserved
 macro stacks are removed from three of      pdngen stacks every stripe; the script keeps every
-every four stripe pairs after pdngen        fourth pair on one grid from the core origin, so
-                                            the free M6 tracks line up (about 1,200 of 1,312
-                                            free by count, not measured)
+every four stripe pairs of the bank and     fourth pair on one grid from the core origin, so
+descriptor macros after pdngen              the free M6 tracks line up (about 1,200 of 1,312
+                                            free by count, not measured); the register files
+                                            and 128x64 RAMs keep every pair for their drop
 tx_fclk is removed during global placement  the timing-driven placer stops inside OpenSTA with
                                             a clock on an output port; the constraints are
                                             read again after it
