@@ -15,12 +15,6 @@ source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_res
 set_layer_rc -layer M9 -resistance $m9_res
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# The global route stage's adjustments, for the router state that the
-# repair opens below.
-set route_adjustment {M2 0.50 M3 0.30 M4 0.15 M5 0.20 M6 0.10 M7 0.10}
-foreach {layer adjustment} $route_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
@@ -35,9 +29,22 @@ report_checks -path_delay max -group_path_count $report_paths -digits 1 -format 
   > $reports_dir/7_eco_before.rpt
 report_checks -path_delay min -group_path_count $report_paths -digits 1 -format end \
   >> $reports_dir/7_eco_before.rpt
-set setup_before [sta::worst_slack -corner ss -max]
-set hold_before  [expr {min([sta::worst_slack -corner ss -min], [sta::worst_slack -corner ff -min])}]
-puts [format "ECO start: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+
+# The summary leaves out the TX pins, which a session with both corners
+# misjudges; the one-corner TX check and the sign-off run judge them.
+proc worst_slacks { } {
+  global sdc_func
+  remove_port_clocks
+  set slacks {}
+  foreach corner {ss ff} {
+    lappend slacks [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]
+  }
+  read_sdc $sdc_func
+  return $slacks
+}
+
+set slacks_before [worst_slacks]
+puts [format "ECO start: setup %.1f ps, hold %.1f ps at SS" {*}[lrange $slacks_before 0 1]]
 
 # ---------------------------------------------------------------- cell state
 # A cell's width, place and orientation, and the net on each of its pins
@@ -56,6 +63,12 @@ foreach inst [$block getInsts] {
   dict set inst_state [$inst getName] [cell_state $inst]
   dict set master_before [$inst getName] [[$inst getMaster] getName]
 }
+set routed_nets {}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    lappend routed_nets $net
+  }
+}
 
 # ---------------------------------------------------------------- repair
 # The ECO swaps threshold voltage only. The kit's R, L and SL cells differ
@@ -64,46 +77,116 @@ foreach inst [$block getInsts] {
 # the whole routed design did not work here: after a fresh global route its
 # first pass reached 2 million violations at 30% (run 19), and with the
 # saved guides it took 44 GB before routing a net (run 21).
-# Nets at a swapped cell are estimated from placement during the repair.
-# The incremental global route is only opened, because a master swap calls
-# the router's callback, which fails without it (signal 11 in addDirtyNet).
-est::set_parasitics_src "placement"
-global_route -start_incremental
+# The resizer's own swaps are not used either: inside repair_timing a master
+# swap calls the global router, which crashed without its state (signal 11
+# in addDirtyNet), and with the saved guides loaded took the wires off the
+# 5,435 nets at the swapped cells (run 21). The masters are swapped here,
+# and each pass moves every cell on the failing paths one threshold step
+# faster (R to L, L to SL) while SLVT stays within its cap.
+set eco_passes  8
+set eco_paths   1000
+set eco_slvt    0.20
 remove_port_clocks
-set eco_setup_passes 10
-set repair_error ""
-if {[catch {
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence "vt_swap" \
-    -match_cell_footprint -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering \
-    -skip_buffer_removal -skip_last_gasp -max_passes $eco_setup_passes
-} message]} {
-  set repair_error $message
-  utl::warn FLW 218 "ECO repair stopped: $message"
+
+proc faster_master { master } {
+  foreach {from to} {_R _L _L _SL} {
+    if {[string match *$from $master]} {
+      set faster [[ord::get_db] findMaster "[string range $master 0 end-[string length $from]]$to"]
+      return [expr {$faster eq "NULL" ? "" : $faster}]
+    }
+  }
+  return ""
+}
+
+# A faster cell also shortens the hold paths through it, so cells whose
+# outputs have less than the floor of hold slack at either corner keep
+# their threshold voltage.
+set eco_hold_floor 15.0
+
+proc hold_slack { cell } {
+  set worst 1e6
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+set cells 0
+set slvt  0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE"} {
+    incr cells
+    if {[string match *_SL [[$inst getMaster] getName]]} {
+      incr slvt
+    }
+  }
+}
+
+for {set pass 1} {$pass <= $eco_passes} {incr pass} {
+  set ends [find_timing_paths -path_delay max -corner ss -group_path_count $eco_paths \
+    -endpoint_path_count 1 -slack_max 0]
+  if {![llength $ends]} {
+    break
+  }
+  # Path objects do not survive the slack queries, so the cells are
+  # collected first and judged after.
+  set on_paths [dict create]
+  foreach end $ends {
+    foreach point [get_property $end points] {
+      dict set on_paths [get_cells -of_objects [get_property $point pin]] 1
+    }
+  }
+  set chosen [dict create]
+  foreach cell [dict keys $on_paths] {
+    set inst   [sta::sta_to_db_inst $cell]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]] || [hold_slack $cell] < $eco_hold_floor} {
+      continue
+    }
+    set faster [faster_master [$master getName]]
+    if {$faster ne ""} {
+      dict set chosen $inst $faster
+    }
+  }
+  set moved 0
+  dict for {inst faster} $chosen {
+    set to_slvt [string match *_SL [$faster getName]]
+    if {$to_slvt && $slvt + 1 > $eco_slvt * $cells} {
+      continue
+    }
+    $inst swapMaster $faster
+    incr slvt $to_slvt
+    incr moved
+  }
+  puts [format "ECO pass %d: %d failing endpoints, %d cells swapped, setup %.1f ps" \
+    $pass [llength $ends] $moved [sta::worst_slack -corner ss -max]]
+  if {$moved == 0} {
+    break
+  }
 }
 read_sdc $sdc_func
 
 # ---------------------------------------------------------------- unchanged wiring
 set swapped 0
-set slvt    0
-set cells   0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $inst_state $name] || [dict get $inst_state $name] ne [cell_state $inst]} {
     utl::error FLW 219 "The ECO changed the place or the connections of $name."
   }
-  set master [[$inst getMaster] getName]
-  if {$master ne [dict get $master_before $name]} {
+  if {[[$inst getMaster] getName] ne [dict get $master_before $name]} {
     incr swapped
-  }
-  if {![[$inst getMaster] isBlock] && [[$inst getMaster] getType] eq "CORE"} {
-    incr cells
-    if {[string match *_SL $master]} {
-      incr slvt
-    }
   }
 }
 if {[dict size $inst_state] != [llength [$block getInsts]]} {
   utl::error FLW 220 "The ECO changed the number of instances."
+}
+foreach net $routed_nets {
+  if {[$net getWire] eq "NULL"} {
+    utl::error FLW 221 "The ECO took the wires off [$net getName]."
+  }
 }
 puts [format "ECO: %d cells swapped, SLVT %.1f%% of %d cells" $swapped [expr {100.0 * $slvt / $cells}] $cells]
 
@@ -117,14 +200,12 @@ report_checks -path_delay max -group_path_count $report_paths -format full_clock
 report_checks -path_delay min -group_path_count $report_paths -format full_clock_expanded \
   -digits 1 > $reports_dir/7_eco_hold_paths.rpt
 
+set slacks_after [worst_slacks]
 set summary [open $reports_dir/7_eco_summary.rpt w]
-puts $summary [format "%-28s %.1f ps" "setup WNS before" $setup_before]
-puts $summary [format "%-28s %.1f ps" "hold WNS before"  $hold_before]
-foreach corner {ss ff} {
-  puts $summary [format "%-28s %.1f ps" "setup WNS $corner" [sta::worst_slack -corner $corner -max]]
-  puts $summary [format "%-28s %.1f ps" "hold WNS $corner"  [sta::worst_slack -corner $corner -min]]
+puts $summary "Worst slack without the TX pins, extracted parasitics"
+foreach {corner check} {ss setup ss hold ff setup ff hold} before $slacks_before after $slacks_after {
+  puts $summary [format "%-28s %8.1f ps before %8.1f ps after" "$check WNS $corner" $before $after]
 }
-puts $summary [format "%-28s %s" "repair" [expr {$repair_error eq "" ? "completed" : "stopped: $repair_error"}]]
 puts $summary [format "%-28s %d" "cells swapped" $swapped]
 puts $summary [format "%-28s %.1f %%" "SLVT share" [expr {100.0 * $slvt / $cells}]]
 close $summary
