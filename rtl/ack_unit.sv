@@ -582,7 +582,7 @@ module ack_unit
   // Output queue
   // =========================================================================
 
-  logic [71:0]              out_queue [OUT_DEPTH];
+  logic [41:0]              out_queue [OUT_DEPTH];
   logic [$clog2(OUT_DEPTH)-1:0] out_read;
   logic [$clog2(OUT_DEPTH)-1:0] out_write;
   logic [2:0]               out_count;
@@ -597,15 +597,16 @@ module ack_unit
 
   always_ff @(posedge clk) begin
     if (push) begin
-      out_queue[out_write] <= {5'd0, push_failed, push_replay, push_nak,
-                               1'b0, push_conn, 24'd0, push_response[31:0]};
+      out_queue[out_write] <= {push_failed, push_replay, push_nak, push_conn, push_response[31:0]};
     end
   end
 
   assign pop        = word_valid && word_ready;
   assign word_valid = (out_count != 3'd0);
-  assign word_data  = out_queue[out_read][63:0];
-  assign word_ctrl  = out_queue[out_read][71:64];
+  // Only the variable fields are stored, because constant bits in these
+  // unreset registers would differ between the RTL and the netlist.
+  assign word_data  = {1'b0, out_queue[out_read][38:32], 24'd0, out_queue[out_read][31:0]};
+  assign word_ctrl  = {5'd0, out_queue[out_read][41:39]};
 
   // Words selected and not yet taken by the lane, so the queue never fills.
   // A withdrawn selection and a replay with no last response free their
