@@ -45,6 +45,10 @@ Run  Commit      Stage         WNS (ps)   TNS (ns)     Hold     Overflow  DRC   
 19   3642ebc     detailed rt.  -201.0     -106.7       -53.1    --        0      143,822 inst.      19_routed_database.rst
 19   3642ebc     sign-off      -201.0     -106.7       -53.1    --        (c)    335,351 with fill  19_routed_database.rst
 20   3a770f3     clock tree    -633.7     --           --       --        --     --                 19_routed_database.rst
+21   74e85f5     placement     +1.3       -2.9 (b)     --       --        --     (54.7% util.)      21_bank_channels.rst
+21   74e85f5     clock tree    -95.4      -10.0        +14.4    --        --     142,639 inst.      21_bank_channels.rst
+21   74e85f5     global route  (d)        --           --       366       --     --                 21_bank_channels.rst
+22   a16f01e     ECO           -144.1     --           -54.1    --        --     143,822 inst.      21_bank_channels.rst
 ===  ==========  ============  =========  ===========  =======  ========  =====  =================  ===================================
 
 Runs 01 and 02 were made on the working tree while the units were being
@@ -102,6 +106,19 @@ record. Run 20 is ``make groute`` at 4 threads on the CI rehearsal of
 3a770f3 (new tree, completion queue change); its tree row is the WNS when
 the repair began, on the estimate, and it was stopped by hand in that
 repair to free memory.
+Run 21 is ``make groute`` at 8 threads on the flow of 74e85f5 (bank
+registers placed at their macro pins, every stripe pair stacked on the
+small macros). Its placement equals the CI rehearsal of 9d05016 at 4
+threads (core_clk +1.3 ps; (b) TNS with the TX pins, -128.8 ps against an
+ideal tx_fclk). Its tree row is after the tree's repair, with the hold
+figure of core_clk (the TX pins give -66.7 ps at SS in the two-corner
+session), and its global route row is the overflow after 15 iterations
+and (d) no slack, because the machine was shut down during the repair
+on placement parasitics (-100.5 ps when it began, -92.5 ps after its
+first pass), so run 21 has no global route database.
+Run 22 is the ECO stage of a16f01e on a copy of run 19's routed
+database (3642ebc), at 4 threads: setup at SS and hold at FF without the
+TX pins, with the extracted parasitics.
 Run 12 is the first ``make signoff`` from a clean export. Its clock tree
 row is after setup and hold repair, and its hold is the functional SS
 figure (-212.6 ps at FF).
@@ -147,4 +164,9 @@ cdc32a1     8        4 passed     77 minutes beside a flow run, with HOME unset 
                                   TX pins -148.8 ps, TNS -3.0 ns, 54.7% utilization after
                                   placement, worst core_clk path -11.7 ps; 18 of 18 bench
                                   items, 27 of 30 and 18 of 20 mutants
+9d05016     4        4 passed     67 minutes at nice 10 beside run 21 (8 threads); bank
+                                  registers placed at their pins; core_clk +1.3 ps, TX
+                                  pins -128.2 ps, TNS -2.9 ns, 54.7% utilization after
+                                  placement; 18 of 18 bench items, 27 of 30 and 18 of 20
+                                  mutants
 ==========  =======  ===========  ============================================================

@@ -19,7 +19,9 @@ changed since in the beat assembler, at f4c8cc6 and dc8b44b, for the
 two faults that the testbench's skew run found, and at cdc32a1 in the
 commit and reorder units, for the worst setup paths of run 15, and at
 8d9f024 in the completion queue, whose gate enables were the worst paths
-of run 18; the core area is unchanged. The RTL,
+of run 18, and at 5c283a3 in the ack unit's output queue, whose constant
+bits differed between RTL and netlist in run 19; the core area is
+unchanged. The RTL,
 the testbench, the protocol models and the flow from synthesis to GDS with
 its hand-off views are written, and the project's own checks are in `make
 signoff`. The block has been taken through placement, clock trees and
@@ -47,8 +49,18 @@ core_clk tree of that database is run 18's and misses its insertion and
 skew limits: commit 157791f rebuilds the tree with a faster trunk, two tap
 nets a column and one buffer under each clock gate, which took the
 register arrivals before repair from 400.7 to 553.1 ps down to 299.0 to
-351.1 ps on run 18's placement, still about 10 ps over the limit, and no
-routed run has used it yet. The block is about 2.7 times its
+351.1 ps on run 18's placement, still about 10 ps over the limit. Commit
+9d05016 places every bank register in its channel beside the macro pin
+that it serves, stacks every stripe pair of the register files and
+128x64 RAMs for the IR drop, and buffers the scan inputs. Run 21 (`make`
+at 8 threads on 74e85f5's flow) placed it with core_clk at +1.3 ps, and
+its tree's repair ended at -95.4 ps, but its global route left 366
+overflowed edges around the PSN state register file, where the new
+stacks take M6 tracks (runs/21_bank_channels.rst). Run 21 ended in that
+stage's repair when the machine was shut down. The ECO stage now swaps
+threshold voltages only and keeps the routed wires; on run 19's routed
+database it took setup at SS from -201.0 to -144.1 ps (run 22). The block
+is about 2.7 times its
 planned size. The table below gives each target against what has been
 measured, with the run that measured it.
 
@@ -67,8 +79,9 @@ one power-up reset with quiet inputs; timing of the TX pins in a flow
 session with both corners loaded is wrong, and only the one-corner check
 and the sign-off command judge it; the detailed router's first pass peaks
 at 47.1 GB, the whole of the machine's memory, and needs a swap file
-(runs 18 and 19); the ECO stage's detailed route does not keep the
-routed wires and was stopped at about 2 million violations (run 19).
+(runs 18 and 19); the ECO stage repairs setup by threshold voltage swaps
+alone and inserts no hold buffers, because no detailed route of the whole
+routed block worked incrementally (runs 19 and 21).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -76,24 +89,24 @@ routed wires and was stopped at about 2 million violations (run 19).
 | Bench runs passing | all 12 | 12 of 12 | same run |
 | Coverage, all runs | 90% of lines and of branches | 99.18% lines, 98.78% branches, no exclusions | `signoff --only coverage`, same run |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 (90%) | `signoff --only mutants`, same run |
-| CI rehearsal | all steps pass | 4 passed, 0 failed, 67 minutes at 4 threads beside a flow run | clean export of 3a770f3, HOME unset (runs/runs.rst); later commits change the ECO script, the crossings of the sign-off configuration (`signoff --early` passes with it) and documents |
+| CI rehearsal | all steps pass | 4 passed, 0 failed, 67 minutes at 4 threads (nice 10) beside a flow run; 18 of 18 bench items, 27 of 30 and 18 of 20 mutants | clean export of 9d05016, HOME unset (runs/runs.rst); later commits change the tree stage's scan reorder, the ECO script and documents, none of which CI runs |
 | Synthesized cells | about 48,000 planned (ceiling 96,000; synthesis may hold 1.5 times that) | 125,423 cells, 17,262 um2 | synthesis of run 05 |
 | Setup at SS after placement | WNS no worse than -47 ps | core_clk -23.5 ps; TX pins -108.5 ps against an ideal tx_fclk | run 05, runs/05_first_clock_tree.rst (placement by 73a4997's flow) |
-| Setup at SS after placement, current floorplan | WNS no worse than -47 ps | core_clk +6.7 ps; TX pins -136.1 ps against an ideal tx_fclk (missed); cdc32a1: -4.2 and -103.0 ps; dc8b44b: -46.8 and -93.9 ps | CI rehearsals of 4081db9, cdc32a1 and dc8b44b, 8 threads |
+| Setup at SS after placement, current floorplan | WNS no worse than -47 ps | 9d05016: core_clk +1.3 ps; TX pins -128.2 ps against an ideal tx_fclk (missed), TNS -2.9 ns, 54.7% utilization, the same at 4 and 8 threads; 4081db9: +6.7 and -136.1 ps; cdc32a1: -4.2 and -103.0 ps | CI rehearsal of 9d05016 (4 threads) and run 21 (8 threads); CI rehearsals of 4081db9 and cdc32a1 |
 | Hold after placement, ideal clocks | no violation | +30.6 ps | run 05 |
 | Placed cells | about 48,000 | 129,292 besides 7,883 taps (missed, 2.7 times) | run 05 |
 | SLVT share | at most 25% of cells | 5.0% after placement | run 05 |
 | Utilization at floorplan | 53% | 53.0% | run 05 |
 | Outline at RTL freeze | 5:1, long edges to the neighbours, 53% | core 562.95 x 112.59 um, die 567.27 x 116.91 um | run 05, doc/plan.rst section 8 |
 | core_clk insertion and skew | 350 ps and 80 ps | routed, run 18's tree: 568.1 ps insertion (mean 430.0 ps) and 197.0 ps skew at SS (missed, checks/core_clock.tcl on run 19); 157791f's tree: registers 299.0 to 351.1 ps, TX leaf 280.1 ps, spread 81.7 ps, on the M5 wire estimate before repair (missed); run 18's tree: 400.7 to 553.1 ps on the platform's estimate (missed); checks/core_clock.tcl: 509.8 ps and 128.8 ps on run 05's placement, 577.2 ps and 185.5 ps on run 11's (missed) | tree stage on run 18's placement (runs/18_detailed_route.rst, section 4); run 18; runs 09 and 11, estimated parasitics |
-| Setup after the tree, bounded repair | no violation | 3642ebc: -95.4 ps core_clk at SS, TNS -9.5 ns, and -70.8 ps after repair at global route (missed); cdc32a1: -187.5 ps, TNS -12.1 ns; the TX pins give -174.7 ps in the flow's two-corner session and +50.6 ps with SS alone loaded (run 17 probe) | run 18, runs/18_detailed_route.rst; run 17 |
-| Hold after the tree and hold repair | no violation | 3642ebc: -22.4 ps at SS, estimated (missed); cdc32a1: -30.5 ps; the FF figures (-182.9 and -190.5 ps) are on the TX pins, where the flow mixes corners | run 18; run 17 |
+| Setup after the tree, bounded repair | no violation | 74e85f5: -95.4 ps core_clk at SS, TNS -10.0 ns (missed), run 21; 3642ebc: -95.4 ps core_clk at SS, TNS -9.5 ns, and -70.8 ps after repair at global route (missed); cdc32a1: -187.5 ps, TNS -12.1 ns; the TX pins give -174.7 ps in the flow's two-corner session and +50.6 ps with SS alone loaded (run 17 probe) | run 18, runs/18_detailed_route.rst; run 17 |
+| Hold after the tree and hold repair | no violation | 74e85f5: no core_clk miss (worst +14.4 ps), run 21, with -66.7 ps at SS and -204.7 ps at FF on the TX pins, where the flow mixes corners; 3642ebc: -22.4 ps at SS, estimated (missed); cdc32a1: -30.5 ps; the FF figures (-182.9 and -190.5 ps) are on the TX pins, where the flow mixes corners | run 18; run 17 |
 | RX capture spread per lane | 150 ps | routed: lanes 0 and 1 254.4 and 184.6 ps at SS (missed), 115.4 and 87.4 ps at FF | checks/rx_skew.tcl on run 19's routed database, extracted |
 | rx_fclk insertion | 350 ps | routed: 212.6 and 218.2 ps at SS, 134.4 and 139.3 ps at FF | same run |
 | TX pin window | within 120 ps of tx_fclk | routed: -57.8 to -36.0 ps at SS, -26.5 to -15.8 ps at FF | checks/tx_window.tcl on run 19's routed database, extracted |
 | tx_fclk insertion | 420 ps | routed: 668.5 ps at SS, 438.9 ps at FF (missed) | same run |
 | Setup and hold at SS and FF, both modes, routed | no violation | setup -201.0 ps at func SS (2,151 endpoints, TNS -106.7 ns), hold -53.1 ps at FF, -21.4 ps at SS; shift -20.5 ps setup and -43.2 ps hold at SS (missed) | whole sign-off run on run 19's routed database before the ECO (runs/19_routed_database.rst) |
-| Global route overflow of the placed floorplan | none | 2 edges (M4, M6) after the tree and its repair (missed; 1 in run 17, 17 in run 15, 3,546 in run 12); the placed floorplan alone: 0 after 20 iterations | run 18; runs 17, 15; run 07, runs/07_route_adjustment.rst |
+| Global route overflow of the placed floorplan | none | 74e85f5: 366 after 15 iterations, at x 220 to 240 um and y 0 to 50 um (missed), run 21; 3642ebc: 2 edges (M4, M6) after the tree and its repair (missed; 1 in run 17, 17 in run 15, 3,546 in run 12); the placed floorplan alone: 0 after 20 iterations | run 18; runs 17, 15; run 07, runs/07_route_adjustment.rst |
 | Static IR drop per rail | 3% | 6.93% VDD, 6.88% VSS, at the window bitmap macro (missed) | same run |
 | Routing layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7, supply M8 and M9 | checks/floorplan_check.tcl on run 05 |
 | Floorplan and scan targets | utilization, keep-outs, pin sides, macro orientation, chains | all pass; 8 chains of 4899, 4898, 4899, 4898, 4898, 1528, 1528, 159 flops | checks/floorplan_check.tcl on run 05 |
