@@ -30,6 +30,14 @@ set_dont_use $dont_use_cells
 set block       [ord::get_db_block]
 set known_insts [known_instances]
 
+# ---------------------------------------------------------------- slew limit
+# The Liberty limit binds only output pins in the timer, so a single wire
+# from a BUFx16f reached bank 3's address register 367 um away with 887 ps
+# of slew (run 23, -143.5 ps). The limit is set on every pin for the
+# repairs below.
+set max_slew 320
+set_max_transition $max_slew [current_design]
+
 # ---------------------------------------------------------------- test nets
 # Databases placed before the test nets were buffered at placement get
 # their buffers here; on others this repair finds nothing to do.
@@ -78,6 +86,7 @@ if {[file exists $reports_dir/6_groute_congestion.rpt]} {
 # of new buffers crashed the router (run 15, signal 11 in addDirtyNet).
 global_route -start_incremental
 remove_port_clocks
+set_max_transition $max_slew [current_design]
 repair_design
 # Bounded like the tree stage's repair: the clock gate enables that the
 # tree's skew breaks are not repaired by sizing, and unbounded passes on
