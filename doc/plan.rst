@@ -59,11 +59,13 @@ ring_clk    port ring_clk                       5.0 ns      asynchronous to all
 ==========  ==================================  ==========  ========================
 
 The TX lane forwards its clock as data. The divider is a core_clk register
-that toggles every cycle and drives the tx_fclk pin, and the 73 TX data
+that toggles every cycle and drives the tx_fclk pin, and the TX data
 registers are core_clk registers that load on the cycles in which the
-divider rises. They share one clock leaf next to the TX pins, and all 74
-pins are driven by the registers through the same buffer type, so data and
-clock differ at the pins only by leaf skew and load. No register is clocked
+divider rises. The 30 TX pins whose bits are always zero (tx_data[55:32]
+and [63], tx_ctrl[7:3]) are driven from tie cells, so 43 data registers
+remain. They share one clock leaf next to the TX pins, and all 44 pins
+that change are driven by the registers through the same buffer type, so
+data and clock differ at the pins only by leaf skew and load. No register is clocked
 by a divided clock, so the TX registers reset with the core and need no
 test clock multiplexer.
 
@@ -489,7 +491,7 @@ both corners. The capture flops sit at the pins with nothing but buffers
 between pin and D, so the spread is set by the tree's skew within the fence
 and by the pin-to-flop wires.
 
-The divider and the 73 TX data registers share one core_clk leaf next to
+The divider and the 43 TX data registers share one core_clk leaf next to
 the TX pins. The tx_fclk insertion is that leaf's arrival plus about 130 ps
 of clock-to-output and buffer, so against the 420 ps limit the leaf must
 arrive within 290 ps. The core_clk tree is planned for a mean insertion

@@ -169,4 +169,9 @@ cdc32a1     8        4 passed     77 minutes beside a flow run, with HOME unset 
                                   pins -128.2 ps, TNS -2.9 ns, 54.7% utilization after
                                   placement; 18 of 18 bench items, 27 of 30 and 18 of 20
                                   mutants
+5c283a3     4        4 passed     49 minutes at nice 10 beside run 23 (8 threads); output
+                                  queue change; core_clk +1.7 ps, TX pins -84.4 ps, TNS
+                                  -3.1 ns, 55.0% utilization after placement; 18 of 18
+                                  bench items, 27 of 30 and 18 of 20 mutants, coverage
+                                  passes
 ==========  =======  ===========  ============================================================
