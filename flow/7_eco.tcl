@@ -103,6 +103,18 @@ proc faster_master { master } {
 # their threshold voltage.
 set eco_hold_floor 15.0
 
+# Cells of the clock network keep their masters, so that no clock arrival
+# moves.
+proc drives_clock { inst } {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc hold_slack { cell } {
   set worst 1e6
   foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
@@ -143,7 +155,7 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
   foreach cell [dict keys $on_paths] {
     set inst   [sta::sta_to_db_inst $cell]
     set master [$inst getMaster]
-    if {[string match ICG* [$master getName]] || [hold_slack $cell] < $eco_hold_floor} {
+    if {[string match ICG* [$master getName]] || [drives_clock $inst] || [hold_slack $cell] < $eco_hold_floor} {
       continue
     }
     set faster [faster_master [$master getName]]
@@ -164,6 +176,82 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
   puts [format "ECO pass %d: %d failing endpoints, %d cells swapped, setup %.1f ps" \
     $pass [llength $ends] $moved [sta::worst_slack -corner ss -max]]
   if {$moved == 0} {
+    break
+  }
+}
+
+# ---------------------------------------------------------------- hold
+# Hold misses get no buffers here, since nothing is routed again. Each
+# pass moves the combinational cells on the failing hold paths at either
+# corner one threshold step slower (SL to L, L to R) where their outputs
+# keep eco_setup_floor of setup slack. Registers keep their masters,
+# since each is also the capture end of other hold paths, whose
+# requirement its threshold voltage changes. The macros' 50 ps input hold
+# at FF was the worst miss in run 19.
+set eco_hold_passes 6
+set eco_setup_floor 30.0
+
+proc slower_master { master } {
+  foreach {from to} {_SL _L _L _R} {
+    if {[string match *$from $master]} {
+      set slower [[ord::get_db] findMaster "[string range $master 0 end-[string length $from]]$to"]
+      return [expr {$slower eq "NULL" ? "" : $slower}]
+    }
+  }
+  return ""
+}
+
+proc setup_slack { cell } {
+  set worst 1e6
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+set slowed 0
+for {set pass 1} {$pass <= $eco_hold_passes} {incr pass} {
+  set on_paths [dict create]
+  set failing 0
+  foreach corner {ss ff} {
+    set ends [find_timing_paths -path_delay min -corner $corner -group_path_count $eco_paths \
+      -endpoint_path_count 1 -slack_max 0]
+    incr failing [llength $ends]
+    foreach end $ends {
+      foreach point [get_property $end points] {
+        dict set on_paths [get_cells -of_objects [get_property $point pin]] 1
+      }
+    }
+  }
+  if {!$failing} {
+    break
+  }
+  set chosen [dict create]
+  foreach cell [dict keys $on_paths] {
+    set inst   [sta::sta_to_db_inst $cell]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst findITerm CLK] ne "NULL" || [drives_clock $inst]
+        || [setup_slack $cell] < $eco_setup_floor} {
+      continue
+    }
+    set slower [slower_master [$master getName]]
+    if {$slower ne ""} {
+      dict set chosen $inst $slower
+    }
+  }
+  dict for {inst slower} $chosen {
+    if {[string match *_SL [[$inst getMaster] getName]]} {
+      incr slvt -1
+    }
+    $inst swapMaster $slower
+  }
+  incr slowed [dict size $chosen]
+  puts [format "ECO hold pass %d: %d failing endpoints, %d cells slowed, hold %.1f ps at SS, %.1f ps at FF" \
+    $pass $failing [dict size $chosen] [sta::worst_slack -corner ss -min] [sta::worst_slack -corner ff -min]]
+  if {![dict size $chosen]} {
     break
   }
 }
@@ -207,6 +295,7 @@ foreach {corner check} {ss setup ss hold ff setup ff hold} before $slacks_before
   puts $summary [format "%-28s %8.1f ps before %8.1f ps after" "$check WNS $corner" $before $after]
 }
 puts $summary [format "%-28s %d" "cells swapped" $swapped]
+puts $summary [format "%-28s %d" "cells slowed for hold" $slowed]
 puts $summary [format "%-28s %.1f %%" "SLVT share" [expr {100.0 * $slvt / $cells}]]
 close $summary
 puts [exec cat $reports_dir/7_eco_summary.rpt]
