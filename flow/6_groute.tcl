@@ -132,7 +132,11 @@ if {[file exists $reports_dir/6_groute_congestion.rpt]} {
 global_route -start_incremental
 remove_port_clocks
 set_max_transition $max_slew [current_design]
-repair_design
+# Without a wire length bound the repair put its one buffer beside the
+# driver, which still drove the whole 367 um wire (run 23). Below 173 um
+# the resizer warns that buffering adds delay.
+set max_wire_um 175
+repair_design -max_wire_length $max_wire_um
 # Bounded like the tree stage's repair: the clock gate enables that the
 # tree's skew breaks are not repaired by sizing, and unbounded passes on
 # them ran for hours.
