@@ -8,11 +8,11 @@ Run 23: make signoff of the output queue change
 
 Run 23 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a clean
 export of 5c283a3, on a machine with an empty build folder and a 32 GB
-swap file. Its global route stage was stopped twice and started again,
-first with the stage script of aff76bd and then with that of d118c78, and
-the ECO stage script of e0d906b was copied in before that stage. Commit
-2b6088b holds exactly these files, and every stage hashes its inputs' content,
-so the run goes on as ``make signoff`` of that commit. Beside it ran the CI
+swap file. Its global route stage was stopped and started again three
+times, with the stage scripts of aff76bd, d118c78 and 2993501, and the ECO
+stage script of e0d906b was copied in before that stage. Commit 2993501
+holds exactly these files, and every stage hashes its inputs' content, so
+the run goes on as ``make signoff`` of that commit. Beside it ran the CI
 rehearsal of 5c283a3 (4 threads, nice 10), trials of the ECO stage and of
 the project's own checks on the tree database, and two global route trials
 (3 threads each).
@@ -152,22 +152,41 @@ queue change and in placement, which puts the cause in the placement
 around the connection state column. The next floorplan needs a route for the
 traffic at low height across that column.
 
-With overflow left, the repair used placement parasitics. It began at
--77.9 ps (the commit unit's skid gate enables, from axi_wready) and ended
-at -113.5 ps, again at bank 3's address register: the repair inserted a
-buffer (wire35695) beside the driver, which still drives the whole wire
-(263.0 ps, 793.5 ps of slew). The limit of aff76bd therefore did not
-repair this net. Hold repair inserted 250 buffers.
+With overflow left, the repair used placement parasitics. In the stage
+of d118c78 it began at -77.9 ps (the commit unit's skid gate enables, from
+axi_wready) and ended at -113.5 ps, again at bank 3's address register:
+the repair inserted a buffer (wire35695) beside the driver, which still
+drove the whole wire (263.0 ps, 793.5 ps of slew), so the limit of
+aff76bd alone did not repair this net. On that database with placement
+parasitics, ``repair_design -max_wire_length 175`` found 130 long wires,
+inserted 132 buffers and took the path from -90.4 to +32.4 ps (-25.9 ps
+worst). Commit 2993501 adds the bound to the stage, and the stage ran
+again from its start. The global route repeated exactly (1,165 edges,
+1,634,024 vias). This time repair_design inserted 128 buffers in 127
+nets, and setup repair went from -77.9 to -84.7 ps and removed 25
+buffers. The worst path then ends at bank 3's address bit 4, whose last
+buffer again drives the whole wire:
 
-======================================  ==============
-Figure after the global route stage     Run 23
-======================================  ==============
-core_clk setup WNS at SS                -114.1 ps
-core_clk hold WNS at SS                 +10.1 ps
-overflow (router, all layers)           1,165
-instances                               144,135
-stage time                              60 minutes
-======================================  ==============
+.. code-block:: text
+
+       1   58.4   30.6   42.7 1002.3 ^ place17665/Y (BUFx16f_ASAP7_75t_SL)
+                 713.8  236.5 1238.8 ^ u_reorder.u_bank3.macro_address[4]$_DFF_P_/D
+                             -85.3   slack (VIOLATED)
+
+The setup repair's buffer removal runs after the wire repair, so it can
+undo it; a wire repair after the setup repair, or setup repair without
+buffer removal, is the next step. Hold repair inserted 250 buffers in
+both attempts.
+
+======================================  ==============  ==============
+Figure after the global route stage     d118c78         2993501
+======================================  ==============  ==============
+core_clk setup WNS at SS                -114.1 ps       -85.3 ps
+core_clk hold WNS at SS                 +10.1 ps        +10.1 ps
+overflow (router, all layers)           1,165           1,165
+instances                               144,135         144,256
+stage time                              60 minutes      63 minutes
+======================================  ==============  ==============
 
 The TX pin figures of this session (-134.1 ps setup, -119.7 ps hold at
 FF) come from a session with both corners loaded, which misjudges them;
@@ -176,9 +195,11 @@ the one-corner check judges them.
 5. Detailed route
 =================
 
-The detailed route began at 11:21 with the database of section 4. Its
-pin access took 10 minutes. It was still in its first passes when this
-record was written, and the run stops with it.
+A detailed route began at 11:21 on the database of d118c78 and was
+stopped in its guide processing, when the stage was run again with
+2993501. The detailed route of 2993501's database began at 13:26 and
+was in its pin access when this record was written; it stops with the
+run.
 
 6. Not run
 ==========
@@ -187,5 +208,6 @@ The detailed route did not finish, and the ECO, final, view and sign-off
 stages and the project's own checks on the routed database were not
 reached. The next steps are the detailed route and the stages after it,
 then a floorplan that gives the low traffic a way across the connection
-state column, a bank 3 address path that no repair leaves as one wire,
-and the constraints of 9585036 and 7d68316.
+state column, a bank 3 address path that no repair leaves as one wire
+(the wire bound in every stage, after the setup repair), and the
+constraints of 9585036 and 7d68316.

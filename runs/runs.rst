@@ -51,7 +51,8 @@ Run  Commit      Stage         WNS (ps)   TNS (ns)     Hold     Overflow  DRC   
 22   a16f01e     ECO           -144.1     --           -54.1    --        --     143,822 inst.      21_bank_channels.rst
 23   5c283a3     placement     +1.7       -3.1 (b)     --       --        --     (55.0% util.)      23_make_signoff.rst
 23   5c283a3     clock tree    -143.5     -6.2         +14.9    --        --     144,112 inst.      23_make_signoff.rst
-23   2b6088b     global route  -114.1     --           +10.1    1,165     --     144,135 inst.      23_make_signoff.rst
+23   d118c78     global route  -114.1     --           +10.1    1,165     --     144,135 inst.      23_make_signoff.rst
+23   2993501     global route  -85.3      --           +10.1    1,165     --     144,256 inst.      23_make_signoff.rst
 ===  ==========  ============  =========  ===========  =======  ========  =====  =================  ===================================
 
 Runs 01 and 02 were made on the working tree while the units were being
@@ -120,8 +121,9 @@ and (d) no slack, because the machine was shut down during the repair
 on placement parasitics (-100.5 ps when it began, -92.5 ps after its
 first pass), so run 21 has no global route database.
 Run 23 is ``make signoff`` at 8 threads of 5c283a3, continued with the
-global route and ECO scripts of 2b6088b. Its global route row gives the
-core_clk figures after the repair on placement parasitics.
+global route scripts of d118c78 and 2993501 and the ECO script of
+e0d906b. Its global route rows give the core_clk figures after the repair
+on placement parasitics.
 Run 22 is the ECO stage of a16f01e on a copy of run 19's routed
 database (3642ebc), at 4 threads: setup at SS and hold at FF without the
 TX pins, with the extracted parasitics.
