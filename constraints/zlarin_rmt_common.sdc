@@ -34,6 +34,10 @@ set_clock_uncertainty -hold  8  [all_clocks]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# The timer applies the cells' 320 ps limit at their output pins only. The
+# same limit on every pin lets repair see a long wire at its far end.
+set_max_transition 320 [current_design]
+
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay

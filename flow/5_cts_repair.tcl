@@ -29,7 +29,7 @@ estimate_parasitics -placement
 # all seven copies, with 945 ps of slew and 313 ps of wire at their
 # enables.
 remove_port_clocks
-repair_design
+repair_design -max_wire_length $max_wire_um
 
 # ---------------------------------------------------------------- timing repair
 # Func setup is repaired first, in bounded passes, because clock gate
@@ -37,7 +37,7 @@ repair_design
 # hold follows: scan paths are disabled in func, and their buffers add
 # nothing there. Func hold comes last.
 repair_timing -setup -setup_margin $cts_setup_margin -max_passes $cts_setup_passes \
-  -max_utilization $cts_max_util
+  -max_utilization $cts_max_util -skip_buffer_removal
 read_sdc constraints/zlarin_rmt_shift.sdc
 remove_port_clocks
 repair_timing -hold -hold_margin $cts_hold_margin -max_utilization $cts_max_util

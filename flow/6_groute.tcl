@@ -30,14 +30,6 @@ set_dont_use $dont_use_cells
 set block       [ord::get_db_block]
 set known_insts [known_instances]
 
-# ---------------------------------------------------------------- slew limit
-# The Liberty limit binds only output pins in the timer, so a single wire
-# from a BUFx16f reached bank 3's address register 367 um away with 887 ps
-# of slew (run 23, -143.5 ps). The limit is set on every pin for the
-# repairs below.
-set max_slew 320
-set_max_transition $max_slew [current_design]
-
 # ---------------------------------------------------------------- test nets
 # Databases placed before the test nets were buffered at placement get
 # their buffers here; on others this repair finds nothing to do.
@@ -131,17 +123,13 @@ if {[file exists $reports_dir/6_groute_congestion.rpt]} {
 # of new buffers crashed the router (run 15, signal 11 in addDirtyNet).
 global_route -start_incremental
 remove_port_clocks
-set_max_transition $max_slew [current_design]
-# Without a wire length bound the repair put its one buffer beside the
-# driver, which still drove the whole 367 um wire (run 23). Below 173 um
-# the resizer warns that buffering adds delay.
-set max_wire_um 175
 repair_design -max_wire_length $max_wire_um
 # Bounded like the tree stage's repair: the clock gate enables that the
 # tree's skew breaks are not repaired by sizing, and unbounded passes on
-# them ran for hours.
+# them ran for hours. Buffer removal is left out, because it took out the
+# wire repair's buffer on bank 3's address bit 4 (run 23, -85.3 ps).
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -max_passes $cts_setup_passes \
-  -max_utilization $cts_max_util
+  -max_utilization $cts_max_util -skip_buffer_removal
 repair_timing -hold -hold_margin $route_hold_margin -max_utilization $cts_max_util
 read_sdc $sdc_func
 

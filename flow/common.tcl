@@ -149,9 +149,9 @@ proc remove_port_clocks { } {
 # (run 19). The case analysis is lifted while repair_design buffers these
 # nets, and the constraints are read again.
 proc buffer_test_nets { } {
-  global sdc_func
+  global sdc_func max_wire_um
   unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
   estimate_parasitics -placement
-  repair_design
+  repair_design -max_wire_length $max_wire_um
   read_sdc $sdc_func
 }

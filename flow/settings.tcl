@@ -141,6 +141,11 @@ set min_layer         M1
 set max_layer         M7
 set gr_adjustment     {M2 0.50 M3 0.30 M4 0.25 M5 0.20 M6 0.20 M7 0.20}
 set report_paths      20
+# Wire bound for every repair_design. Without it the repair put its one
+# buffer beside the driver, which still drove the whole 367 um wire to
+# bank 3's address register (run 23). Below 173 um the resizer warns that
+# buffering adds delay.
+set max_wire_um       175
 # Setup repair after placement: every endpoint is worked on, up to 70% of
 # the core, with 10 ps kept for the tree's skew.
 set place_setup_margin 10
