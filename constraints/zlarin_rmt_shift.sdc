@@ -19,13 +19,13 @@ source /opt/signoff/sdc.tcl
 # -----------------------------------------------------------------------------
 # Ports
 # -----------------------------------------------------------------------------
-# The tester strobes every output 2.0 ns from the mean clock arrival of the
-# domain that the port belongs to, and changes every input 1.0 to 2.0 ns
-# after it. An input taken as changing at the edge itself made the tree
-# stage's shift hold repair buffer 266 of the 274 RX inputs, which spread
-# the func capture offsets by up to 192 ps (run 23).
+# The tester drives and strobes every port 2.0 ns from the mean clock arrival
+# of the domain that the port belongs to. Inputs are taken to change at the
+# edge itself, as the sign-off port budget requires (a minimum of 1.0 ns
+# failed its sdc check). The tree stage's shift hold repair therefore
+# buffers the RX inputs, and the global route stage takes those buffers
+# out again (run 23).
 set port_delay 2000
-set port_hold  1000
 set domain_ports {
     core_clk {axi_* tx_fclk tx_data* tx_ctrl* tx_valid
               scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
@@ -39,7 +39,7 @@ dict for {clock names} $domain_ports {
     set inputs  [get_ports -filter "direction == input" $names]
     set outputs [get_ports -filter "direction == output" $names]
     set_input_delay  {*}$reference -max $port_delay $inputs
-    set_input_delay  {*}$reference -min $port_hold  $inputs
+    set_input_delay  {*}$reference -min 0           $inputs
     set_output_delay {*}$reference -max $port_delay $outputs
     set_output_delay {*}$reference -min 0           $outputs
 }
