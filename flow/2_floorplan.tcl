@@ -136,14 +136,6 @@ lassign [size_of fakeram_256x64]     desc_w desc_h
 lassign [size_of fakeram7_128x64]    small_w small_h
 lassign [size_of fakeregfile_128x64] regfile_w regfile_h
 
-# Every macro stays below the top of the bank macros, so that a band of rows
-# runs the full length of the north edge. It carries the long east-west
-# wires and joins the rails of all regions into one grid.
-proc top_y { height } {
-  global bank_h
-  return [grid_down [expr {$bank_h - $height}]]
-}
-
 # ---------------------------------------------------------------- regions
 lassign [lmap fraction $region_edges {expr {$fraction * $core_width}}] \
   ring_x1 west_x1 state_x1 datapath_x1
@@ -182,29 +174,37 @@ foreach bank {0 1 2 3} {
 }
 
 # ---------------------------------------------------------------- connection state
-# Three columns, each stacked short so that a band of rows stays free at
-# mid-height for the buses to the west banks:
-#   A (pins east): desc_lo on top, window_bitmap below, back to bank 1
-#   B (pins west): desc_hi on top, psn_state below
-#   C (pins east, toward the datapath): ctx0 and ctx1 on top, ack_retry below
-# The sequence unit works in the channel between A and B.
+# Two columns face the sequence channel, and the RAMs of the commit and ack
+# units stand at the far side of the datapath, back to bank 2:
+#   A (pins east): desc_hi below desc_lo, back to bank 1
+#   B (pins west): psn_state below window_bitmap, toward the datapath
+#   C (pins west): ack_retry, ctx1 and ctx0 upward
+# B is one register file wide and leaves rows above it, so that east-west
+# routes between the sequence channel and the datapath are not held to M6
+# there. With B and C side by side, 1,165 edges overflowed over the PSN
+# state register file (run 23). The two descriptor RAMs fill the bank
+# height, so desc_lo ends one stripe step (0.24 um) above the bank tops.
 set column_a [grid_up [expr {[lindex $bank_x(1) 1] + $bank_w}]]
-set column_c [grid_down [expr {$state_x1 - $small_w}]]
-set column_b [grid_down [expr {$column_c - $desc_w}]]
-set ctx1_y   [grid_down [expr {[top_y $small_h] - $small_h}]]
+set column_b [grid_down [expr {$state_x1 - $regfile_w}]]
+set column_c [grid_down [expr {[lindex $bank_x(2) 0] - $small_w}]]
+set window_y [grid_up $regfile_h]
+set ctx1_y   [grid_up $small_h]
+set ctx0_y   [grid_up [expr {$ctx1_y + $small_h}]]
 
-put [macro fakeram_256x64 [token desc_lo]]           $column_a [top_y $desc_h] MY
-put [macro fakeregfile_128x64 [token window_bitmap]] $column_a 0 MY
-put [macro fakeram_256x64 [token desc_hi]]           $column_b [top_y $desc_h] R0
-put [macro fakeregfile_128x64 [token psn_state]] \
-  [grid_down [expr {$column_b + $desc_w - $regfile_w}]] 0 R0
-put [macro fakeram7_128x64 [token ctx0]]             $column_c [top_y $small_h] MY
-put [macro fakeram7_128x64 [token ctx1]]             $column_c $ctx1_y MY
-put [macro fakeram7_128x64 [token ack_retry]]        $column_c 0 MY
+put [macro fakeram_256x64 [token desc_hi]]           $column_a 0 MY
+put [macro fakeram_256x64 [token desc_lo]]           $column_a [grid_up $desc_h] MY
+put [macro fakeregfile_128x64 [token psn_state]]     $column_b 0 R0
+put [macro fakeregfile_128x64 [token window_bitmap]] $column_b $window_y R0
+put [macro fakeram7_128x64 [token ack_retry]]        $column_c 0 R0
+put [macro fakeram7_128x64 [token ctx1]]             $column_c $ctx1_y R0
+put [macro fakeram7_128x64 [token ctx0]]             $column_c $ctx0_y R0
 
 set sequence_channel [expr {$column_b - $column_a - $desc_w}]
-set band_y0 [expr {max($regfile_h, $small_h) + $macro_halo_y}]
-set band_y1 [expr {min([top_y $desc_h], $ctx1_y) - $macro_halo_y}]
+set band_y0 [expr {$window_y + $regfile_h + $macro_halo_y}]
+set band_y1 $core_height
+# A band of rows runs the full length of the north edge above every macro.
+# It carries the long east-west wires and joins the rails of all regions
+# into one grid.
 set north_band [expr {$core_height - $bank_h - $macro_halo_y}]
 if {$north_band < 4 * $row_height} {
   utl::error FLW 113 "The core leaves no band of rows above the macros ($north_band um)."
@@ -214,10 +214,11 @@ puts "Regions (um from the core's west edge)"
 puts [format "  ring and registers     %8.2f to %8.2f" 0 $ring_x1]
 puts [format "  reorder west           %8.2f to %8.2f (bank channels %.2f um)" $ring_x1 $west_x1 $channel_width]
 puts [format "  connection state       %8.2f to %8.2f (sequence channel %.2f um, rows %.2f to %.2f)" \
-  $column_a $state_x1 $sequence_channel $band_y0 $band_y1]
+  $column_a [expr {$column_b + $regfile_w}] $sequence_channel $band_y0 $band_y1]
 puts [format "  north band             %8.2f um of rows above every macro" $north_band]
 puts [format "  datapath               %8.2f to %8.2f" $datapath_x0 $datapath_x1]
-puts [format "  datapath spread        %8.2f to %8.2f" $datapath_x1 $bank_slot_x(2)]
+puts [format "  datapath spread        %8.2f to %8.2f (ctx0, ctx1, ack retry to %.2f)" \
+  $datapath_x1 $column_c [expr {$column_c + $small_w}]]
 puts [format "  reorder east           %8.2f to %8.2f" $bank_slot_x(2) [expr {$core_width - $east_strip}]]
 puts [format "  ring_out and scan_out  %8.2f to %8.2f" [expr {$core_width - $east_strip}] $core_width]
 
