@@ -423,13 +423,15 @@ Region              Content
 Ring and registers  ring pins on the west edge, ring node, register block, counters
 Reorder west        bank pairs 0 and 1; the two macros of a bank face each other across
                     the bank's channel, which holds its registers and skid buffer
-Connection state    ctx0, ctx1, ack retry, the two register files and the descriptor
-                    macros, stacked short so that a band of rows stays free for the
-                    buses to the west banks; sequence and ack units between them
+Connection state    the two descriptor macros stacked against bank 1, the sequence
+                    channel, and the two register files stacked in one narrow column
+                    that leaves rows above it for the routes to the datapath
 Datapath            on the south edge from west to east the TX pins, lane 0 and lane 1
                     pins with the capture registers and FIFOs fenced at their pins;
                     assembler, parser and bank control above, the commit unit under
                     the AXI pins on the north edge
+Datapath spread     logic of the datapath beyond the lanes, then ctx0, ctx1 and ack
+                    retry stacked back to bank 2, pins facing the spread
 Reorder east        bank pairs 2 and 3, then the ring_out and scan_out pins
 ==================  ===================================================================
 
@@ -443,8 +445,13 @@ adjustment), and macros are placed on the 0.768 um stripe grid so that the
 free tracks line up from column to column. The register files and the
 128x64 RAMs keep a stack on every pair, because they draw up to 6.6 mW
 each in the workload and dropped 6.9% of the supply with every fourth pair
-(run 19). The buses cross the connection-state region mainly in its free
-band of rows. The bus to each bank (256 bits of write data, 256 bits of read data,
+(run 19). The buses cross the connection-state region mainly in the rows
+above the register file column (67.9 um up). With the descriptor, register
+file, context and ack retry macros in three columns side by side there,
+routes at low height could cross only on M6, and the global route of run
+23 overflowed on 1,165 edges over the PSN state register file. With the
+context and ack retry RAMs moved beside bank 2, the same route of the
+placed design overflowed on 48 (run 24). The bus to each bank (256 bits of write data, 256 bits of read data,
 address and control, about 540 nets) is registered in each bank channel and
 chained through them, so it crosses one macro column at a time. The track
 budget of each crossed column is listed below.
@@ -452,7 +459,8 @@ budget of each crossed column is listed below.
 =========================================  ==========  ===========  =========
 Column crossed                             Nets        M6 tracks    Margin
 =========================================  ==========  ===========  =========
-connection state (free band of rows)       about 540   M2, M4, M6   wide
+connection state (rows above the           about 540   M2, M4, M6   wide
+register files)
 bank 1 macros, to bank 0                   about 540   about 850    about 1.6
 bank 2 macros, to bank 3                   about 540   about 850    about 1.6
 =========================================  ==========  ===========  =========
@@ -615,8 +623,15 @@ Departure                                   Reason
 ==========================================  ==================================================
 every macro stays within the 84 um bank     a full-length band of rows along the north edge
 height, leaving a band of rows along the    keeps each supply net in one piece, because the
-north edge                                  M8 straps are cut over macros; the mid-height band
-                                            in the connection-state region shrinks to 5.3 um
+north edge                                  M8 straps are cut over macros; the stacked
+                                            descriptor pair ends 0.24 um above the bank tops,
+                                            one stripe step
+ctx0, ctx1 and ack retry stand back to      in the connection-state region they formed a
+bank 2, at the far side of the datapath,    third macro column, and routes between the
+not in the connection-state region          sequence channel and the datapath overflowed over
+                                            it (run 23); ctx0's read data is registered
+                                            (context_word) before the sequence unit uses it,
+                                            so its long wire has a cycle of its own
 no soft blockages in the bank channels      the global placer counts every partial blockage
                                             into every fence region, which made the TX fence
                                             fail (GPL-0301); hold-buffer room is not reserved
@@ -628,7 +643,7 @@ descriptor macros after pdngen              the free M6 tracks line up (about 1,
 tx_fclk is removed during global placement  the timing-driven placer stops inside OpenSTA with
                                             a clock on an output port; the constraints are
                                             read again after it
-the core_clk tree is near 336 ps of mean   the far ends of the core lie about 420 um of
+the core_clk tree is near 336 ps of mean    the far ends of the core lie about 420 um of
 insertion, not 260 ps, and the TX leaf is   wire from the pin (section 9); the leaf is held
 held at 280 ps, 56 ps ahead of the mean     early for the tx_fclk insertion limit
 the router gets lower layer adjustments     only M6 runs east-west over a macro, and the
@@ -642,6 +657,8 @@ clock nets route at default rules           with a double-spacing rule the route
                                             net (run 08)
 ==========================================  ==================================================
 
-Global route of the placed floorplan ends with no overflow after 20
-iterations (run 07). The static drop has not been measured on a routed
-database.
+Global route of the placed floorplan ended with no overflow after 20
+iterations in run 07. With the current netlist and floorplan it ends with
+48 overflowed edges after 15 iterations (run 24, placement at 3 threads).
+The static drop was measured on run 19's routed database (6.9%), before
+the register files and 128x64 RAMs got a stack on every pair.

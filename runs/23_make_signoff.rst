@@ -198,16 +198,49 @@ the one-corner check judges them.
 A detailed route began at 11:21 on the database of d118c78 and was
 stopped in its guide processing, when the stage was run again with
 2993501. The detailed route of 2993501's database began at 13:26 and
-was in its pin access when this record was written; it stops with the
-run.
+was stopped in its pin access when the machine was shut down.
+
+The build folder was kept, and ``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` of the same files (checked equal to 2bc8c11 by
+``diff``) took the run up again at the detailed route the next day, at
+14:28. Its passes are listed below.
+
+======  ==========  =======  ==========================================
+Pass    Violations  Time     Memory
+======  ==========  =======  ==========================================
+0       72,156      35 min   47.0 GB peak, 16 GB in the swap file
+1       17,720      42 min
+2       14,498      31 min
+3       2,233       28 min
+4       1,634       6 min
+5       1,541       5 min
+6       1,499       5 min
+======  ==========  =======  ==========================================
+
+From pass 4 on the count fell by 2 to 6% a pass. The router's table of
+pass 6 puts nearly all that is left on M6, where the global route had
+overflowed:
+
+.. code-block:: text
+
+   Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   Metal Spacing        3      0     10      0     31      0     12      0    644      0
+   Short               31      4     15      0     28      0      9      4    330      0
+   eolKeepOut          21      0     14      0     29      0     60      0    127      0
+
+At five minutes a pass, the 57 passes left to the stage's limit of 64
+would have ended after the session, and the violations left on M6 would
+have failed the sign-off DRC. The run was stopped by hand in pass 7, at
+17:14, so that the cores and the memory went to the floorplan trials of
+run 24 (runs/24_connection_state.rst). No routed database was written.
 
 6. Not run
 ==========
 
 The detailed route did not finish, and the ECO, final, view and sign-off
 stages and the project's own checks on the routed database were not
-reached. The next steps are the detailed route and the stages after it,
-then a floorplan that gives the low traffic a way across the connection
-state column, a bank 3 address path that no repair leaves as one wire
-(the wire bound in every stage, after the setup repair), and the
-constraints of 9585036 and 7d68316.
+reached, so runs/signoff.csv still has no row. The floorplan change that
+followed (3e27de6, runs/24_connection_state.rst) routes the placed design
+globally with 48 overflowed edges instead of 1,180. It changes every
+stage from the floorplan on, so the next ``make signoff`` starts from
+synthesis.

@@ -53,6 +53,9 @@ Run  Commit      Stage         WNS (ps)   TNS (ns)     Hold     Overflow  DRC   
 23   5c283a3     clock tree    -143.5     -6.2         +14.9    --        --     144,112 inst.      23_make_signoff.rst
 23   d118c78     global route  -114.1     --           +10.1    1,165     --     144,135 inst.      23_make_signoff.rst
 23   2993501     global route  -85.3      --           +10.1    1,165     --     144,256 inst.      23_make_signoff.rst
+23   2993501     detailed (e)  --         --           --       --        1,499  --                 23_make_signoff.rst
+24   5c283a3+    placement     -312.7     -64.4        --       5,145     --     (54.8% util.)      24_connection_state.rst
+24   3e27de6     placement     +0.1       -2.9 (b)     --       48        --     (55.4% util.)      24_connection_state.rst
 ===  ==========  ============  =========  ===========  =======  ========  =====  =================  ===================================
 
 Runs 01 and 02 were made on the working tree while the units were being
@@ -123,7 +126,14 @@ first pass), so run 21 has no global route database.
 Run 23 is ``make signoff`` at 8 threads of 5c283a3, continued with the
 global route scripts of d118c78 and 2993501 and the ECO script of
 e0d906b. Its global route rows give the core_clk figures after the repair
-on placement parasitics.
+on placement parasitics. Its detailed route row (e) is the violation
+count after pass 6, when the run was stopped by hand in pass 7; no
+routed database was written.
+Run 24 is a set of placement trials at 3 threads on run 23's netlist with
+afe2f1c's constraints and repairs. Its overflow is a global route of the
+placed database without the tree (1,180 on run 23's placement). The first
+row is the ack fence trial (all clocks), the second the macro change that
+3e27de6 commits.
 Run 22 is the ECO stage of a16f01e on a copy of run 19's routed
 database (3642ebc), at 4 threads: setup at SS and hold at FF without the
 TX pins, with the extracted parasitics.
@@ -182,4 +192,10 @@ cdc32a1     8        4 passed     77 minutes beside a flow run, with HOME unset 
                                   -3.1 ns, 55.0% utilization after placement; 18 of 18
                                   bench items, 27 of 30 and 18 of 20 mutants, coverage
                                   passes
+afe2f1c     4        3 passed,    about 60 minutes at nice 10 beside run 24's trials;
+                     1 failed     ``signoff run --early`` failed its sdc check on the shift
+                                  inputs' 1.0 ns minimum delay (fixed in 8ab8976, after
+                                  which the same early run passed); core_clk -22.5 ps and
+                                  TX pins -118.5 ps after placement; 18 of 18 bench items,
+                                  27 of 30 and 18 of 20 mutants, coverage passes
 ==========  =======  ===========  ============================================================
