@@ -110,10 +110,38 @@ rehearsal's placed database then passed. The RX hold buffers that the
 tree stage's shift repair inserts are still removed in the global route
 stage (d118c78).
 
-4. Not run
+4. Clock tree of the macro change
+=================================
+
+The placed database of 3e27de6's trial was taken on through the tree
+stage and its repair at 8 threads, with the constraints of 8ab8976
+(the stage scripts run by hand, as ``make`` would have placed it again).
+The tree's M5 estimate puts the registers at 315.0 to 353.2 ps (mean
+338.0 ps) and the TX leaf at 290.0 to 293.0 ps. The repair's figures,
+from its summary and path reports at SS with placement parasitics, are
+listed below against run 23.
+
+==================================  ===================  ===================
+Figure after the tree's repair      Run 23 (2993501)     Run 24 (3e27de6)
+==================================  ===================  ===================
+core_clk setup WNS                  -143.5 ps            -35.3 ps
+TNS, TX pins included               -6.2 ns              -5.1 ns
+core_clk hold WNS                   +14.9 ps             +14.9 ps
+shift and func hold buffers         1,756 and 841        1,830 and 749
+instances                           144,112              145,609
+==================================  ===================  ===================
+
+The worst core_clk path runs from the sequence unit's command register
+(u_sequence.cmd_op[1]) to bank 2's tail clock gate enable. The TX pins
+read -97.6 ps setup and -174.2 ps hold at FF in this
+two-corner session, which misjudges them; the one-corner check was not
+run. The global route stage was started on this database and had not
+ended when this record was written.
+
+5. Not run
 ==========
 
-No trial went through the clock tree, detailed routing or sign-off when
-this record was written. The fence trial with the feeding logic was not
+No trial went through detailed routing or sign-off when this record was
+written. The fence trial with the feeding logic was not
 measured. The trials ran at 3 threads, and ``make`` runs at 8, so the
 placement of 3e27de6 in a ``make signoff`` run will differ in detail.

@@ -75,8 +75,9 @@ column three macros wide, which east-west routes could cross at low
 height only on M6. Commit 3e27de6 moves the context and ack retry RAMs
 beside bank 2 and stacks the two register files in one narrow column,
 and the global route of its placed design overflows on 48 edges against
-1,180 for run 23's placement (runs/24_connection_state.rst). It has not
-yet been through the clock tree or routing. The block is about 2.7 times its
+1,180 for run 23's placement (runs/24_connection_state.rst). With the
+wire bound of afe2f1c, its tree repair ended at -35.3 ps on core_clk
+against run 23's -143.5 ps; it has not yet been routed. The block is about 2.7 times its
 planned size. The table below gives each target against what has been
 measured, with the run that measured it.
 
@@ -115,7 +116,7 @@ routed block worked incrementally (runs 19 and 21).
 | Utilization at floorplan | 53% | 53.0% | run 05 |
 | Outline at RTL freeze | 5:1, long edges to the neighbours, 53% | core 562.95 x 112.59 um, die 567.27 x 116.91 um | run 05, doc/plan.rst section 8 |
 | core_clk insertion and skew | 350 ps and 80 ps | run 23's tree database (157791f's tree) with checks/core_clock.tcl on the platform's estimate: 461.3 ps insertion (mean 428.8 ps) and 80.8 ps skew at SS (missed), on the tree's M5 estimate registers at 305.0 to 353.0 ps; routed, run 18's tree: 568.1 ps insertion (mean 430.0 ps) and 197.0 ps skew at SS (missed, checks/core_clock.tcl on run 19); 157791f's tree: registers 299.0 to 351.1 ps, TX leaf 280.1 ps, spread 81.7 ps, on the M5 wire estimate before repair (missed); run 18's tree: 400.7 to 553.1 ps on the platform's estimate (missed); checks/core_clock.tcl: 509.8 ps and 128.8 ps on run 05's placement, 577.2 ps and 185.5 ps on run 11's (missed) | tree stage on run 18's placement (runs/18_detailed_route.rst, section 4); run 18; runs 09 and 11, estimated parasitics |
-| Setup after the tree, bounded repair | no violation | 5c283a3: -143.5 ps core_clk at SS, TNS -6.2 ns, and -85.3 ps after the global route stage of 2993501 on placement parasitics (missed), run 23; 74e85f5: -95.4 ps core_clk at SS, TNS -10.0 ns (missed), run 21; 3642ebc: -95.4 ps core_clk at SS, TNS -9.5 ns, and -70.8 ps after repair at global route (missed); cdc32a1: -187.5 ps, TNS -12.1 ns; the TX pins give -174.7 ps in the flow's two-corner session and +50.6 ps with SS alone loaded (run 17 probe) | run 18, runs/18_detailed_route.rst; run 17 |
+| Setup after the tree, bounded repair | no violation | 3e27de6 on run 23's netlist: -35.3 ps core_clk at SS, TNS -5.1 ns with the TX pins (missed), run 24 at 8 threads on a 3-thread placement; 5c283a3: -143.5 ps core_clk at SS, TNS -6.2 ns, and -85.3 ps after the global route stage of 2993501 on placement parasitics (missed), run 23; 74e85f5: -95.4 ps core_clk at SS, TNS -10.0 ns (missed), run 21; 3642ebc: -95.4 ps core_clk at SS, TNS -9.5 ns, and -70.8 ps after repair at global route (missed); cdc32a1: -187.5 ps, TNS -12.1 ns; the TX pins give -174.7 ps in the flow's two-corner session and +50.6 ps with SS alone loaded (run 17 probe) | run 18, runs/18_detailed_route.rst; run 17 |
 | Hold after the tree and hold repair | no violation | 5c283a3: core_clk +14.9 ps at SS after the tree, +10.1 ps after the global route stage, run 23; 74e85f5: no core_clk miss (worst +14.4 ps), run 21, with -66.7 ps at SS and -204.7 ps at FF on the TX pins, where the flow mixes corners; 3642ebc: -22.4 ps at SS, estimated (missed); cdc32a1: -30.5 ps; the FF figures (-182.9 and -190.5 ps) are on the TX pins, where the flow mixes corners | run 18; run 17 |
 | RX capture spread per lane | 150 ps | run 23's tree database on the platform's estimate: 217.8 and 156.9 ps at SS (missed), 103.9 and 89.3 ps at FF, before its global route stage removed the 266 RX hold buffers that caused the spread; routed: lanes 0 and 1 254.4 and 184.6 ps at SS (missed), 115.4 and 87.4 ps at FF | checks/rx_skew.tcl on run 19's routed database, extracted |
 | rx_fclk insertion | 350 ps | routed: 212.6 and 218.2 ps at SS, 134.4 and 139.3 ps at FF | same run |
