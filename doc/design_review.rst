@@ -89,3 +89,40 @@ R5    a packet cut off by a lane reset never      high      the assembler ends e
       ends, so its chunks are never freed                   abandons with an error eop beat, and its chunks   mid-packet, repeated more than eight
                                                             are freed as for any failed packet                times)
 ====  ==========================================  ========  ================================================  ====================================
+
+3. Review of the floorplan change
+=================================
+
+The floorplan change of 3e27de6 moves ctx0, ctx1 and ack retry from the
+connection-state region to a column back to back with bank 2, and stacks
+the descriptor RAMs and the register files in one column each. It was
+reviewed from the requirements, the plan, the flow scripts, the RTL of
+the units that own the moved macros and the placement and tree reports
+of run 24, without running any tool. The findings are listed below.
+
+====  ==========================================  ========  ================================================  ====================================
+ID    Failing case                                Severity  Fix                                               Test or run
+====  ==========================================  ========  ================================================  ====================================
+F1    routes from the datapath into bank 2's      major     not yet made; proposed: stacks of the context     global route stage and detailed
+      channel must now cross the context column             column on the bank grid (every fourth pair)       route of the change, M6 violations
+      and bank 2's lo macro on M6 below 84 um;              with more cuts a stack for the drop, and this     counted at x 390 to 430 um; 35 of
+      with stacks on every pair, about 535                  crossing in the plan's track table with the       the 48 overflowed edges of run 24's
+      tracks remain against about 800 nets                  RTL's count of about 800 nets                     placement lie there
+      (256 write data, 512 read data of banks 2
+      and 3 sent straight to the reader, 30
+      controls)
+F2    the north band was computed from the bank   minor     the floorplan stage takes the highest macro top   floorplan stage log (27.81 um)
+      height, but the stacked descriptor pair               (this change)
+      ends 0.24 um higher, so the log gave
+      28.05 um for a band of 27.81 um
+====  ==========================================  ========  ================================================  ====================================
+
+The review found no fault in the moved macros' setup paths (the longest
+input about 290 ps and the longest read about 430 ps of 911 ps), their
+hold (ctx0's write data at +15.0 ps), their clock arrival (303.6 to
+321.5 ps against a register mean of 338.0 ps), their drop or their pin
+access, on the estimates of run 24. It also noted that the tree stage's
+legality report lists 67 cells from the failed first legalization,
+although the retry placed every cell and the stage's placement check
+passed.
+

@@ -205,7 +205,13 @@ set band_y1 $core_height
 # A band of rows runs the full length of the north edge above every macro.
 # It carries the long east-west wires and joins the rails of all regions
 # into one grid.
-set north_band [expr {$core_height - $bank_h - $macro_halo_y}]
+set macro_top 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set macro_top [expr {max($macro_top, [microns [[$inst getBBox] yMax]] - $core_ly)}]
+  }
+}
+set north_band [expr {$core_height - $macro_top - $macro_halo_y}]
 if {$north_band < 4 * $row_height} {
   utl::error FLW 113 "The core leaves no band of rows above the macros ($north_band um)."
 }

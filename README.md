@@ -98,7 +98,10 @@ and the sign-off command judge it; the detailed router's first pass peaks
 at 47.1 GB, the whole of the machine's memory, and needs a swap file
 (runs 18 and 19); the ECO stage repairs setup by threshold voltage swaps
 alone and inserts no hold buffers, because no detailed route of the whole
-routed block worked incrementally (runs 19 and 21).
+routed block worked incrementally (runs 19 and 21); the context RAM column
+that 3e27de6 put beside bank 2 leaves about 535 M6 tracks for about 800
+nets into bank 2's channel (doc/design_review.rst, finding F1), not yet
+fixed or measured by a routed run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
