@@ -198,4 +198,10 @@ afe2f1c     4        3 passed,    about 60 minutes at nice 10 beside run 24's tr
                                   which the same early run passed); core_clk -22.5 ps and
                                   TX pins -118.5 ps after placement; 18 of 18 bench items,
                                   27 of 30 and 18 of 20 mutants, coverage passes
+3e27de6     4        4 passed     about 57 minutes at nice 10 beside the tree stage of run
+                                  24 (8 threads); floorplan change; core_clk +0.1 ps, TX
+                                  pins -133.8 ps, TNS -2.9 ns, 55.4% utilization after
+                                  placement, as in run 24's 3-thread trial; the floorplan
+                                  check and the early sign-off run pass; 18 of 18 bench
+                                  items, 27 of 30 and 18 of 20 mutants, coverage passes
 ==========  =======  ===========  ============================================================

@@ -109,10 +109,10 @@ fixed or measured by a routed run.
 | Bench runs passing | all 12 | 12 of 12 | same run |
 | Coverage, all runs | 90% of lines and of branches | 99.18% lines, 98.78% branches, no exclusions | `signoff --only coverage`, same run |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 27 of 30 (90%), 18 of 20 (90%) | `signoff --only mutants`, same run |
-| CI rehearsal | all steps pass | 4 passed, 0 failed, 49 minutes at 4 threads (nice 10) beside a flow run; 18 of 18 bench items, coverage, 27 of 30 and 18 of 20 mutants | clean export of 5c283a3, HOME unset (runs/runs.rst); later commits change the global route and ECO stages and documents, which CI does not run |
+| CI rehearsal | all steps pass | 4 passed, 0 failed, about 57 minutes at 4 threads (nice 10) beside a flow run; 18 of 18 bench items, coverage, 27 of 30 and 18 of 20 mutants; core_clk +0.1 ps after placement | clean export of 3e27de6, HOME unset (runs/runs.rst); e35ac1d changes only the north band figure of the floorplan stage, whose log was checked equal otherwise, and documents |
 | Synthesized cells | about 48,000 planned (ceiling 96,000; synthesis may hold 1.5 times that) | 125,521 cells, 17,285.0 um2, SLVT 9.6% (run 23); 125,423 cells, 17,262 um2 at RTL freeze | synthesis of runs 23 and 05 |
 | Setup at SS after placement | WNS no worse than -47 ps | core_clk -23.5 ps; TX pins -108.5 ps against an ideal tx_fclk | run 05, runs/05_first_clock_tree.rst (placement by 73a4997's flow) |
-| Setup at SS after placement, current floorplan | WNS no worse than -47 ps | 5c283a3: core_clk +1.7 ps; TX pins -84.4 ps against an ideal tx_fclk (missed), TNS -3.1 ns, 55.0% utilization (run 23 and the CI rehearsal); 9d05016: core_clk +1.3 ps; TX pins -128.2 ps against an ideal tx_fclk (missed), TNS -2.9 ns, 54.7% utilization, the same at 4 and 8 threads; 4081db9: +6.7 and -136.1 ps; cdc32a1: -4.2 and -103.0 ps | CI rehearsal of 9d05016 (4 threads) and run 21 (8 threads); CI rehearsals of 4081db9 and cdc32a1 |
+| Setup at SS after placement, current floorplan | WNS no worse than -47 ps | 3e27de6: core_clk +0.1 ps; TX pins -133.8 ps against an ideal tx_fclk (missed), TNS -2.9 ns, 55.4% utilization (CI rehearsal, 4 threads, and run 24, 3 threads); 5c283a3: core_clk +1.7 ps; TX pins -84.4 ps against an ideal tx_fclk (missed), TNS -3.1 ns, 55.0% utilization (run 23 and the CI rehearsal); 9d05016: core_clk +1.3 ps; TX pins -128.2 ps against an ideal tx_fclk (missed), TNS -2.9 ns, 54.7% utilization, the same at 4 and 8 threads; 4081db9: +6.7 and -136.1 ps; cdc32a1: -4.2 and -103.0 ps | CI rehearsal of 3e27de6; CI rehearsal of 9d05016 (4 threads) and run 21 (8 threads); CI rehearsals of 4081db9 and cdc32a1 |
 | Hold after placement, ideal clocks | no violation | +30.6 ps | run 05 |
 | Placed cells | about 48,000 | 129,292 besides 7,883 taps (missed, 2.7 times) | run 05 |
 | SLVT share | at most 25% of cells | 5.0% after placement | run 05 |
