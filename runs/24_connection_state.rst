@@ -135,8 +135,22 @@ The worst core_clk path runs from the sequence unit's command register
 (u_sequence.cmd_op[1]) to bank 2's tail clock gate enable. The TX pins
 read -97.6 ps setup and -174.2 ps hold at FF in this
 two-corner session, which misjudges them; the one-corner check was not
-run. The global route stage was started on this database and had not
-ended when this record was written.
+run. The global route stage of e35ac1d's flow then routed this database
+at 8 threads. After 15 iterations 37 edges overflowed, against run 23's
+1,165 at the same point:
+
+.. code-block:: text
+
+   M2              854016        448006           52.46%             1 /  0 /  1
+   M3             1691295        767036           45.35%             0 /  2 /  2
+   M4             1553690        843122           54.27%             1 /  0 / 11
+   M6             1586515        757060           47.72%             1 /  0 / 23
+   Total          8832397       3368742           38.14%             3 /  2 / 37
+
+Of them, 25 lie at x 400 to 420 um, where routes into bank 2's channel
+cross the context column (design review finding F1). The stage's repair
+had not ended when this record was written, and was stopped with the
+session.
 
 5. Not run
 ==========

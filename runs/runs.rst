@@ -56,6 +56,8 @@ Run  Commit      Stage         WNS (ps)   TNS (ns)     Hold     Overflow  DRC   
 23   2993501     detailed (e)  --         --           --       --        1,499  --                 23_make_signoff.rst
 24   5c283a3+    placement     -312.7     -64.4        --       5,145     --     (54.8% util.)      24_connection_state.rst
 24   3e27de6     placement     +0.1       -2.9 (b)     --       48        --     (55.4% util.)      24_connection_state.rst
+24   3e27de6     clock tree    -35.3      -5.1 (b)     +14.9    --        --     145,609 inst.      24_connection_state.rst
+24   e35ac1d     global route  --         --           --       37        --     --                 24_connection_state.rst
 ===  ==========  ============  =========  ===========  =======  ========  =====  =================  ===================================
 
 Runs 01 and 02 were made on the working tree while the units were being

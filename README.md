@@ -77,7 +77,9 @@ beside bank 2 and stacks the two register files in one narrow column,
 and the global route of its placed design overflows on 48 edges against
 1,180 for run 23's placement (runs/24_connection_state.rst). With the
 wire bound of afe2f1c, its tree repair ended at -35.3 ps on core_clk
-against run 23's -143.5 ps; it has not yet been routed. The block is about 2.7 times its
+against run 23's -143.5 ps, and its global route after the tree left 37
+overflowed edges against run 23's 1,165; it has not yet been routed in
+detail. The block is about 2.7 times its
 planned size. The table below gives each target against what has been
 measured, with the run that measured it.
 
@@ -126,7 +128,7 @@ fixed or measured by a routed run.
 | TX pin window | within 120 ps of tx_fclk | routed: -57.8 to -36.0 ps at SS, -26.5 to -15.8 ps at FF | checks/tx_window.tcl on run 19's routed database, extracted |
 | tx_fclk insertion | 420 ps | run 23's tree database on the platform's estimate: 559.7 ps at SS (missed), with the pin window at -18.5 to +6.2 ps; routed: 668.5 ps at SS, 438.9 ps at FF (missed) | same run |
 | Setup and hold at SS and FF, both modes, routed | no violation | setup -201.0 ps at func SS (2,151 endpoints, TNS -106.7 ns), hold -53.1 ps at FF, -21.4 ps at SS; shift -20.5 ps setup and -43.2 ps hold at SS (missed) | whole sign-off run on run 19's routed database before the ECO (runs/19_routed_database.rst) |
-| Global route overflow of the placed floorplan | none | 3e27de6: 48 after 15 iterations on the placed database without the tree (missed), against 1,180 for run 23's placement in the same probe, run 24 (3 threads); 2993501: 1,165 after 15 iterations, over the PSN state register file (missed), run 23; 1,093 and 1,228 with the small macros' stacks on every second and every fourth pair (trials on run 23's tree database); 74e85f5: 366 after 15 iterations, at x 220 to 240 um and y 0 to 50 um (missed), run 21; 3642ebc: 2 edges (M4, M6) after the tree and its repair (missed; 1 in run 17, 17 in run 15, 3,546 in run 12); the placed floorplan alone: 0 after 20 iterations | run 18; runs 17, 15; run 07, runs/07_route_adjustment.rst |
+| Global route overflow of the placed floorplan | none | e35ac1d's route stage on run 24's tree database (3e27de6's floorplan): 37 after 15 iterations (missed), 25 of them beside the context column; 3e27de6: 48 after 15 iterations on the placed database without the tree (missed), against 1,180 for run 23's placement in the same probe, run 24 (3 threads); 2993501: 1,165 after 15 iterations, over the PSN state register file (missed), run 23; 1,093 and 1,228 with the small macros' stacks on every second and every fourth pair (trials on run 23's tree database); 74e85f5: 366 after 15 iterations, at x 220 to 240 um and y 0 to 50 um (missed), run 21; 3642ebc: 2 edges (M4, M6) after the tree and its repair (missed; 1 in run 17, 17 in run 15, 3,546 in run 12); the placed floorplan alone: 0 after 20 iterations | run 18; runs 17, 15; run 07, runs/07_route_adjustment.rst |
 | Static IR drop per rail | 3% | 6.93% VDD, 6.88% VSS, at the window bitmap macro (missed) | same run |
 | Routing layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7, supply M8 and M9 | checks/floorplan_check.tcl on run 05 |
 | Floorplan and scan targets | utilization, keep-outs, pin sides, macro orientation, chains | all pass; 8 chains of 4899, 4898, 4899, 4898, 4898, 1528, 1528, 159 flops | checks/floorplan_check.tcl on run 05 |
