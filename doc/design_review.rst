@@ -117,6 +117,14 @@ F2    the north band was computed from the bank   minor     the floorplan stage 
       28.05 um for a band of 27.81 um
 ====  ==========================================  ========  ================================================  ====================================
 
+Run 25's detailed route measured F1. After nine passes 197 violations
+were left, 48 of them at the context column and 149 over the register
+file column, nearly all M6 spacing to the supply stack pads. Each pad
+takes two M6 tracks, so stacks on every stripe pair take a third of the
+tracks that cross either column, which the global router does not see
+(runs/25_make_signoff.rst, section 3). The finding therefore covers the
+register file column too.
+
 The review found no fault in the moved macros' setup paths (the longest
 input about 290 ps and the longest read about 430 ps of 911 ps), their
 hold (ctx0's write data at +15.0 ps), their clock arrival (303.6 to

@@ -78,8 +78,15 @@ and the global route of its placed design overflows on 48 edges against
 1,180 for run 23's placement (runs/24_connection_state.rst). With the
 wire bound of afe2f1c, its tree repair ended at -35.3 ps on core_clk
 against run 23's -143.5 ps, and its global route after the tree left 37
-overflowed edges against run 23's 1,165; it has not yet been routed in
-detail. The block is about 2.7 times its
+overflowed edges against run 23's 1,165. Run 25 is `make signoff` of
+25a6960 from a clean export at 12 threads (runs/25_make_signoff.rst). Its
+tree repair ended at -35.3 ps on core_clk and its global route stage at
+-43.5 ps with 49 overflowed edges. Its detailed route went from 66,966
+violations to 197 in nine passes and then gained only a few a pass: the
+supply stacks on every stripe pair of the register files and the context
+RAMs take a third of the M6 tracks that cross those columns, because each
+stack pad takes two tracks. No routed database or sign-off run of it was
+reached by this landing. The block is about 2.7 times its
 planned size. The table below gives each target against what has been
 measured, with the run that measured it.
 
@@ -102,8 +109,9 @@ at 47.1 GB, the whole of the machine's memory, and needs a swap file
 alone and inserts no hold buffers, because no detailed route of the whole
 routed block worked incrementally (runs 19 and 21); the context RAM column
 that 3e27de6 put beside bank 2 leaves about 535 M6 tracks for about 800
-nets into bank 2's channel (doc/design_review.rst, finding F1), not yet
-fixed or measured by a routed run.
+nets into bank 2's channel (doc/design_review.rst, finding F1), and
+run 25's detailed route shows the same loss over the register file
+column, where it is not yet fixed.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -121,14 +129,14 @@ fixed or measured by a routed run.
 | Utilization at floorplan | 53% | 53.0% | run 05 |
 | Outline at RTL freeze | 5:1, long edges to the neighbours, 53% | core 562.95 x 112.59 um, die 567.27 x 116.91 um | run 05, doc/plan.rst section 8 |
 | core_clk insertion and skew | 350 ps and 80 ps | run 23's tree database (157791f's tree) with checks/core_clock.tcl on the platform's estimate: 461.3 ps insertion (mean 428.8 ps) and 80.8 ps skew at SS (missed), on the tree's M5 estimate registers at 305.0 to 353.0 ps; routed, run 18's tree: 568.1 ps insertion (mean 430.0 ps) and 197.0 ps skew at SS (missed, checks/core_clock.tcl on run 19); 157791f's tree: registers 299.0 to 351.1 ps, TX leaf 280.1 ps, spread 81.7 ps, on the M5 wire estimate before repair (missed); run 18's tree: 400.7 to 553.1 ps on the platform's estimate (missed); checks/core_clock.tcl: 509.8 ps and 128.8 ps on run 05's placement, 577.2 ps and 185.5 ps on run 11's (missed) | tree stage on run 18's placement (runs/18_detailed_route.rst, section 4); run 18; runs 09 and 11, estimated parasitics |
-| Setup after the tree, bounded repair | no violation | 3e27de6 on run 23's netlist: -35.3 ps core_clk at SS, TNS -5.1 ns with the TX pins (missed), run 24 at 8 threads on a 3-thread placement; 5c283a3: -143.5 ps core_clk at SS, TNS -6.2 ns, and -85.3 ps after the global route stage of 2993501 on placement parasitics (missed), run 23; 74e85f5: -95.4 ps core_clk at SS, TNS -10.0 ns (missed), run 21; 3642ebc: -95.4 ps core_clk at SS, TNS -9.5 ns, and -70.8 ps after repair at global route (missed); cdc32a1: -187.5 ps, TNS -12.1 ns; the TX pins give -174.7 ps in the flow's two-corner session and +50.6 ps with SS alone loaded (run 17 probe) | run 18, runs/18_detailed_route.rst; run 17 |
+| Setup after the tree, bounded repair | no violation | 25a6960: -35.3 ps core_clk at SS after the tree, TNS -5.1 ns with the TX pins, and -43.5 ps after the global route stage on placement parasitics (missed), run 25; 3e27de6 on run 23's netlist: -35.3 ps core_clk at SS, TNS -5.1 ns with the TX pins (missed), run 24 at 8 threads on a 3-thread placement; 5c283a3: -143.5 ps core_clk at SS, TNS -6.2 ns, and -85.3 ps after the global route stage of 2993501 on placement parasitics (missed), run 23; 74e85f5: -95.4 ps core_clk at SS, TNS -10.0 ns (missed), run 21; 3642ebc: -95.4 ps core_clk at SS, TNS -9.5 ns, and -70.8 ps after repair at global route (missed); cdc32a1: -187.5 ps, TNS -12.1 ns; the TX pins give -174.7 ps in the flow's two-corner session and +50.6 ps with SS alone loaded (run 17 probe) | run 18, runs/18_detailed_route.rst; run 17 |
 | Hold after the tree and hold repair | no violation | 5c283a3: core_clk +14.9 ps at SS after the tree, +10.1 ps after the global route stage, run 23; 74e85f5: no core_clk miss (worst +14.4 ps), run 21, with -66.7 ps at SS and -204.7 ps at FF on the TX pins, where the flow mixes corners; 3642ebc: -22.4 ps at SS, estimated (missed); cdc32a1: -30.5 ps; the FF figures (-182.9 and -190.5 ps) are on the TX pins, where the flow mixes corners | run 18; run 17 |
 | RX capture spread per lane | 150 ps | run 23's tree database on the platform's estimate: 217.8 and 156.9 ps at SS (missed), 103.9 and 89.3 ps at FF, before its global route stage removed the 266 RX hold buffers that caused the spread; routed: lanes 0 and 1 254.4 and 184.6 ps at SS (missed), 115.4 and 87.4 ps at FF | checks/rx_skew.tcl on run 19's routed database, extracted |
 | rx_fclk insertion | 350 ps | routed: 212.6 and 218.2 ps at SS, 134.4 and 139.3 ps at FF | same run |
 | TX pin window | within 120 ps of tx_fclk | routed: -57.8 to -36.0 ps at SS, -26.5 to -15.8 ps at FF | checks/tx_window.tcl on run 19's routed database, extracted |
 | tx_fclk insertion | 420 ps | run 23's tree database on the platform's estimate: 559.7 ps at SS (missed), with the pin window at -18.5 to +6.2 ps; routed: 668.5 ps at SS, 438.9 ps at FF (missed) | same run |
 | Setup and hold at SS and FF, both modes, routed | no violation | setup -201.0 ps at func SS (2,151 endpoints, TNS -106.7 ns), hold -53.1 ps at FF, -21.4 ps at SS; shift -20.5 ps setup and -43.2 ps hold at SS (missed) | whole sign-off run on run 19's routed database before the ECO (runs/19_routed_database.rst) |
-| Global route overflow of the placed floorplan | none | e35ac1d's route stage on run 24's tree database (3e27de6's floorplan): 37 after 15 iterations (missed), 25 of them beside the context column; 3e27de6: 48 after 15 iterations on the placed database without the tree (missed), against 1,180 for run 23's placement in the same probe, run 24 (3 threads); 2993501: 1,165 after 15 iterations, over the PSN state register file (missed), run 23; 1,093 and 1,228 with the small macros' stacks on every second and every fourth pair (trials on run 23's tree database); 74e85f5: 366 after 15 iterations, at x 220 to 240 um and y 0 to 50 um (missed), run 21; 3642ebc: 2 edges (M4, M6) after the tree and its repair (missed; 1 in run 17, 17 in run 15, 3,546 in run 12); the placed floorplan alone: 0 after 20 iterations | run 18; runs 17, 15; run 07, runs/07_route_adjustment.rst |
+| Global route overflow of the placed floorplan | none | 25a6960: 49 after 15 iterations (missed), 33 of them beside the context column, and 197 detailed route violations after nine passes, 178 of them M6 spacing to the supply stacks of the register file and context columns, run 25 at 12 threads; e35ac1d's route stage on run 24's tree database (3e27de6's floorplan): 37 after 15 iterations (missed), 25 of them beside the context column; 3e27de6: 48 after 15 iterations on the placed database without the tree (missed), against 1,180 for run 23's placement in the same probe, run 24 (3 threads); 2993501: 1,165 after 15 iterations, over the PSN state register file (missed), run 23; 1,093 and 1,228 with the small macros' stacks on every second and every fourth pair (trials on run 23's tree database); 74e85f5: 366 after 15 iterations, at x 220 to 240 um and y 0 to 50 um (missed), run 21; 3642ebc: 2 edges (M4, M6) after the tree and its repair (missed; 1 in run 17, 17 in run 15, 3,546 in run 12); the placed floorplan alone: 0 after 20 iterations | run 18; runs 17, 15; run 07, runs/07_route_adjustment.rst |
 | Static IR drop per rail | 3% | 6.93% VDD, 6.88% VSS, at the window bitmap macro (missed) | same run |
 | Routing layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7, supply M8 and M9 | checks/floorplan_check.tcl on run 05 |
 | Floorplan and scan targets | utilization, keep-outs, pin sides, macro orientation, chains | all pass; 8 chains of 4899, 4898, 4899, 4898, 4898, 1528, 1528, 159 flops | checks/floorplan_check.tcl on run 05 |
