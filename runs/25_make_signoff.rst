@@ -90,10 +90,20 @@ Pass   Run 19        Run 23        Run 25        Run 25 time
 6      --            1,499         207           1 min
 7      0             stopped       201           2 min
 8      --            --            197           1.5 min
+9      --            --            193
+10     --            --            175
+11     --            --            168
+12     --            --            164
+13     --            --            156
+14     --            --            154
+15     --            --            147           about 4 min
 =====  ============  ============  ============  ==============
 
 Run 23 stalled at about 1,500 violations over the PSN state register file.
-Run 25 goes below 200 but then gains only a few violations a pass. The
+Run 25 goes below 200 but then loses only a few violations a pass, and
+its later passes take about 4 minutes each. It was still in pass 16 of
+at most 64 when this record was written, and it ends with the landing,
+so no 6_route.odb of it exists. The
 router's report after pass 8 (6_droute_drc.rpt-8.rpt) puts 178 of the
 197 on M6 at spacing to the supply, and locates them:
 
@@ -138,3 +148,13 @@ trials had shown that the stacks barely change the global router's M6
 resource, which is why they were kept for the IR drop; the detailed router
 sees them. This is finding F1 of the floorplan review, and it covers the
 register file column too.
+
+4. Not reached
+==============
+
+The ECO, final, GDS and view stages, the project's own checks and the
+whole sign-off run did not run on this database. Routed figures for the
+clock insertions, the RX spread, the TX window, the IR drop and sign-off
+timing are therefore not measured by this run. The kept build folder
+holds every database up to 6_groute.odb, so ``make signoff THREADS=12``
+in the same export starts again at the detailed route.

@@ -61,7 +61,7 @@ Run  Commit      Stage         WNS (ps)   TNS (ns)     Hold     Overflow  DRC   
 25   25a6960     placement     +0.1       -2.9 (b)     --       --        --     (55.4% util.)      25_make_signoff.rst
 25   25a6960     clock tree    -35.3      -5.1 (b)     +14.9    --        --     145,608 inst.      25_make_signoff.rst
 25   25a6960     global route  -43.5      --           +10.0    49        --     145,599 inst.      25_make_signoff.rst
-25   25a6960     detailed (f)  --         --           --       --        193    --                 25_make_signoff.rst
+25   25a6960     detailed (f)  --         --           --       --        147    --                 25_make_signoff.rst
 ===  ==========  ============  =========  ===========  =======  ========  =====  =================  ===================================
 
 Runs 01 and 02 were made on the working tree while the units were being
@@ -142,8 +142,9 @@ row is the ack fence trial (all clocks), the second the macro change that
 3e27de6 commits.
 Run 25 is ``make signoff`` of 25a6960 from a clean export at 12 threads.
 Its global route row is on placement parasitics, because the router left
-overflow. Its detailed route row (f) is the violation count after pass 9;
-the route was still running when the record was written.
+overflow. Its detailed route row (f) is the violation count after pass 15;
+the route was still running when the record was written and ends with
+the landing.
 Run 22 is the ECO stage of a16f01e on a copy of run 19's routed
 database (3642ebc), at 4 threads: setup at SS and hold at FF without the
 TX pins, with the extracted parasitics.

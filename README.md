@@ -82,7 +82,8 @@ overflowed edges against run 23's 1,165. Run 25 is `make signoff` of
 25a6960 from a clean export at 12 threads (runs/25_make_signoff.rst). Its
 tree repair ended at -35.3 ps on core_clk and its global route stage at
 -43.5 ps with 49 overflowed edges. Its detailed route went from 66,966
-violations to 197 in nine passes and then gained only a few a pass: the
+violations to 197 in nine passes and then lost only a few a pass (147
+after pass 15): the
 supply stacks on every stripe pair of the register files and the context
 RAMs take a third of the M6 tracks that cross those columns, because each
 stack pad takes two tracks. No routed database or sign-off run of it was
