@@ -30,6 +30,24 @@ set_dont_use $dont_use_cells
 set block       [ord::get_db_block]
 set known_insts [known_instances]
 
+# ---------------------------------------------------------------- stack columns
+# Over a macro with a via stack on every stripe pair, the stack pads take
+# four M6 tracks in twelve and the router's model counts two. In run 25,
+# 178 of the 197 detailed route violations left after pass 8 were M6
+# spacing to these pads, so M6 over those macros is derated further.
+set stack_column_adjustment 0.25
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [dict get $stack_every [$master getName]] != 1} {
+    continue
+  }
+  set box [$inst getBBox]
+  set region [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+  set_global_routing_region_adjustment $region -layer M6 -adjustment $stack_column_adjustment
+}
+
 # ---------------------------------------------------------------- test nets
 # Databases placed before the test nets were buffered at placement get
 # their buffers here; on others this repair finds nothing to do.
