@@ -42,9 +42,10 @@ foreach line [split $groute_log \n] {
 
 # ---------------------------------------------------------------- static drop
 # Cell power uses a toggle rate of 0.1 on inputs and registers. The macros
-# take the specification's figures.
-set_power_activity -input -activity 0.1
-set_power_activity -global -activity 0.1
+# take the specification's figures. Without a duty cycle the power of every
+# group came out as NaN, and so did the drop (run 26).
+set_power_activity -input -activity 0.1 -duty 0.5
+set_power_activity -global -activity 0.1 -duty 0.5
 foreach inst $macros {
   set_pdnsim_inst_power -inst [$inst getName] -power $macro_power([[$inst getMaster] getName])
 }
