@@ -125,6 +125,15 @@ tracks that cross either column, which the global router does not see
 (runs/25_make_signoff.rst, section 3). The finding therefore covers the
 register file column too.
 
+Run 26 told the global router of that loss by derating M6 over both
+columns. The register file column then kept 67 violations after pass 8
+instead of 149, but the context column kept 241 instead of 48, mostly M6
+shorts, because every route into bank 2's channel must cross it and the
+derate leaves those routes no detour (runs/26_stack_column_derate.rst,
+section 2). F1 therefore stays open. Its planned fix frees M6 tracks over
+the context column by stacking the context RAMs on every second stripe
+pair only, with two cuts a via in every macro stack to hold their drop.
+
 The review found no fault in the moved macros' setup paths (the longest
 input about 290 ps and the longest read about 430 ps of 911 ps), their
 hold (ctx0's write data at +15.0 ps), their clock arrival (303.6 to
