@@ -123,9 +123,11 @@ The worst node is the register files' supply pin in every probe, and the
 drop there doubles when half of their stacks go, so the stacks' cuts
 carry most of it. Thinning the register files' stacks is therefore
 ruled out. The context RAMs were not the worst node in either probe, and
-their drop was not read out separately. With the second cut beside the
-first along x, a pad should keep its height on M6 and take no more M6
-tracks, but the probe's pads were not measured. VSS was not measured in
+their drop was not read out separately. The second cut stands beside
+the first along x: a grid built with two cuts on run 26's floorplan
+database has 88 M6 pads over the PSN state register file, as before,
+each 168 by 54 database units (0.168 by 0.054 um), so each pad keeps its
+height and takes the same two M6 tracks. VSS was not measured in
 the rebuilt grids, because the VSS rails of the first row between x 2.2
 and 30.7 um lost their vias when the grid was rebuilt around placed
 cells (PSM-0069). The first probe gave 3.75% on VSS with the flow's grid
