@@ -71,6 +71,7 @@ Pass   Run 25        Run 26        Run 26 time
 7      201           329
 8      197           308
 9      193           273           about 2 min each
+10     175           250
 =====  ============  ============  ==============
 
 Run 26 is behind run 25 at every pass. The router's report after pass 8
@@ -141,7 +142,7 @@ report_power gives 94.4 mW on the same database. The script now sets it.
 4. Not reached
 ==============
 
-The run was still in its detailed route (pass 10 of at most 64) when the
+The run was still in its detailed route (pass 11 of at most 64) when the
 session's landing stopped it, so there is no 6_route.odb. The ECO, final,
 GDS and view stages, the project's own checks and the whole sign-off run
 did not run, and none of the routed figures (clock insertions, RX spread,

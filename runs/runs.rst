@@ -65,7 +65,7 @@ Run  Commit      Stage         WNS (ps)   TNS (ns)     Hold     Overflow  DRC   
 26   8ac2814     placement     +0.1       -2.9 (b)     --       --        --     (55.4% util.)      26_stack_column_derate.rst
 26   8ac2814     clock tree    -35.3      -5.1 (b)     +14.9    --        --     145,609 inst.      26_stack_column_derate.rst
 26   8ac2814     global route  -43.5      --           +10.0    1,959     --     145,599 inst.      26_stack_column_derate.rst
-26   8ac2814     detailed (g)  --         --           --       --        273    --                 26_stack_column_derate.rst
+26   8ac2814     detailed (g)  --         --           --       --        250    --                 26_stack_column_derate.rst
 ===  ==========  ============  =========  ===========  =======  ========  =====  =================  ===================================
 
 Runs 01 and 02 were made on the working tree while the units were being
@@ -152,8 +152,8 @@ the landing.
 Run 26 is ``make signoff`` of 8ac2814 from a clean export at 12 threads
 on a new machine. It differs from run 25 only in the global route stage's
 M6 derate over the small macro columns, so its rows before that stage are
-run 25's. Its detailed route row (g) is the violation count after pass 9;
-the route was in pass 10 when the landing stopped it.
+run 25's. Its detailed route row (g) is the violation count after pass 10;
+the route was in pass 11 when the landing stopped it.
 Run 22 is the ECO stage of a16f01e on a copy of run 19's routed
 database (3642ebc), at 4 threads: setup at SS and hold at FF without the
 TX pins, with the extracted parasitics.

@@ -90,7 +90,7 @@ stack pad takes two tracks. No routed database or sign-off run of it was
 reached by its landing. Run 26 repeats it from a clean export of
 8ac2814 on a new machine, with M6 derated in the global route over those
 two columns (runs/26_stack_column_derate.rst). Its detailed route fell
-behind run 25's, at 273 violations after pass 9 against 193: the
+behind run 25's, at 250 violations after pass 10 against 175: the
 register file column improved (67 violations after pass 8 against 149),
 but the context column, which every route into bank 2's channel must
 cross, got worse (241 against 48). Probes on its placed database show
@@ -148,7 +148,7 @@ estimate of the placed design gave NaN until a1b5722.
 | TX pin window | within 120 ps of tx_fclk | routed: -57.8 to -36.0 ps at SS, -26.5 to -15.8 ps at FF | checks/tx_window.tcl on run 19's routed database, extracted |
 | tx_fclk insertion | 420 ps | run 23's tree database on the platform's estimate: 559.7 ps at SS (missed), with the pin window at -18.5 to +6.2 ps; routed: 668.5 ps at SS, 438.9 ps at FF (missed) | same run |
 | Setup and hold at SS and FF, both modes, routed | no violation | setup -201.0 ps at func SS (2,151 endpoints, TNS -106.7 ns), hold -53.1 ps at FF, -21.4 ps at SS; shift -20.5 ps setup and -43.2 ps hold at SS (missed) | whole sign-off run on run 19's routed database before the ECO (runs/19_routed_database.rst) |
-| Global route overflow of the placed floorplan | none | 8ac2814: 1,959 after 15 iterations with M6 derated over the small macro columns (missed), 1,972 of the 1,975 gcell overflow over those columns, and 273 detailed route violations after pass 9, run 26 at 12 threads; 25a6960: 49 after 15 iterations (missed), 33 of them beside the context column, and 197 detailed route violations after nine passes, 178 of them M6 spacing to the supply stacks of the register file and context columns, run 25 at 12 threads; e35ac1d's route stage on run 24's tree database (3e27de6's floorplan): 37 after 15 iterations (missed), 25 of them beside the context column; 3e27de6: 48 after 15 iterations on the placed database without the tree (missed), against 1,180 for run 23's placement in the same probe, run 24 (3 threads); 2993501: 1,165 after 15 iterations, over the PSN state register file (missed), run 23; 1,093 and 1,228 with the small macros' stacks on every second and every fourth pair (trials on run 23's tree database); 74e85f5: 366 after 15 iterations, at x 220 to 240 um and y 0 to 50 um (missed), run 21; 3642ebc: 2 edges (M4, M6) after the tree and its repair (missed; 1 in run 17, 17 in run 15, 3,546 in run 12); the placed floorplan alone: 0 after 20 iterations | run 18; runs 17, 15; run 07, runs/07_route_adjustment.rst |
+| Global route overflow of the placed floorplan | none | 8ac2814: 1,959 after 15 iterations with M6 derated over the small macro columns (missed), 1,972 of the 1,975 gcell overflow over those columns, and 250 detailed route violations after pass 10, run 26 at 12 threads; 25a6960: 49 after 15 iterations (missed), 33 of them beside the context column, and 197 detailed route violations after nine passes, 178 of them M6 spacing to the supply stacks of the register file and context columns, run 25 at 12 threads; e35ac1d's route stage on run 24's tree database (3e27de6's floorplan): 37 after 15 iterations (missed), 25 of them beside the context column; 3e27de6: 48 after 15 iterations on the placed database without the tree (missed), against 1,180 for run 23's placement in the same probe, run 24 (3 threads); 2993501: 1,165 after 15 iterations, over the PSN state register file (missed), run 23; 1,093 and 1,228 with the small macros' stacks on every second and every fourth pair (trials on run 23's tree database); 74e85f5: 366 after 15 iterations, at x 220 to 240 um and y 0 to 50 um (missed), run 21; 3642ebc: 2 edges (M4, M6) after the tree and its repair (missed; 1 in run 17, 17 in run 15, 3,546 in run 12); the placed floorplan alone: 0 after 20 iterations | run 18; runs 17, 15; run 07, runs/07_route_adjustment.rst |
 | Static IR drop per rail | 3% | 6.93% VDD, 6.88% VSS, at the window bitmap macro (missed), run 19's sign-off run; probe on run 26's placed database with the register files at 6.64 mW: 4.27% VDD and 3.75% VSS with today's stacks, 3.04% VDD with two cuts a via (not in the flow yet) (missed) | run 19; run 26, runs/26_stack_column_derate.rst section 3 |
 | Routing layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7, supply M8 and M9 | checks/floorplan_check.tcl on run 05 |
 | Floorplan and scan targets | utilization, keep-outs, pin sides, macro orientation, chains | all pass; 8 chains of 4899, 4898, 4899, 4898, 4898, 1528, 1528, 159 flops | checks/floorplan_check.tcl on run 05 |
