@@ -143,7 +143,7 @@ report_power gives 94.4 mW on the same database. The script now sets it.
 ==============
 
 The run was still in its detailed route (pass 11 of at most 64) when the
-session's landing stopped it, so there is no 6_route.odb. The ECO, final,
+landing stopped it, so there is no 6_route.odb. The ECO, final,
 GDS and view stages, the project's own checks and the whole sign-off run
 did not run, and none of the routed figures (clock insertions, RX spread,
 TX window, IR drop, sign-off timing) was measured by this run.
