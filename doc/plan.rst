@@ -442,10 +442,13 @@ adjustment, against about 800 nets at a column between the datapath and the
 banks. Stacks therefore stand on every fourth stripe pair of the bank and
 descriptor macros, which leaves about 1,130 tracks (about 850 after
 adjustment), and macros are placed on the 0.768 um stripe grid so that the
-free tracks line up from column to column. The register files and the
-128x64 RAMs keep a stack on every pair, because they draw up to 6.6 mW
-each in the workload and dropped 6.9% of the supply with every fourth pair
-(run 19). The buses cross the connection-state region mainly in the rows
+free tracks line up from column to column. The register files keep a
+stack on every pair, because they draw up to 6.6 mW each in the workload
+and dropped 6.9% of the supply with every fourth pair (run 19). The 128x64
+RAMs keep every second pair, because every route into bank 2's channel
+crosses their column on M6. Every macro stack has two cuts a via, which
+took the register files' drop from 4.27% to 3.04% in a probe on a placed
+database (run 26) with pads of the same height on M6. The buses cross the connection-state region mainly in the rows
 above the register file column (67.9 um up). With the descriptor, register
 file, context and ack retry macros in three columns side by side there,
 routes at low height could cross only on M6, and the global route of run
@@ -555,8 +558,9 @@ from the pin. Section 13 lists the departures with their reasons.
 
 The grid uses M1 and M2 followpin rails and straps on M8 and M9, joined by
 via stacks. The macros' M4 supply pins are joined to M9 by the same stacks,
-on every fourth stripe pair of the bank and descriptor macros and on every
-pair of the register files and 128x64 RAMs (section 8). No signal uses M8 or M9. The static drop must
+on every fourth stripe pair of the bank and descriptor macros, every
+second pair of the 128x64 RAMs and every pair of the register files, with
+two cuts a via (section 8). No signal uses M8 or M9. The static drop must
 stay within 3% per rail, with 1.6 mW for each 256x128 macro and 0.8 mW for
 each other macro, added to the cells' power from the workload.
 
@@ -639,7 +643,8 @@ macro stacks are removed from three of      pdngen stacks every stripe; the scri
 every four stripe pairs of the bank and     fourth pair on one grid from the core origin, so
 descriptor macros after pdngen              the free M6 tracks line up (about 1,200 of 1,312
                                             free by count, not measured); the register files
-                                            and 128x64 RAMs keep every pair for their drop
+                                            keep every pair and the 128x64 RAMs every second
+                                            pair for their drop
 tx_fclk is removed during global placement  the timing-driven placer stops inside OpenSTA with
                                             a clock on an output port; the constraints are
                                             read again after it

@@ -37,7 +37,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $stack_cut_pitch
 # macros would lose their stacks.
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE -halo 0
 add_pdn_connect -grid macros -layers {M4 M9} \
-  -cut_pitch $stack_cut_pitch -max_columns $stack_max_columns
+  -cut_pitch $stack_cut_pitch -max_columns $macro_stack_columns
 
 pdngen
 

@@ -70,14 +70,19 @@ set region_edges      {0.0543 0.2717 0.4457 0.6413}
 set stripe_grid       0.768
 # Via stacks from a macro's M4 stripes to M9 stand on every Nth stripe pair.
 # The bank columns keep three pairs in four free for the M6 buses. The
-# register files and small RAMs are crossed by fewer straps and draw up to
-# 6.6 mW each at the workload (run 19), so every pair there has its stack.
+# register files draw up to 6.6 mW each at the workload (run 19), so every
+# pair there has its stack. The context and ack RAMs keep every second
+# pair, because every route into bank 2's channel crosses their column on
+# M6 (run 26).
 set stack_every {
   fakeram_256x128     4
   fakeram_256x64      4
-  fakeram7_128x64     1
+  fakeram7_128x64     2
   fakeregfile_128x64  1
 }
+# Two cuts a via in the macro stacks take the register files' drop from
+# 4.27% to 3.04% (run 26 probe) with pads of the same height on M6.
+set macro_stack_columns 2
 # Macro halos: 2.16 um at the pin edges, two rows above and below
 set macro_halo        2.16
 set macro_halo_y      0.54
@@ -134,7 +139,13 @@ set scan_chain_clocks {core_clk core_clk core_clk core_clk core_clk rx_fclk0 rx_
 # ---------------------------------------------------------------- placement
 set place_density     0.62
 set port_buffer       BUFx2_ASAP7_75t_R
-set dont_use_cells    {*x1p*_ASAP7* SDF* ICG* DFFHQx4*}
+# The platform bars the xp sizes to ease congestion, and layout bars them
+# as synthesis does, except the HB delay cells: hold repair needs one of
+# them where it needs two or three BUFx2, so they add fewer cells to the
+# macro channels.
+set dont_use_cells    {*x1p*_ASAP7* *xp33_ASAP7* *xp25_ASAP7* *xp2_ASAP7* *xp5_ASAP7*
+                       *xp75_ASAP7* INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7*
+                       AOI31xp67_ASAP7* OAI31xp67_ASAP7* SDF* ICG* DFFHQx4*}
 set signal_layers     M2-M7
 set clock_layers      M4-M7
 set min_layer         M1
