@@ -34,8 +34,9 @@ repair_design -max_wire_length $max_wire_um
 # ---------------------------------------------------------------- timing repair
 # Func setup is repaired first, in bounded passes, because clock gate
 # enables that the tree's skew breaks cannot be repaired by sizing. Shift
-# hold follows: scan paths are disabled in func, and their buffers add
-# nothing there. Func hold comes last.
+# hold follows and func hold comes last. OpenSTA checks hold at SI in func
+# and at D in shift too, because the scan flops' Liberty gives both pins
+# hold arcs without a condition.
 repair_timing -setup -setup_margin $cts_setup_margin -max_passes $cts_setup_passes \
   -max_utilization $cts_max_util -skip_buffer_removal
 read_sdc constraints/zlarin_rmt_shift.sdc

@@ -52,51 +52,8 @@ foreach inst [$block getInsts] {
 # Databases placed before the test nets were buffered at placement get
 # their buffers here; on others this repair finds nothing to do.
 buffer_test_nets
-# ---------------------------------------------------------------- RX inputs
-# The tree stage's shift hold repair buffers the RX inputs, which the
-# shift constraints drive at the mean clock arrival. Placed outside the
-# lane fence, such a buffer added up to 192 ps to one bit and none to
-# another, and the func capture spread of lane 0 reached 218 ps (run 23).
-# Func hold at these flops has over 200 ps to spare, so every buffer that
-# hold repair put between an RX pin and its capture flop is removed.
-proc rx_hold_buffers { } {
-  set found {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {![regexp {^rx[01]_(data|ctrl|valid)} [$bterm getName]]} {
-      continue
-    }
-    set net [$bterm getNet]
-    while {$net ne "NULL"} {
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-          continue
-        }
-        if {[string match hold* [$inst getName]]} {
-          lappend found [$inst getName]
-        }
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal]} {
-            set next [$output getNet]
-          }
-        }
-      }
-      set net $next
-    }
-  }
-  return $found
-}
 
-set rx_holds [rx_hold_buffers]
-puts "RX inputs: [llength $rx_holds] hold buffers removed"
-if {[llength $rx_holds]} {
-  remove_buffers {*}$rx_holds
-}
-if {[llength [rx_hold_buffers]]} {
-  utl::error FLW 157 "Hold buffers remain between the RX pins and their capture flops."
-}
-
+# ---------------------------------------------------------------- legalization
 puts "Fences: [join_clock_fences] clock buffers joined"
 if {[catch {detailed_placement} message]} {
   utl::warn FLW 154 "detailed_placement: $message; retried with a wider search"

@@ -143,11 +143,11 @@ estimate of the placed design gave NaN until a1b5722.
 | core_clk insertion and skew | 350 ps and 80 ps | run 23's tree database (157791f's tree) with checks/core_clock.tcl on the platform's estimate: 461.3 ps insertion (mean 428.8 ps) and 80.8 ps skew at SS (missed), on the tree's M5 estimate registers at 305.0 to 353.0 ps; routed, run 18's tree: 568.1 ps insertion (mean 430.0 ps) and 197.0 ps skew at SS (missed, checks/core_clock.tcl on run 19); 157791f's tree: registers 299.0 to 351.1 ps, TX leaf 280.1 ps, spread 81.7 ps, on the M5 wire estimate before repair (missed); run 18's tree: 400.7 to 553.1 ps on the platform's estimate (missed); checks/core_clock.tcl: 509.8 ps and 128.8 ps on run 05's placement, 577.2 ps and 185.5 ps on run 11's (missed) | tree stage on run 18's placement (runs/18_detailed_route.rst, section 4); run 18; runs 09 and 11, estimated parasitics |
 | Setup after the tree, bounded repair | no violation | 25a6960: -35.3 ps core_clk at SS after the tree, TNS -5.1 ns with the TX pins, and -43.5 ps after the global route stage on placement parasitics (missed), run 25; 3e27de6 on run 23's netlist: -35.3 ps core_clk at SS, TNS -5.1 ns with the TX pins (missed), run 24 at 8 threads on a 3-thread placement; 5c283a3: -143.5 ps core_clk at SS, TNS -6.2 ns, and -85.3 ps after the global route stage of 2993501 on placement parasitics (missed), run 23; 74e85f5: -95.4 ps core_clk at SS, TNS -10.0 ns (missed), run 21; 3642ebc: -95.4 ps core_clk at SS, TNS -9.5 ns, and -70.8 ps after repair at global route (missed); cdc32a1: -187.5 ps, TNS -12.1 ns; the TX pins give -174.7 ps in the flow's two-corner session and +50.6 ps with SS alone loaded (run 17 probe) | run 18, runs/18_detailed_route.rst; run 17 |
 | Hold after the tree and hold repair | no violation | 5c283a3: core_clk +14.9 ps at SS after the tree, +10.1 ps after the global route stage, run 23; 74e85f5: no core_clk miss (worst +14.4 ps), run 21, with -66.7 ps at SS and -204.7 ps at FF on the TX pins, where the flow mixes corners; 3642ebc: -22.4 ps at SS, estimated (missed); cdc32a1: -30.5 ps; the FF figures (-182.9 and -190.5 ps) are on the TX pins, where the flow mixes corners | run 18; run 17 |
-| RX capture spread per lane | 150 ps | run 23's tree database on the platform's estimate: 217.8 and 156.9 ps at SS (missed), 103.9 and 89.3 ps at FF, before its global route stage removed the 266 RX hold buffers that caused the spread; routed: lanes 0 and 1 254.4 and 184.6 ps at SS (missed), 115.4 and 87.4 ps at FF | checks/rx_skew.tcl on run 19's routed database, extracted |
+| RX capture spread per lane | 150 ps | run 23's tree database on the platform's estimate: 217.8 and 156.9 ps at SS (missed), 103.9 and 89.3 ps at FF, from the 266 RX hold buffers of its shift hold repair, which the shift constraints no longer ask for; routed: lanes 0 and 1 254.4 and 184.6 ps at SS (missed), 115.4 and 87.4 ps at FF | checks/rx_skew.tcl on run 19's routed database, extracted |
 | rx_fclk insertion | 350 ps | routed: 212.6 and 218.2 ps at SS, 134.4 and 139.3 ps at FF | same run |
 | TX pin window | within 120 ps of tx_fclk | routed: -57.8 to -36.0 ps at SS, -26.5 to -15.8 ps at FF | checks/tx_window.tcl on run 19's routed database, extracted |
 | tx_fclk insertion | 420 ps | run 23's tree database on the platform's estimate: 559.7 ps at SS (missed), with the pin window at -18.5 to +6.2 ps; routed: 668.5 ps at SS, 438.9 ps at FF (missed) | same run |
-| Setup and hold at SS and FF, both modes, routed | no violation | setup -201.0 ps at func SS (2,151 endpoints, TNS -106.7 ns), hold -53.1 ps at FF, -21.4 ps at SS; shift -20.5 ps setup and -43.2 ps hold at SS (missed) | whole sign-off run on run 19's routed database before the ECO (runs/19_routed_database.rst) |
+| Setup and hold at SS and FF, both modes, routed | no violation | setup -201.0 ps at func SS (2,151 endpoints, TNS -106.7 ns), hold -53.1 ps at FF, -21.4 ps at SS; shift -20.5 ps setup and -43.2 ps hold at SS (missed); shift hold at the RX capture flops has not been measured since d118c78 removed their hold buffers in the global route stage, and the shift constraints now cut that check | whole sign-off run on run 19's routed database before the ECO (runs/19_routed_database.rst) |
 | Global route overflow of the placed floorplan | none | 8ac2814: 1,959 after 15 iterations with M6 derated over the small macro columns (missed), 1,972 of the 1,975 gcell overflow over those columns, and 250 detailed route violations after pass 10, run 26 at 12 threads; 25a6960: 49 after 15 iterations (missed), 33 of them beside the context column, and 197 detailed route violations after nine passes, 178 of them M6 spacing to the supply stacks of the register file and context columns, run 25 at 12 threads; e35ac1d's route stage on run 24's tree database (3e27de6's floorplan): 37 after 15 iterations (missed), 25 of them beside the context column; 3e27de6: 48 after 15 iterations on the placed database without the tree (missed), against 1,180 for run 23's placement in the same probe, run 24 (3 threads); 2993501: 1,165 after 15 iterations, over the PSN state register file (missed), run 23; 1,093 and 1,228 with the small macros' stacks on every second and every fourth pair (trials on run 23's tree database); 74e85f5: 366 after 15 iterations, at x 220 to 240 um and y 0 to 50 um (missed), run 21; 3642ebc: 2 edges (M4, M6) after the tree and its repair (missed; 1 in run 17, 17 in run 15, 3,546 in run 12); the placed floorplan alone: 0 after 20 iterations | run 18; runs 17, 15; run 07, runs/07_route_adjustment.rst |
 | Static IR drop per rail | 3% | 6.93% VDD, 6.88% VSS, at the window bitmap macro (missed), run 19's sign-off run; probe on run 26's placed database with the register files at 6.64 mW: 4.27% VDD and 3.75% VSS with today's stacks, 3.04% VDD with two cuts a via (not in the flow yet) (missed) | run 19; run 26, runs/26_stack_column_derate.rst section 3 |
 | Routing layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7, supply M8 and M9 | checks/floorplan_check.tcl on run 05 |
