@@ -32,6 +32,7 @@ module axi_memory (
   int unsigned     aw_stall_after;
   bit              b_hold;
   int unsigned     b_latency;
+  int unsigned     b_latency_spread;
   int unsigned     trigger_beat;
   logic [1:0]      error_bytes[longint unsigned];
 
@@ -111,6 +112,7 @@ module axi_memory (
     aw_stall_after   = 0;
     b_hold           = 1'b0;
     b_latency        = 20;
+    b_latency_spread = 0;
     trigger_beat     = 0;
     next_burst_id    = 0;
     cycle            = 0;
@@ -251,7 +253,7 @@ module axi_memory (
       response_t response;
       response.id   = next_burst_id;
       response.resp = burst.resp;
-      response.due  = cycle + b_latency;
+      response.due  = cycle + b_latency + (b_latency_spread == 0 ? 0 : $urandom_range(b_latency_spread));
       response.low  = burst.address;
       response.high = {burst.address[63:5], 5'b0} + 64'(32 * burst.beats);
       responses.push_back(response);

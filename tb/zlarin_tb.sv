@@ -233,6 +233,7 @@ module zlarin_tb;
   bit [31:0]       valid_shadow[4];
   bit [31:0]       table_lo_shadow;
   bit [31:0]       table_hi_shadow;
+  bit [3:0]        region_size[CONNECTIONS];
 
   initial begin
     model             = new();
@@ -252,6 +253,8 @@ module zlarin_tb;
     unassigned_drops = 0;
     foreach (first_psn[c])
       first_psn[c] = 24'h0;
+    foreach (region_size[c])
+      region_size[c] = CONN_SIZE;
   end
 
   function automatic void mismatch(string message);
@@ -591,12 +594,12 @@ module zlarin_tb;
       words[TABLE_RESPONSE] = {31'h0, 1'b1, check.last_response[c].syndrome, check.last_response[c].psn};
     words[TABLE_WINDOW]    = 64'h0;
     words[TABLE_PSN_STATE] = {40'h0, epsn};
-    words[TABLE_CONTEXT0]  = {4'h0, CONN_SIZE, conn_rkey(c), conn_qpn(c)};
+    words[TABLE_CONTEXT0]  = {4'h0, region_size[c], conn_rkey(c), conn_qpn(c)};
     words[TABLE_CONTEXT1]  = {1'b0, 27'h0, conn_base(c)[47:12]};
     for (int i = 0; i < 5; i++)
       serve_table(1'b1, c, order[i], words[order[i]], result);
 
-    model.configure(c, conn_qpn(c), conn_rkey(c), CONN_SIZE, conn_base(c), epsn);
+    model.configure(c, conn_qpn(c), conn_rkey(c), region_size[c], conn_base(c), epsn);
     if (!keep)
       check.last_response[c] = '{default: 0};
     req.next_psn[c]         = epsn;
@@ -941,7 +944,7 @@ module zlarin_tb;
     #0;
     check_text = "123456789";
     $timeformat(-9, 2, " ns", 0);
-    watchdog_us = 300.0;
+    watchdog_us = 500.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     $display("zlarin_tb: test %s seed %0d core %0.4f ns rx phases %0.3f %0.3f ns",
              test_name, seed, core_period_ns, rx0_phase_ns, rx1_phase_ns);

@@ -512,6 +512,61 @@
     fill_gaps(c);
   endtask
 
+  // WRITE ONLY with an empty payload and a DMA length of 0, whose address
+  // and rkey need not be valid. Each form must complete behind a packet
+  // whose bursts are still out, with no write, no NAK and no failure.
+  task automatic zero_length_writes();
+    int              c = 15;
+    bit [47:0]       base = conn_base(c);
+    bit [63:0]       region_end = {16'h0, base} + (64'd4096 << 10);
+    string           forms[5] = '{"address 0", "address BASE - 1", "address one past the region's end",
+                                  "wrong rkey", "address 0 and rkey 0"};
+    longint unsigned bursts_before;
+    bit [31:0]       failed;
+    packet_t         p;
+
+    region_size[c] = 4'd10;
+    configure_conn(c, 24'($urandom));
+    foreach (forms[i]) begin
+      send_expect(make_only(c, 2048), RESULT_IN_ORDER, "packet ahead of a zero-length write");
+      p = packet_for(c, OP_WRITE_ONLY, 0);
+      case (i)
+        0: p.va = 64'h0;
+        1: p.va = {16'h0, base} - 64'd1;
+        2: p.va = region_end + 64'd1;
+        3: p.rkey = ~p.rkey;
+        default: begin
+          p.va   = 64'h0;
+          p.rkey = 32'h0;
+        end
+      endcase
+      p.dma_length = 32'h0;
+      req.next_psn[c]++;
+      send_expect(roce::build_frame(p), RESULT_IN_ORDER, {"zero-length write, ", forms[i]});
+      wait_acked(c, p.psn, 2000.0, {"zero-length write, ", forms[i]});
+    end
+    quiesce();
+
+    // nothing written for them, and the connection still serves
+    reg_read(REG_CONN_FAILED + 16'(4 * (c / 32)), failed);
+    if (failed[c % 32])
+      mismatch("zero-length writes left their connection failed");
+    bursts_before = u_memory.aw_count;
+    foreach (forms[i]) begin
+      p = packet_for(c, OP_WRITE_ONLY, 0);
+      p.va         = i % 2 == 0 ? 64'h0 : region_end + 64'd64;
+      p.rkey       = i < 2 ? 32'h0 : p.rkey;
+      p.dma_length = 32'h0;
+      req.next_psn[c]++;
+      send_expect(roce::build_frame(p), RESULT_IN_ORDER, "zero-length write on an idle port");
+    end
+    quiesce();
+    if (u_memory.aw_count != bursts_before)
+      mismatch($sformatf("%0d bursts issued for zero-length writes", u_memory.aw_count - bursts_before));
+    send_expect(make_only(c, 512), RESULT_IN_ORDER, "packet after zero-length writes");
+    wait_acked(c, req.next_psn[c] - 24'd1, 2000.0, "packet after zero-length writes");
+  endtask
+
   logic [7:0] vectors[0:32767];
 
   task automatic test_errors();
@@ -688,6 +743,8 @@
       mismatch("a packet that failed its ICRC wrote memory");
     send_expect(good, RESULT_IN_ORDER, "retransmission of the corrupted packet");
 
+    zero_length_writes();
+
     // known-answer frames from the committed generator
     for (int i = 0; i < 32768; i++)
       vectors[i] = 8'h00;
@@ -722,9 +779,149 @@
   // backpressure: staging full, short packets behind a stall, drain rate
   // ==========================================================================
 
+  // Packets with no payload at line rate, AXI always ready and write
+  // responses after 10 to 40 cycles. Round robin over conn_count
+  // connections from first_conn, as WRITE ONLY (74 bytes, 5 words), or
+  // with middle set as WRITE MIDDLE of one open message (58 bytes, 4
+  // words). The rate is that of the workload over a window of its own.
+  task automatic minimum_packets(int first_conn, int conn_count, bit middle, string what);
+    localparam int WARM_WORDS   = 1200;
+    localparam int WINDOW_WORDS = 2400;
+    localparam int TAIL_WORDS   = 200;
+    int          phase = 0;
+    int          turn = 0;
+    int          phase_words = 0;
+    int          window_words = 0;
+    int          counted_words = 0;
+    int          marks = u_stream.stream.mark_times.size();
+    int          window_conn[$];
+    bit [23:0]   window_psn[$];
+    int          window_size[$];
+    realtime     window_start;
+    realtime     window_end;
+    realtime     limit;
+    real         gbps;
+
+    if (middle)
+      for (int i = 0; i < conn_count; i++)
+        send_expect(make_packet(first_conn + i, OP_WRITE_FIRST, 0), RESULT_IN_ORDER, "message start");
+    while (phase < 3) begin
+      int      c = first_conn + turn % conn_count;
+      frame_t  frame = make_packet(c, middle ? OP_WRITE_MIDDLE : OP_WRITE_ONLY, 0);
+      int      words = (frame.size() + 15) / 16;
+      bit      mark = 1'b0;
+      turn++;
+      if (phase == 0 && phase_words >= WARM_WORDS && u_stream.stream.next_lane() == 0) begin
+        phase       = 1;
+        phase_words = 0;
+        mark        = 1'b1;
+      end else if (phase == 1 && phase_words >= WINDOW_WORDS && u_stream.stream.next_lane() == 0) begin
+        phase       = 2;
+        phase_words = 0;
+        mark        = 1'b1;
+      end else if (phase == 2 && phase_words >= TAIL_WORDS) begin
+        phase = 3;
+      end
+      pace();
+      if (send(frame, 1'b0, mark) != RESULT_IN_ORDER)
+        mismatch({what, ": packet not in order in the model"});
+      phase_words += words;
+      if (phase == 1) begin
+        window_conn.push_back(c);
+        window_psn.push_back(frame_psn(frame));
+        window_size.push_back(words);
+        window_words += words;
+      end
+    end
+    if (middle)
+      for (int i = 0; i < conn_count; i++)
+        send_expect(make_packet(first_conn + i, OP_WRITE_LAST, 0), RESULT_IN_ORDER, "message end");
+    wait_stream_empty();
+
+    if (u_stream.stream.mark_times.size() != marks + 2) begin
+      mismatch({what, ": window marks not seen"});
+    end else begin
+      window_start = u_stream.stream.mark_times[marks];
+      window_end   = u_stream.stream.mark_times[marks + 1];
+      while ($realtime < window_end + 2000.0)
+        @(posedge core_clk);
+      foreach (window_conn[i]) begin
+        int unsigned key = requester::packet_key(window_conn[i], window_psn[i]);
+        if (check.acked_time.exists(key) && check.acked_time[key] <= window_end + 2000.0)
+          counted_words += window_size[i];
+      end
+      gbps = 128.0 * real'(counted_words) / (window_end - window_start);
+      $display("zlarin_tb: %s: window %0.1f ns, %0d of %0d words completed, %0.2f Gb/s", what,
+               window_end - window_start, counted_words, window_words, gbps);
+      if (gbps < 199.995)
+        mismatch($sformatf("%s: %0.2f Gb/s, below 200", what, gbps));
+    end
+    limit = $realtime + 2000.0;
+    for (int i = 0; i < conn_count; i++) begin
+      int c = first_conn + i;
+      while (!check.acked(c, req.next_psn[c] - 24'd1) && $realtime < limit)
+        @(posedge core_clk);
+      if (!check.acked(c, req.next_psn[c] - 24'd1))
+        mismatch($sformatf("%s: no ACK of connection %0d PSN %h within 2 us of the last packet", what, c,
+                           req.next_psn[c] - 24'd1));
+    end
+  endtask
+
+  // H chunks held by packets queued behind a stalled port, then 20
+  // back-to-back packets of 58 bytes for an invalid connection, each of
+  // which frees its chunk at its end. Packet k sees at least 256 - H - k
+  // chunks free beyond what the packets before it hold, so every packet
+  // with k <= 223 - H must be admitted.
+  task automatic held_chunks(int first_conn, int conn_count, int held);
+    localparam int SHORT = 20;
+    int        must = 224 - held < SHORT ? 224 - held : SHORT;
+    int        refused;
+    int        turn = 0;
+    bit [31:0] drops_before;
+    bit [31:0] drops_after;
+    packet_t   p = roce::default_packet();
+
+    reg_read(REG_COUNTERS + 16'(4 * CNT_STAGING_DROPS), drops_before);
+    u_memory.stall_until = u_memory.cycle + 64'd1000000;
+    for (int left = held; left > 0; turn++) begin
+      int chunks = left >= 33 ? 33 : left;
+      send_expect(make_only(first_conn + turn % conn_count, chunks == 33 ? 4096 : 128 * chunks - 138),
+                  RESULT_IN_ORDER, "packet queued behind a stalled port");
+      left -= chunks;
+    end
+    clear_stream();
+
+    p.opcode  = OP_WRITE_MIDDLE;
+    p.dest_qp = {17'h1CAFE, 7'(INVALID_CONN)};
+    for (int i = 0; i < SHORT; i++) begin
+      p.psn = 24'(i);
+      send_expect(roce::build_frame(p), RESULT_CONN, "short packet with chunks held");
+    end
+    clear_stream();
+    reg_read(REG_COUNTERS + 16'(4 * CNT_STAGING_DROPS), drops_after);
+    refused = int'(drops_after - drops_before);
+    $display("zlarin_tb: %0d chunks held: %0d of %0d short packets refused", held, refused, SHORT);
+    if (refused > SHORT - must)
+      mismatch($sformatf("%0d chunks held: %0d of %0d short packets refused, at most %0d may be",
+                         held, refused, SHORT, SHORT - must));
+    model.count[CNT_CONN_DROPS]    -= refused;
+    model.count[CNT_STAGING_DROPS] += refused;
+
+    u_memory.stall_until = 0;
+    for (int i = 0; i < conn_count; i++)
+      wait_acked(first_conn + i, req.next_psn[first_conn + i] - 24'd1, 3000.0,
+                 $sformatf("packets queued with %0d chunks held", held));
+    quiesce();
+  endtask
+
   task automatic test_backpressure();
     localparam int FIRST = 24;
     localparam int CONNS = 4;
+    localparam int ROUND_ROBIN = 40;
+    localparam int ROUND_ROBIN_CONNS = 64;
+    int        held_sizes[3] = '{190, 205, 223};
+    bit        round_robin_ready;
+    bit [31:0] drops_before[COUNTERS];
     int        arrival_conn[$];
     frame_t    arrival_frame[$];
     int        completed[CONNS];
@@ -736,6 +933,14 @@
     start_run();
     for (int i = 0; i < CONNS; i++)
       configure_conn(FIRST + i, 24'($urandom));
+    round_robin_ready = 1'b0;
+    fork
+      begin
+        for (int i = 0; i < ROUND_ROBIN_CONNS; i++)
+          configure_conn(ROUND_ROBIN + i, 24'($urandom));
+        round_robin_ready = 1'b1;
+      end
+    join_none
 
     // 12 packets of 4 KB against a stalled port; admission is decided
     // inside the block, so the responses tell which were admitted
@@ -809,6 +1014,33 @@
       void'(send(make_only(FIRST + i % CONNS, 16)));
     end
     quiesce();
+
+    // staging reservations with chunks held behind a stalled port
+    foreach (held_sizes[i])
+      held_chunks(FIRST, CONNS, held_sizes[i]);
+
+    // packets with no payload at line rate, with no drop counter moving
+    wait (round_robin_ready);
+    foreach (drops_before[i])
+      if (is_drop_counter(i))
+        reg_read(REG_COUNTERS + 16'(4 * i), drops_before[i]);
+    u_memory.b_latency        = 10;
+    u_memory.b_latency_spread = 30;
+    minimum_packets(ROUND_ROBIN, ROUND_ROBIN_CONNS, 1'b0,
+                    $sformatf("WRITE ONLY with no payload over %0d connections", ROUND_ROBIN_CONNS));
+    minimum_packets(FIRST, 1, 1'b0, "WRITE ONLY with no payload on one connection");
+    minimum_packets(FIRST + 1, 1, 1'b1, "WRITE MIDDLE with no payload on one connection");
+    u_memory.b_latency        = 20;
+    u_memory.b_latency_spread = 0;
+    quiesce();
+    foreach (drops_before[i])
+      if (is_drop_counter(i)) begin
+        bit [31:0] value;
+        reg_read(REG_COUNTERS + 16'(4 * i), value);
+        if (value != drops_before[i])
+          mismatch($sformatf("%s rose by %0d during packets with no payload at line rate", counter_name(i),
+                             value - drops_before[i]));
+      end
 
     // a backlog drains at one beat a cycle while packets keep arriving
     u_memory.stall_until = u_memory.cycle + 64'd1000;
@@ -1752,12 +1984,207 @@
                $sformatf("stop after a restart at skew %0.2f ns, lane %0d reset, %s", skew_ns, lane, cut));
   endtask
 
+  // Words with no sop, which belong to no packet
+  function automatic void push_strays(int words);
+    frame_t noise;
+    for (int i = 0; i < 16 * words; i++)
+      noise.push_back(8'($urandom));
+    u_stream.stream.push_part(noise, words, 1'b0);
+  endfunction
+
+  // A packet of the valid connection whose word count makes the next
+  // packet open on lane
+  function automatic void lead_in(int c, int lane, int length);
+    frame_t frame = make_only(c, length);
+    if ((u_stream.stream.next_word + longint'((frame.size() + 15) / 16)) % 2 != longint'(lane)) begin
+      req.next_psn[c]--;
+      req.cursor[c] -= 64'(length);
+      frame = make_only(c, length + 16);
+    end
+    send_expect(frame, RESULT_IN_ORDER, "packet ahead of a framing fault");
+  endfunction
+
+  // cases and losses of the framing faults, the restarts with words with
+  // no sop before the stop, and the restarts without
+  int framing_cases[3];
+  int framing_losses[3];
+
+  // A framing fault with the lane order proven, in a stream that carries
+  // a word on both lanes in every cycle. Packet X of 28 words opens on
+  // lane 1 and is followed by one or three words with no sop (cut false),
+  // or is cut short with no eop (cut true). Packet Y opens on lane 0 right
+  // behind, and three packets of connection c follow. Reception resumes at
+  // Y, so all five are seen, with one resync.
+  task automatic framing_fault(int c, bit cut, real skew_ns);
+    packet_t p = roce::default_packet();
+    frame_t  fault;
+    frame_t  last;
+    string   what;
+
+    clear_stream();
+    lead_in(c, 0, 16 * $urandom_range(40, 8));
+    lead_in(c, 1, 16 * $urandom_range(40, 8));
+    p.dest_qp        = {17'h1CAFE, 7'(INVALID_CONN)};
+    p.payload_length = 366;
+    p.payload_seed   = $urandom;
+    fault = roce::build_frame(p);
+    if (cut) begin
+      u_stream.stream.push_part(fault, 2 * $urandom_range(13, 1) + 1, 1'b1);
+      void'(model.receive(fault, 1'b1));
+      what = $sformatf("packet cut with no eop at skew %0.3f ns", skew_ns);
+    end else begin
+      send_expect(fault, RESULT_CONN, "packet ahead of words with no sop");
+      push_strays($urandom_range(1) == 0 ? 1 : 3);
+      what = $sformatf("words with no sop at skew %0.3f ns", skew_ns);
+    end
+    if (u_stream.stream.next_lane() != 0)
+      mismatch("framing fault: the packet behind it does not open on lane 0");
+    model.count[CNT_LANE_RESYNCS]++;
+    p.payload_length = 83;
+    p.payload_seed   = $urandom;
+    send_expect(roce::build_frame(p), RESULT_CONN, {"first packet behind a ", what});
+    send_expect(make_only(c, 2500), RESULT_IN_ORDER, "packet behind a framing fault");
+    send_expect(make_only(c, 29), RESULT_IN_ORDER, "packet behind a framing fault");
+    last = make_only(c, 4042);
+    send_expect(last, RESULT_IN_ORDER, "packet behind a framing fault");
+    wait_acked(c, frame_psn(last), 2000.0, what);
+    framing_cases[0]++;
+    if (!check.acked(c, frame_psn(last)))
+      framing_losses[0]++;
+    resend_lost(c, frame_psn(last) - 24'd2, frame_psn(last));
+  endtask
+
+  // A lane reset on an idle stream, then packet A, words with no sop
+  // (strays, 0 to 3), a stop of idle cycles and packet B, which opens on
+  // lane b_lane. The gap holds at least two idle words, so A and B must
+  // both arrive.
+  task automatic gap_restart(int c, int reset_lane, int strays, int idle_cycles, int b_lane, real skew_ns);
+    int     length = 4 * $urandom_range(150, 15);
+    frame_t first_frame = make_only(c, length);
+    frame_t second_frame;
+    string  what = $sformatf("restart at skew %0.3f ns, lane %0d reset, %0d words with no sop, %0d idle cycles",
+                             skew_ns, reset_lane, strays, idle_cycles);
+
+    clear_stream();
+    pulse_lane_reset(reset_lane);
+    wait_core(90);
+    if ((u_stream.stream.next_word + longint'((first_frame.size() + 15) / 16 + strays)) % 2 != longint'(b_lane)) begin
+      req.next_psn[c]--;
+      req.cursor[c] -= 64'(length);
+      first_frame = make_only(c, length + 16);
+    end
+    send_expect(first_frame, RESULT_IN_ORDER, "first packet after a lane reset");
+    if (strays > 0) begin
+      push_strays(strays);
+      model.count[CNT_LANE_RESYNCS]++;
+    end
+    u_stream.stream.push_idle(idle_cycles);
+    second_frame = make_only(c, 16 * $urandom_range(30, 1));
+    send_expect(second_frame, RESULT_IN_ORDER, "packet after a stop");
+    wait_acked(c, frame_psn(first_frame), 2000.0, {what, ", packet A"});
+    wait_acked(c, frame_psn(second_frame), 2000.0, {what, ", packet B"});
+    framing_cases[strays > 0 ? 1 : 2]++;
+    if (!check.acked(c, frame_psn(first_frame)) || !check.acked(c, frame_psn(second_frame)))
+      framing_losses[strays > 0 ? 1 : 2]++;
+    resend_lost(c, frame_psn(first_frame), frame_psn(second_frame));
+  endtask
+
+  // After a loss, the packets not acknowledged are sent again past the
+  // model, so that the next case starts from a connection that is in step.
+  task automatic resend_lost(int c, bit [23:0] first_psn, bit [23:0] last_psn);
+    for (bit [23:0] psn = first_psn; psn != last_psn + 24'd1; psn++)
+      if (!check.acked(c, psn)) begin
+        realtime limit = $realtime + 1500.0;
+        u_stream.stream.push_frame(req.logged(c, psn), 1'b0, 1'b0);
+        while (!check.acked(c, psn) && $realtime < limit)
+          @(posedge core_clk);
+      end
+  endtask
+
+  // Counters that the framing faults move, read around each skew step
+  localparam int FRAMING_COUNTERS[4] = '{CNT_RX_PACKETS, CNT_FRAME_ERRORS, CNT_CONN_DROPS, CNT_LANE_RESYNCS};
+
+  task automatic framing_counters(ref bit [31:0] block[4], ref int unsigned expected[4], input string what);
+    foreach (FRAMING_COUNTERS[i]) begin
+      bit [31:0] value;
+      reg_read(REG_COUNTERS + 16'(4 * FRAMING_COUNTERS[i]), value);
+      if (what != "" && value - block[i] != 32'(model.count[FRAMING_COUNTERS[i]] - expected[i]))
+        mismatch($sformatf("%s: %s rose by %0d, expected %0d", what, counter_name(FRAMING_COUNTERS[i]),
+                           value - block[i], model.count[FRAMING_COUNTERS[i]] - expected[i]));
+      block[i]    = value;
+      expected[i] = model.count[FRAMING_COUNTERS[i]];
+    end
+  endtask
+
+  // Framing faults and restarts after a short gap at each skew. Case A
+  // runs twice per skew, once for each kind of fault, and the restarts
+  // alternate the lane reset, open packet B on lane 0 and then lane 1,
+  // and take gaps of one to four idle cycles.
+  task automatic skew_framing(real skews[], int c, int restart_conn);
+    bit [31:0]   block[4];
+    int unsigned expected[4];
+
+    framing_cases  = '{0, 0, 0};
+    framing_losses = '{0, 0, 0};
+    clear_stream();
+    framing_counters(block, expected, "");
+    foreach (skews[i]) begin
+      set_lane_skew(skews[i]);
+      framing_fault(c, 1'b0, skews[i]);
+      framing_fault(c, 1'b1, skews[i]);
+      for (int k = 0; k < 4; k++)
+        gap_restart(restart_conn, (i + k) % 2, k < 2 ? 0 : $urandom_range(3, 1), k < 2 ? 1 : $urandom_range(4, 1),
+                    k % 2, skews[i]);
+      clear_stream();
+      framing_counters(block, expected, $sformatf("framing faults at skew %0.3f ns", skews[i]));
+    end
+    $display("zlarin_tb: packets lost in %0d of %0d framing faults, %0d of %0d restarts with words with no sop, %0d of %0d without",
+             framing_losses[0], framing_cases[0], framing_losses[1], framing_cases[1], framing_losses[2],
+             framing_cases[2]);
+  endtask
+
+  int short_stops;
+  int short_stop_losses;
+
+  // As a stop above, but the cut probe runs past the flush bound and the
+  // packet follows the stop after one idle cycle, a gap of two words.
+  task automatic skew_short_stop(int c, int lane, real skew_ns, int tail);
+    packet_t p = roce::default_packet();
+    frame_t  frame;
+    int      idle_cycles = 1;
+
+    void'($value$plusargs("stop_idle=%d", idle_cycles));
+
+    clear_stream();
+    p.dest_qp        = {17'h1CAFE, 7'(INVALID_CONN)};
+    p.payload_length = 16 * tail - 76;
+    p.payload_seed   = $urandom;
+    push_probe_frame(roce::build_frame(p), PROBE_CUT);
+    repeat (10) @(posedge rx_fclk0);
+    pulse_lane_reset(lane);
+    wait_flush();
+    if (u_stream.stream.pending() == 0)
+      mismatch($sformatf("short stop at skew %0.2f ns: the cut probe of %0d words ended inside the flush",
+                         skew_ns, tail));
+    u_stream.stream.push_idle(idle_cycles);
+    frame = make_only(c, 16 * $urandom_range(16, 1));
+    send_expect(frame, RESULT_IN_ORDER, "packet two idle words after a stop");
+    wait_acked(c, frame_psn(frame), 2000.0,
+               $sformatf("stop and two idle words after a restart at skew %0.2f ns, lane %0d reset, %0d words",
+                         skew_ns, lane, tail));
+    short_stops++;
+    if (!check.acked(c, frame_psn(frame)))
+      short_stop_losses++;
+    resend_lost(c, frame_psn(frame), frame_psn(frame));
+  endtask
+
   task automatic test_skew();
     int        c = 33;
     int        other = 34;
     real       skews[] = '{0.0, 1.28, -0.34, 1.5, -0.5, 1.78, 0.4, -1.1, -0.9, 2.1, -1.28, 2.56, 2.4};
     int        gaps[4] = '{0, 1, 2, 5};
     real       stops[] = '{2.56, -1.28};
+    real       framing[];
     int        tail_first = 60;
     int        tail_last = 100;
     int        first = 0;
@@ -1767,14 +2194,29 @@
 
     // +skew_ns=X +skew_step=N repeats step N of the sweep at skew X.
     // +skew_stop runs the stops alone, and +stop_ns, +tail_first and
-    // +tail_last narrow them.
+    // +tail_last narrow them. +skew_framing runs the framing faults alone,
+    // and +framing_ns=X at one skew.
+    framing = new[skews.size() + 2];
+    foreach (skews[i])
+      framing[i] = skews[i];
+    framing[skews.size()]     = 0.189;
+    framing[skews.size() + 1] = 0.6;
     if ($value$plusargs("skew_ns=%f", only)) begin
       void'($value$plusargs("skew_step=%d", first));
-      skews = '{only};
+      skews   = '{only};
+      stops   = '{};
+      framing = '{};
+    end
+    if ($test$plusargs("skew_stop")) begin
+      skews   = '{};
+      framing = '{};
+    end
+    if ($test$plusargs("skew_framing")) begin
+      skews = '{};
       stops = '{};
     end
-    if ($test$plusargs("skew_stop"))
-      skews = '{};
+    if ($value$plusargs("framing_ns=%f", only))
+      framing = '{only};
     if ($value$plusargs("stop_ns=%f", only))
       stops = '{only};
     void'($value$plusargs("tail_first=%d", tail_first));
@@ -1792,6 +2234,12 @@
       skew_idle_restart(c, 1 - step % 2, step % 2);
     end
 
+    if (framing.size() > 0) begin
+      configure_conn(35, 24'($urandom));
+      configure_conn(36, 24'($urandom));
+      skew_framing(framing, 35, 36);
+    end
+
     // Stops after a restart, at both ends. Slips there are not bounded.
     reg_read(REG_COUNTERS + 16'(4 * CNT_LANE_RESYNCS), resyncs_before);
     foreach (stops[i]) begin
@@ -1799,6 +2247,18 @@
       for (int tail = tail_first; tail <= tail_last; tail += 2)
         skew_stop(other, (tail / 2 + i) % 2, stops[i], tail, tail % 4 == 0);
     end
+    short_stops       = 0;
+    short_stop_losses = 0;
+    if (stops.size() > 0)
+      configure_conn(37, 24'($urandom));
+    foreach (stops[i]) begin
+      set_lane_skew(stops[i]);
+      for (int tail = 190; tail <= 230; tail += 4)
+        skew_short_stop(37, (tail / 4 + i) % 2, stops[i], tail);
+    end
+    if (short_stops > 0)
+      $display("zlarin_tb: short stops lost the packet behind them in %0d of %0d cases", short_stop_losses,
+               short_stops);
     clear_stream();
     reg_read(REG_COUNTERS + 16'(4 * CNT_LANE_RESYNCS), resyncs_after);
     model.count[CNT_LANE_RESYNCS] += resyncs_after - resyncs_before;

@@ -84,7 +84,8 @@ Requester          Builds RoCE v2 RDMA WRITE frames with correct IPv4 checksum, 
                    pad and ICRC, with random ToS, TTL, UDP source port and BTH reserved
                    byte. Keeps every frame by connection and PSN for retransmission.
 AXI slave          Accepts AW and W with programmable ready percentages and stall
-                   windows, returns B in order after a programmable latency, can hold B,
+                   windows, returns B in order after a programmable latency, fixed or
+                   drawn for each burst from a range, can hold B,
                    and returns SLVERR or DECERR for a burst that writes a listed byte.
                    It keeps every written byte, and separately the bytes whose burst has
                    returned its response. It is reset with the core.
@@ -99,7 +100,8 @@ Ring master        Sends 8-byte frames with at least 8 idle cycles between them 
 
 Connection c has QP number ``{0x1B2C + 37c, c}`` (17 and 7 bits), rkey
 ``0x7E005A5A ^ 0x00010203 c``, SIZE 8 (a region of 1 MB) and BASE
-``0x10_0000_0000 + c MB``. Software sets a connection up as section 5.3 of
+``0x10_0000_0000 + c MB``. Connection 15 of the errors run has SIZE 10
+(4 MB) instead. Software sets a connection up as section 5.3 of
 the interface specification describes. If the valid bit was set, it is
 cleared, 256 core cycles pass, and table 0 is read, whose waiting count must
 be zero. The bench retires a connection only when the model holds no
@@ -128,7 +130,8 @@ section 3.2, and stored or dropped by the rules of OOO_LIMIT and the
 descriptor entry ``psn[7:0] XOR {conn, conn[6]}``. An in-order packet is
 committed, then every waiting packet that follows it. Commit applies the
 message rules, the rkey, the region bounds and the AXI error bytes of
-section 3.4 in PSN order. A failure releases the connection's waiting
+section 3.4 in PSN order. A packet with no payload is not checked against
+the rkey or the region, because it writes nothing. A failure releases the connection's waiting
 packets, which count in FAILED_DROPS and free their chunks and descriptor
 entries. A connection retired with packets waiting keeps their chunks and
 entries until a core reset.
@@ -318,16 +321,32 @@ test=errors         ICRC errors in payload and ICRC, masked fields changed witho
                     failure discards into FAILED_DROPS before software retires the
                     connection; a RETH address bit flipped with a bad ICRC and no write
                     at either address; the known-answer frames. Random AXI
-                    back-pressure.
+                    back-pressure. Connection 15 with SIZE 10: WRITE ONLY with no
+                    payload and DMA length 0 at address 0, at BASE - 1 and one byte past
+                    the region's end with the right rkey, inside the region with a wrong
+                    rkey, and at address 0 with rkey 0, each behind a 2 KB packet. Each
+                    must be acknowledged within 2 us, with no NAK and the failed bit
+                    clear after them. Five more on an idle port issue no burst, and a
+                    packet after them completes.
 test=backpressure   Twelve 4 KB packets against a stalled port: exactly 7 are admitted    O2, R3
                     (256 chunks, 33 each), the rest are refused whole, in arrival order,
                     and counted, with no lane word lost; B held so that up to 16 bursts
-                    wait. Forty 16-byte packets behind a 100-cycle stall that hits a
-                    4 KB packet's first burst. Twenty-four 16-byte packets behind a
+                    wait. Forty 16-byte packets behind a 100-cycle stall that hits a 4
+                    KB packet's first burst. Twenty-four 16-byte packets behind a
                     100-cycle stall of AW alone, with W ready, so that addresses are
                     decided while the AW register is held. A 1,000-cycle stall with 4 KB
                     arrivals at line rate, after which W must carry at least 0.9 beats a
-                    cycle for 1,500 cycles.
+                    cycle for 1,500 cycles. With the port stalled and H = 190, 205 and
+                    223 chunks held by 4 KB and shorter packets queued for memory,
+                    twenty back-to-back packets of 58 bytes for a connection that is not
+                    valid. Packet k must be admitted while 256 - H - k is at least 33
+                    (section 6), so STAGING_DROPS may rise by at most H - 204. Packets
+                    with no payload at line rate, AXI always ready and write responses
+                    after 10 to 40 cycles: WRITE ONLY round robin over 64 connections,
+                    WRITE ONLY on one connection, and WRITE MIDDLE (58 bytes) of one
+                    open message. Each has a warm-up of 1,200 words and a window of
+                    2,400 words, whose rate (section 5) must be 200 Gb/s. Every packet
+                    must be acknowledged, and no drop counter may move.
 test=lanes          One word lost on lane 0, one on lane 1, and a whole pair: the packet  L2, R5
                     ends with a frame error and one resync, and after a probe the next
                     two packets are received. Two pairs lost, which the tags cannot see:
@@ -384,43 +403,58 @@ test=core_reset     Core reset with the AXI slave in the sixth beat of a burst, 
                     reset and a probe after each. Every core reset is followed by a
                     probe before the connections are enabled again.
 test=skew           Lane skew in thirteen steps from -1.28 to +2.56 ns, from the middle   L2
-                    of the range to its ends, each set on an idle stream and measured
-                    at the pins. In each step, one word lost in a running stream (one
+                    of the range to its ends, each set on an idle stream and measured at
+                    the pins. In each step, one word lost in a running stream (one
                     resync, and the next packet is received), then a lane reset in
-                    mid-packet at minimum length while the MAC goes on sending, with
-                    0, 1, 2 or 5 idle cycles behind the cut packet. Inside -0.34 to
-                    +1.28 ns the next packet must be received with no resync. Outside
-                    it four probes follow, and the two packets behind them must be
-                    acknowledged within 2 us. The cut packet is resent once the
-                    stream is idle and must be acknowledged within 2 us. Last, a lane
-                    reset on an idle stream, after which the first packet, opening on
-                    lane 0 or lane 1 in turn, must be received. The steps alternate
-                    between the lanes. Then 21 stops at +2.56 ns and 21 at -1.28 ns: a
-                    lane reset in mid-packet, after which the MAC sends the rest of a
-                    cut probe of 60 to 100 words (every other one followed by a short
-                    probe) and stops, and after the flush bound one packet, which must
-                    be acknowledged within 2 us.
+                    mid-packet at minimum length while the MAC goes on sending, with 0,
+                    1, 2 or 5 idle cycles behind the cut packet. Inside -0.34 to +1.28
+                    ns the next packet must be received with no resync. Outside it four
+                    probes follow, and the two packets behind them must be acknowledged
+                    within 2 us. The cut packet is resent once the stream is idle and
+                    must be acknowledged within 2 us. Last, a lane reset on an idle
+                    stream, after which the first packet, opening on lane 0 or lane 1 in
+                    turn, must be received. The steps alternate between the lanes. Then
+                    framing faults at the same skews and at +0.189 and +0.6 ns. A packet
+                    of 28 words for a connection that is not valid opens on lane 1 and
+                    is followed by one or three words with no sop, or is cut with no
+                    eop. A packet of 10 words for the same connection opens on lane 0
+                    right behind it and must be seen, and packets of 2,500, 29 and 4,042
+                    bytes of a valid connection follow, the last acknowledged within 2
+                    us. Four restarts per skew after a lane reset on an idle stream:
+                    packet A 90 cycles after the reset, 0 to 3 words with no sop, 1 to 4
+                    idle cycles and packet B, which opens on lane 0 and lane 1 in turn.
+                    A and B must be acknowledged within 2 us. RX_PACKETS, FRAME_ERRORS,
+                    CONN_DROPS and LANE_RESYNCS are read around each skew and must rise
+                    as the model's, with one resync per fault. Then 21 stops at +2.56 ns
+                    and 21 at -1.28 ns: a lane reset in mid-packet, after which the MAC
+                    sends the rest of a cut probe of 60 to 100 words (every other one
+                    followed by a short probe) and stops, and after the flush bound one
+                    packet, which must be acknowledged within 2 us. Then 11 short stops
+                    at each end of the range: a cut probe of 190 to 230 words runs past
+                    the flush bound, and a packet one idle cycle behind it must be
+                    acknowledged within 2 us.
 ==================  ====================================================================  ============
 
 The resets run is given ``+verilator+rand+reset+2``, so that the design
-starts from random register contents. Each run takes 1.3 to 5.1 s of wall
-time with Verilator (19 to 43 us of simulated time, 310 us in all). The
-sign-off bench check gave 20.1 s and 36.3 s for the eleven runs together
-(rtl_simulation_s, two runs at a time, on a lightly and a heavily loaded
-shared host), against a limit of 40 s. The phases added for coverage
-(section 9) lengthen the simulated time by 2%. Without its stops the skew
-run takes about 1 s (29 us of simulated time). A stop whose packet arrives
-takes about 0.23 us, so the 42 stops add about 10 us. On the RTL the skew
-run takes 2.95 s and 116 us, because every stop after the first lost
-packet waits 2 us for its ACK (section 10), and ``signoff run
-signoff/zlarin_rmt.toml --only bench -j 2`` gave 11.2 s for the twelve
-runs together (rtl_simulation_s). The watchdog ends a run at 300 us of
-simulated time.
+starts from random register contents. Each run takes 0.4 to 4.4 s of wall
+time with Verilator (19 to 212 us of simulated time, 596 us in all). The
+backpressure run is the longest, because setting up its 64 round-robin
+connections takes about 190 us of ring traffic, part of which runs beside
+its first phases. The skew run takes 2.2 s (94 us). A case of the skew
+run whose packet is lost waits 2 us for its ACK, so the run lengthens
+where the block loses packets. ``signoff run signoff/zlarin_rmt.toml
+--only bench -j 2`` gave 13.0 s for the twelve runs together
+(rtl_simulation_s, two runs at a time), against a limit of 40 s. The
+watchdog ends a run at 500 us of simulated time.
 
 ``+skew_ns=X +skew_step=N`` repeats step N of the skew run alone at a skew
 of X ns, with that step's lane and idle gap. ``+skew_stop`` runs the stops
 alone, and ``+stop_ns=X +tail_first=N +tail_last=M`` limits them to one
-skew and to cut packets of N to M words.
+skew and to cut packets of N to M words. ``+skew_framing`` runs the
+framing faults and the restarts behind them alone, and ``+framing_ns=X``
+at one skew. ``+stop_idle=N`` puts N idle cycles behind the short stops
+instead of one. The skew run prints how many framing faults, restarts
+and short stops lost a packet.
 
 5. Throughput figure
 ====================
@@ -437,6 +471,11 @@ Both lanes carry a word in every 1.28 ns cycle, so a block that loses
 nothing reads 200.00 and every lost or late packet lowers it. The 2 us
 allowance covers a full staging buffer (32 KB at 25 bytes per ns) and the
 pipeline.
+
+The backpressure run measures its three windows of packets with no
+payload in the same way, and fails a window that reads below 200.00. It
+prints each rate on a line of its own and not as a figure, so that the
+workload alone gives the bench's figure.
 
 6. Readings of the specification
 ================================
@@ -516,14 +555,27 @@ expect, as stated.
   and requires none inside that range.
 * A restart after a gap of two idle words is received at any skew. The
   skew run requires the first packet after a lane reset on an idle stream
-  to arrive, whichever lane it opens on. The other runs send a probe
-  there (section 3.1), which asks less.
+  to arrive, whichever lane it opens on, and the packet that follows one
+  idle cycle after it, on either lane. The other runs send a probe there
+  (section 3.1), which asks less.
 * A stream that stops soon after a restart in mid-stream and starts again
   after an idle gap is also a restart after a gap, whatever the assembler
-  was doing when the stream stopped. The skew run sends the packet behind
-  the stop only after the 64-cycle flush bound of section 6 of the
-  interface specification, so the gap is always far longer than two idle
-  words, and the packet must arrive.
+  was doing when the stream stopped. The packet behind the stop must
+  arrive once the stop falls after the 64-cycle flush bound of section 6
+  of the interface specification. The long stops of the skew run send it
+  after that bound, and the short stops one idle cycle after a stop that
+  falls beyond it.
+* Reception resumes at the first sop after a framing fault (a word with no
+  sop after an eop, or a sop inside a packet) when the lane order was
+  already proven, at every skew at which a running stream is received.
+  The skew run requires that packet to be seen, and the lanes run sends a
+  probe there (section 3.1), which asks less. A framing fault counts one
+  resync, also when it falls between a restart and the next sop.
+* Admission at a start of packet counts the 33 chunks reserved for every
+  packet whose last word has not yet arrived and the chunks that earlier
+  packets hold. Packet k of a burst therefore sees at least 256 - H - k
+  free chunks beyond those, where H chunks are held by queued packets,
+  because each earlier packet of the burst holds at most one chunk.
 
 7. Not checked
 ==============
@@ -540,6 +592,12 @@ The bench does not check the items below.
   is undefined.
 * The rate of a drain, one waiting packet per core cycle, because the
   model has no time. The lossy run bounds it from outside.
+* The margin between the flush ack and the write pointer crossing of a
+  lane FIFO, which needs a pointer bit that crosses late. The RX front unit
+  bench checks it with ``+test=flush_lag``, which holds the first stage of
+  every write pointer synchronizer at its old value for two core edges
+  after a flush (``+lag_edges=N`` for N) and requires the words read after
+  the flush to be the words written since, from the first one on.
 * That a connection retired with packets waiting keeps their chunks and
   descriptor entries. The bench never does this, and the model only keeps
   them counted.
@@ -737,4 +795,4 @@ check, and the skew run and its stops alone at +2.56 and -1.28 ns pass on
 seeds 1 to 6. A stop followed by a gap shorter than about eight idle words
 is not covered by this change: the lone word can still be paired with the
 next sop, which is then received only at a later sop after a retry. The
-skew run does not test such a gap.
+short stops of the skew run test such a gap (section 4).

@@ -814,7 +814,9 @@ package zlarin_ref_pkg;
 
     function void advance_message(int c, held_packet packet);
       bit [63:0] end_address = packet.address + 64'(packet.fields.payload_length);
-      conn[c].next_offset = 27'(end_address - {16'h0, conn[c].base});
+      // An empty ONLY keeps the next offset, since its address is unchecked
+      if (packet.fields.opcode != OP_WRITE_ONLY || packet.fields.payload_length != 0)
+        conn[c].next_offset = 27'(end_address - {16'h0, conn[c].base});
       case (packet.fields.opcode)
         OP_WRITE_FIRST:  conn[c].message_open = 1'b1;
         OP_WRITE_LAST:   conn[c].message_open = 1'b0;
@@ -879,6 +881,7 @@ package zlarin_ref_pkg;
     function void commit(int c, held_packet packet);
       bit first = packet.fields.has_reth;
       int length = packet.fields.payload_length;
+      bit exempt;
 
       if (conn[c].failed) begin
         count[CNT_FAILED_DROPS]++;
@@ -890,12 +893,16 @@ package zlarin_ref_pkg;
         fail(c, packet, SYN_INVALID);
         return;
       end
-      if (first && packet.fields.rkey != conn[c].rkey) begin
+      // An empty ONLY, MIDDLE or LAST needs no valid address or rkey. A
+      // FIRST is checked at every length, because its message is written
+      // from its address under its rkey.
+      exempt = length == 0 && packet.fields.opcode != OP_WRITE_FIRST;
+      if (first && !exempt && packet.fields.rkey != conn[c].rkey) begin
         fail(c, packet, SYN_ACCESS);
         return;
       end
       packet.address = next_address(c, packet);
-      if (!in_region(c, packet.address, length)) begin
+      if (!exempt && !in_region(c, packet.address, length)) begin
         fail(c, packet, SYN_ACCESS);
         return;
       end

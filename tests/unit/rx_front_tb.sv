@@ -446,6 +446,116 @@ module rx_front_tb;
   endtask
 
   // =========================================================================
+  // Late pointer crossing
+  // =========================================================================
+
+  // +test=flush_lag holds the first stage of each lane's write code
+  // synchronizer at its old value for +lag_edges core edges (2 by default)
+  // after the flush clears the code, as a code bit that crosses that many
+  // edges after the lane's ack would. After each flush the words read must
+  // be the words written since, from the first one on.
+  localparam int CODE_W = $clog2(2 * LANE_DEPTH);
+
+  int lag_edges = 2;
+  int lag_flushes = 0;
+  int lag_words_checked = 0;
+
+  initial
+    void'($value$plusargs("lag_edges=%d", lag_edges));
+
+  typedef logic [255:0] lane_entry_t;
+
+  lane_entry_t written_since[2][$];
+  int          read_since[2];
+  bit          flush_seen[2];
+
+  task automatic check_read(input int lane, input lane_entry_t word);
+    if (!flush_seen[lane] || read_since[lane] >= 4)
+      return;
+    if (read_since[lane] >= written_since[lane].size()) begin
+      $display("BENCH FAIL: lane %0d read a stale entry after a flush at %t", lane, $realtime);
+      errors++;
+    end else if (word !== written_since[lane][read_since[lane]]) begin
+      $display("BENCH FAIL: lane %0d read word %0d after a flush out of place at %t", lane,
+               read_since[lane], $realtime);
+      errors++;
+    end else begin
+      lag_words_checked++;
+    end
+    read_since[lane]++;
+  endtask
+
+  function automatic void flush_start(input int lane);
+    written_since[lane].delete();
+    read_since[lane] = 0;
+    flush_seen[lane] = 1'b1;
+  endfunction
+
+  // Words written and read on each side, sampled before the edge
+  always @(posedge rx_fclk0)
+    if (test_name == "flush_lag") begin
+      if (dut.u_lane0.u_fifo.write_clear)
+        flush_start(0);
+      else if (dut.u_lane0.u_fifo.write_now)
+        written_since[0].push_back(lane_entry_t'(dut.u_lane0.u_fifo.write_data));
+    end
+
+  always @(posedge rx_fclk1)
+    if (test_name == "flush_lag") begin
+      if (dut.u_lane1.u_fifo.write_clear)
+        flush_start(1);
+      else if (dut.u_lane1.u_fifo.write_now)
+        written_since[1].push_back(lane_entry_t'(dut.u_lane1.u_fifo.write_data));
+    end
+
+  always @(posedge core_clk)
+    if (test_name == "flush_lag" && core_rst_n === 1'b1) begin
+      if (dut.u_lane0.u_fifo.load)
+        check_read(0, lane_entry_t'(dut.u_lane0.u_fifo.entry_words[dut.u_lane0.u_fifo.read_addr]));
+      if (dut.u_lane1.u_fifo.load)
+        check_read(1, lane_entry_t'(dut.u_lane1.u_fifo.entry_words[dut.u_lane1.u_fifo.read_addr]));
+    end
+
+  // The first stage is forced from just after the first core edge that
+  // follows the clear, and released just after the lag_edges-th, so the
+  // cleared code enters it lag_edges edges late.
+  for (genvar b = 0; b < CODE_W; b++) begin : g_lag
+    initial begin
+      wait (test_name.len() > 0);
+      if (test_name == "flush_lag")
+        forever begin
+          logic stale;
+          @(posedge dut.u_lane0.u_fifo.write_clear);
+          stale = dut.u_lane0.u_fifo.write_code[b];
+          @(posedge rx_fclk0);
+          @(posedge core_clk);
+          #(0.05ns);
+          force dut.u_lane0.u_fifo.g_write_code_sync[b].u_sync.sync_stage1 = stale;
+          repeat (lag_edges - 1) @(posedge core_clk);
+          #(0.05ns);
+          release dut.u_lane0.u_fifo.g_write_code_sync[b].u_sync.sync_stage1;
+        end
+    end
+
+    initial begin
+      wait (test_name.len() > 0);
+      if (test_name == "flush_lag")
+        forever begin
+          logic stale;
+          @(posedge dut.u_lane1.u_fifo.write_clear);
+          stale = dut.u_lane1.u_fifo.write_code[b];
+          @(posedge rx_fclk1);
+          @(posedge core_clk);
+          #(0.05ns);
+          force dut.u_lane1.u_fifo.g_write_code_sync[b].u_sync.sync_stage1 = stale;
+          repeat (lag_edges - 1) @(posedge core_clk);
+          #(0.05ns);
+          release dut.u_lane1.u_fifo.g_write_code_sync[b].u_sync.sync_stage1;
+        end
+    end
+  end
+
+  // =========================================================================
   // Sequences
   // =========================================================================
 
@@ -553,7 +663,7 @@ module rx_front_tb;
           add_packet($urandom_range(1, 32), 1'b0, 1'b0);
         schedule(75);
       end
-      "idle_reset": begin
+      "idle_reset", "flush_lag": begin
         // bursts at line rate, each ending on lane 1 and followed by a gap
         // in which a reset falls
         for (int g = 0; g < 8; g++) begin
@@ -616,6 +726,21 @@ module rx_front_tb;
         // the flood of one-word packets is the disturbance
         wait (lane0_slot > 0);
       end
+      "flush_lag": begin
+        // lane resets alone and together in the gaps, with nothing in flight
+        foreach (gap_slots[g]) begin
+          wait (lane0_slot > gap_slots[g] + 10 && lane1_slot > gap_slots[g] + 10);
+          case (g % 3)
+            0: pulse_lane_reset(0, 1ps * $urandom_range(0, 1279), 1'b0);
+            1: pulse_lane_reset(1, 1ps * $urandom_range(0, 1279), 1'b0);
+            default: fork
+              pulse_lane_reset(0, 1ps * $urandom_range(0, 1279), 1'b0);
+              pulse_lane_reset(1, 1ps * $urandom_range(0, 1279), 1'b0);
+            join
+          endcase
+          lag_flushes++;
+        end
+      end
       "idle_reset": begin
         // Nothing is in flight, so no packet may be lost, cut or counted.
         foreach (gap_slots[g]) begin
@@ -660,7 +785,8 @@ module rx_front_tb;
       $display("BENCH FAIL: %0d resyncs for 6 lost words", count_resyncs);
       errors++;
     end
-    if (test_name inside {"stream", "gaps", "small", "admit", "long", "short", "idle_reset"} && count_resyncs != 0) begin
+    if (test_name inside {"stream", "gaps", "small", "admit", "long", "short", "idle_reset", "flush_lag"} &&
+        count_resyncs != 0) begin
       $display("BENCH FAIL: %0d resyncs on a clean stream", count_resyncs);
       errors++;
     end
@@ -682,6 +808,15 @@ module rx_front_tb;
         w.from_time = word_time[packets[20].first_word];
         w.to_time   = word_time[packets[20].first_word + packets[20].words - 1];
         windows.push_back(w);
+      end
+    end
+
+    if (test_name == "flush_lag") begin
+      $display("%0d flushes with the write code %0d core edges late, %0d words checked after them",
+               lag_flushes, lag_edges, lag_words_checked);
+      if (lag_words_checked < 4 * lag_flushes) begin
+        $display("BENCH FAIL: %0d words checked after %0d flushes", lag_words_checked, lag_flushes);
+        errors++;
       end
     end
 
