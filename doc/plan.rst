@@ -219,7 +219,7 @@ beat_eop          1      last beat of a packet
 beat_bytes        6      valid bytes in the beat, 1 to 32 (32 on every beat but the last)
 beat_error        1      with eop: frame error bit, or the packet was abandoned
 admit             1      pulse with an admitted sop beat (to u_reorder)
-admit_ok          1      from u_reorder: 33 chunks are free and unreserved
+admit_ok          1      from u_reorder: 33 chunks are free beyond earlier packets
 ================  =====  =========================================================
 
 A packet that is abandoned after its sop beat has left (lane reset, flush,
@@ -345,9 +345,12 @@ Size                           Value       Derivation
 Beats of the largest packet    131         70 header bytes, 4096 payload, 4 ICRC = 4170
                                            bytes in 32-byte beats
 Chunks of the largest packet   33          131 beats in chunks of 4
-Admission reserve              33 chunks   one packet of the largest size, taken at its sop
-OOO_LIMIT.CHUNKS (reset)       190         256 chunks less two packets of the largest size,
-                                           which stay free for in-order and staging traffic
+Admission reserve              33 chunks   one packet of the largest size, free at its sop
+                                           beyond the chunks of earlier packets and held
+                                           only until its last beat
+OOO_LIMIT.CHUNKS (reset)       190         256 chunks less two packets of the largest size:
+                                           an in-order packet waiting to be read, and the
+                                           reserve of the packet arriving behind it
 OOO_LIMIT.PACKETS (reset)      16          a quarter of the window
 Write bursts awaiting B        16          16 bursts of 16 beats cover a write response
                                            latency of 256 cycles (241 ns) at one beat a cycle

@@ -11,15 +11,17 @@ module beat_assembler (
   input  logic         lane0_more,
   input  logic [127:0] lane0_data,
   input  logic [7:0]   lane0_ctrl,
+  input  logic         lane0_gap,
+  input  logic [3:0]   lane0_lost,
   output logic         lane0_pop,
-  input  logic         lane0_lost,
 
   input  logic         lane1_valid,
   input  logic         lane1_more,
   input  logic [127:0] lane1_data,
   input  logic [7:0]   lane1_ctrl,
+  input  logic         lane1_gap,
+  input  logic [3:0]   lane1_lost,
   output logic         lane1_pop,
-  input  logic         lane1_lost,
 
   output logic         beat_valid,
   output logic [255:0] beat_data,
@@ -46,7 +48,12 @@ module beat_assembler (
   // it never outgrows the 33 chunks reserved at its admission.
   localparam logic [7:0] MAX_BEATS = 8'd131;
 
-  // drain: every head word is discarded up to a cycle common to both lanes
+  // At any skew of the specification the partner of an anchor reaches its
+  // head within four cycles.
+  localparam logic [2:0] ANCHOR_WAIT = 3'd5;
+
+  // drain: head words are discarded up to a cycle common to both lanes, or
+  //        up to the first word of each lane after a gap
   // pair:  the next word to reach each head gives the stream order
   // hunt:  in stream order, words are discarded up to a sop that can be trusted
   // run:   inside the stream; every word is checked against its position
@@ -102,7 +109,17 @@ module beat_assembler (
   logic [2:0]   pair_wait;
   band_t        band;
   logic         unproven;
+  logic [1:0]   strikes;
   logic         failed;
+  logic [2:0]   anchor_wait;
+  logic         excused0;
+  logic         excused1;
+
+  // words lost on a full FIFO, being stepped over on each lane
+  logic         loss_active0;
+  logic         loss_active1;
+  logic [3:0]   loss_left0;
+  logic [3:0]   loss_left1;
 
   // =========================================================================
   // Words in stream order
@@ -138,6 +155,49 @@ module beat_assembler (
   // B follows A in the same pair on lane 1, or opens the next pair on lane 0
   assign b_tag_ok = (b_ctrl[CTRL_PAIR_TAG] == (expect_tag ^ expect_lane));
 
+  // ---------------------------------------------------------------- lane marks
+  // A head with words lost before it stays marked until that many
+  // positions of its lane have been stepped over. An anchor is the first
+  // word of its lane after an idle lane cycle, and a loss before the gap
+  // does not matter to a pairing at the anchors. A word that follows a
+  // word lost on the lane is idle on that lane only, and is no anchor.
+  logic       mark0;
+  logic       mark1;
+  logic       anchor0;
+  logic       anchor1;
+  logic       anchors;
+  logic       a_mark;
+  logic       b_mark;
+  logic       a_anchor;
+  logic       b_anchor;
+  logic [3:0] a_lost;
+  logic       a_loss_active;
+  logic [3:0] rest0;
+  logic [3:0] rest1;
+  logic [3:0] a_rest;
+  logic [3:0] b_rest;
+  logic [3:0] both_rest;
+
+  assign mark0    = lane0_valid && (lane0_lost != 4'd0) && !(loss_active0 && loss_left0 == 4'd0);
+  assign mark1    = lane1_valid && (lane1_lost != 4'd0) && !(loss_active1 && loss_left1 == 4'd0);
+  assign anchor0  = lane0_valid && lane0_gap && !excused0;
+  assign anchor1  = lane1_valid && lane1_gap && !excused1;
+  assign anchors  = anchor0 && anchor1;
+  assign a_mark   = expect_lane ? mark1   : mark0;
+  assign b_mark   = expect_lane ? mark0   : mark1;
+  assign a_anchor = expect_lane ? anchor1 : anchor0;
+  assign b_anchor = expect_lane ? anchor0 : anchor1;
+  assign a_lost   = expect_lane ? lane1_lost : lane0_lost;
+
+  assign a_loss_active = expect_lane ? loss_active1 : loss_active0;
+
+  // positions of each lane still to step over
+  assign rest0     = loss_active0 ? loss_left0 : lane0_lost;
+  assign rest1     = loss_active1 ? loss_left1 : lane1_lost;
+  assign a_rest    = expect_lane ? rest1 : rest0;
+  assign b_rest    = expect_lane ? rest0 : rest1;
+  assign both_rest = (a_rest < b_rest) ? a_rest : b_rest;
+
   // ---------------------------------------------------------------- pairing
   // A drain cuts both lanes at one core cycle: once neither FIFO holds more
   // than one word behind its head, the heads are popped for one more cycle
@@ -168,11 +228,9 @@ module beat_assembler (
   // sop beat is never formed while admit is high; it waits one cycle.
   logic cut_due;
   logic sop_wait;
-  logic lost;
 
   assign cut_due  = (beat_count == MAX_BEATS - 8'd1);
   assign sop_wait = admit && (packet == PACKET_PENDING || a_sop);
-  assign lost     = lane0_lost || lane1_lost;
 
   // =========================================================================
   // Word handling
@@ -188,6 +246,16 @@ module beat_assembler (
   logic    abandon;
   logic    violation;
   logic    trusted;
+  logic    regap;
+  logic    strike;
+  logic    jump;
+  logic    skip_b;
+  logic    excuse;
+  logic    jump_odd;
+  logic [3:0] step0;
+  logic [3:0] step1;
+  logic    overrun;
+  logic    b_usable;
   logic    form;
   logic    form_pair;
   logic    form_sop;
@@ -209,6 +277,14 @@ module beat_assembler (
     skip        = 1'b0;
     slip        = 1'b0;
     abandon     = 1'b0;
+    strike      = 1'b0;
+    jump        = 1'b0;
+    skip_b      = 1'b0;
+    excuse      = 1'b0;
+    jump_odd    = 1'b0;
+    step0       = 4'd0;
+    step1       = 4'd0;
+    overrun     = 1'b0;
     form        = 1'b0;
     form_pair   = 1'b0;
     form_sop    = 1'b0;
@@ -222,15 +298,24 @@ module beat_assembler (
     mode_next   = mode;
 
     // After an eop the next word must be a sop, and a sop may not arrive
-    // inside a packet. With correct pair tags this means the lanes are off
-    // by a whole pair, which the tags cannot show.
+    // inside a packet. With correct pair tags this is a framing fault of the
+    // stream, or the lanes are off by a whole pair, which the tags cannot
+    // show.
     violation = (a_sop && (packet == PACKET_PENDING || packet == PACKET_OPEN))
              || (!a_sop && packet == PACKET_IDLE);
 
-    // A sop found while hunting is trusted if it is the first word since
-    // the lanes were paired, if the word before it was an eop, or if the
-    // hunt began at a lost word, which leaves the order intact.
-    trusted = fresh || after_eop || settled;
+    // A sop found while hunting is trusted if the order is proven, if it
+    // is the first word since the lanes were paired, if the word before it
+    // was an eop, or if the hunt began inside a running order (a lost word,
+    // words lost on a full FIFO or a framing fault).
+    trusted = fresh || after_eop || settled || !unproven;
+
+    // In an order that is not proven, the first word of a lane after a gap
+    // at a packet boundary starts a pairing by the tags alone.
+    regap = unproven && a_anchor && (mode == MODE_HUNT || packet == PACKET_IDLE || packet == PACKET_DROP);
+
+    // B is left for the next cycle when it carries a mark or an anchor
+    b_usable = b_valid && b_tag_ok && !b_mark && !(unproven && b_anchor);
 
     if (flush) begin
       // Lanes write again at different times, so their words are dropped
@@ -242,23 +327,43 @@ module beat_assembler (
       packet_next = PACKET_IDLE;
       mode_next   = MODE_DRAIN;
 
-    end else if (lost && mode != MODE_DRAIN) begin
-      // An overflow can take two words from one lane, which the pair tag
-      // does not show.
-      slip        = 1'b1;
-      abandon     = (packet == PACKET_OPEN);
-      held_next   = 1'b0;
-      packet_next = PACKET_IDLE;
-      mode_next   = MODE_DRAIN;
-
     end else if (mode == MODE_DRAIN) begin
-      drain0 = lane0_valid;
-      drain1 = lane1_valid;
-      if (cut)
+      // An anchor is kept while the other lane drains up to its own anchor,
+      // and the two pair by the tags. An anchor whose partner does not come
+      // (lost in a flush, or idle words on one lane only) is discarded, and
+      // the cut waits for both lanes to run dry again, because words queued
+      // behind the anchor.
+      if (anchors) begin
         mode_next = MODE_PAIR;
+      end else if ((anchor0 || anchor1) && anchor_wait != ANCHOR_WAIT) begin
+        drain0 = lane0_valid && !anchor0;
+        drain1 = lane1_valid && !anchor1;
+      end else begin
+        drain0 = lane0_valid;
+        drain1 = lane1_valid;
+        if (cut)
+          mode_next = MODE_PAIR;
+      end
 
     end else if (mode == MODE_PAIR) begin
-      if (lane0_valid && lane1_valid) begin
+      if ((mark0 && !anchor0) || (mark1 && !anchor1)) begin
+        slip      = 1'b1;
+        mode_next = MODE_DRAIN;
+      end else if (anchors) begin
+        pair      = 1'b1;
+        mode_next = MODE_HUNT;
+      end else if (anchor0 || anchor1) begin
+        // Beside an anchor, the other lane holds words from before the gap.
+        // An anchor left alone is dropped, and the lanes are cut again.
+        if (anchor_wait == ANCHOR_WAIT) begin
+          drain0    = anchor0;
+          drain1    = anchor1;
+          mode_next = MODE_DRAIN;
+        end else begin
+          drain0 = lane0_valid && !anchor0;
+          drain1 = lane1_valid && !anchor1;
+        end
+      end else if (lane0_valid && lane1_valid) begin
         if (pair_stale0) begin
           drain0 = 1'b1;
         end else if (pair_stale1) begin
@@ -279,11 +384,49 @@ module beat_assembler (
       // An unconfirmed order is checked again when both lanes run dry, and
       // given up when one lane waits longer than any skew allows, which
       // happens when the order is a whole pair off across a gap.
-      if (mode == MODE_HUNT && !settled) begin
+      if (mode == MODE_HUNT && !settled && unproven) begin
         if (!b_valid)
           mode_next = MODE_PAIR;
         else if (hunt_wait == 2'd3)
           mode_next = MODE_DRAIN;
+      end
+
+    end else if (regap) begin
+      held_next   = 1'b0;
+      packet_next = PACKET_IDLE;
+      mode_next   = MODE_DRAIN;
+
+    end else if (a_mark) begin
+      // Words of this lane were lost on a full FIFO, so A lies a_lost lane
+      // words further on. The position steps over the missing words without
+      // a pop, and the loss counts once. Where B is missing too, both lanes
+      // step together, and a B word that is no sop is discarded in the same
+      // cycle, so that stepping outruns the stream. A saturated count cannot
+      // be stepped over, and the order is found again.
+      slip        = !loss_active0 && !loss_active1;
+      abandon     = (packet == PACKET_OPEN);
+      held_next   = 1'b0;
+      packet_next = PACKET_IDLE;
+      mode_next   = MODE_HUNT;
+      if (!a_loss_active && a_lost == 4'd15) begin
+        overrun   = 1'b1;
+        mode_next = MODE_DRAIN;
+      end else if (b_mark) begin
+        jump      = 1'b1;
+        jump_odd  = both_rest[0];
+        step0     = both_rest;
+        step1     = both_rest;
+      end else if (b_valid && !b_sop) begin
+        jump      = 1'b1;
+        jump_odd  = 1'b1;
+        drain0    = expect_lane;
+        drain1    = !expect_lane;
+        step0     = expect_lane ? 4'd0 : 4'd1;
+        step1     = expect_lane ? 4'd1 : 4'd0;
+      end else begin
+        skip      = 1'b1;
+        step0     = expect_lane ? 4'd0 : 4'd1;
+        step1     = expect_lane ? 4'd1 : 4'd0;
       end
 
     end else if (!a_tag_ok) begin
@@ -293,17 +436,27 @@ module beat_assembler (
       // fails the tag twice with no word taken between, and counts once.
       slip        = !skipped;
       skip        = 1'b1;
+      excuse      = 1'b1;
       abandon     = (packet == PACKET_OPEN);
       held_next   = 1'b0;
       packet_next = PACKET_IDLE;
       mode_next   = MODE_HUNT;
 
     end else if (mode == MODE_RUN && violation) begin
+      // A framing fault keeps the order, and words are discarded up to the
+      // next sop. Faults that follow without a sop after an eop mean that
+      // the order is a whole pair off, and it is found again: at the second
+      // fault in an unproven order, at the third in a proven one.
       slip        = 1'b1;
       abandon     = (packet == PACKET_OPEN);
       held_next   = 1'b0;
       packet_next = PACKET_IDLE;
-      mode_next   = MODE_DRAIN;
+      if (strikes == 2'd2 || (unproven && strikes != 2'd0)) begin
+        mode_next = MODE_DRAIN;
+      end else begin
+        strike    = 1'b1;
+        mode_next = MODE_HUNT;
+      end
 
     end else if (mode == MODE_HUNT && a_sop && !trusted) begin
       mode_next = MODE_DRAIN;
@@ -379,11 +532,17 @@ module beat_assembler (
       // ---------------------------------------------------------- word B
       // B is taken only where it needs no second beat; otherwise it waits
       // a cycle and is handled as A.
-      if (b_valid && b_tag_ok) begin
+      if (mode == MODE_HUNT && mode_next == MODE_HUNT && b_mark) begin
+        // A was discarded and B's lane lost words: step over B's position
+        skip_b = 1'b1;
+        slip   = !loss_active0 && !loss_active1;
+        step0  = expect_lane ? 4'd1 : 4'd0;
+        step1  = expect_lane ? 4'd0 : 4'd1;
+      end else if (b_usable) begin
         if (mode_next == MODE_HUNT) begin
           if (!b_sop) begin
             take_b = 1'b1;
-          end else if (!a_eop && !settled) begin
+          end else if (!a_eop && !settled && unproven) begin
             mode_next = MODE_DRAIN;
           end else if (!b_eop) begin
             take_b      = 1'b1;
@@ -458,11 +617,10 @@ module beat_assembler (
   assign pair_start = (mode_next == MODE_PAIR) && (mode != MODE_PAIR);
 
   // An order that no packet boundary has confirmed yet, given up by the
-  // hunt or broken at the first boundary, was a whole pair off. The next
-  // pairing then assumes the next skew band. A drain with no unproven
-  // order (flush, overflow, a fault in a proven order) returns to the
-  // middle band.
-  assign retry = unproven && !flush && !lost && (mode == MODE_HUNT || mode == MODE_RUN) && (mode_next == MODE_DRAIN);
+  // hunt or broken twice, was a whole pair off. The next pairing then
+  // assumes the next skew band. A drain with no unproven order (flush,
+  // uncounted overflow) returns to the middle band.
+  assign retry = unproven && !flush && !regap && !overrun && (mode == MODE_HUNT || mode == MODE_RUN) && (mode_next == MODE_DRAIN);
   assign proof = (take_a && a_sop && after_eop) || (take_b && b_sop && a_eop);
 
   // An abandoned packet ends with one word, whatever it holds
@@ -493,6 +651,14 @@ module beat_assembler (
       band             <= BAND_MIDDLE;
       failed           <= 1'b0;
       unproven         <= 1'b0;
+      strikes          <= '0;
+      anchor_wait      <= '0;
+      excused0         <= 1'b0;
+      excused1         <= 1'b0;
+      loss_active0     <= 1'b0;
+      loss_active1     <= 1'b0;
+      loss_left0       <= '0;
+      loss_left1       <= '0;
       beat_count       <= '0;
       beat_valid       <= 1'b0;
       beat_sop         <= 1'b0;
@@ -514,19 +680,23 @@ module beat_assembler (
         expect_tag  <= lane1_ctrl[CTRL_PAIR_TAG];
       end else if (take_b) begin
         expect_tag <= !expect_tag;
+      end else if (jump) begin
+        expect_tag <= expect_tag ^ jump_odd;
+      end else if (skip_b) begin
+        expect_tag <= !expect_tag;
       end else if (take_a || skip) begin
         expect_lane <= !expect_lane;
         expect_tag  <= expect_tag ^ expect_lane;
       end
 
-      if (mode != MODE_DRAIN || flush || lost) begin
+      if (mode != MODE_DRAIN || flush || anchor0 || anchor1) begin
         dry0 <= 1'b0;
         dry1 <= 1'b0;
       end else begin
         dry0 <= dry0 || !lane0_more;
         dry1 <= dry1 || !lane1_more;
       end
-      cut <= (mode == MODE_DRAIN) && !cut && !flush && !lost && dry0 && dry1;
+      cut <= (mode == MODE_DRAIN) && !cut && !flush && dry0 && dry1;
 
       // A gap is both heads empty in two cycles running, which a stream at
       // line rate never shows.
@@ -542,9 +712,9 @@ module beat_assembler (
       // what the hunt has seen since pairing
       if (pair)
         fresh <= 1'b1;
-      else if (take_a || skip || lost)
+      else if (take_a || skip || jump)
         fresh <= 1'b0;
-      if (pair || skip || lost)
+      if (pair || skip || jump || skip_b)
         after_eop <= 1'b0;
       else if (take_b)
         after_eop <= b_eop;
@@ -566,11 +736,40 @@ module beat_assembler (
         pair_wait <= pair_wait + 3'd1;
       else
         pair_wait <= '0;
+      if ((mode == MODE_DRAIN || mode == MODE_PAIR) && !flush && (anchor0 != anchor1) && !(drain0 && anchor0) && !(drain1 && anchor1))
+        anchor_wait <= anchor_wait + 3'd1;
+      else
+        anchor_wait <= '0;
+
+      // the word after a lost word, until it is popped
+      if (excuse && !expect_lane)
+        excused0 <= 1'b1;
+      else if (lane0_pop)
+        excused0 <= 1'b0;
+      if (excuse && expect_lane)
+        excused1 <= 1'b1;
+      else if (lane1_pop)
+        excused1 <= 1'b0;
+
+      // lost words being stepped over, until the marked head is popped
+      if (step0 != 4'd0) begin
+        loss_active0 <= 1'b1;
+        loss_left0   <= rest0 - step0;
+      end else if (lane0_pop) begin
+        loss_active0 <= 1'b0;
+      end
+      if (step1 != 4'd0) begin
+        loss_active1 <= 1'b1;
+        loss_left1   <= rest1 - step1;
+      end else if (lane1_pop) begin
+        loss_active1 <= 1'b0;
+      end
 
       // skew band of the next pairing
       // The band moves in the first drain cycle, from a registered retry,
-      // so that mode_next does not reach it. The drain lasts at least
-      // three cycles, so the next pairing still sees the new band.
+      // so that mode_next does not reach it. A drain that ends at a cut
+      // lasts at least three cycles, so the next pairing still sees the new
+      // band, and a pairing at anchors uses no band.
       failed <= retry;
       if (failed)
         band <= (band == BAND_MIDDLE) ? BAND_LATE
@@ -578,10 +777,15 @@ module beat_assembler (
               :                         BAND_MIDDLE;
       else if (mode == MODE_DRAIN && !unproven)
         band <= BAND_MIDDLE;
+      // After a gap the tags alone give the order, which needs no proof
       if (pair)
-        unproven <= 1'b1;
-      else if (proof || flush || lost)
+        unproven <= !(gap || anchors);
+      else if (proof || flush)
         unproven <= 1'b0;
+      if (pair || proof || flush)
+        strikes <= '0;
+      else if (strike)
+        strikes <= strikes + 2'd1;
 
       if (emit)
         beat_count <= form_sop ? 8'd1 : beat_count + 8'd1;

@@ -41,14 +41,18 @@ module commit_context
 );
 
   // ================================================================ metadata queue
-  logic [1:0]         meta_count;
-  logic [1:0]         meta_flight;
-  packet_meta_t [1:0] meta_queue;
-  logic               meta_arrive;
-  logic               meta_take;
-  logic [1:0]         count_after_take;
-  logic [1:0]         meta_count_next;
-  logic [1:0]         meta_flight_next;
+  // Three entries cover the credit loop at one fetch every other cycle:
+  // the registered credit, four cycles in flight and the take.
+  localparam int META_DEPTH = 3;
+
+  logic [1:0]                    meta_count;
+  logic [1:0]                    meta_flight;
+  packet_meta_t [META_DEPTH-1:0] meta_queue;
+  logic                          meta_arrive;
+  logic                          meta_take;
+  logic [1:0]                    count_after_take;
+  logic [1:0]                    meta_count_next;
+  logic [1:0]                    meta_flight_next;
 
   assign meta_arrive      = fetch_valid && fetch_meta;
   assign count_after_take = meta_count - {1'b0, meta_take};
@@ -63,15 +67,15 @@ module commit_context
     end else begin
       meta_count       <= meta_count_next;
       meta_flight      <= meta_flight_next;
-      fetch_allow_meta <= ({1'b0, meta_count_next} + {1'b0, meta_flight_next}) < 3'd2;
+      fetch_allow_meta <= ({1'b0, meta_count_next} + {1'b0, meta_flight_next}) < 3'(META_DEPTH);
     end
   end
 
   always_ff @(posedge clk) begin
     if (meta_take)
-      meta_queue[0] <= meta_queue[1];
+      meta_queue[META_DEPTH-2:0] <= meta_queue[META_DEPTH-1:1];
     if (meta_arrive)
-      meta_queue[count_after_take[0]] <= fetch_packet;
+      meta_queue[count_after_take] <= fetch_packet;
   end
 
   // ================================================================ context memory
@@ -155,55 +159,87 @@ module commit_context
   end
 
   // ================================================================ read stage
-  logic         read_valid;
-  logic         read_sent;
-  logic         read_ready;
-  packet_meta_t read_meta;
-  logic [63:0]  read_context;
-  logic         to_check;
-  logic         check_valid;
+  // Two packets, oldest in entry 0, so that the read of the second is
+  // issued while the first waits for its word. Reads are issued and
+  // return in entry order.
+  logic [1:0]         read_valid;
+  logic [1:0]         read_sent;
+  logic [1:0]         read_ready;
+  packet_meta_t [1:0] read_meta;
+  logic [1:0][63:0]   read_context;
+  logic               read_select;
+  logic               return_select;
+  logic               to_check;
+  logic               check_accept;
+  logic               check_valid;
 
-  assign read_conn  = read_meta.conn;
-  assign read_issue = read_valid && !read_sent && !write_now && !(tbl_req && !table_busy);
-  assign to_check   = read_valid && read_ready && !check_valid;
-  assign meta_take  = (meta_count != 2'd0) && (!read_valid || to_check);
+  assign read_select   = read_sent[0];
+  assign return_select = read_ready[0];
+  assign read_conn     = read_meta[read_select].conn;
+  assign read_issue    = read_valid[read_select] && !read_sent[read_select] && !write_now
+                      && !(tbl_req && !table_busy);
+  assign to_check      = read_valid[0] && read_ready[0] && check_accept;
+  assign meta_take     = (meta_count != 2'd0) && (!read_valid[1] || to_check);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_valid <= 1'b0;
-      read_sent  <= 1'b0;
-      read_ready <= 1'b0;
-    end else begin
-      if (meta_take) begin
-        read_valid <= 1'b1;
-        read_sent  <= 1'b0;
-        read_ready <= 1'b0;
-      end else begin
-        if (to_check)
-          read_valid <= 1'b0;
-        if (read_issue)
-          read_sent <= 1'b1;
-        if (return_packet[1])
-          read_ready <= 1'b1;
-      end
+  logic [1:0] read_valid_next;
+  logic [1:0] read_sent_next;
+  logic [1:0] read_ready_next;
+  logic       take_index;
+
+  always_comb begin
+    read_valid_next = read_valid;
+    read_sent_next  = read_sent;
+    read_ready_next = read_ready;
+    if (read_issue)
+      read_sent_next[read_select] = 1'b1;
+    if (return_packet[1])
+      read_ready_next[return_select] = 1'b1;
+    if (to_check) begin
+      read_valid_next = {1'b0, read_valid_next[1]};
+      read_sent_next  = {1'b0, read_sent_next[1]};
+      read_ready_next = {1'b0, read_ready_next[1]};
+    end
+    take_index = read_valid_next[0];
+    if (meta_take) begin
+      read_valid_next[take_index] = 1'b1;
+      read_sent_next[take_index]  = 1'b0;
+      read_ready_next[take_index] = 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 2'd0;
+      read_sent  <= 2'd0;
+      read_ready <= 2'd0;
+    end else begin
+      read_valid <= read_valid_next;
+      read_sent  <= read_sent_next;
+      read_ready <= read_ready_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (to_check) begin
+      read_meta[0]    <= read_meta[1];
+      read_context[0] <= read_context[1];
+    end
     if (meta_take)
-      read_meta <= meta_queue[0];
+      read_meta[take_index] <= meta_queue[0];
     if (return_packet[1])
-      read_context <= memory_rdata;
+      read_context[to_check ? 1'b0 : return_select] <= memory_rdata;
   end
 
   // ================================================================ check stage
-  // The update of the packet checked just before this one may have missed
-  // this packet's read, so its offset and message state are forwarded.
-  logic [127:0] check_failed;
-  logic         last_valid;
-  logic [6:0]   last_conn;
-  logic [26:0]  last_offset;
-  logic         last_open;
+  // The updates of up to three packets checked before this one may have
+  // missed this packet's read: the one leaving the checks as it enters,
+  // or waiting in the job register, and the last two written. Their
+  // offset and message state are forwarded, the newest first.
+  logic [127:0]      check_failed;
+  logic [1:0]        last_valid;
+  logic [1:0][6:0]   last_conn;
+  logic [1:0][26:0]  last_offset;
+  logic [1:0]        last_open;
 
   logic [1:0]   check_step;
   logic         check_done;
@@ -214,33 +250,65 @@ module commit_context
 
   // The checks take three cycles: the distance from BASE and the page of
   // the next offset, then the end offset and the status, then the update
-  // and the job. The carry chains of each cycle stay within 22 bits.
+  // and the job from the job register. The carry chains of each cycle stay
+  // within 22 bits. A packet leaves the first cycle only while the job
+  // register is free or being freed, and the next packet enters as it
+  // leaves the second, so the checks take a packet every other cycle.
+  logic step_on;
+  logic job_load;
+
+  assign step_on      = !job_valid || check_done;
+  assign job_load     = check_valid && (check_step == 2'd1);
+  assign check_accept = !check_valid || job_load;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       check_valid <= 1'b0;
       check_step  <= 2'd0;
+      job_valid   <= 1'b0;
     end else begin
       if (to_check) begin
         check_valid <= 1'b1;
         check_step  <= 2'd0;
-      end else if (check_done) begin
+      end else if (job_load) begin
         check_valid <= 1'b0;
-      end else if (check_valid && check_step != 2'd2) begin
-        check_step <= check_step + 2'd1;
+      end else if (check_valid && step_on) begin
+        check_step <= 2'd1;
       end
+      if (job_load)
+        job_valid <= 1'b1;
+      else if (check_done)
+        job_valid <= 1'b0;
     end
   end
 
+  logic [26:0] step_offset;
+  logic        step_open;
+  logic        step_forward;
+  logic        job_forward;
+
+  assign step_forward = job_load && (check_meta.conn == read_meta[0].conn);
+  assign job_forward  = job_valid && (job_conn == read_meta[0].conn);
+
   always_ff @(posedge clk) begin
     if (to_check) begin
-      check_meta <= read_meta;
-      check_base <= read_context[35:0];
-      if (last_valid && last_conn == read_meta.conn) begin
-        check_offset <= last_offset;
-        check_open   <= last_open;
+      check_meta <= read_meta[0];
+      check_base <= read_context[0][35:0];
+      if (step_forward) begin
+        check_offset <= step_offset;
+        check_open   <= step_open;
+      end else if (job_forward) begin
+        check_offset <= final_end;
+        check_open   <= open_after;
+      end else if (last_valid[0] && last_conn[0] == read_meta[0].conn) begin
+        check_offset <= last_offset[0];
+        check_open   <= last_open[0];
+      end else if (last_valid[1] && last_conn[1] == read_meta[0].conn) begin
+        check_offset <= last_offset[1];
+        check_open   <= last_open[1];
       end else begin
-        check_offset <= read_context[62:36];
-        check_open   <= read_context[63];
+        check_offset <= read_context[0][62:36];
+        check_open   <= read_context[0][63];
       end
     end
   end
@@ -248,8 +316,13 @@ module commit_context
   // ---------------------------------------------------------------- first cycle
   // A FIRST or ONLY address must lie in the 2^27 byte window above BASE,
   // and every packet must end at or below BASE + (4 KB << SIZE).
+  // A packet without payload skips the rkey and bounds checks, because it
+  // writes nothing, and its empty mask passes the end check. A FIRST is
+  // checked at any length, because the rest of its message writes from its
+  // address under its rkey.
   logic        first_kind;
   logic        invalid;
+  logic        unbounded;
   logic [15:0] low_distance;
   logic [22:0] high_distance;
   logic [15:0] page_low;
@@ -259,6 +332,7 @@ module commit_context
 
   assign first_kind     = (check_meta.kind == KIND_FIRST) || (check_meta.kind == KIND_ONLY);
   assign invalid        = first_kind ? check_open : !check_open;
+  assign unbounded      = (check_meta.payload_len == 13'd0) && (check_meta.kind != KIND_FIRST);
   assign low_distance   = {1'b0, check_meta.va[26:12]} - {1'b0, check_base[14:0]};
   assign high_distance  = {1'b0, check_meta.va[48:27]} - {2'd0, check_base[35:15]};
   assign page_low       = {1'b0, check_base[14:0]} + {1'b0, check_offset[26:12]};
@@ -273,6 +347,8 @@ module commit_context
 
   logic        held_invalid;
   logic        held_refused;
+  logic        held_windowed;
+  logic        held_keep;
   logic        held_high_zero;
   logic        held_borrow;
   logic [22:0] held_high_distance;
@@ -285,15 +361,18 @@ module commit_context
   always_ff @(posedge clk) begin
     if (check_valid && check_step == 2'd0) begin
       held_invalid       <= invalid;
-      held_refused       <= first_kind && check_meta.rkey_error;
+      held_refused       <= first_kind && check_meta.rkey_error && !unbounded;
+      held_windowed      <= first_kind && !unbounded;
+      held_keep          <= first_kind && unbounded;
       held_high_zero     <= (check_meta.va[63:49] == 15'd0);
       held_borrow        <= low_distance[15];
       held_high_distance <= high_distance;
       held_offset        <= first_kind ? {low_distance[14:0], check_meta.va[11:0]} : check_offset;
       held_page          <= {page_low[15] ? base_high_next : {1'b0, check_base[35:15]}, page_low[14:0]};
       held_limit         <= 28'd1 << region_bits;
-      held_mask          <= region_mask;
-      held_failed        <= failed_mask[check_meta.conn] || check_failed[check_meta.conn];
+      held_mask          <= unbounded ? 28'd0 : region_mask;
+      held_failed        <= failed_mask[check_meta.conn] || check_failed[check_meta.conn]
+                         || (job_valid && job_conn == check_meta.conn && final_status != DONE_OK);
     end
   end
 
@@ -316,7 +395,7 @@ module commit_context
   always_comb begin
     if (held_invalid)
       status = DONE_INVALID;
-    else if (held_refused || !within_region || (first_kind && !in_window))
+    else if (held_refused || !within_region || (held_windowed && !in_window))
       status = DONE_ACCESS;
     else
       status = DONE_OK;
@@ -333,43 +412,60 @@ module commit_context
   end
 
   // ---------------------------------------------------------------- third cycle
-  logic open_after;
+  // The job register holds what the third cycle needs, so that the next
+  // packet can be in its first cycle meanwhile.
+  logic        open_after;
+  logic [35:0] job_base;
+  logic        job_keep;
 
-  assign open_after = (check_meta.kind == KIND_FIRST) || (check_meta.kind == KIND_MIDDLE);
+  always_ff @(posedge clk) begin
+    if (job_load) begin
+      job_discard <= held_failed;
+      job_keep    <= held_keep;
+      job_conn    <= check_meta.conn;
+      job_psn     <= check_meta.psn;
+      job_kind    <= check_meta.kind;
+      job_length  <= check_meta.payload_len;
+      job_address <= first_kind ? check_meta.va : {15'd0, held_page, check_offset[11:0]};
+      job_base    <= check_base;
+    end
+  end
 
-  assign job_valid   = check_valid && (check_step == 2'd2);
+  assign step_offset = region_end[26:0];
+  assign step_open   = (check_meta.kind == KIND_FIRST) || (check_meta.kind == KIND_MIDDLE);
+  assign open_after  = (job_kind == KIND_FIRST) || (job_kind == KIND_MIDDLE);
   assign check_done  = job_valid && job_ready;
-  assign job_discard = held_failed;
   assign job_status  = final_status;
-  assign job_conn    = check_meta.conn;
-  assign job_psn     = check_meta.psn;
-  assign job_kind    = check_meta.kind;
-  assign job_length  = check_meta.payload_len;
-  assign job_address = first_kind ? check_meta.va : {15'd0, held_page, check_offset[11:0]};
 
   // The offset is kept modulo 2^27: with SIZE 15 a message that ends
-  // exactly at the region's end leaves offset 0.
-  assign write_now     = check_done && !held_failed && (final_status == DONE_OK);
-  assign write_conn    = check_meta.conn;
-  assign write_context = {open_after, final_end, check_base};
+  // exactly at the region's end leaves offset 0. A WRITE ONLY without
+  // payload leaves the context as it is, so that its unchecked address
+  // never becomes the next offset.
+  assign write_now     = check_done && !job_discard && (final_status == DONE_OK) && !job_keep;
+  assign write_conn    = job_conn;
+  assign write_context = {open_after, final_end, job_base};
 
   // A table write to that connection replaces the forwarded state, so
   // that a context written by software is not overridden by a stale update.
+  logic [1:0] last_kept;
+
+  always_comb begin
+    for (int entry = 0; entry < 2; entry++)
+      last_kept[entry] = last_valid[entry] && !(table_issue && tbl_write && tbl_conn == last_conn[entry]);
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_valid <= 1'b0;
-    end else if (check_done) begin
-      last_valid <= write_now;
-    end else if (table_issue && tbl_write && tbl_conn == last_conn) begin
-      last_valid <= 1'b0;
-    end
+    if (!rst_n)
+      last_valid <= 2'd0;
+    else
+      last_valid <= check_done ? {last_kept[0], write_now} : last_kept;
   end
 
   always_ff @(posedge clk) begin
     if (check_done) begin
-      last_conn   <= check_meta.conn;
-      last_offset <= final_end;
-      last_open   <= open_after;
+      last_conn   <= {last_conn[0], job_conn};
+      last_offset <= {last_offset[0], final_end};
+      last_open   <= {last_open[0], open_after};
     end
   end
 
@@ -382,8 +478,8 @@ module commit_context
       check_failed <= '0;
     end else begin
       check_failed <= check_failed & ~conn_failed;
-      if (check_done && !held_failed && final_status != DONE_OK)
-        check_failed[check_meta.conn] <= 1'b1;
+      if (check_done && !job_discard && final_status != DONE_OK)
+        check_failed[job_conn] <= 1'b1;
     end
   end
 

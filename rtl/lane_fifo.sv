@@ -11,6 +11,7 @@ module lane_fifo #(
   input  logic             write_open,
   input  logic             write_valid,
   input  logic [WIDTH-1:0] write_data,
+  output logic             write_lost,
   input  logic             scan_en,
 
   input  logic             read_clk,
@@ -84,7 +85,6 @@ module lane_fifo #(
   logic [PTR_W-1:0]  read_code_sync;
 
   logic              write_now;
-  logic              write_lost;
   logic [PTR_W-1:0]  write_position_next;
   logic [PTR_W-1:0]  read_position_seen;
   logic [PTR_W:0]    write_distance;

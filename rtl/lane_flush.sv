@@ -22,13 +22,25 @@ module lane_flush (
   // Each output is its own flop, because flush_request crosses into both
   // lane clocks and must not glitch. flush_busy lasts until both lanes
   // write again, and the assembler drops every word until then.
-  logic lane_reset_seen;
-  logic acks_high;
-  logic acks_low;
+  logic       lane_reset_seen;
+  logic       acks_high;
+  logic       acks_low;
+  logic [1:0] settle;
 
   assign lane_reset_seen = !lane0_armed || !lane1_armed;
   assign acks_high       = lane0_ack && lane1_ack;
   assign acks_low        = !lane0_ack && !lane1_ack;
+
+  // The ack rises on the lane edge that clears write_code, whose jump is
+  // several bits at once. read_hold is kept for two more cycles after both
+  // acks are seen, so that a code bit that reaches its synchronizer up to
+  // two edges after the ack still settles before the read side compares.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !flush_request || !acks_high || lane_reset_seen)
+      settle <= '0;
+    else if (settle != 2'd2)
+      settle <= settle + 2'd1;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -36,7 +48,7 @@ module lane_flush (
       read_hold     <= 1'b1;
       flush_busy    <= 1'b1;
     end else if (flush_request) begin
-      if (acks_high && !lane_reset_seen) begin
+      if (acks_high && !lane_reset_seen && settle == 2'd2) begin
         flush_request <= 1'b0;
         read_hold     <= 1'b0;
       end

@@ -155,10 +155,9 @@ module reorder_buffer
   logic [5:0] link_chunks;
   logic       head_valid;
   logic [7:0] head_first;
+  logic [7:0] head_last;
   logic       head_pending;
   logic       fetch_take;
-  logic       fetched_last_valid;
-  logic [7:0] fetched_last;
   logic [7:0] lookup_next;
   logic [7:0] advance_next;
   logic       record_busy;
@@ -170,10 +169,11 @@ module reorder_buffer
     .rst_n              (rst_n),
     .admit              (admit),
     .admit_ok           (admit_ok),
+    .stage_valid        (stage_valid),
+    .stage_sop          (stage_sop),
+    .stage_eop          (stage_eop),
     .allocate           (allocate),
     .free_head          (free_head),
-    .packet_end         (packet_end),
-    .end_chunks         (end_chunks),
     .link_valid         (link_valid),
     .link_append        (link_append),
     .link_first         (link_first),
@@ -186,10 +186,9 @@ module reorder_buffer
     .segment_taken      (segment_taken),
     .head_valid         (head_valid),
     .head_first         (head_first),
+    .head_last          (head_last),
     .head_pending       (head_pending),
     .fetch_take         (fetch_take),
-    .fetched_last_valid (fetched_last_valid),
-    .fetched_last       (fetched_last),
     .lookup_next        (lookup_next),
     .advance_next       (advance_next)
   );
@@ -341,10 +340,9 @@ module reorder_buffer
     .rst_n              (rst_n),
     .head_valid         (head_valid),
     .head_first         (head_first),
+    .head_last          (head_last),
     .head_pending       (head_pending),
     .fetch_take         (fetch_take),
-    .fetched_last_valid (fetched_last_valid),
-    .fetched_last       (fetched_last),
     .lookup_next        (lookup_next),
     .advance_next       (advance_next),
     .segment_valid      (segment_valid),

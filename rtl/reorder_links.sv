@@ -9,12 +9,13 @@ module reorder_links (
   // admission
   input  logic       admit,
   output logic       admit_ok,
+  input  logic       stage_valid,
+  input  logic       stage_sop,
+  input  logic       stage_eop,
 
   // allocation by the writer
   input  logic       allocate,
   output logic [7:0] free_head,
-  input  logic       packet_end,
-  input  logic [5:0] end_chunks,
 
   // command link operations: a release or a FREE_CURRENT
   input  logic       link_valid,
@@ -33,10 +34,9 @@ module reorder_links (
   // release queue
   output logic       head_valid,
   output logic [7:0] head_first,
+  output logic [7:0] head_last,
   output logic       head_pending,
   input  logic       fetch_take,
-  input  logic       fetched_last_valid,
-  input  logic [7:0] fetched_last,
 
   // link lookup for the reader, answered one cycle after its address
   input  logic [7:0] lookup_next,
@@ -46,6 +46,7 @@ module reorder_links (
   localparam logic [8:0] RESERVE = 9'd33;
 
   logic [7:0] link [0:255];
+  logic [7:0] link_end [0:255];
 
   // ================================================================ free list
   logic [8:0] free_chunks;
@@ -126,52 +127,64 @@ module reorder_links (
   end
 
   // ================================================================ admission
-  // Chunks coming back (freed, or reserved and left unused at a packet's
-  // end) are summed a cycle before they count, which keeps the admission
-  // path to one add and one compare.
-  logic [8:0] unreserved;
-  logic [8:0] unreserved_next;
-  logic [8:0] returned;
+  // 33 chunks must be free beyond those that admitted packets have still
+  // to take, so nothing stays reserved once a packet's last beat has left
+  // the assembler. The beats not yet allocated are the writer's, the
+  // staging beat and two that are not seen here: the assembler's output
+  // and the beat it forms. These two are taken to continue the staging
+  // packet, and start a chunk if either index would be a multiple of 4,
+  // unless admit marks the first as a new packet's first beat.
+  logic [1:0] seen_phase;
+  logic       seen_open;
+  logic [1:0] stage_phase;
+  logic       stage_start;
+  logic [1:0] last_phase;
+  logic       last_open;
+  logic       unseen_start;
+  logic [1:0] owed;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      returned <= 9'd0;
-    else
-      returned <= (packet_end ? RESERVE - {3'd0, end_chunks} : 9'd0)
-                + (splice ? splice_chunks : 9'd0);
-  end
-
-  // admit arrives late from the front end, so it only selects between
-  // results prepared for both cases.
-  logic [8:0] unreserved_sum;
-
-  assign unreserved_sum  = unreserved + returned;
-  assign unreserved_next = admit ? unreserved_sum - RESERVE : unreserved_sum;
+  assign stage_phase  = stage_sop ? 2'd0 : seen_phase + 2'd1;
+  assign stage_start  = stage_valid && (stage_phase == 2'd0);
+  assign last_phase   = stage_valid ? stage_phase : seen_phase;
+  assign last_open    = stage_valid ? !stage_eop : seen_open;
+  assign unseen_start = admit || (last_open && last_phase[1]);
+  assign owed         = {1'b0, allocate} + {1'b0, stage_start} + {1'b0, unseen_start};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      unreserved <= 9'd0;
+      seen_phase <= 2'd0;
+      seen_open  <= 1'b0;
       admit_ok   <= 1'b0;
     end else begin
-      unreserved <= unreserved_next;
-      admit_ok   <= admit ? (unreserved_sum >= 2 * RESERVE) : (unreserved_sum >= RESERVE);
+      seen_phase <= last_phase;
+      seen_open  <= last_open;
+      admit_ok   <= free_chunks >= RESERVE + {7'd0, owed};
     end
   end
 
   // ================================================================ release queue
+  // The head is the oldest packet not yet fetched. Beside the link from a
+  // queued packet's last chunk to the next packet's first chunk, link_end
+  // holds the next packet's last chunk, so one lookup of the head's last
+  // chunk finds both ends of the packet after it.
   logic [8:0] rq_count;
   logic [8:0] count_after_take;
-  logic       resolve;
+  logic       append_first;
+  logic       walk_current;
+  logic       walk_load;
+  logic       head_load;
+  logic [7:0] walk_first;
+  logic [7:0] walk_last;
 
   assign count_after_take = rq_count - {8'd0, fetch_take};
+  assign append_first     = append_valid && (count_after_take == 9'd0);
   assign head_pending     = (rq_count != 9'd0) && !head_valid;
 
-  // The packet after the last fetched one is found through that packet's
-  // last chunk once its metadata has returned, in a cycle whose lookup
-  // answer is for that chunk.
-  logic [7:0] lookup_held;
-
-  assign resolve = head_pending && fetched_last_valid && (lookup_held == fetched_last);
+  // The walk answer is for the head when the head has not moved since it
+  // was named. It is taken as the head is fetched, or while the head waits
+  // for it.
+  assign walk_load = walk_current && (count_after_take != 9'd0) && (fetch_take || !head_valid);
+  assign head_load = append_first || walk_load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -182,9 +195,7 @@ module reorder_links (
       rq_count <= count_after_take + {8'd0, append_valid};
       if (append_valid)
         rq_tail_valid <= 1'b1;
-      if (append_valid && count_after_take == 9'd0)
-        head_valid <= 1'b1;
-      else if (resolve)
+      if (head_load)
         head_valid <= 1'b1;
       else if (fetch_take)
         head_valid <= 1'b0;
@@ -194,10 +205,13 @@ module reorder_links (
   always_ff @(posedge clk) begin
     if (append_valid)
       rq_tail_last <= link_last;
-    if (append_valid && count_after_take == 9'd0)
+    if (append_first) begin
       head_first <= link_first;
-    else if (resolve)
-      head_first <= advance_next;
+      head_last  <= link_last;
+    end else if (walk_load) begin
+      head_first <= walk_first;
+      head_last  <= walk_last;
+    end
   end
 
   // ================================================================ links
@@ -215,13 +229,17 @@ module reorder_links (
   // write_valid has no reset, so a write requested in a reset cycle lands
   // exactly as it would through an unregistered port.
   logic       write_valid;
+  logic       write_append;
   logic [7:0] write_address;
   logic [7:0] write_data;
+  logic [7:0] write_end;
 
   always_ff @(posedge clk) begin
     write_valid   <= link_write;
+    write_append  <= append_valid && rq_tail_valid;
     write_address <= link_address;
     write_data    <= link_data;
+    write_end     <= link_last;
   end
 
   // Write data per group of 16 entries
@@ -230,29 +248,39 @@ module reorder_links (
   // grant off the entry enables, and the distinct enables keep synthesis
   // from merging the copies, so each drives 16 entries.
   logic [7:0] group_data [0:15];
+  logic [7:0] group_end  [0:15];
 
   for (genvar group = 0; group < 16; group++) begin : g_group
     logic [7:0] data;
+    logic [7:0] data_end;
 
     always_ff @(posedge clk) begin
-      if (link_address[7:4] == 4'(group))
-        data <= link_data;
+      if (link_address[7:4] == 4'(group)) begin
+        data     <= link_data;
+        data_end <= link_last;
+      end
     end
 
     assign group_data[group] = data;
+    assign group_end[group]  = data_end;
   end
 
   // Each entry loads on its own enable. A clock gate per entry would put
   // 256 gated branches of eight flip-flops on the core_clk tree.
+  // link_end is written only by appends to the release queue.
   for (genvar entry = 0; entry < 256; entry++) begin : g_link
     logic [7:0] value;
+    logic [7:0] value_end;
 
     always_ff @(posedge clk) begin
       if (write_valid && write_address == 8'(entry))
         value <= group_data[entry / 16];
+      if (write_append && write_address == 8'(entry))
+        value_end <= group_end[entry / 16];
     end
 
-    assign link[entry] = value;
+    assign link[entry]     = value;
+    assign link_end[entry] = value_end;
   end
 
   // ================================================================ reader lookup
@@ -270,7 +298,6 @@ module reorder_links (
     lookup_chunk <= lookup_next;
     lookup_low   <= 16'd1 << lookup_next[3:0];
     lookup_high  <= 16'd1 << lookup_next[7:4];
-    lookup_held  <= lookup_chunk;
   end
 
   always_comb begin
@@ -294,6 +321,69 @@ module reorder_links (
   end
 
   assign advance_next = lookup_forward ? write_data : lookup_data;
+
+  // ================================================================ queue walk
+  // The walk names the head's last chunk in every cycle, through a read
+  // port of its own built like the reader's, and its answer is registered.
+  // A link written in the naming cycle is forwarded when the answer is
+  // used.
+  logic [7:0]  walk_name;
+  logic [7:0]  walk_chunk;
+  logic [15:0] walk_low;
+  logic [15:0] walk_high;
+  logic [7:0]  walk_value;
+  logic [7:0]  walk_value_end;
+  logic [7:0]  walk_data;
+  logic [7:0]  walk_data_end;
+  logic        walk_forward;
+
+  assign walk_name = append_first ? link_last : walk_load ? walk_last : head_last;
+
+  always_ff @(posedge clk) begin
+    walk_chunk <= walk_name;
+    walk_low   <= 16'd1 << walk_name[3:0];
+    walk_high  <= 16'd1 << walk_name[7:4];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      walk_current <= 1'b0;
+    else
+      walk_current <= !head_load;
+  end
+
+  always_comb begin
+    logic [7:0] group_value [0:15];
+    logic [7:0] group_value_end [0:15];
+    for (int group = 0; group < 16; group++) begin
+      group_value[group]     = 8'd0;
+      group_value_end[group] = 8'd0;
+      for (int entry = 0; entry < 16; entry++) begin
+        group_value[group]     = group_value[group] | (link[16 * group + entry] & {8{walk_low[entry]}});
+        group_value_end[group] = group_value_end[group] | (link_end[16 * group + entry] & {8{walk_low[entry]}});
+      end
+    end
+    walk_value     = 8'd0;
+    walk_value_end = 8'd0;
+    for (int group = 0; group < 16; group++) begin
+      walk_value     = walk_value | (group_value[group] & {8{walk_high[group]}});
+      walk_value_end = walk_value_end | (group_value_end[group] & {8{walk_high[group]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_valid && write_address == walk_chunk) begin
+      walk_data     <= write_data;
+      walk_data_end <= write_end;
+    end else begin
+      walk_data     <= walk_value;
+      walk_data_end <= walk_value_end;
+    end
+    walk_forward <= link_write && (link_address == walk_chunk);
+  end
+
+  assign walk_first = walk_forward ? write_data : walk_data;
+  assign walk_last  = walk_forward ? write_end : walk_data_end;
 
   // ================================================================ allocation read
   assign free_next = (write_valid && write_address == free_head) ? write_data : link[free_head];

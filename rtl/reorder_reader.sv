@@ -11,10 +11,9 @@ module reorder_reader
   // release queue
   input  logic         head_valid,
   input  logic [7:0]   head_first,
+  input  logic [7:0]   head_last,
   input  logic         head_pending,
   output logic         fetch_take,
-  output logic         fetched_last_valid,
-  output logic [7:0]   fetched_last,
 
   // chunk links
   output logic [7:0]   lookup_next,
@@ -56,20 +55,22 @@ module reorder_reader
 );
 
   // ================================================================ fetched packets
-  // Two entries: the packet being read or next to read, and the one after
-  // it whose metadata is fetched ahead.
-  logic [1:0]      slot_valid;
-  logic [1:0]      slot_known;
-  logic [1:0]      slot_landed;
-  logic [1:0]      slot_has_run;
-  logic [1:0][7:0] slot_first;
-  logic [1:0][7:0] slot_last;
-  logic [1:0][5:0] slot_chunks;
-  logic [1:0][1:0] slot_first_beat;
-  logic [1:0][7:0] slot_last_beat;
-  logic [1:0]      slot_single;
-  logic [1:0]      slot_crosses;
-  logic            meta_in_flight;
+  // Fetched packets in order, oldest first: the packet being read or next
+  // to read, and those whose metadata is fetched ahead. The release queue
+  // gives both ends of a packet, so fetches need not wait for records.
+  localparam int SLOTS = 4;
+
+  logic [SLOTS-1:0]      slot_valid;
+  logic [SLOTS-1:0]      slot_known;
+  logic [SLOTS-1:0]      slot_landed;
+  logic [SLOTS-1:0]      slot_has_run;
+  logic [SLOTS-1:0][7:0] slot_first;
+  logic [SLOTS-1:0][7:0] slot_last;
+  logic [SLOTS-1:0][5:0] slot_chunks;
+  logic [SLOTS-1:0][1:0] slot_first_beat;
+  logic [SLOTS-1:0][7:0] slot_last_beat;
+  logic [SLOTS-1:0]      slot_single;
+  logic [SLOTS-1:0]      slot_crosses;
 
   // ================================================================ reads in flight
   logic [2:0]      tag_valid;
@@ -99,15 +100,15 @@ module reorder_reader
   logic push_slot;
   logic lookup_ready;
 
-  // A packet's last chunk must stay linked until the packet after it has
-  // been found, so the newest fetched packet is not finished while that
-  // lookup is pending.
-  assign newest_is_current = !slot_valid[1] && !meta_in_flight;
+  // A packet's last chunk must stay linked until the release queue has
+  // found the packet after it, so the newest fetched packet is not
+  // finished while that lookup is pending.
+  assign newest_is_current = !slot_valid[1];
   assign current_ready     = slot_valid[0] && slot_known[0] && !(newest_is_current && head_pending);
 
   // A fetch reads beat 1 of the first chunk, which holds the connection,
   // PSN and RETH address, together with the packet record.
-  assign fetch_meta_now = !running && head_valid && !meta_in_flight && !slot_valid[1]
+  assign fetch_meta_now = !running && head_valid && !slot_valid[SLOTS-1]
                        && !record_busy && fetch_allow_meta;
 
   // A run starts only once every write of its packet has left the skid
@@ -176,7 +177,6 @@ module reorder_reader
   assign push_slot = meta_granted;
 
   logic       meta_return;
-  logic [7:0] meta_last;
   logic [5:0] meta_chunks;
   logic       meta_has_run;
   logic [1:0] meta_first_beat;
@@ -190,7 +190,6 @@ module reorder_reader
   assign meta_return = fetch_valid && fetch_meta;
   assign meta_length = fetch_record[12:0];
   assign meta_kind   = kind_t'(fetch_record[14:13]);
-  assign meta_last   = fetch_record[27:20];
   assign meta_chunks = fetch_record[33:28];
 
   // Payload starts at byte 70 after a RETH and at byte 54 without one.
@@ -200,21 +199,21 @@ module reorder_reader
                          + meta_length;
   assign meta_last_beat  = meta_end[12:5];
 
-  logic [1:0]      next_valid;
-  logic [1:0]      next_known;
-  logic [1:0]      next_landed;
-  logic [1:0]      next_has_run;
-  logic [1:0][7:0] next_first;
-  logic [1:0][7:0] next_last;
-  logic [1:0][5:0] next_chunks;
-  logic [1:0][1:0] next_first_beat;
-  logic [1:0][7:0] next_last_beat;
-  logic [1:0]      next_single;
-  logic [1:0]      next_crosses;
-  logic            push_index;
-  logic            fill_index;
+  logic [SLOTS-1:0]      next_valid;
+  logic [SLOTS-1:0]      next_known;
+  logic [SLOTS-1:0]      next_landed;
+  logic [SLOTS-1:0]      next_has_run;
+  logic [SLOTS-1:0][7:0] next_first;
+  logic [SLOTS-1:0][7:0] next_last;
+  logic [SLOTS-1:0][5:0] next_chunks;
+  logic [SLOTS-1:0][1:0] next_first_beat;
+  logic [SLOTS-1:0][7:0] next_last_beat;
+  logic [SLOTS-1:0]      next_single;
+  logic [SLOTS-1:0]      next_crosses;
 
+  // Metadata returns in fetch order, to the oldest slot not yet known.
   always_comb begin
+    logic found;
     next_valid      = slot_valid;
     next_known      = slot_known;
     next_landed     = slot_landed;
@@ -229,62 +228,68 @@ module reorder_reader
 
     // finished packet leaves
     if (pop_slot) begin
-      next_valid      = {1'b0, slot_valid[1]};
-      next_known      = {1'b0, slot_known[1]};
-      next_landed     = {1'b0, slot_landed[1]};
-      next_has_run[0]    = slot_has_run[1];
-      next_first[0]      = slot_first[1];
-      next_last[0]       = slot_last[1];
-      next_chunks[0]     = slot_chunks[1];
-      next_first_beat[0] = slot_first_beat[1];
-      next_last_beat[0]  = slot_last_beat[1];
-      next_single[0]     = slot_single[1];
-      next_crosses[0]    = slot_crosses[1];
+      for (int slot = 0; slot < SLOTS - 1; slot++) begin
+        next_valid[slot]      = slot_valid[slot + 1];
+        next_known[slot]      = slot_known[slot + 1];
+        next_landed[slot]     = slot_landed[slot + 1];
+        next_has_run[slot]    = slot_has_run[slot + 1];
+        next_first[slot]      = slot_first[slot + 1];
+        next_last[slot]       = slot_last[slot + 1];
+        next_chunks[slot]     = slot_chunks[slot + 1];
+        next_first_beat[slot] = slot_first_beat[slot + 1];
+        next_last_beat[slot]  = slot_last_beat[slot + 1];
+        next_single[slot]     = slot_single[slot + 1];
+        next_crosses[slot]    = slot_crosses[slot + 1];
+      end
+      next_valid[SLOTS-1] = 1'b0;
+      next_known[SLOTS-1] = 1'b0;
+    end
+
+    // its metadata returns
+    found = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (meta_return && !found && next_valid[slot] && !next_known[slot]) begin
+        found                 = 1'b1;
+        next_known[slot]      = 1'b1;
+        next_has_run[slot]    = meta_has_run;
+        next_chunks[slot]     = meta_chunks;
+        next_first_beat[slot] = meta_first_beat;
+        next_last_beat[slot]  = meta_last_beat;
+        next_single[slot]     = (meta_last_beat == {6'd0, meta_first_beat});
+        next_crosses[slot]    = meta_has_run && (meta_last_beat[7:2] != 6'd0);
+      end
     end
 
     // fetched packet enters
-    push_index = next_valid[0];
-    if (push_slot) begin
-      next_valid[push_index]  = 1'b1;
-      next_known[push_index]  = 1'b0;
-      next_landed[push_index] = 1'b0;
-      next_first[push_index]  = head_first;
-    end
-
-    // its metadata returns to the newest slot
-    fill_index = next_valid[1];
-    if (meta_return) begin
-      next_known[fill_index]      = 1'b1;
-      next_has_run[fill_index]    = meta_has_run;
-      next_last[fill_index]       = meta_last;
-      next_chunks[fill_index]     = meta_chunks;
-      next_first_beat[fill_index] = meta_first_beat;
-      next_last_beat[fill_index]  = meta_last_beat;
-      next_single[fill_index]     = (meta_last_beat == {6'd0, meta_first_beat});
-      next_crosses[fill_index]    = meta_has_run && (meta_last_beat[7:2] != 6'd0);
+    found = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (push_slot && !found && !next_valid[slot]) begin
+        found             = 1'b1;
+        next_valid[slot]  = 1'b1;
+        next_known[slot]  = 1'b0;
+        next_landed[slot] = 1'b0;
+        next_first[slot]  = head_first;
+        next_last[slot]   = head_last;
+      end
     end
 
     // Every write of a fetched packet was issued before its fetch, so empty
     // skids after the fetch mean that they have all reached the macros.
     if (skids_empty)
-      next_landed = 2'b11;
+      next_landed = '1;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_valid     <= 2'd0;
-      meta_in_flight <= 1'b0;
+      slot_valid <= '0;
+      slot_known <= '0;
     end else begin
       slot_valid <= next_valid;
-      if (push_slot)
-        meta_in_flight <= 1'b1;
-      else if (meta_return)
-        meta_in_flight <= 1'b0;
+      slot_known <= next_known;
     end
   end
 
   always_ff @(posedge clk) begin
-    slot_known      <= next_known;
     slot_landed     <= next_landed;
     slot_has_run    <= next_has_run;
     slot_first      <= next_first;
@@ -296,50 +301,19 @@ module reorder_reader
     slot_crosses    <= next_crosses;
   end
 
-  // ---------------------------------------------------------------- last fetched
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fetched_last_valid <= 1'b0;
-    end else if (fetch_take) begin
-      fetched_last_valid <= 1'b0;
-    end else if (meta_return) begin
-      fetched_last_valid <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (meta_return)
-      fetched_last <= meta_last;
-  end
-
   // ================================================================ link lookups
   // The links answer a lookup one cycle after its address, so the address
   // is chosen a cycle ahead and from registers only. A run keeps its chunk
   // looked up until it reaches the last chunk it reads, since crossings are
-  // at least four reads apart. The last chunk of a fetched packet is taken
-  // from the record as it returns, so that the next queued packet is still
-  // found in the cycle after the metadata.
-  logic record_return;
-  logic first_wanted;
-  logic first_early;
-  logic lookup_first;
-
-  assign record_return = tag_valid[2] && tag_meta[2];
-  assign first_wanted  = !running && current_ready && slot_crosses[0];
-  assign first_early   = meta_return && slot_valid[0] && !slot_known[0] && !head_pending;
-  assign lookup_first  = first_wanted || first_early;
-
+  // at least four reads apart. In that last chunk, and between runs, the
+  // lookup names the first chunk of the packet to run next.
   always_comb begin
     if (running && !run_final)
       lookup_next = run_chunk;
-    else if (lookup_first)
-      lookup_next = slot_first[0];
-    else if (record_return)
-      lookup_next = record[27:20];
-    else if (meta_return)
-      lookup_next = meta_last;
+    else if (running)
+      lookup_next = slot_first[1];
     else
-      lookup_next = fetched_last;
+      lookup_next = slot_first[0];
   end
 
   // Worked out for the next cycle's first slot and registered, because the
@@ -348,7 +322,8 @@ module reorder_reader
     if (!rst_n)
       lookup_ready <= 1'b0;
     else
-      lookup_ready <= (lookup_first && !pop_slot) || !next_crosses[0];
+      lookup_ready <= !next_crosses[0]
+                   || (pop_slot ? (running && run_final && slot_valid[1]) : (!running && slot_valid[0]));
   end
 
   // ================================================================ chunks to free

@@ -64,11 +64,15 @@ module rx_front #(
   logic         lane0_more;
   logic [127:0] lane0_data;
   logic [7:0]   lane0_ctrl;
+  logic         lane0_gap;
+  logic [3:0]   lane0_lost;
   logic         lane0_pop;
   logic         lane1_valid;
   logic         lane1_more;
   logic [127:0] lane1_data;
   logic [7:0]   lane1_ctrl;
+  logic         lane1_gap;
+  logic [3:0]   lane1_lost;
   logic         lane1_pop;
 
   rx_lane #(
@@ -92,6 +96,8 @@ module rx_front #(
     .head_more     (lane0_more),
     .head_data     (lane0_data),
     .head_ctrl     (lane0_ctrl),
+    .head_gap      (lane0_gap),
+    .head_lost     (lane0_lost),
     .head_pop      (lane0_pop),
     .overflow      (ev_lane0_overflows)
   );
@@ -117,6 +123,8 @@ module rx_front #(
     .head_more     (lane1_more),
     .head_data     (lane1_data),
     .head_ctrl     (lane1_ctrl),
+    .head_gap      (lane1_gap),
+    .head_lost     (lane1_lost),
     .head_pop      (lane1_pop),
     .overflow      (ev_lane1_overflows)
   );
@@ -130,14 +138,16 @@ module rx_front #(
     .lane0_more       (lane0_more),
     .lane0_data       (lane0_data),
     .lane0_ctrl       (lane0_ctrl),
+    .lane0_gap        (lane0_gap),
+    .lane0_lost       (lane0_lost),
     .lane0_pop        (lane0_pop),
-    .lane0_lost       (ev_lane0_overflows),
     .lane1_valid      (lane1_valid),
     .lane1_more       (lane1_more),
     .lane1_data       (lane1_data),
     .lane1_ctrl       (lane1_ctrl),
+    .lane1_gap        (lane1_gap),
+    .lane1_lost       (lane1_lost),
     .lane1_pop        (lane1_pop),
-    .lane1_lost       (ev_lane1_overflows),
     .beat_valid       (beat_valid),
     .beat_data        (beat_data),
     .beat_sop         (beat_sop),

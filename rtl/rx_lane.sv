@@ -25,6 +25,8 @@ module rx_lane #(
   output logic         head_more,
   output logic [127:0] head_data,
   output logic [7:0]   head_ctrl,
+  output logic         head_gap,
+  output logic [3:0]   head_lost,
   input  logic         head_pop,
   output logic         overflow
 );
@@ -99,20 +101,53 @@ module rx_lane #(
   );
 
   // =========================================================================
+  // Word marks (lane_clk)
+  // =========================================================================
+
+  // A word that follows an idle lane cycle is marked as the first after a
+  // gap, where the assembler can pair the lanes by the tags alone. Words
+  // lost on a full FIFO are counted into the next word written, so the
+  // assembler knows how many positions of this lane are missing.
+  logic       write_open;
+  logic       write_lost;
+  logic       word_gap;
+  logic [3:0] lost_count;
+
+  assign write_open = armed_flag && !request_seen;
+
+  always_ff @(posedge lane_clk) begin
+    if (!lane_reset_n)
+      word_gap <= 1'b0;
+    else
+      word_gap <= !capture_valid;
+  end
+
+  // saturates at 15, which stands for fifteen or more
+  always_ff @(posedge lane_clk) begin
+    if (request_seen)
+      lost_count <= '0;
+    else if (write_lost)
+      lost_count <= (lost_count == 4'd15) ? 4'd15 : lost_count + 4'd1;
+    else if (capture_valid && write_open)
+      lost_count <= '0;
+  end
+
+  // =========================================================================
   // FIFO
   // =========================================================================
 
-  logic [135:0] head_word;
+  logic [140:0] head_word;
 
   lane_fifo #(
-    .WIDTH (136),
+    .WIDTH (141),
     .DEPTH (DEPTH)
   ) u_fifo (
     .write_clk     (lane_clk),
     .write_clear   (request_seen),
-    .write_open    (armed_flag && !request_seen),
+    .write_open    (write_open),
     .write_valid   (capture_valid),
-    .write_data    ({capture_ctrl, capture_data}),
+    .write_data    ({lost_count, word_gap, capture_ctrl, capture_data}),
+    .write_lost    (write_lost),
     .scan_en       (scan_en),
     .read_clk      (core_clk),
     .read_rst_n    (core_rst_n),
@@ -127,5 +162,7 @@ module rx_lane #(
 
   assign head_data = head_word[127:0];
   assign head_ctrl = head_word[135:128];
+  assign head_gap  = head_word[136];
+  assign head_lost = head_word[140:137];
 
 endmodule

@@ -103,7 +103,7 @@ scheme   = "synchroniser"
 from     = ["u_front.u_lane0.u_fifo.write_code", "u_front.u_lane1.u_fifo.write_code",
             "u_front.u_lane0.u_fifo.read_code", "u_front.u_lane1.u_fifo.read_code"]
 gated_by = ["u_front.u_lane0.u_request_sync.sync_stage2", "u_front.u_lane1.u_request_sync.sync_stage2"]
-reason   = "Gray-coded FIFO pointers, one bit changing per step. The lane's synchronized flush request clears the pointer synchronizers"
+reason   = "Gray-coded FIFO pointers, one bit changing per step in operation. A flush clears write_code to zero in one multi-bit step on the lane edge that raises the lane's ack, and the read side stays empty until two core cycles after both acks are seen, so the cleared code has passed the core-side synchronizers, which only the core reset clears, before the read side compares it"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -63,9 +63,10 @@ and the two meet at the aligner.
 ==================  ======================================================  ===========
 Stage               Work                                                    Cycles
 ==================  ======================================================  ===========
-metadata queue      two packets, credit to the reorder buffer               1 or more
-read                context 1 read issued, word returns                     3
-check               distance from BASE, page, end offset, status, update    3
+metadata queue      three packets, credit to the reorder buffer             1 or more
+read                two packets; context 1 read issued, word returns        3
+check               distance from BASE, page, end offset and status         2
+job register        job offered, context updated                            1
 job queue           two packets                                             1 or more
 setup               beat counts, lane shift, next page                      1
 active              one payload beat popped and one output beat made a      1 per beat
@@ -78,8 +79,16 @@ The beat queue entries, the previous beat, stage A, the W output and skid
 registers and the completion queue entries load through clock gates of
 their own instead of hold multiplexers.
 
-A packet occupies the check stage for three cycles and leaves it a cycle
-before the next can enter, so the checks take a packet every four cycles.
+The read of the second packet in the read stage is issued while the first
+waits for its word. A packet leaves the first check cycle only while the
+job register is free or being freed, and the next packet enters the first
+cycle as the one before moves to the job register, so the checks take a
+packet every other cycle. With the reorder buffer's fetch every other
+cycle, the metadata queue of three covers the credit loop (the registered
+credit, four cycles in flight and the take). The setup and the address
+stage take a packet without payload every cycle and a packet with payload
+in its beats plus one. The unit therefore takes a packet every other
+cycle, against one every 2.7 cycles for the shortest packets at line rate.
 The credits (fetch_allow_meta, fetch_allow_beat) are registered; each says
 that a read issued in that cycle fits the queue, counting the reads still
 in flight.
@@ -105,32 +114,43 @@ Condition                                              Status
 =====================================================  ==========
 FIRST or ONLY with the message open, or MIDDLE or      INVALID
 LAST with it closed
-FIRST or ONLY with an rkey error                       ACCESS
-FIRST or ONLY address below BASE, or BASE + 2^27 or    ACCESS
-above, or any address bit 63:49 set
-offset + length above 4 KB << SIZE                     ACCESS
+FIRST, or ONLY of length 1 or more, with an rkey       ACCESS
+error
+FIRST, or ONLY of length 1 or more, with an address    ACCESS
+below BASE, or BASE + 2^27 or above, or any address
+bit 63:49 set
+FIRST, or packet of length 1 or more, with offset +    ACCESS
+length above 4 KB << SIZE
 all pass                                               OK
 =====================================================  ==========
 
 The address is the RETH address for FIRST and ONLY, and BASE plus the next
 offset for MIDDLE and LAST. For FIRST and ONLY the offset is the address
-less BASE. A packet of length 0 passes when its offset lies within the
-region or at its end.
+less BASE. A FIRST of length 0 passes when its offset lies within the
+region or at its end. A packet of length 0 of any other kind skips the
+rkey and bounds checks, because it writes nothing and its address is not
+used, as the interface specification requires.
 
 3.3 Update and forwarding
 -------------------------
 
-A packet with status OK writes context 1 in its last check cycle: the next
+A packet with status OK writes context 1 as its job is taken: the next
 offset becomes offset + length, and the message is open after FIRST and
-MIDDLE. The offset is kept modulo 2^27, so with SIZE 15 a message that
-ends exactly at the region's end and goes on continues at offset 0 instead
-of failing its bounds check. A failed or discarded packet writes nothing.
+MIDDLE. An ONLY of length 0 writes nothing, so its unchecked address never
+becomes the next offset. The offset is kept modulo 2^27, so with SIZE 15 a
+message that ends exactly at the region's end and goes on continues at
+offset 0 instead of failing its bounds check. A failed or discarded packet
+writes nothing.
 
-The read of a packet is issued while the packet before it is in the check
-stage, so it can miss that packet's update. The update of the last checked
-packet is therefore kept and replaces the offset and open bit read for a
-packet of the same connection. A table write to that connection clears the
-kept update.
+The read of a packet can be issued while up to three packets ahead of it
+have still to write their updates, so the updates are forwarded in place of
+the offset and open bit read. As a packet enters the checks, the newest
+update of its connection is taken from, in this order: the packet moving
+from the second check cycle to the job register, the packet waiting in the
+job register, and the last two updates written. A failed check of the
+packet in the job register also fails the packet of the same connection in
+its first check cycle. A table write to a connection clears the kept
+updates of that connection.
 
 3.4 Table 3
 -----------
@@ -235,9 +255,11 @@ The hazards and their handling are listed below.
 =========================================  ==================================================
 Hazard                                     Handling
 =========================================  ==================================================
-packet read before the previous packet's   the kept update is forwarded (section 3.3)
-update reached the memory
-table write and the kept update            a table write to the connection clears it
+packet read before the updates of the      the newest update of its connection is forwarded
+packets ahead reached the memory           (section 3.3)
+table write and the kept updates           a table write to the connection clears them
+failed check of the packet ahead while     the failure is forwarded to its first check cycle
+this one is checked
 update, table access and packet read in    fixed priority; the read waits
 one cycle
 first W beat before its address            the beat waits for an accepted address

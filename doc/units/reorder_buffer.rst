@@ -25,7 +25,8 @@ Port                Width          Dir    Function
 clk, rst_n          1              in     core clock and synchronized core reset
 scan_en             1              in     opens the clock gates in shift
 admit               1              in     a packet's first beat was admitted (u_front)
-admit_ok            1              out    33 chunks are free and unreserved
+admit_ok            1              out    33 chunks are free beyond those that admitted
+                                          packets have still to take
 stage_valid         1              in     staging beat (u_parser)
 stage_data          256            in     beat data
 stage_sop           1              in     first beat of a packet
@@ -69,10 +70,18 @@ Packet records            fakeram_256x64 (``u_desc_hi``)           payload lengt
                                                                    waiting packet, at its first
                                                                    chunk
 Chunk links               256 x 8 registers                        next chunk of every chunk
-Link write register       17 bits, and 16 x 8 bits of data,        the link write of the previous
+Queue ends                256 x 8 registers                        last chunk of the next queued
+                                                                   packet, beside each link of
+                                                                   the release queue
+Link write register       26 bits, and 16 x 16 bits of data,       the link write of the previous
                           one copy per group of 16 entries         cycle
 Link lookup               8-bit address with two 16-bit one-hot    the reader's lookup of the
                           halves, 8-bit answer                     previous cycle
+Queue walk                8-bit address with two 16-bit one-hot    both ends of the packet after
+                          halves, 16-bit answer                    the queue's head
+Fetched packets           4 x 38 bits                              ends, beats and chunk count of
+                                                                   each packet fetched and not
+                                                                   yet read
 Skid buffers              2 x 256 bits per bank                    writes that lost their bank
 Ended packets             8 x 22 bits                              first, last and count of
                                                                    packets awaiting a command
@@ -86,10 +95,11 @@ on the core_clk tree in the trial netlist, so they were replaced.
 
 The links carry three lists: the chain of chunks of each packet, the free
 list, and the release queue, in which the last chunk of each queued packet
-links to the first chunk of the next. The commit unit needs each packet's
-connection, PSN and RETH address, which beat 1 (packet bytes 32 to 63)
-holds, and the fields of the packet record. Beat 0 holds only the Ethernet
-and IP header and is never written.
+links to the first chunk of the next, and its queue end holds the last
+chunk of the next. The commit unit needs each packet's connection, PSN and
+RETH address, which beat 1 (packet bytes 32 to 63) holds, and the fields
+of the packet record. Beat 0 holds only the Ethernet and IP header and is
+never written.
 
 3. Staging
 ==========
@@ -97,14 +107,24 @@ and IP header and is never written.
 3.1 Admission
 -------------
 
-admit_ok is a register. It is high when the unreserved chunks, the free
-chunks less those reserved for admitted packets still staging, number at
-least 33. admit reserves 33 chunks, and the admit_ok of the next cycle
-includes it. Chunks come back to the unreserved count two cycles after they
-are freed, and the reserved chunks that a packet leaves unused come back
-two cycles after its last beat. After a reset the free list is empty and
-the 256 chunks join it one a cycle, so admit_ok rises 35 cycles after the
-reset ends and the buffer is whole after 258 cycles.
+admit_ok is a register. It is high when the free chunks number at least
+33 more than the chunks that admitted packets have still to take, which
+are counted in the beats between the beat assembler and the writer's
+allocation. A beat takes a chunk when its index in the packet is a
+multiple of 4. The counted beats are the writer's input, the staging beat,
+and the two beats that the unit does not see yet (the assembler's output
+and the beat it forms). These two count as one chunk when admit marks the
+first of them as a first beat, and otherwise as one chunk when either would
+take one if it continued the staging packet. Nothing else is reserved, so
+the 33 chunks stand for the packet that admit_ok admits, and a packet
+whose last beat has left the assembler counts only with the chunks that it
+takes. The two unseen beats can count one chunk that is not taken, when
+they hold a gap or the packet has ended, so admit_ok can be low with
+exactly 33 chunks free beyond the earlier packets, never with 34. A freed
+chunk counts in the admit_ok of the next cycle but one. After a reset the
+free list is empty and the 256 chunks join it one a cycle, so admit_ok
+rises 35 cycles after the reset ends and the buffer is whole after 258
+cycles.
 
 3.2 Writes
 ----------
@@ -156,29 +176,32 @@ ensures.
 5. Chunk links
 ==============
 
-The links have one write port and one read port. The write port serves, in
-order, the link operation of a command three cycles earlier, the reader's
-freed chunks, and the chunks still joining the free list after a reset.
-Each command uses it at most once, so the reader's segment waits only while
-commands arrive every cycle. The read port answers the reader one cycle
-after it names a chunk. During a run it gives the next chunk of the run's
-current chunk, and otherwise the link from the last chunk of the most
-recently fetched packet to the next queued packet.
+The links have one write port and two read ports. The write port serves,
+in order, the link operation of a command three cycles earlier, the
+reader's freed chunks, and the chunks still joining the free list after a
+reset. Each command uses it at most once, so the reader's segment waits
+only while commands arrive every cycle. An append to the release queue
+writes the link and the queue end of the queue's tail in one write. The
+reader's port gives the next chunk of a chunk that the reader names, for
+the crossings of its runs. The walk's port gives the link and the queue
+end of the head's last chunk, that is both ends of the packet queued after
+the head.
 
 A link write is registered when it is granted and reaches its entry at the
 end of the next cycle. The decode of the entry and the data to the 256
 entries therefore start from registers, and the segment compare that
 decides the grant reaches only the write register and the group copies of
-its data. The write data is held in 16 copies, one for each group of 16
-entries, so each data bit drives 16 entries. A copy loads in every cycle
-whose write address falls in its group, whether or not the write is
-granted, because its entries take it at the next edge only. This keeps the
-grant off the copies' gate enables. A read of the entry held in the write
-register takes the registered data instead of the entry.
+its data. The write data (next chunk and queue end) is held in 16 copies,
+one for each group of 16 entries, so each data bit drives 16 entries. A
+copy loads in every cycle whose write address falls in its group, whether
+or not the write is granted, because its entries take it at the next edge
+only. This keeps the grant off the copies' gate enables. A read of the
+entry held in the write register takes the registered data instead of the
+entry.
 
-The reader's lookup is registered at both ends. Its address is held as two
+Both lookups are registered at both ends. The address is held as two
 one-hot halves of 16 bits, so the 256-entry select is two AND-OR levels of
-16 and no address bit drives every entry. Its answer is registered too. The
+16 and no address bit drives every entry. The answer is registered too. The
 answer takes the write register's data when the entry is read, and the data
 of a write requested in that cycle when the answer is used. The links
 therefore read exactly as if every write had reached its entry at the end
@@ -243,16 +266,26 @@ run is ever refused. The commit unit builds its W bursts on this.
 7. Reading for the commit unit
 ==============================
 
-The reader walks the release queue. A fetch reads beat 1 of the packet's
-first chunk from bank 1 and the packet record in the same cycle; both
-return four cycles later as fetch_packet. A run then reads the beats that
-carry payload: from beat 2 (FIRST, ONLY) or beat 1 (MIDDLE, LAST) to beat
-(start + length - 1) / 32, with start 70 or 54. A packet without payload
-has no run. The order of reads is: fetch of the next packet if it is known
-and the commit unit has room, then the run of the current packet, so the
-metadata of a packet arrives before its beats and at most one packet
-ahead. A fetch waits while a command writes the packet records in the same
-cycle.
+The head register of the release queue holds both ends of the oldest
+packet not yet fetched. The walk names the head's last chunk in every
+cycle, and its registered answer gives both ends of the packet queued
+after the head two cycles after the head was loaded. When the head is
+fetched, the answer becomes the new head, so the queue offers a packet
+every other cycle. A head fetched before its answer has come leaves the
+queue without a head (head_pending) until the answer arrives. A released
+packet that joins an empty queue becomes the head at once.
+
+A fetch reads beat 1 of the head's first chunk from bank 1 and the packet
+record in the same cycle; both return four cycles later as fetch_packet.
+The reader holds up to four fetched packets and reads them in order. A run
+reads the beats of the oldest that carry payload: from beat 2 (FIRST,
+ONLY) or beat 1 (MIDDLE, LAST) to beat (start + length - 1) / 32, with
+start 70 or 54. A packet without payload has no run and is finished when
+its record has returned. The order of reads is: fetch of the head if a
+slot is free and the commit unit has room, then the run of the oldest
+packet, so the metadata of a packet arrives before its beats and at most
+three packets ahead. No fetch is made during a run, and a fetch waits
+while a command writes the packet records in the same cycle.
 
 Each read is issued only in a cycle in which the commit unit's allow
 signal for its kind is high, and fetch_issue tells the commit unit of it.
@@ -266,17 +299,19 @@ run's current chunk until the run reaches the last chunk that it reads. A
 crossing comes at least four reads after the previous one, so the link is
 always ready. The first crossing of a run from beat 2 can come one read
 after the start, so a run that leaves its first chunk starts only in a
-cycle after that chunk was named, and the reader names it while the packet
-waits to start. At other times the lookup names the last chunk of the
-newest fetched packet, taken from the packet record as it returns, and the
-next queued packet is found in the cycle after the metadata returns. This
-lookup also runs during the last chunk of a run, so the next fetch follows
-the run without a gap when that chunk holds at least three beats of the
-run.
+cycle after that chunk was named. In the last chunk of a run the reader
+names the first chunk of the next fetched packet, and between runs the
+first chunk of the oldest, so the next run can follow without a gap.
 
-Each packet costs one fetch read and its run, and a fetch waits for the
-previous fetch's record (about five cycles), so the reader handles a packet
-of one payload beat about every six cycles.
+A packet costs the walk two cycles and the reader's bank port one fetch
+and one read per payload beat, and the two overlap. The reader therefore
+handles a packet without payload every two cycles, or three when a record
+write meets its fetch, and a packet of k payload beats about every k + 1
+cycles. The shortest packets arrive every 2.7 cycles at line rate (four
+words). A MIDDLE or LAST of four words with payload is the exception: its
+beat 1 is written, fetched and read by its run, all in bank 1, which
+cannot give three accesses every 2.7 cycles, so a stream of such packets
+is not sustained at line rate.
 
 8. Hazards
 ==========
@@ -293,6 +328,9 @@ a freed last chunk is still linked to the  the reader's segment waits while it e
 next release                               queue's tail
 next packet found through a freed chunk    a packet is not finished while the link after it
                                            is still to be read
+head fetched before the walk's answer      the queue has no head until the answer arrives
+queue link written in the cycle the walk   the answer takes that write's data
+names it
 record written and read in one cycle       the fetch waits for the command's write
 link read in the cycle after its write     the read takes the link write register
 lookup answer used in the cycle of a       the answer takes that write's data
@@ -334,7 +372,8 @@ seeds tried pass. No phase reads a link in the cycle after its write to the
 same entry, which takes an allocation from a free list of one chunk, so the
 forwarding from the link write register is not exercised here. No lookup
 meets a write of its entry either, and the bench still passes with the
-forwarding of the lookup answer removed.
+forwarding of the lookup answer removed. Removing either forwarding of the
+walk's answer fails this test and the bench's test=ooo run.
 
 ``tests/unit/reorder_arbiter_tb.sv`` drives the arbiter and four banks
 with one random write a cycle and reads that hammer single banks, and

@@ -41,7 +41,7 @@ beat_eop            1      out    core_clk  last beat of a packet
 beat_bytes          6      out    core_clk  valid bytes, 32 on every beat but the last
 beat_error          1      out    core_clk  with eop: frame error bit, or the packet was abandoned
 admit               1      out    core_clk  with an admitted sop beat
-admit_ok            1      in     core_clk  33 chunks are free and unreserved
+admit_ok            1      in     core_clk  33 chunks are free beyond earlier packets
 ev_rx_packets       1      out    core_clk  a sop beat was formed
 ev_staging_drops    1      out    core_clk  a sop beat was formed and not admitted
 ev_lane0_overflows  1      out    core_clk  lane 0 lost a word on a full FIFO
@@ -62,6 +62,13 @@ reach D through buffers only. A captured word with valid set is written to
 the FIFO one rx_fclk cycle later, unless the FIFO is full, the lane is in
 reset or a flush holds the write side.
 
+Each word is written with two marks, which the beat assembler uses to keep
+or find the stream order. The gap mark (``word_gap``) is set when the lane
+cycle before the word carried no valid word. The lost count
+(``lost_count``) is the number of words that the lane dropped on a full
+FIFO since the previous word was written. It saturates at 15, which stands
+for 15 or more.
+
 2.2 FIFO
 --------
 
@@ -81,17 +88,18 @@ with the changes listed below.
   sequence, whose two ends differ in one bit, so the code stays cyclic. The
   code of the first position is subtracted by XOR, so position 0 encodes as
   zero, which is the synchronizers' reset value.
-* Each entry of 136 bits (data and ctrl) is written on its own gated clock
-  (``g_entry[i].u_gate``, a clock_gate with scan_en), so the storage flops
-  need no enable.
+* Each entry of 141 bits (data, ctrl, gap mark and lost count) is written
+  on its own gated clock (``g_entry[i].u_gate``, a clock_gate with
+  scan_en), so the storage flops need no enable.
 * The read side holds the oldest word in a core_clk head register
   (``head_word``) and shows whether more words wait behind it
   (``head_more``). The head is loaded through a mux on the read pointer.
 
 Each pointer crosses in two-flop synchronizers (``g_write_code_sync``,
 ``g_read_code_sync``), one sync_bit per code bit. A word that arrives while
-the FIFO is full is dropped and flips an overflow toggle, which crosses in
-a sync_bit and gives one ev_laneN_overflows pulse per lost word.
+the FIFO is full is dropped, is added to the lost count of the next word
+written, and flips an overflow toggle, which crosses in a sync_bit and
+gives one ev_laneN_overflows pulse per lost word.
 
 2.3 Depth
 ---------
@@ -134,7 +142,8 @@ into both lane clocks. Its states are listed below.
 State     flush_request  read_hold  flush_busy  Leaves when
 ========  =============  =========  ==========  ===========================================
 idle      0              0          0           a lane is not armed: to request
-request   1              1          1           both lanes armed and acknowledging: release
+request   1              1          1           both lanes armed and acknowledging for
+                                                three cycles running: release
 release   0              0          1           both acks low: idle; a lane not armed: wait
 wait      0              1          1           both acks low: request
 ========  =============  =========  ==========  ===========================================
@@ -149,6 +158,18 @@ flush request, which the core sends because the lane is no longer armed.
 Writes resume when the lane is armed and the request is no longer seen.
 ack and armed cross into core_clk in sync_bit instances (``u_ack_sync``,
 ``u_armed_sync``). read_hold holds both read sides empty.
+
+The clear of write_code is a jump of several bits at once, which the Gray
+code does not protect. The ack rises on the lane edge that first clears
+write_code, and both cross in two-flop synchronizers. read_hold is kept
+for two more core cycles after both acks are seen high (``settle``), so
+it falls on the third core edge after that, and the read side first
+compares the synchronized code one edge later. A code bit may reach its
+first stage one core edge after the ack through path skew (the 0.94 ns
+crossing bound) and one more edge through a metastable first stage. The
+two cycles cover both, with one cycle to spare. The release does not rely
+on the pointer synchronizers being cleared, because the core-side
+synchronizers of write_code are reset only by the core reset.
 
 flush_busy covers the whole handshake, until both lanes write again. It
 keeps the toggle clear from being counted as a lost word, and it holds the
@@ -165,8 +186,10 @@ low until a flush has passed. The minimum lengths of 16 cycles in section 6
 of the interface specification are therefore met.
 
 The flush completes, meaning the assembler keeps every later word, when
-the lanes are cut after flush_busy falls. In the unit test this is at most
-24 core cycles after the last reset ends, against 64 allowed.
+the lanes are cut or paired at anchors after flush_busy falls. In the unit
+test this is at most 43 core cycles after the last reset ends (seeds 1 to
+20 of the five reset runs), against 64 allowed. The longest cases are an
+anchor whose partner was lost in the flush (section 4.3).
 
 4. Beat assembler
 =================
@@ -216,9 +239,11 @@ The assembler has the four modes listed below.
 =====  ============================================================================
 Mode   Behaviour
 =====  ============================================================================
-drain  Every head word is popped. Once each lane has shown no word behind its
-       head, so that neither holds more than one, the heads are popped for one
-       more cycle (the cut). Every word after the cut is kept on both lanes.
+drain  Every head word but an anchor is popped. When both heads hold anchors,
+       the drain ends there. Otherwise, once each lane has shown no word
+       behind its head, so that neither holds more than one, the heads are
+       popped for one more cycle (the cut). Every word after the cut is kept
+       on both lanes.
 pair   Waits for a word at both heads and takes them as neighbours in the
        stream. Equal tags put the lane 0 word first (2k, 2k+1), unequal tags
        the lane 1 word (2k+1, 2k+2), except as described below. A word
@@ -229,10 +254,22 @@ run    Every word must carry its expected pair tag and follow the framing.
 
 The pair tag gives each word's stream position modulo 4, so the tags alone
 pair the lanes right only when the two head words are at most one position
-apart. After a gap in the stream, when the first words after the cut are the
-first of a packet, this holds for any skew. The assembler takes both heads
-empty together in two cycles running as a gap, and then pairs by the tags
-alone. Without a gap, the first word on each lane after the cut is the first
+apart. The first words of the two lanes after a gap in the stream are
+neighbours at any skew, because stream positions run on across idle cycles.
+A word that carries the gap mark (section 2.1) is an anchor while it is at
+its head, unless a tag fault showed that the word before it on its lane was
+lost, which leaves that lane alone idle. In drain and pair an anchor is
+kept while the other lane pops its words up to its own anchor, since those
+words were written before the gap, and two anchors are paired by the tags
+alone. At any skew of section 4.4 the partner of an anchor reaches its head
+within four cycles. An anchor left alone for five cycles (its partner was
+lost in a flush, or only one lane was idle) is popped, and the lanes are
+cut again once both have shown no word behind the head, because words
+queued behind the anchor while it waited. The assembler also takes both
+heads empty together in pair in two cycles running as a gap, and then pairs
+by the tags alone.
+
+Without a gap, the first word on each lane after the cut is the first
 written after one common instant, so the heads can be a whole pair further
 apart than the tags show, depending on the skew. The assembler therefore
 pairs a running stream under an assumed skew band (``band``) and drops one
@@ -257,35 +294,39 @@ its head in the same core cycle as a lane 0 word that follows it, so the
 arrival order does not show that the lane 0 head is stale, and the early
 band drops it whatever the order.
 
-Every restart begins in the middle band, which is the only band used at the
-first attempt, so a restart inside that band is found at its first sop. An
-order chosen without a gap is unproven (``unproven``) until a sop is taken
-directly after an eop. When the hunt gives up an unproven order, or the
-order breaks the framing in run, the lanes were a whole pair off. The
-assembler then drains and pairs again in the next band, in the order
-middle, late, early, middle. At any skew of section 4.4 one band pairs right
-at every attempt, so the stream is found at the third attempt at the
-latest. A flush, a lane overflow or a framing fault after the order was
-proven returns the assembler to the middle band.
+An order paired at a gap or at anchors is proven at once. An order chosen
+under a band is unproven (``unproven``) until a sop is taken directly
+after an eop. Every restart begins in the middle band, which is the only
+band used at the first attempt, so a restart inside that band is found at
+its first sop. A framing fault in run keeps the order (section 4.5). When
+the hunt gives up an unproven order, or the order breaks the framing a
+second time before a proof, the lanes were a whole pair off. The assembler
+then drains and pairs again in the next band, in the order middle, late,
+early, middle. At any skew of section 4.4 one band pairs right at every
+attempt, so the stream is found at the third attempt at the latest. A
+flush, a saturated lost count or a third framing fault in a proven order
+without a proof between them returns the assembler to the middle band.
+In an unproven order, an anchor met while hunting or at a packet boundary
+starts a drain, which pairs the lanes at the anchors and so proves the
+order.
 
-A sop found while hunting starts a packet only if it is the first word
-taken since the lanes were paired, if the word before it in stream order
-was an eop, or if the hunt began at a lost word, which leaves the order
-intact. Any other sop sends the assembler back to drain, because the lanes
-may be off by a whole pair. Until a packet has started, the hunt also pairs
-the lanes again when both heads are empty, and drains when one lane's head
-has waited four cycles for the other, which a correct order never needs.
+A sop found while hunting starts a packet only if the order is proven, if
+it is the first word taken since the lanes were paired, if the word before
+it in stream order was an eop, or if the hunt began inside a running order
+(a lost word, words lost on a full FIFO or a framing fault), which leaves
+the order intact. Any other sop sends the assembler back to drain, because
+the lanes may be off by a whole pair. Until a packet has started in an
+unproven order, the hunt also pairs the lanes again when both heads are
+empty, and drains when one lane's head has waited four cycles for the
+other, which a correct order never needs.
 
 When the stream stops soon after a cut, one lane can keep the last words
 written before the stop while their neighbours on the other lane were
-drained. The first of them would pair with the first word after the gap,
-a whole pair off, and its head would never be empty for the gap to be
-seen. The assembler therefore pops a word that has waited alone at its
-head in pair for eight cycles (``pair_wait``), one word at a time. At any
-skew of section 4.4 a partner reaches its head within four cycles (three
-were seen in the skew run), so a word that waits longer has lost its
-neighbour. Once the lone words are popped, both heads are empty, the gap
-is seen, and the next packet is paired by the tags alone.
+drained. The first word after the gap on the other lane is an anchor, so
+these words are popped beside it, and the restart is paired at its anchors
+after a gap of any length. A word left alone at its head with nothing
+behind it is popped after eight cycles in pair (``pair_wait``), one word at
+a time, so that a later gap can be seen with both heads empty.
 
 4.4 Skew tolerance
 ------------------
@@ -298,11 +339,11 @@ situation is listed below.
 Situation                                      Skew tolerated
 =============================================  ================================
 running stream, one word lost                  -1.28 to 2.56 ns (depth 10)
-restart, both heads empty for two core cycles  any
-before the first sop and its partner arrive
-stream stopped after a restart, one word left  any, if the next first word
-alone at a head                                reaches its head at least 10
-                                               core cycles after the lone word
+framing fault or words lost on a full FIFO,    any at which the order was
+received at the next sop                       found
+restart after an idle cycle on both lanes,     any
+also behind a stop that leaves words alone
+at a head
 restart in the middle of a stream, received    -0.34 to 1.28 ns (T - Tc early,
 at its first sop                               T late)
 restart in the middle of a stream, received    -1.28 to 2.56 ns
@@ -311,15 +352,14 @@ by the third attempt
 
 A failed attempt costs the packet at whose sop the hunt gave up the order.
 A packet that starts on the first word after pairing is taken without the
-sop check, and if the pairing was wrong it fails its ICRC and the framing
-check at its end starts the next attempt, so that attempt costs two
-packets. In the skew run of the top-level testbench, with seeds 1 to 12,
-restarts in the middle of a stream at -1.10, -0.90 and -1.28 ns needed at
-most two further attempts, and those at 1.78, 2.10, 2.40 and 2.56 ns at
-most one. In the unit test the stream is found again after the overflow
-flood, which leaves no gap, at skews of -1.28, -1.1, -0.9, -0.6, 1.5, 1.8,
-2.1, 2.4 and 2.56 ns (seeds 1 and 2). The stops of the skew run, at -1.28
-and 2.56 ns with cut probes of 60 to 100 words, pass on seeds 1 to 6.
+sop check, and if the pairing was wrong it fails its ICRC. A wrong order is
+given up at its second framing fault, so that attempt costs the packets up
+to the second fault. In the unit test the stream is
+found again after the overflow flood, which leaves no gap, at skews of
+-1.28, -1.1, -0.9, -0.6, 1.5, 1.8, 2.1, 2.4 and 2.56 ns (seeds 1 and 2).
+The skew run of the top-level testbench passes with restarts in the middle
+of a stream at 13 skews from -1.28 to 2.56 ns, with stops at -1.28 and
+2.56 ns, and with a packet one idle cycle behind each stop.
 
 4.5 Faults
 ----------
@@ -336,28 +376,37 @@ A has the wrong pair tag                     one word was lost: the position mov
                                              past it without a pop, hunt. A second
                                              tag fault before any word is taken is
                                              the same loss and is not counted again
-sop inside a packet, or a non-sop word       the lanes are off by a whole pair,
-after an eop in run                          which the tag cannot show: drain,
-                                             and pair in the next band if the
-                                             order was unproven
-lane overflow pulse                          drain, because two words may be lost
+A carries a lost count                       the position steps over the missing
+                                             words of its lane, hunt. A saturated
+                                             count drains
+sop inside a packet, or a non-sop word       the order is kept: hunt. A second
+after an eop in run                          fault before a proof in an unproven
+                                             order, or a third in a proven one,
+                                             means that the lanes are off by a
+                                             whole pair, which the tag cannot
+                                             show: drain, and pair in the next
+                                             band if the order was unproven
 ===========================================  =======================================
 
-The skip after a tag fault keeps both lanes draining, so a single lost
-word costs only its packet. Packets assembled between a loss of two words
-on one lane and the overflow pulse, at most a few cycles, can hold words
-from the wrong positions; they fail their ICRC.
+Words lost on a full FIFO count once, however many positions they cover.
+Where both lanes lost words at the same positions, both lanes step
+together, and a word of the other lane that follows a missing word and is
+no sop is discarded in the same cycle, as the hunt would discard it.
+Stepping therefore moves through the stream faster than words arrive, and
+the FIFOs empty during a flood of losses. The skip after a tag fault keeps
+both lanes draining, so a single lost word costs only its packet.
 
 5. Resets
 =========
 
 The lane clock registers that the lane reset clears are the reset
-synchronizer, the request synchronizer, ack and armed. The write side of
-the FIFO is cleared by the flush request, and the capture register and the
-entries have no reset. The core reset clears the read sides, all core-side
-synchronizers, the flush machine (to request), the assembler state and the
-output valid and event registers, and starts the assembler in drain.
-beat_data and held_data have no reset.
+synchronizer, the request synchronizer, ack, armed and the gap mark. The
+write side of the FIFO and the lost count are cleared by the flush
+request, and the capture register and the entries have no reset. The core
+reset clears the read sides, all core-side synchronizers, the flush
+machine (to request), the assembler state and the output valid and event
+registers, and starts the assembler in drain. beat_data and held_data have
+no reset.
 
 6. Unit test
 ============

@@ -114,6 +114,14 @@ module commit_unit_tb;
       p.status = DONE_INVALID;
       return;
     end
+    // no payload, not FIRST: no rkey or bounds check; ONLY keeps the offset
+    if (p.meta.payload_len == 0 && p.meta.kind != KIND_FIRST) begin
+      p.status  = DONE_OK;
+      p.address = 64'd0;
+      if (p.meta.kind != KIND_ONLY)
+        conn_open[c] = (p.meta.kind == KIND_MIDDLE);
+      return;
+    end
     if (first_kind) begin
       if (p.meta.rkey_error || p.meta.va < base) begin
         p.status = DONE_ACCESS;
@@ -215,6 +223,24 @@ module commit_unit_tb;
     return p.id;
   endfunction
 
+  function automatic int make_zero(int c, kind_t kind, logic [63:0] va, bit rkey_error);
+    packet_t p;
+    p.id = next_id++;
+    p.meta.conn        = 7'(c + 16);
+    p.meta.psn         = conn_psn[c][23:0];
+    conn_psn[c]++;
+    p.meta.size_log2   = conn_size[c];
+    p.meta.kind        = kind;
+    p.meta.payload_len = '0;
+    p.meta.va          = va;
+    p.meta.rkey_error  = rkey_error;
+    reference(p);
+    p.payload = new[0];
+    packets[p.id] = p;
+    queue_ids.push_back(p.id);
+    return p.id;
+  endfunction
+
   // ================================================================ reorder buffer model
   // Metadata may run one packet ahead of the beats, as in the reorder
   // buffer, and every read returns four cycles after it is issued.
@@ -303,6 +329,8 @@ module commit_unit_tb;
   int           current_left;
   typedef struct { int due; bit error; int packet; } response_t;
   response_t    responses [$];
+  int           last_b_cycle [int];
+  int           done_cycle [int];
   int           responses_due [$];
 
   // Ready signals change only after a clock edge, as from a register.
@@ -417,6 +445,8 @@ module commit_unit_tb;
         if (axi_bresp != 2'b00 && responses[0].packet >= 0)
           if (error_seen[packets[responses[0].packet].meta.conn - 16] == 0)
             error_seen[packets[responses[0].packet].meta.conn - 16] = cycle;
+        if (responses[0].packet >= 0)
+          last_b_cycle[responses[0].packet] = cycle;
         void'(responses.pop_front());
         outstanding--;
         axi_bvalid <= 1'b0;
@@ -474,6 +504,7 @@ module commit_unit_tb;
       end
       break;
     end
+    done_cycle[id] = cycle;
     if (done_conn !== packets[id].meta.conn || done_psn !== packets[id].meta.psn)
       fail($sformatf("completion for %0d/%h, expected packet %0d: %0d/%h", done_conn, done_psn,
                      id, packets[id].meta.conn, packets[id].meta.psn));
@@ -591,6 +622,108 @@ module commit_unit_tb;
     revive();
   endtask
 
+  // ================================================================ zero-length writes
+  task automatic expect_status(int id, done_status_t status, string what);
+    if (packets[id].status != status)
+      fail($sformatf("reference gives %0d for %s", packets[id].status, what));
+    if (!done_cycle.exists(id))
+      fail($sformatf("%s never completed", what));
+    else
+      $display("zero: %s completed with %0d", what, packets[id].status);
+  endtask
+
+  task automatic expect_context(int c, logic open, logic [26:0] offset, string what);
+    logic [63:0] back;
+    table_access(0, c + 16, '0, back);
+    if (back !== {open, offset, conn_base[c]})
+      fail($sformatf("%s: context reads %h, expected open %0d offset %0d", what, back, open, offset));
+    else
+      $display("zero: %s: context open %0d offset %0d", what, open, offset);
+  endtask
+
+  task automatic zero_cases();
+    localparam int C = CONNS - 1;
+    logic [63:0] base;
+    int          earlier;
+    int          id;
+    int          forms [$];
+    string       names [5] = '{"VA 0", "BASE - 1", "region end + 1", "wrong rkey", "VA 0 and rkey 0"};
+    base = {conn_base[C], 12'd0};
+
+    // the five forms behind a burst whose response is late
+    b_latency = 150;
+    earlier = make_exact(C, 0, 1024, KIND_ONLY, 64);
+    forms.push_back(make_zero(C, KIND_ONLY, 64'd0, 1'b0));
+    forms.push_back(make_zero(C, KIND_ONLY, base - 64'd1, 1'b0));
+    forms.push_back(make_zero(C, KIND_ONLY, base + 64'd4097, 1'b0));
+    forms.push_back(make_zero(C, KIND_ONLY, base + 64'd100, 1'b1));
+    forms.push_back(make_zero(C, KIND_ONLY, 64'd0, 1'b1));
+    drain();
+    foreach (forms[i]) begin
+      expect_status(forms[i], DONE_OK, names[i]);
+      if (done_cycle.exists(forms[i]) && last_b_cycle.exists(earlier)) begin
+        if (done_cycle[forms[i]] <= last_b_cycle[earlier])
+          fail($sformatf("%s completed at %0d, before the earlier burst returned at %0d",
+                         names[i], done_cycle[forms[i]], last_b_cycle[earlier]));
+        else
+          $display("zero: %s completed at cycle %0d, earlier response at %0d", names[i],
+                   done_cycle[forms[i]], last_b_cycle[earlier]);
+      end
+    end
+    expect_context(C, 1'b0, 27'd1088, "five forms after a 1024-byte ONLY at offset 64");
+    revive();
+    base = {conn_base[C], 12'd0};
+    b_latency = 20;
+
+    // 0x61 still applies
+    void'(make_exact(C, 0, 64, KIND_FIRST, 0));
+    id = make_zero(C, KIND_ONLY, 64'd0, 1'b1);
+    drain();
+    expect_status(id, DONE_INVALID, "ONLY without payload inside a message");
+    revive();
+    base = {conn_base[C], 12'd0};
+
+    // FIRST without payload is checked
+    id = make_zero(C, KIND_FIRST, base + 64'd100, 1'b1);
+    drain();
+    expect_status(id, DONE_ACCESS, "FIRST without payload, wrong rkey");
+    revive();
+    base = {conn_base[C], 12'd0};
+    id = make_zero(C, KIND_FIRST, 64'd0, 1'b0);
+    drain();
+    expect_status(id, DONE_ACCESS, "FIRST without payload at VA 0");
+    revive();
+    base = {conn_base[C], 12'd0};
+    id = make_zero(C, KIND_FIRST, base + 64'd4097, 1'b0);
+    drain();
+    expect_status(id, DONE_ACCESS, "FIRST without payload past the region's end");
+    revive();
+    base = {conn_base[C], 12'd0};
+
+    // FIRST, MIDDLE and LAST without payload, then a LAST with payload
+    id = make_zero(C, KIND_FIRST, base + 64'd512, 1'b0);
+    drain();
+    expect_status(id, DONE_OK, "FIRST without payload inside the region");
+    expect_context(C, 1'b1, 27'd512, "FIRST without payload at offset 512");
+    id = make_zero(C, KIND_MIDDLE, 64'd0, 1'b1);
+    drain();
+    expect_status(id, DONE_OK, "MIDDLE without payload");
+    void'(make_exact(C, 0, 100, KIND_LAST, 0));
+    drain();
+    expect_context(C, 1'b0, 27'd612, "LAST of 100 bytes after it");
+    id = make_zero(C, KIND_FIRST, base + 64'd4096, 1'b0);
+    id = make_zero(C, KIND_LAST, 64'd0, 1'b0);
+    drain();
+    expect_status(id, DONE_OK, "LAST without payload after a FIRST at the region's end");
+    expect_context(C, 1'b0, 27'd4096, "empty message at the region's end");
+    id = make_zero(C, KIND_ONLY, base + 64'd200, 1'b0);
+    drain();
+    expect_status(id, DONE_OK, "ONLY without payload inside the region");
+    expect_context(C, 1'b0, 27'd4096, "ONLY without payload keeps the offset");
+    revive();
+    base = {conn_base[C], 12'd0};
+  endtask
+
   // ================================================================ sequence
   int throughput_start;
   int throughput_beats;
@@ -627,6 +760,7 @@ module commit_unit_tb;
              real'(w_beats - throughput_beats) / real'(cycle - throughput_start));
 
     bounds_cases();
+    zero_cases();
 
     // random back-pressure everywhere, long response latency
     fetch_rate = 70;
