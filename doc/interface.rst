@@ -127,7 +127,8 @@ Bytes        Field                     Check
 23           IPv4 protocol             17
 36-37        UDP destination port      4791
 38-39        UDP length                IPv4 total length minus 20
-42           BTH opcode                0x06, 0x07, 0x08 or 0x0A
+42           BTH opcode                0x06, 0x07, 0x08 or 0x0A (another
+                                       is an unsupported opcode)
 43           BTH flags                 pad count in bits 5:4, TVer 0 in 3:0
 47-49        BTH destination QP        connection = bits 6:0 of byte 49
 51-53        BTH PSN
@@ -143,10 +144,11 @@ the IPv4 total length minus 20, 8, 12, the RETH (16 when present), the pad
 count and the 4 ICRC bytes. The payload may be 0 to 4096 bytes, so a packet
 is 58 to 4170 bytes (2 to 131 beats). A packet that has no eop by its
 131st beat is ended there with an error and counted as a frame error, and
-its remaining words are discarded up to the next sop. A frame that fails a check of the
-table above, is shorter than its headers, or carries a payload over 4096
-bytes is a header error. Any other opcode is an unsupported opcode. Both
-are dropped and counted, with no response.
+its remaining words are discarded up to the next sop. A frame that fails
+another check of the table above, is shorter than its headers, or carries
+a payload over 4096 bytes is a header error. The lengths of a frame with
+an unsupported opcode are checked as if it had no RETH. Both are dropped
+and counted, with no response.
 
 2.4 ICRC
 --------
@@ -211,7 +213,8 @@ state, and is then handled as below.
 * Out of order: the packet waits, and its bitmap bit is set, if the
   connection holds fewer waiting packets than OOO_LIMIT.PACKETS, the
   waiting packets of all connections hold no more than
-  OOO_LIMIT.CHUNKS chunks with this one, and its descriptor entry is free.
+  OOO_LIMIT.CHUNKS chunks with this one, and no packet of any connection
+  waits in its descriptor entry, psn[7:0] XOR {conn[6:0], conn[6]}.
   Otherwise it is dropped and counted. In both cases a NAK with syndrome
   0x60 for ePSN is sent, unless one was sent since ePSN last moved.
 * Duplicate: dropped and counted, with a replay request.
@@ -234,9 +237,16 @@ exactly at the limit can be dropped.
 -----------
 
 Every packet is stored in the reorder buffer before any of it reaches AXI.
-The buffer holds 256 chunks of 128 bytes (4 beats). At each start of packet
-the beat assembler admits the packet only if 33 chunks (one packet of the
-largest size) are free and unreserved. A packet that is not admitted is
+The buffer holds 256 chunks of 128 bytes (4 beats), and a packet of n beats
+takes (n + 3) / 4 of them. At each start of packet the beat assembler
+admits the packet only if 33 chunks (one packet of the largest size) are
+free beyond those that earlier packets hold or have still to take. Nothing
+is reserved for a packet once its last word has been taken, so an ended
+packet counts only with the chunks that it takes. Two beats of the packet
+before, not yet counted, may be taken to start one chunk more than they
+do, so a packet is always admitted with 34 chunks free beyond the earlier
+packets and can be refused with exactly 33. A chunk counts as free from
+the second cycle after it is freed. A packet that is not admitted is
 dropped whole and counted, and no lane word is lost. Because out-of-order
 packets may hold at most OOO_LIMIT.CHUNKS chunks, the rest stays available
 to packets that are in order or staging.
@@ -250,16 +260,18 @@ of 4 KB << SIZE bytes (SIZE 0 to 14, and 15 is reserved) at BASE, a 4 KB-aligned
 2^48. A WRITE FIRST or WRITE ONLY writes its payload at the RETH virtual
 address. A MIDDLE or LAST writes at the address that follows the previous
 packet of the message. The checks below are made at this point, in PSN
-order.
+order. They are made in the order of the table, and the first that holds
+decides.
 
 =============================================  =========  ==================
 Condition                                      Syndrome   Name
 =============================================  =========  ==================
 FIRST or ONLY while a message is open, or      0x61       invalid request
 MIDDLE or LAST with no message open
-FIRST or ONLY with an rkey other than the      0x62       remote access error
-context's
-payload not wholly inside the region           0x62       remote access error
+FIRST, or ONLY with payload, with an rkey      0x62       remote access error
+other than the context's
+payload not wholly inside the region, or a     0x62       remote access error
+FIRST address outside it
 an AXI write response other than OKAY          0x63       remote operational error
 =============================================  =========  ==================
 
@@ -269,6 +281,15 @@ with the packet's PSN, and every later packet of the connection is
 discarded without a write until software clears the failed bit. The
 connection's waiting packets are released in PSN order at the same time and
 discarded without a write, so their chunks and descriptor entries are freed.
+
+A WRITE ONLY, MIDDLE or LAST without payload passes the rkey and region
+checks, whatever address, rkey and DMA length a WRITE ONLY carries, because
+a zero-length RDMA WRITE need not carry a valid address or rkey (InfiniBand
+compliance statement C9-88), and a WRITE ONLY without payload leaves the
+next offset of table 3 unchanged. A WRITE FIRST is checked at every length,
+because the rest of its message is written from its address under its
+rkey, so a FIRST without payload needs the context's rkey and an address
+from BASE up to and including the region's end.
 
 Payload is written in bursts of INCR type, 32-byte beats (awsize 5), at most
 16 beats, never crossing a 4 KB boundary. Partial first and last beats carry
@@ -295,6 +316,11 @@ before q is done, so it is sent only after every packet of the connection
 before q has completed, and it is dropped if the connection fails first. A
 newer NAK 0x60 of a connection replaces one that is still waiting for its
 completions.
+
+A failure NAK (0x61 to 0x63) for packet p also tells the requester that
+every packet before p is done. It is held until every earlier packet of the
+connection has completed, and the connection's pending ACK is then dropped,
+because the NAK covers it.
 
 A replay resends the stored last response, with the replay flag set. Replay
 requests of one connection coalesce while one is pending. A connection that
@@ -347,9 +373,10 @@ Bits          Field
 63            zero
 ============  ==============================================================
 
-The flags in tx_ctrl are bit 0 NAK, bit 1 replay, bit 2 connection failed,
-with bits 7:3 zero. The MAC side builds the response packet from the
-connection index, which selects the requester's addresses and QP there.
+The flags in tx_ctrl are bit 0 NAK, bit 1 replay, bit 2 connection failed
+(syndromes 0x61 to 0x63, replays included), with bits 7:3 zero. The MAC
+side builds the response packet from the connection index, which selects
+the requester's addresses and QP there.
 
 5. Register ring
 ================
@@ -373,10 +400,13 @@ Byte   Content
 
 A node that receives a request with hop count 0 consumes it and later sends
 its response, which echoes the address, and carries the register value in a
-read response or the request's data bytes otherwise, with hop count 0, in a gap between frames. A request with a
-non-zero hop count passes with its hop count decreased by one. Responses
-pass unchanged. A frame passes through the node with a delay of 2 ring_clk
-cycles, and a frame that arrives while the node sends a response waits in
+read response or the request's data bytes otherwise, with hop count 0, in a
+gap between frames. Byte 0 of the response leaves at most 17 ring_clk
+cycles after the edge that samples byte 7 of the request, which is at most
+10 for the access and up to 7 more while a forwarded frame passes. A
+request with a non-zero hop count passes with its hop count decreased by
+one. Responses pass unchanged. A frame passes through the node with a
+delay of 2 ring_clk cycles, and a frame that arrives while the node sends a response waits in
 an 8-byte buffer. At most one request to a node may be outstanding, and a request that
 arrives while one is outstanding is taken off the ring without a response.
 A frame with any other command byte passes unchanged. Address bits 1:0 are
@@ -390,8 +420,9 @@ an error response and have no effect.
 5.2 Registers
 -------------
 
-All registers are 32 bits wide. Counters are read only, count events at
-most once per cycle, wrap at 2^32 and clear on core reset.
+All registers are 32 bits wide, and bits that the table does not define
+read as zero. Counters are read only, count events at most once per cycle,
+wrap at 2^32 and clear on core reset.
 
 =============  =================  ======  ==========  ==========================================
 Address        Name               Access  Reset       Function
@@ -424,12 +455,16 @@ listed below.
 =====  =============  ==========================================================
 Table  Name           Word
 =====  =============  ==========================================================
-0      PSN state      bits 23:0 ePSN, 30:24 waiting packets, 31 NAK sent,
-                      32 stalled (timeout scan), 63:33 zero
+0      PSN state      bits 23:0 ePSN, 30:24 waiting packets, 31 NAK sent
+                      (set when a NAK 0x60 is requested), 32 stalled (set
+                      at a timeout visit to a valid connection with waiting
+                      packets), 63:33 zero. A move of ePSN clears bits 31
+                      and 32.
 1      window         bit i: PSN ePSN + 1 + i waits
 2      context 0      bits 23:0 QP number, 55:24 rkey, 59:56 SIZE, 63:60 zero
 3      context 1      bits 35:0 BASE bits 47:12, 62:36 next offset in the
-                      region, 63 message open
+                      region (ignored while no message is open), 63 message
+                      open
 4      last response  bits 23:0 PSN, 31:24 syndrome, 32 valid, 63:33 zero
 =====  =============  ==========================================================
 
@@ -456,6 +491,8 @@ Address  Name                 Counts
 0x108    LANE0_OVERFLOWS      lane 0 words lost on a full FIFO
 0x10C    LANE1_OVERFLOWS      lane 1 words lost on a full FIFO
 0x110    LANE_RESYNCS         pair tag slips, framing faults, lane overflows
+                              (a packet cut at its 131st beat counts in
+                              FRAME_ERRORS only)
 0x114    HEADER_ERRORS        header errors (section 2.3)
 0x118    OPCODE_DROPS         unsupported opcodes
 0x11C    CONN_DROPS           invalid connection or QP number mismatch
@@ -512,27 +549,41 @@ is in reset, axi_awvalid, axi_wvalid, axi_bready and tx_valid are low.
 The outcome or the freedom of order is given below for every case in which
 two requests meet on one address or resource.
 
-==============================================  ==============================================
-Case                                            Outcome
-==============================================  ==============================================
-two packets of one connection                   handled in stream order, the second sees the
-                                                first's effect on the PSN state and bitmap
-a drain and a new packet of one connection      the new packet sees every drain step before it;
-                                                memory is written in PSN order
-the packet that fills a gap and a waiting one   the filler is queued before the waiting packet
-two connections' packets                        queued in classification order; memory order
-                                                between connections is free
-a ring table write and a packet's lookup of     order not defined while the connection is valid
-the same entry                                  (section 5.3)
-a ring table read and a packet's update         returns a value from some cycle in between
-a duplicate during a replay of its connection   coalesces with the pending replay; one word sent
-an ACK pending and a NAK for one connection     the NAK is sent first, the ACK follows
-two duplicates of one PSN in flight             each is dropped; one replay or two, coalesced
-an AXI error and later packets of the           later packets are discarded, never written
-connection already queued
-a write response error on a burst after the     the failing packet is NAKed, earlier complete
-packet's earlier bursts returned OKAY           packets keep their ACKs
-a write response error and bursts of the        bursts already issued are written; no AW of the
-connection not yet completed                    connection is offered more than two cycles
-                                                after the error; later packets never complete
-==============================================  ==============================================
++------------------------------------------------+------------------------------------------------+
+| Case                                           | Outcome                                        |
++================================================+================================================+
+| two packets of one connection                  | handled in stream order, the second sees the   |
+|                                                | first's effect on the PSN state and bitmap     |
++------------------------------------------------+------------------------------------------------+
+| a drain and a new packet of one connection     | the new packet sees every drain step before    |
+|                                                | it; memory is written in PSN order             |
++------------------------------------------------+------------------------------------------------+
+| the packet that fills a gap and a waiting one  | the filler is queued before the waiting packet |
++------------------------------------------------+------------------------------------------------+
+| two connections' packets                       | queued in classification order; memory order   |
+|                                                | between connections is free                    |
++------------------------------------------------+------------------------------------------------+
+| a ring table write and a packet's lookup of    | order not defined while the connection is      |
+| the same entry                                 | valid (section 5.3)                            |
++------------------------------------------------+------------------------------------------------+
+| a ring table read and a packet's update        | returns a value from some cycle in between     |
++------------------------------------------------+------------------------------------------------+
+| a duplicate during a replay of its connection  | coalesces with the pending replay; one word    |
+|                                                | sent                                           |
++------------------------------------------------+------------------------------------------------+
+| one connection's ACK and NAK 0x60 for PSN q    | the NAK follows every ACK below q - 1, and an  |
+|                                                | ACK for q - 1 or later can leave before or     |
+|                                                | after it                                       |
++------------------------------------------------+------------------------------------------------+
+| two duplicates of one PSN in flight            | each is dropped; one replay or two, coalesced  |
++------------------------------------------------+------------------------------------------------+
+| an AXI error and later packets of the          | later packets are discarded, never written     |
+| connection already queued                      |                                                |
++------------------------------------------------+------------------------------------------------+
+| a write response error on a burst after the    | the failing packet is NAKed, earlier complete  |
+| packet's earlier bursts returned OKAY          | packets keep their ACKs                        |
++------------------------------------------------+------------------------------------------------+
+| a write response error and bursts of the       | bursts already issued are written; no AW of    |
+| connection not yet completed                   | the connection is offered more than two cycles |
+|                                                | after the error; later packets never complete  |
++------------------------------------------------+------------------------------------------------+
