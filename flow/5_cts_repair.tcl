@@ -42,6 +42,10 @@ repair_timing -setup -setup_margin $cts_setup_margin -max_passes $cts_setup_pass
 read_sdc constraints/zlarin_rmt_shift.sdc
 remove_port_clocks
 repair_timing -hold -hold_margin $cts_hold_margin -max_utilization $cts_max_util
+
+# read_sdc adds to the exceptions in force, and the shift bound on the RX
+# inputs would otherwise replace their func budget and hold check.
+unset_path_exceptions -from [get_ports {rx0_data* rx0_ctrl* rx0_valid rx1_data* rx1_ctrl* rx1_valid}]
 read_sdc $sdc_func
 remove_port_clocks
 repair_timing -hold -hold_margin $cts_hold_margin -max_utilization $cts_max_util
