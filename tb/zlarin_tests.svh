@@ -1959,10 +1959,19 @@
   // order. Sweeping the cut probe's length moves the stop through those
   // stages. The packet behind the stop leaves after the flush bound, so
   // the gap before it is far longer than two words, and it must arrive.
-  task automatic skew_stop(int other, int lane, real skew_ns, int tail, bit short_probe);
+  // With pause_at set, the lane that leads pauses for three cycles that
+  // many lane 0 cycles after the reset, while the other lane runs on. This
+  // moves the skew from one end of the range to the other, so every pair
+  // stays inside it.
+  int stop_serial;
+
+  task automatic skew_stop(int other, int lane, real skew_ns, int tail, bit short_probe, int pause_at = -1);
     packet_t p = roce::default_packet();
     frame_t  frame;
     string   cut = $sformatf("%0d words", tail);
+    int      serial;
+    int      leader = skew_ns > 0.0 ? 0 : 1;
+    real     paused_ns = skew_ns + (leader == 0 ? -3.0 : 3.0) * rx_period_ns;
 
     clear_stream();
     p.dest_qp        = {17'h1CAFE, 7'(INVALID_CONN)};
@@ -1974,6 +1983,20 @@
       cut = {cut, " and a short probe"};
     end
     repeat (10) @(posedge rx_fclk0);
+    stop_serial++;
+    serial = stop_serial;
+    if (pause_at >= 0) begin
+      if (paused_ns < -1.282 || paused_ns > 2.562)
+        mismatch($sformatf("a pause at skew %0.2f ns leaves the skew range", skew_ns));
+      cut = $sformatf("%s, lane %0d paused at cycle %0d", cut, leader, pause_at);
+      fork
+        begin
+          repeat (pause_at) @(posedge rx_fclk0);
+          if (serial == stop_serial)
+            u_stream.stream.delay_cycles[leader] += 3;
+        end
+      join_none
+    end
     pulse_lane_reset(lane);
     wait_flush();
 
@@ -1982,6 +2005,12 @@
     send_expect(frame, RESULT_IN_ORDER, "first packet after the stream stopped");
     wait_acked(other, requester::frame_psn(frame), 2000.0,
                $sformatf("stop after a restart at skew %0.2f ns, lane %0d reset, %s", skew_ns, lane, cut));
+
+    // back to the skew of the stop
+    if (pause_at >= 0) begin
+      stop_serial++;
+      set_lane_skew(skew_ns);
+    end
   endtask
 
   // Words with no sop, which belong to no packet
@@ -2187,6 +2216,7 @@
     real       framing[];
     int        tail_first = 60;
     int        tail_last = 100;
+    int        pause_at = -1;
     int        first = 0;
     real       only;
     bit [31:0] resyncs_before;
@@ -2194,7 +2224,8 @@
 
     // +skew_ns=X +skew_step=N repeats step N of the sweep at skew X.
     // +skew_stop runs the stops alone, and +stop_ns, +tail_first and
-    // +tail_last narrow them. +skew_framing runs the framing faults alone,
+    // +tail_last narrow them, and +stop_pause=N pauses the leading lane N
+    // cycles after each reset. +skew_framing runs the framing faults alone,
     // and +framing_ns=X at one skew.
     framing = new[skews.size() + 2];
     foreach (skews[i])
@@ -2221,6 +2252,7 @@
       stops = '{only};
     void'($value$plusargs("tail_first=%d", tail_first));
     void'($value$plusargs("tail_last=%d", tail_last));
+    void'($value$plusargs("stop_pause=%d", pause_at));
 
     start_run();
     configure_conn(c, 24'($urandom));
@@ -2245,7 +2277,7 @@
     foreach (stops[i]) begin
       set_lane_skew(stops[i]);
       for (int tail = tail_first; tail <= tail_last; tail += 2)
-        skew_stop(other, (tail / 2 + i) % 2, stops[i], tail, tail % 4 == 0);
+        skew_stop(other, (tail / 2 + i) % 2, stops[i], tail, tail % 4 == 0, pause_at);
     end
     short_stops       = 0;
     short_stop_losses = 0;

@@ -432,6 +432,11 @@ overflow      a flood of one-word packets overflows the lanes; the stream
 long          a packet without an eop is cut at 131 beats with an error
 idle_reset    lane, core and all resets in gaps between bursts; no packet
               lost, cut or counted
+flush_lag     lane resets alone and together in gaps, with the first stage
+              of each write code synchronizer held at its old value for two
+              core edges after the flush (+lag_edges); the first four words
+              read on each lane after a flush are the words written since,
+              and no packet is lost
 lane0_reset,  resets in mid-traffic; packets outside 64 core cycles after
 lane1_reset,  the reset are all received
 core_reset,

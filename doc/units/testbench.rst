@@ -453,8 +453,10 @@ alone, and ``+stop_ns=X +tail_first=N +tail_last=M`` limits them to one
 skew and to cut packets of N to M words. ``+skew_framing`` runs the
 framing faults and the restarts behind them alone, and ``+framing_ns=X``
 at one skew. ``+stop_idle=N`` puts N idle cycles behind the short stops
-instead of one. The skew run prints how many framing faults, restarts
-and short stops lost a packet.
+instead of one, and ``+stop_pause=N`` pauses the leading lane of each stop
+for three cycles, N lane 0 cycles after its reset (section 8). The skew
+run prints how many framing faults, restarts and short stops lost a
+packet.
 
 5. Throughput figure
 ====================
@@ -637,16 +639,27 @@ parser.sv, hdr_valid              no header event for one-beat packets        he
 ================================  ==========================================  ===========================================
 
 The hunt wait of beat_assembler.sv that never counts (b_valid stuck at 0
-in its condition) is mutant 95 of that check, and only the stops of the
-skew run catch it. A mutant of the lone-word wait of commit dc8b44b is
-caught by the ooo run. Its thirteen steps pass with the wait removed on seeds
-1 to 3, because the assembler now pairs again in the next skew band while
-the stream runs and finds it without the wait. The wait is needed when
-the stream stops while the hunt holds a wrong order, so that one lane
-waits for a word that never comes. Run alone at -1.28 ns with cut probes
-of 70 to 90 words, the stops pass on the RTL and fail with the wait
-removed on seeds 1 to 3, and tests/cases/hunt_wait_mutant.sh repeats this
-on seed 1.
+in its condition) is mutant 95 of that check. No run of the bench catches
+it. A stop of both lanes while the hunt holds a wrong order no longer
+needs the wait, because the first word of the waiting lane after the gap
+is an anchor, and the lanes are paired again at the anchors (RX front,
+section 4.3). With the wait removed, the twelve runs pass, and so do the
+skew run on seeds 1 to 10 and its stops alone at eleven skews between
+the ends of the range with cut probes of 20 to 180 words (seeds 1 to 6).
+The short stops at both ends also pass with 1 to 6, 8 and 12 idle cycles
+(seeds 1 to 3). A mutant of the lone-word wait of commit dc8b44b is caught
+by the ooo run.
+
+The wait is still needed when the lane that leads pauses for three cycles
+during the hunt while the other lane runs on, which moves the skew from
+one end of the range to the other. The paused lane's next word is then an
+anchor without a partner. Without the wait the hunt holds on until that
+anchor arrives, and the drain starts later. The stops at +2.56 and
+-1.28 ns with cut probes of 70 to 140 words and the pause 26 to 64 cycles
+after the reset (``+stop_pause``, seeds 1 to 10) pass in all 400 runs on
+the RTL. With the wait removed, 101 of them fail with a lane overflow, and
+24 of those also lose packets behind stops. tests/cases/hunt_wait_mutant.sh
+repeats eight of these runs on seed 1 (section 9).
 
 9. Coverage
 ===========
@@ -719,10 +732,12 @@ with a fault in the runt burst: runts spaced two idle cycles apart, which
 overflow no lane, and a packet the model does not know behind them. Both
 runs must end with ``BENCH FAIL`` and the mismatch of the overflow check.
 tests/cases/hunt_wait_mutant.sh builds the bench on the RTL and on a copy
-whose hunt never counts its wait, and runs the stops of the skew run at
--1.28 ns with cut probes of 70 to 90 words alone on each. The RTL must pass
-and the copy must fail with a stop mismatch. Its only argument is the
-output folder (build/hunt_wait_mutant by default).
+whose hunt never counts its wait. It runs the stops of the skew run alone
+at +2.56 and -1.28 ns with cut probes of 70 to 140 words, with the leading
+lane paused 30, 34, 38 or 42 cycles after the reset, which gives eight runs
+on each. Every run must pass on the RTL, and the copy must fail at least
+one with a lane overflow or a packet lost behind a stop. Its only
+argument is the output folder (build/hunt_wait_mutant by default).
 
 10. Faults found
 ================
@@ -795,4 +810,6 @@ check, and the skew run and its stops alone at +2.56 and -1.28 ns pass on
 seeds 1 to 6. A stop followed by a gap shorter than about eight idle words
 is not covered by this change: the lone word can still be paired with the
 next sop, which is then received only at a later sop after a retry. The
-short stops of the skew run test such a gap (section 4).
+short stops of the skew run test such a gap (section 4). On the current
+RTL, where the first word after a gap is an anchor, they lose no packet
+(none of 22 in the skew run on seeds 1 to 10).

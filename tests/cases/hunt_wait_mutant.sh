@@ -12,7 +12,7 @@ mkdir -p "$out/rtl"
 
 # ---------------------------------------------------------------- mutant
 # The copy's hunt never counts the cycles that one lane waits for the
-# other, so a wrong order is kept when the stream stops during the hunt.
+# other, so a wrong order is kept while one lane pauses during the hunt.
 cp rtl/*.sv "$out/rtl/"
 sed -i 's/if (mode == MODE_HUNT && !settled && !a_valid && b_valid)/if (1'"'"'b0)/' "$out/rtl/beat_assembler.sv"
 if cmp -s rtl/beat_assembler.sv "$out/rtl/beat_assembler.sv"; then
@@ -40,22 +40,35 @@ for design in original mutant; do
 done
 
 # ---------------------------------------------------------------- runs
-# The stops of the skew run at -1.28 ns, cut packets of 70 to 90 words.
-# The RTL must pass and the mutant must lose a packet behind a stop.
+# The stops of the skew run at both ends, cut packets of 70 to 140 words,
+# with the leading lane paused for three cycles while the hunt may hold a
+# wrong order. Every run must pass on the RTL. The mutant must fail at
+# least one, with a lane overflow or a packet lost behind a stop.
 status=0
-for design in original mutant; do
-  timeout 120 "$out/$design/bench" +verilator+seed+1 +test=skew +skew_stop +stop_ns=-1.28 \
-    +tail_first=70 +tail_last=90 +period_ns=0.9412 > "$out/$design.log" 2>&1
-  last=$(grep -v '^- ' "$out/$design.log" | tail -n 1)
-  if [ $design = original ] && [ "$last" != "BENCH PASS" ]; then
-    echo "FAIL: the stops at -1.28 ns fail on the RTL, see $out/$design.log"
-    status=1
-  elif [ $design = mutant ] && { [ "$last" != "BENCH FAIL" ] ||
-                                 ! grep -q "stop after a restart at skew -1.28 ns" "$out/$design.log"; }; then
-    echo "FAIL: the hunt wait mutant was not caught, see $out/$design.log"
-    status=1
-  else
-    echo "pass: $design gives $last"
-  fi
+caught=0
+for stop in 2.56 -1.28; do
+  for pause in 30 34 38 42; do
+    for design in original mutant; do
+      log="$out/$design.stop_$stop.pause_$pause.log"
+      timeout 120 "$out/$design/bench" +verilator+seed+1 +test=skew +skew_stop +stop_ns=$stop \
+        +stop_pause=$pause +tail_first=70 +tail_last=140 +period_ns=0.9412 > "$log" 2>&1
+      last=$(grep -v '^- ' "$log" | tail -n 1)
+      if [ $design = original ] && [ "$last" != "BENCH PASS" ]; then
+        echo "FAIL: the stops at $stop ns with a pause at cycle $pause fail on the RTL, see $log"
+        status=1
+      elif [ $design = mutant ] && [ "$last" = "BENCH FAIL" ] &&
+           grep -Eq "counter LANE[01]_OVERFLOWS|stop after a restart at skew $stop ns" "$log"; then
+        caught=$((caught + 1))
+      fi
+      echo "$design, stops at $stop ns, pause at cycle $pause: $last"
+    done
+  done
 done
+
+if [ $caught -eq 0 ]; then
+  echo "FAIL: the hunt wait mutant was not caught, see $out/mutant.*.log"
+  status=1
+else
+  echo "pass: the mutant failed $caught of 8 runs"
+fi
 exit $status
