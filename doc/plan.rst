@@ -160,10 +160,11 @@ specification, section 5.3. The descriptor macros are used as two tables
 and not as one 128-bit word, because a drain can release one waiting packet
 a cycle and each release must write the packet's record for the commit
 unit. desc_lo holds, for each waiting packet, its first and last chunk and
-its chunk count. desc_hi holds, for each queued packet, its payload length,
-kind, rkey error, region size, last chunk and chunk count, at the index of
-its first chunk. The connection, PSN and RETH address are read back from
-beat 1 of the packet itself, and beat 0 of a packet (its Ethernet and IP
+its chunk count. desc_hi holds, for each queued packet, its connection,
+PSN, payload length, kind, rkey error, region size and chunk count, at the
+index of its first chunk. Only the RETH address of a FIRST or ONLY is read
+back from beat 1 of the packet itself, so a MIDDLE or LAST is fetched
+without a read of bank 1, and beat 0 of a packet (its Ethernet and IP
 header) is never written. The context is split in two macros by its user:
 context 0 is read by the sequence unit at every header for the QP check,
 and context 1 is read and written by the commit unit for every packet, so

@@ -153,16 +153,18 @@ module reorder_buffer
   logic [7:0] link_first;
   logic [7:0] link_last;
   logic [5:0] link_chunks;
+  logic       link_reth;
   logic       head_valid;
   logic [7:0] head_first;
   logic [7:0] head_last;
+  logic       head_reth;
   logic       head_pending;
   logic       fetch_take;
   logic [7:0] lookup_next;
   logic [7:0] advance_next;
   logic       record_busy;
   logic       record_read;
-  logic [33:0] record;
+  logic [56:0] record;
 
   reorder_links u_links (
     .clk                (clk),
@@ -179,6 +181,7 @@ module reorder_buffer
     .link_first         (link_first),
     .link_last          (link_last),
     .link_chunks        (link_chunks),
+    .link_reth          (link_reth),
     .segment_valid      (segment_valid),
     .segment_first      (segment_first),
     .segment_last       (segment_last),
@@ -187,6 +190,7 @@ module reorder_buffer
     .head_valid         (head_valid),
     .head_first         (head_first),
     .head_last          (head_last),
+    .head_reth          (head_reth),
     .head_pending       (head_pending),
     .fetch_take         (fetch_take),
     .lookup_next        (lookup_next),
@@ -211,6 +215,7 @@ module reorder_buffer
     .link_first      (link_first),
     .link_last       (link_last),
     .link_chunks     (link_chunks),
+    .link_reth       (link_reth),
     .record_busy     (record_busy),
     .record_read     (record_read),
     .record_chunk    (head_first),
@@ -341,6 +346,7 @@ module reorder_buffer
     .head_valid         (head_valid),
     .head_first         (head_first),
     .head_last          (head_last),
+    .head_reth          (head_reth),
     .head_pending       (head_pending),
     .fetch_take         (fetch_take),
     .lookup_next        (lookup_next),

@@ -29,25 +29,29 @@ module reorder_descriptors
   output logic [7:0]   link_first,
   output logic [7:0]   link_last,
   output logic [5:0]   link_chunks,
+  output logic         link_reth,
 
   // packet record lookup by the reader
   output logic         record_busy,
   input  logic         record_read,
   input  logic [7:0]   record_chunk,
-  output logic [33:0]  record,
+  output logic [56:0]  record,
 
   output logic [8:0]   wait_chunks
 );
 
   // ================================================================ descriptor table
   // One entry per waiting packet at its hash index: its first and last
-  // chunk and its chunk count.
+  // chunk, its chunk count and whether it has a RETH.
   logic        table_ce;
   logic        table_we;
   logic [7:0]  table_address;
   logic [63:0] table_wdata;
   logic [63:0] table_rdata;
-  logic [21:0] entry;
+  logic [22:0] entry;
+  logic        current_reth;
+
+  assign current_reth = (current_meta.kind == KIND_FIRST) || (current_meta.kind == KIND_ONLY);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -61,7 +65,7 @@ module reorder_descriptors
 
   always_ff @(posedge clk) begin
     table_address <= wait_valid ? wait_index : waiting_index;
-    table_wdata   <= {42'd0, current_chunks, current_last, current_first};
+    table_wdata   <= {41'd0, current_reth, current_chunks, current_last, current_first};
   end
 
   sram_256x64 u_desc_lo (
@@ -74,12 +78,12 @@ module reorder_descriptors
   );
 
   always_ff @(posedge clk)
-    entry <= table_rdata[21:0];
+    entry <= table_rdata[22:0];
 
   // ================================================================ packet records
   // One record per queued or waiting packet at the index of its first
-  // chunk, holding what beat 1 of the packet does not: payload length,
-  // kind, rkey check, region SIZE, last chunk and chunk count.
+  // chunk: PSN, connection, chunk count, region SIZE, rkey check, kind and
+  // payload length. Only the RETH address is left to beat 1.
   logic        record_ce;
   logic        record_we;
   logic [7:0]  record_address;
@@ -102,7 +106,7 @@ module reorder_descriptors
 
   always_ff @(posedge clk) begin
     record_address <= record_write ? current_first : record_chunk;
-    record_wdata   <= {30'd0, current_chunks, current_last, current_meta.size_log2,
+    record_wdata   <= {7'd0, current_meta.psn, current_meta.conn, current_chunks, current_meta.size_log2,
                        current_meta.rkey_error, current_meta.kind, current_meta.payload_len};
   end
 
@@ -116,7 +120,7 @@ module reorder_descriptors
   );
 
   always_ff @(posedge clk)
-    record <= record_rdata[33:0];
+    record <= record_rdata[56:0];
 
   // ================================================================ command order
   // Every command that links chunks does so three cycles after it is
@@ -126,6 +130,7 @@ module reorder_descriptors
   logic [2:0]      stage_valid;
   logic [2:0]      stage_waiting;
   logic [2:0]      stage_drop;
+  logic [2:0]      stage_reth;
   logic [2:0][7:0] stage_first;
   logic [2:0][7:0] stage_last;
   logic [2:0][5:0] stage_chunks;
@@ -140,6 +145,7 @@ module reorder_descriptors
   always_ff @(posedge clk) begin
     stage_waiting <= {stage_waiting[1:0], waiting_release};
     stage_drop    <= {stage_drop[1:0], current_drop};
+    stage_reth    <= {stage_reth[1:0], current_reth};
     stage_first   <= {stage_first[1:0], current_first};
     stage_last    <= {stage_last[1:0], current_last};
     stage_chunks  <= {stage_chunks[1:0], current_chunks};
@@ -150,6 +156,7 @@ module reorder_descriptors
   assign link_first  = stage_waiting[2] ? entry[7:0]  : stage_first[2];
   assign link_last   = stage_waiting[2] ? entry[15:8] : stage_last[2];
   assign link_chunks = stage_chunks[2];
+  assign link_reth   = stage_waiting[2] ? entry[22] : stage_reth[2];
 
   // ================================================================ waiting chunks
   // Released chunks leave the count when the entry has been read, three

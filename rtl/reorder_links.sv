@@ -23,6 +23,7 @@ module reorder_links (
   input  logic [7:0] link_first,
   input  logic [7:0] link_last,
   input  logic [5:0] link_chunks,
+  input  logic       link_reth,
 
   // chunks freed by the reader
   input  logic       segment_valid,
@@ -35,6 +36,7 @@ module reorder_links (
   output logic       head_valid,
   output logic [7:0] head_first,
   output logic [7:0] head_last,
+  output logic       head_reth,
   output logic       head_pending,
   input  logic       fetch_take,
 
@@ -46,7 +48,7 @@ module reorder_links (
   localparam logic [8:0] RESERVE = 9'd33;
 
   logic [7:0] link [0:255];
-  logic [7:0] link_end [0:255];
+  logic [8:0] link_end [0:255];
 
   // ================================================================ free list
   logic [8:0] free_chunks;
@@ -165,25 +167,32 @@ module reorder_links (
   // ================================================================ release queue
   // The head is the oldest packet not yet fetched. Beside the link from a
   // queued packet's last chunk to the next packet's first chunk, link_end
-  // holds the next packet's last chunk, so one lookup of the head's last
-  // chunk finds both ends of the packet after it.
+  // holds the next packet's last chunk and RETH flag, so one lookup of the
+  // head's last chunk finds both ends of the packet after it.
   logic [8:0] rq_count;
-  logic [8:0] count_after_take;
+  logic [8:0] count_kept;
+  logic [8:0] count_taken;
+  logic       empty_after_take;
   logic       append_first;
   logic       walk_current;
   logic       walk_load;
   logic       head_load;
   logic [7:0] walk_first;
   logic [7:0] walk_last;
+  logic       walk_reth;
 
-  assign count_after_take = rq_count - {8'd0, fetch_take};
-  assign append_first     = append_valid && (count_after_take == 9'd0);
+  // fetch_take comes late through the bank grant, so it only selects
+  // between counts and tests formed from the registers.
+  assign count_kept       = rq_count + {8'd0, append_valid};
+  assign count_taken      = count_kept - 9'd1;
+  assign empty_after_take = (rq_count == 9'd0) || ((rq_count == 9'd1) && fetch_take);
+  assign append_first     = append_valid && empty_after_take;
   assign head_pending     = (rq_count != 9'd0) && !head_valid;
 
   // The walk answer is for the head when the head has not moved since it
   // was named. It is taken as the head is fetched, or while the head waits
   // for it.
-  assign walk_load = walk_current && (count_after_take != 9'd0) && (fetch_take || !head_valid);
+  assign walk_load = walk_current && !empty_after_take && (fetch_take || !head_valid);
   assign head_load = append_first || walk_load;
 
   always_ff @(posedge clk) begin
@@ -192,7 +201,7 @@ module reorder_links (
       rq_tail_valid <= 1'b0;
       head_valid    <= 1'b0;
     end else begin
-      rq_count <= count_after_take + {8'd0, append_valid};
+      rq_count <= fetch_take ? count_taken : count_kept;
       if (append_valid)
         rq_tail_valid <= 1'b1;
       if (head_load)
@@ -208,9 +217,11 @@ module reorder_links (
     if (append_first) begin
       head_first <= link_first;
       head_last  <= link_last;
+      head_reth  <= link_reth;
     end else if (walk_load) begin
       head_first <= walk_first;
       head_last  <= walk_last;
+      head_reth  <= walk_reth;
     end
   end
 
@@ -232,14 +243,14 @@ module reorder_links (
   logic       write_append;
   logic [7:0] write_address;
   logic [7:0] write_data;
-  logic [7:0] write_end;
+  logic [8:0] write_end;
 
   always_ff @(posedge clk) begin
     write_valid   <= link_write;
     write_append  <= append_valid && rq_tail_valid;
     write_address <= link_address;
     write_data    <= link_data;
-    write_end     <= link_last;
+    write_end     <= {link_reth, link_last};
   end
 
   // Write data per group of 16 entries
@@ -248,16 +259,16 @@ module reorder_links (
   // grant off the entry enables, and the distinct enables keep synthesis
   // from merging the copies, so each drives 16 entries.
   logic [7:0] group_data [0:15];
-  logic [7:0] group_end  [0:15];
+  logic [8:0] group_end  [0:15];
 
   for (genvar group = 0; group < 16; group++) begin : g_group
     logic [7:0] data;
-    logic [7:0] data_end;
+    logic [8:0] data_end;
 
     always_ff @(posedge clk) begin
       if (link_address[7:4] == 4'(group)) begin
         data     <= link_data;
-        data_end <= link_last;
+        data_end <= {link_reth, link_last};
       end
     end
 
@@ -270,7 +281,7 @@ module reorder_links (
   // link_end is written only by appends to the release queue.
   for (genvar entry = 0; entry < 256; entry++) begin : g_link
     logic [7:0] value;
-    logic [7:0] value_end;
+    logic [8:0] value_end;
 
     always_ff @(posedge clk) begin
       if (write_valid && write_address == 8'(entry))
@@ -332,9 +343,9 @@ module reorder_links (
   logic [15:0] walk_low;
   logic [15:0] walk_high;
   logic [7:0]  walk_value;
-  logic [7:0]  walk_value_end;
+  logic [8:0]  walk_value_end;
   logic [7:0]  walk_data;
-  logic [7:0]  walk_data_end;
+  logic [8:0]  walk_data_end;
   logic        walk_forward;
 
   assign walk_name = append_first ? link_last : walk_load ? walk_last : head_last;
@@ -354,20 +365,20 @@ module reorder_links (
 
   always_comb begin
     logic [7:0] group_value [0:15];
-    logic [7:0] group_value_end [0:15];
+    logic [8:0] group_value_end [0:15];
     for (int group = 0; group < 16; group++) begin
       group_value[group]     = 8'd0;
-      group_value_end[group] = 8'd0;
+      group_value_end[group] = 9'd0;
       for (int entry = 0; entry < 16; entry++) begin
         group_value[group]     = group_value[group] | (link[16 * group + entry] & {8{walk_low[entry]}});
-        group_value_end[group] = group_value_end[group] | (link_end[16 * group + entry] & {8{walk_low[entry]}});
+        group_value_end[group] = group_value_end[group] | (link_end[16 * group + entry] & {9{walk_low[entry]}});
       end
     end
     walk_value     = 8'd0;
-    walk_value_end = 8'd0;
+    walk_value_end = 9'd0;
     for (int group = 0; group < 16; group++) begin
       walk_value     = walk_value | (group_value[group] & {8{walk_high[group]}});
-      walk_value_end = walk_value_end | (group_value_end[group] & {8{walk_high[group]}});
+      walk_value_end = walk_value_end | (group_value_end[group] & {9{walk_high[group]}});
     end
   end
 
@@ -383,7 +394,8 @@ module reorder_links (
   end
 
   assign walk_first = walk_forward ? write_data : walk_data;
-  assign walk_last  = walk_forward ? write_end : walk_data_end;
+  assign walk_last  = walk_forward ? write_end[7:0] : walk_data_end[7:0];
+  assign walk_reth  = walk_forward ? write_end[8] : walk_data_end[8];
 
   // ================================================================ allocation read
   assign free_next = (write_valid && write_address == free_head) ? write_data : link[free_head];

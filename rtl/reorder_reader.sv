@@ -12,6 +12,7 @@ module reorder_reader
   input  logic         head_valid,
   input  logic [7:0]   head_first,
   input  logic [7:0]   head_last,
+  input  logic         head_reth,
   input  logic         head_pending,
   output logic         fetch_take,
 
@@ -41,7 +42,7 @@ module reorder_reader
   // packet records
   input  logic         record_busy,
   output logic         record_read,
-  input  logic [33:0]  record,
+  input  logic [56:0]  record,
 
   // to the commit unit
   input  logic         fetch_allow_meta,
@@ -106,8 +107,9 @@ module reorder_reader
   assign newest_is_current = !slot_valid[1];
   assign current_ready     = slot_valid[0] && slot_known[0] && !(newest_is_current && head_pending);
 
-  // A fetch reads beat 1 of the first chunk, which holds the connection,
-  // PSN and RETH address, together with the packet record.
+  // A fetch reads the packet record, and beat 1 of the first chunk only
+  // for the RETH address of a FIRST or ONLY. A MIDDLE or LAST leaves bank
+  // 1 to its run, whose payload starts in that beat.
   assign fetch_meta_now = !running && head_valid && !slot_valid[SLOTS-1]
                        && !record_busy && fetch_allow_meta;
 
@@ -122,7 +124,7 @@ module reorder_reader
   assign beat_read = (running || start_run) && fetch_allow_beat;
 
   always_comb begin
-    read_valid = fetch_meta_now || beat_read;
+    read_valid = (fetch_meta_now && head_reth) || beat_read;
     read_bank  = 2'd1;
     read_chunk = head_first;
     if (!fetch_meta_now) begin
@@ -131,7 +133,7 @@ module reorder_reader
     end
   end
 
-  assign meta_granted = read_grant && fetch_meta_now;
+  assign meta_granted = fetch_meta_now && (read_grant || !head_reth);
   assign beat_granted = read_grant && beat_read;
   assign fetch_take   = meta_granted;
   assign record_read  = meta_granted;
@@ -185,12 +187,12 @@ module reorder_reader
   logic [12:0] meta_length;
   logic [12:0] meta_end;
 
-  logic [33:0] fetch_record;
+  logic [56:0] fetch_record;
 
   assign meta_return = fetch_valid && fetch_meta;
   assign meta_length = fetch_record[12:0];
   assign meta_kind   = kind_t'(fetch_record[14:13]);
-  assign meta_chunks = fetch_record[33:28];
+  assign meta_chunks = fetch_record[25:20];
 
   // Payload starts at byte 70 after a RETH and at byte 54 without one.
   assign meta_has_run    = (meta_length != 13'd0);
@@ -419,9 +421,10 @@ module reorder_reader
   end
 
   // ---------------------------------------------------------------- packet metadata
-  // Beat 1 holds packet bytes 32 to 63, multi-byte fields big-endian.
-  assign fetch_packet.conn        = fetch_data[142:136];
-  assign fetch_packet.psn         = {fetch_data[159:152], fetch_data[167:160], fetch_data[175:168]};
+  // Beat 1 holds packet bytes 32 to 63, the RETH address big-endian from
+  // byte 54. It is read for a FIRST or ONLY only.
+  assign fetch_packet.conn        = fetch_record[32:26];
+  assign fetch_packet.psn         = fetch_record[56:33];
   assign fetch_packet.va          = {fetch_data[183:176], fetch_data[191:184], fetch_data[199:192],
                                      fetch_data[207:200], fetch_data[215:208], fetch_data[223:216],
                                      fetch_data[231:224], fetch_data[239:232]};

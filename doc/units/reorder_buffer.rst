@@ -60,25 +60,26 @@ Store                     Organization                             Contents
 ========================  =======================================  ==============================
 Banks 0 to 3              2 x fakeram_256x128 each                 beats, row = chunk
                           (``u_bank0.u_lo`` ... ``u_bank3.u_hi``)
-Descriptor table          fakeram_256x64 (``u_desc_lo``)           first chunk, last chunk and
-                                                                   chunk count of each waiting
-                                                                   packet, at
+Descriptor table          fakeram_256x64 (``u_desc_lo``)           first chunk, last chunk,
+                                                                   chunk count and RETH flag of
+                                                                   each waiting packet, at
                                                                    psn[7:0] XOR {conn, conn[6]}
-Packet records            fakeram_256x64 (``u_desc_hi``)           payload length, kind, rkey
-                                                                   error, SIZE, last chunk and
-                                                                   chunk count of each queued or
-                                                                   waiting packet, at its first
-                                                                   chunk
+Packet records            fakeram_256x64 (``u_desc_hi``)           connection, PSN, payload
+                                                                   length, kind, rkey error, SIZE
+                                                                   and chunk count of each queued
+                                                                   or waiting packet, at its
+                                                                   first chunk
 Chunk links               256 x 8 registers                        next chunk of every chunk
-Queue ends                256 x 8 registers                        last chunk of the next queued
-                                                                   packet, beside each link of
-                                                                   the release queue
-Link write register       26 bits, and 16 x 16 bits of data,       the link write of the previous
+Queue ends                256 x 9 registers                        last chunk and RETH flag of
+                                                                   the next queued packet, beside
+                                                                   each link of the release queue
+Link write register       27 bits, and 16 x 17 bits of data,       the link write of the previous
                           one copy per group of 16 entries         cycle
 Link lookup               8-bit address with two 16-bit one-hot    the reader's lookup of the
                           halves, 8-bit answer                     previous cycle
-Queue walk                8-bit address with two 16-bit one-hot    both ends of the packet after
-                          halves, 16-bit answer                    the queue's head
+Queue walk                8-bit address with two 16-bit one-hot    both ends and the RETH flag of
+                          halves, 17-bit answer                    the packet after the queue's
+                                                                   head
 Fetched packets           4 x 38 bits                              ends, beats and chunk count of
                                                                    each packet fetched and not
                                                                    yet read
@@ -96,10 +97,10 @@ on the core_clk tree in the trial netlist, so they were replaced.
 The links carry three lists: the chain of chunks of each packet, the free
 list, and the release queue, in which the last chunk of each queued packet
 links to the first chunk of the next, and its queue end holds the last
-chunk of the next. The commit unit needs each packet's connection, PSN and
-RETH address, which beat 1 (packet bytes 32 to 63) holds, and the fields
-of the packet record. Beat 0 holds only the Ethernet and IP header and is
-never written.
+chunk of the next and whether the next has a RETH (FIRST, ONLY). The
+commit unit takes every field but the RETH address from the packet record,
+and the RETH address from beat 1 (packet bytes 32 to 63). Beat 0 holds
+only the Ethernet and IP header and is never written.
 
 3. Staging
 ==========
@@ -184,8 +185,8 @@ only while commands arrive every cycle. An append to the release queue
 writes the link and the queue end of the queue's tail in one write. The
 reader's port gives the next chunk of a chunk that the reader names, for
 the crossings of its runs. The walk's port gives the link and the queue
-end of the head's last chunk, that is both ends of the packet queued after
-the head.
+end of the head's last chunk, that is both ends and the RETH flag of the
+packet queued after the head.
 
 A link write is registered when it is granted and reaches its entry at the
 end of the next cycle. The decode of the entry and the data to the 256
@@ -275,13 +276,15 @@ every other cycle. A head fetched before its answer has come leaves the
 queue without a head (head_pending) until the answer arrives. A released
 packet that joins an empty queue becomes the head at once.
 
-A fetch reads beat 1 of the head's first chunk from bank 1 and the packet
-record in the same cycle; both return four cycles later as fetch_packet.
-The reader holds up to four fetched packets and reads them in order. A run
-reads the beats of the oldest that carry payload: from beat 2 (FIRST,
-ONLY) or beat 1 (MIDDLE, LAST) to beat (start + length - 1) / 32, with
-start 70 or 54. A packet without payload has no run and is finished when
-its record has returned. The order of reads is: fetch of the head if a
+A fetch reads the packet record of the head. When the head has a RETH, the
+fetch also reads beat 1 of its first chunk from bank 1 for the RETH
+address, and otherwise it leaves the banks free. Both return four cycles
+later as fetch_packet. The RETH flag is held in the head register, so the
+bank read is chosen from a register. The reader holds up to four fetched
+packets and reads them in order. A run reads the beats of the oldest that
+carry payload: from beat 2 (FIRST, ONLY) or beat 1 (MIDDLE, LAST) to beat
+(start + length - 1) / 32, with start 70 or 54. A packet without payload
+has no run and is finished when its record has returned. The order of reads is: fetch of the head if a
 slot is free and the commit unit has room, then the run of the oldest
 packet, so the metadata of a packet arrives before its beats and at most
 three packets ahead. No fetch is made during a run, and a fetch waits
@@ -308,10 +311,11 @@ and one read per payload beat, and the two overlap. The reader therefore
 handles a packet without payload every two cycles, or three when a record
 write meets its fetch, and a packet of k payload beats about every k + 1
 cycles. The shortest packets arrive every 2.7 cycles at line rate (four
-words). A MIDDLE or LAST of four words with payload is the exception: its
-beat 1 is written, fetched and read by its run, all in bank 1, which
-cannot give three accesses every 2.7 cycles, so a stream of such packets
-is not sustained at line rate.
+words). Bank 1 takes one write of each packet's beat 1 and at most one
+read, by the fetch of a FIRST or ONLY or by the run of a MIDDLE or LAST
+with payload. The fetch of a MIDDLE or LAST does not read the beat,
+because together with the run's read bank 1 would need three accesses
+every 2.7 cycles.
 
 8. Hazards
 ==========
