@@ -783,9 +783,12 @@
   // responses after 10 to 40 cycles. Round robin over conn_count
   // connections from first_conn, as WRITE ONLY (74 bytes, 5 words), or
   // with middle set as WRITE MIDDLE of one open message (58 bytes, 4
-  // words). The rate is that of the workload over a window of its own.
-  task automatic minimum_packets(int first_conn, int conn_count, bit middle, string what);
-    localparam int WARM_WORDS   = 1200;
+  // words). With payload_max set, each MIDDLE carries 1 to payload_max
+  // bytes, which keeps it at four words up to 6. The rate is that of the
+  // workload over a window of its own, after warm_words of warm-up, so a
+  // release queue that grows slowly has time to show.
+  task automatic minimum_packets(int first_conn, int conn_count, bit middle, string what,
+                                 int payload_max = 0, int warm_words = 1200);
     localparam int WINDOW_WORDS = 2400;
     localparam int TAIL_WORDS   = 200;
     int          phase = 0;
@@ -807,11 +810,12 @@
         send_expect(make_packet(first_conn + i, OP_WRITE_FIRST, 0), RESULT_IN_ORDER, "message start");
     while (phase < 3) begin
       int      c = first_conn + turn % conn_count;
-      frame_t  frame = make_packet(c, middle ? OP_WRITE_MIDDLE : OP_WRITE_ONLY, 0);
+      int      payload = (middle && payload_max > 0) ? $urandom_range(payload_max, 1) : 0;
+      frame_t  frame = make_packet(c, middle ? OP_WRITE_MIDDLE : OP_WRITE_ONLY, payload);
       int      words = (frame.size() + 15) / 16;
       bit      mark = 1'b0;
       turn++;
-      if (phase == 0 && phase_words >= WARM_WORDS && u_stream.stream.next_lane() == 0) begin
+      if (phase == 0 && phase_words >= warm_words && u_stream.stream.next_lane() == 0) begin
         phase       = 1;
         phase_words = 0;
         mark        = 1'b1;
@@ -1030,6 +1034,10 @@
                     $sformatf("WRITE ONLY with no payload over %0d connections", ROUND_ROBIN_CONNS));
     minimum_packets(FIRST, 1, 1'b0, "WRITE ONLY with no payload on one connection");
     minimum_packets(FIRST + 1, 1, 1'b1, "WRITE MIDDLE with no payload on one connection");
+    minimum_packets(ROUND_ROBIN, ROUND_ROBIN_CONNS, 1'b1,
+                    $sformatf("WRITE MIDDLE of 1 to 6 bytes over %0d connections", ROUND_ROBIN_CONNS),
+                    6, 24000);
+    minimum_packets(FIRST + 2, 1, 1'b1, "WRITE MIDDLE of 1 to 6 bytes on one connection", 6, 6000);
     u_memory.b_latency        = 20;
     u_memory.b_latency_spread = 0;
     quiesce();
