@@ -139,13 +139,13 @@ set scan_chain_clocks {core_clk core_clk core_clk core_clk core_clk rx_fclk0 rx_
 # ---------------------------------------------------------------- placement
 set place_density     0.62
 set port_buffer       BUFx2_ASAP7_75t_R
-# The platform bars the xp sizes to ease congestion, and layout bars them
-# as synthesis does, except the HB delay cells: hold repair needs one of
-# them where it needs two or three BUFx2, so they add fewer cells to the
-# macro channels.
-set dont_use_cells    {*x1p*_ASAP7* *xp33_ASAP7* *xp25_ASAP7* *xp2_ASAP7* *xp5_ASAP7*
-                       *xp75_ASAP7* INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7*
-                       AOI31xp67_ASAP7* OAI31xp67_ASAP7* SDF* ICG* DFFHQx4*}
+# Synthesis bars the xp sizes, as the platform does to ease congestion, but
+# the layout repairs may use them. Barred there too, they cost 30 ps of
+# core_clk slack at placement (run 27: -30.4 ps, against +0.1 ps in runs 24
+# to 26 on the same netlist), and the block's congestion is on M6 over the
+# macro columns, where cell size plays no part. The HB delay cells also
+# serve hold repair with fewer cells.
+set dont_use_cells    {*x1p*_ASAP7* SDF* ICG* DFFHQx4*}
 set signal_layers     M2-M7
 set clock_layers      M4-M7
 set min_layer         M1
