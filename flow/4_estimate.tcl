@@ -11,6 +11,12 @@ foreach lib $slow_libs {
 }
 read_sdc $sdc_func
 
+# The clock generated on the tx_fclk output port gives every power group
+# NaN, so the port clocks are removed, as in the repairs.
+source flow/common.tcl
+remove_port_clocks
+estimate_parasitics -placement
+
 source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_res
 set_layer_rc -layer M9 -resistance $m9_res
