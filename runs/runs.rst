@@ -66,6 +66,9 @@ Run  Commit      Stage         WNS (ps)   TNS (ns)     Hold     Overflow  DRC   
 26   8ac2814     clock tree    -35.3      -5.1 (b)     +14.9    --        --     145,609 inst.      26_stack_column_derate.rst
 26   8ac2814     global route  -43.5      --           +10.0    1,959     --     145,599 inst.      26_stack_column_derate.rst
 26   8ac2814     detailed (g)  --         --           --       --        250    --                 26_stack_column_derate.rst
+27   27474c2     placement     -30.4      -3.0 (b)     --       --        --     (55.2% util.)      27_two_cut_stacks.rst
+27   27474c2     clock tree    -56.1      -6.1 (b)     +14.9    --        --     144,741 inst.      27_two_cut_stacks.rst
+27   27474c2     global route  --         --           --       2,242     --     --                 27_two_cut_stacks.rst
 ===  ==========  ============  =========  ===========  =======  ========  =====  =================  ===================================
 
 Runs 01 and 02 were made on the working tree while the units were being
@@ -154,6 +157,12 @@ on a new machine. It differs from run 25 only in the global route stage's
 M6 derate over the small macro columns, so its rows before that stage are
 run 25's. Its detailed route row (g) is the violation count after pass 10;
 the route was in pass 11 when the landing stopped it.
+Run 27 is ``make groute`` at 8 threads on cc08b77's RTL with the flow
+and constraints of 27474c2 (two-cut macro stacks, the context RAMs'
+stacks on every second pair, the xp sizes barred in layout, the RX
+inputs asynchronous in shift). Its clock tree hold is core_clk at FF.
+Its global route row is before the stage's repair, in which it was
+stopped.
 Run 22 is the ECO stage of a16f01e on a copy of run 19's routed
 database (3642ebc), at 4 threads: setup at SS and hold at FF without the
 TX pins, with the extracted parasitics.
