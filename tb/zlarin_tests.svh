@@ -923,6 +923,8 @@
     localparam int CONNS = 4;
     localparam int ROUND_ROBIN = 40;
     localparam int ROUND_ROBIN_CONNS = 64;
+    localparam bit [7:0] MESSAGE[4] = '{OP_WRITE_FIRST, OP_WRITE_MIDDLE, OP_WRITE_MIDDLE, OP_WRITE_LAST};
+    packet_t   bad;
     int        held_sizes[3] = '{190, 205, 223};
     bit        round_robin_ready;
     bit [31:0] drops_before[COUNTERS];
@@ -1018,6 +1020,41 @@
       void'(send(make_only(FIRST + i % CONNS, 16)));
     end
     quiesce();
+
+    // Messages on three connections in turn, queued behind a 100-cycle
+    // stall, with no payload but in the LAST. Released, they reach the
+    // commit checks back to back, so a packet's context read can miss the
+    // update of its own connection's packet three ahead.
+    u_memory.stall_after_aw = 100;
+    void'(send(make_only(FIRST, 4096)));
+    for (int round = 0; round < 3; round++)
+      foreach (MESSAGE[k])
+        for (int i = 1; i < CONNS; i++) begin
+          pace();
+          send_expect(make_packet(FIRST + i, MESSAGE[k], MESSAGE[k] == OP_WRITE_LAST ? 16 * $urandom_range(4, 1) : 0),
+                      RESULT_IN_ORDER, "message packet behind a stall");
+        end
+    quiesce();
+
+    // A wrong rkey with packets of its connection right behind it, queued
+    // behind a stall: none of them is written, and each packet behind is a
+    // failed drop. Software then sets the connection up again after the
+    // last PSN sent, since the drops may or may not have moved its ePSN.
+    u_memory.stall_after_aw = 100;
+    void'(send(make_only(FIRST, 4096)));
+    bad = packet_for(FIRST + 1, OP_WRITE_ONLY, 64);
+    bad.rkey = ~bad.rkey;
+    req.next_psn[FIRST + 1]++;
+    send_expect(roce::build_frame(bad), RESULT_IN_ORDER, "wrong rkey behind a stall");
+    for (int k = 0; k < 4; k++) begin
+      send_expect(make_only(FIRST + 1, 16 * $urandom_range(4, 1)), RESULT_FAILED,
+                  "packet right behind a wrong rkey");
+      void'(send(make_only(FIRST + 2 + k % 2, 16)));
+    end
+    wait_naks_sent(FIRST + 1, 2000.0, "wrong rkey behind a stall");
+    quiesce();
+    clear_failed(FIRST + 1);
+    configure_conn(FIRST + 1, req.next_psn[FIRST + 1]);
 
     // staging reservations with chunks held behind a stalled port
     foreach (held_sizes[i])
@@ -2215,12 +2252,60 @@
     resend_lost(c, frame_psn(frame), frame_psn(frame));
   endtask
 
+  // A restart in mid-stream as above, inside the first-sop skews, with the
+  // lane reset reset_at cycles into a cut packet of 136 cycles. The first
+  // packet after it, for a connection that is not valid, loses a lane 0
+  // word from_end words before its eop. Near +1.28 ns that packet can open
+  // before a packet boundary has proven the lane order. The word behind the lost one
+  // follows an idle slot of its lane only, which is no gap in the stream.
+  // Reception resumes at the next sop, so the packet behind must arrive
+  // whole, with one resync.
+  task automatic restart_lost_word(int c, int other, int lane, real skew_ns, int reset_at, int from_end);
+    packet_t   p = roce::default_packet();
+    frame_t    frame = make_only(c, 4096);
+    frame_t    broken;
+    frame_t    behind;
+    int        lost;
+    bit [31:0] resyncs_before;
+    bit [31:0] resyncs_after;
+    string     what = $sformatf("restart at skew %0.2f ns, lane %0d reset at cycle %0d, lane 0 word lost %0d words before the eop",
+                                skew_ns, lane, reset_at, from_end);
+
+    clear_stream();
+    reg_read(REG_COUNTERS + 16'(4 * CNT_LANE_RESYNCS), resyncs_before);
+    u_stream.stream.push_frame(frame, 1'b0, 1'b0);
+    void'(model.receive(frame, 1'b1));
+    p.dest_qp        = {17'h1CAFE, 7'(INVALID_CONN)};
+    p.payload_length = 16 * $urandom_range(40, 20);
+    p.payload_seed   = $urandom;
+    broken = roce::build_frame(p);
+    lost = (broken.size() + 15) / 16 - from_end;
+    if ((u_stream.stream.next_word + longint'(lost)) % 2 != 0)
+      lost--;
+    u_stream.stream.push_frame(broken, 1'b0, 1'b0, lost, 1);
+    void'(model.receive(broken, 1'b1));
+    behind = make_only(other, 16 * $urandom_range(64, 1));
+    send_expect(behind, RESULT_IN_ORDER, "packet behind a lost word after a restart");
+    repeat (reset_at) @(posedge rx_fclk0);
+    pulse_lane_reset(lane);
+    wait_acked(other, frame_psn(behind), 2000.0, what);
+    clear_stream();
+
+    reg_read(REG_COUNTERS + 16'(4 * CNT_LANE_RESYNCS), resyncs_after);
+    if (resyncs_after - resyncs_before != 32'd1)
+      mismatch($sformatf("%s: %0d resyncs, expected 1", what, resyncs_after - resyncs_before));
+    model.count[CNT_LANE_RESYNCS] += resyncs_after - resyncs_before;
+    send_expect(frame, RESULT_IN_ORDER, "retransmission after a restart and a lost word");
+    wait_acked(c, frame_psn(frame), 2000.0, {what, ", retransmission"});
+  endtask
+
   task automatic test_skew();
     int        c = 33;
     int        other = 34;
     real       skews[] = '{0.0, 1.28, -0.34, 1.5, -0.5, 1.78, 0.4, -1.1, -0.9, 2.1, -1.28, 2.56, 2.4};
     int        gaps[4] = '{0, 1, 2, 5};
     real       stops[] = '{2.56, -1.28};
+    real       lost_skews[] = '{1.1, 1.28};
     real       framing[];
     int        tail_first = 60;
     int        tail_last = 100;
@@ -2254,6 +2339,11 @@
       skews = '{};
       stops = '{};
     end
+    if ($test$plusargs("skew_lost")) begin
+      skews   = '{};
+      stops   = '{};
+      framing = '{};
+    end
     if ($value$plusargs("framing_ns=%f", only))
       framing = '{only};
     if ($value$plusargs("stop_ns=%f", only))
@@ -2274,6 +2364,15 @@
       skew_idle_restart(c, 1 - step % 2, step % 2);
     end
 
+    // lost words in the first packet after a restart
+    if (skews.size() > 1 || $test$plusargs("skew_lost"))
+      foreach (lost_skews[i]) begin
+        set_lane_skew(lost_skews[i]);
+        for (int reset_at = 58; reset_at <= 70; reset_at += 3)
+          for (int from_end = 2; from_end <= 6; from_end += 2)
+            restart_lost_word(c, other, (i + reset_at) % 2, lost_skews[i], reset_at, from_end);
+      end
+
     if (framing.size() > 0) begin
       configure_conn(35, 24'($urandom));
       configure_conn(36, 24'($urandom));
@@ -2287,6 +2386,14 @@
       for (int tail = tail_first; tail <= tail_last; tail += 2)
         skew_stop(other, (tail / 2 + i) % 2, stops[i], tail, tail % 4 == 0, pause_at);
     end
+    // Stops with the leading lane paused for three cycles while the hunt
+    // may hold a wrong order, which moves the skew across its range
+    if (skews.size() > 1)
+      foreach (stops[i]) begin
+        set_lane_skew(stops[i]);
+        for (int tail = 70; tail <= 140; tail += 2)
+          skew_stop(other, (tail / 2 + i) % 2, stops[i], tail, tail % 4 == 0, 30);
+      end
     short_stops       = 0;
     short_stop_losses = 0;
     if (stops.size() > 0)

@@ -287,8 +287,9 @@ contents.
 =============
 
 ``tests/unit/commit_unit_tb.sv`` models the reorder buffer's side of the
-fetch protocol (metadata at most one packet ahead, runs that issue a beat
-on every credited cycle, data four cycles after the issue), an AXI slave
+fetch protocol (metadata one packet ahead, and in one phase up to six
+packets ahead, runs that issue a beat on every credited cycle, data four
+cycles after the issue), an AXI slave
 with random awready, wready and response delay and injected SLVERR, and
 the register block's CONN_FAILED bits. It sets up contexts through table 3
 and reads them back, and checks against a reference model of section 3:

@@ -334,7 +334,14 @@ test=backpressure   Twelve 4 KB packets against a stalled port: exactly 7 are ad
                     wait. Forty 16-byte packets behind a 100-cycle stall that hits a 4
                     KB packet's first burst. Twenty-four 16-byte packets behind a
                     100-cycle stall of AW alone, with W ready, so that addresses are
-                    decided while the AW register is held. A 1,000-cycle stall with 4 KB
+                    decided while the AW register is held. Messages of a FIRST, two
+                    MIDDLE and a LAST, with no payload but in the LAST, on three
+                    connections in turn behind a 100-cycle stall, so that the commit
+                    checks take them back to back. A WRITE ONLY with a wrong rkey behind
+                    a 100-cycle stall, with four packets of its connection, each right
+                    behind the one before, and another connection's packet after each:
+                    NAK 0x62, no byte of the packets behind written, each a failed drop,
+                    and the connection set up again. A 1,000-cycle stall with 4 KB
                     arrivals at line rate, after which W must carry at least 0.9 beats a
                     cycle for 1,500 cycles. With the port stalled and H = 190, 205 and
                     223 chunks held by 4 KB and shorter packets queued for memory,
@@ -344,9 +351,12 @@ test=backpressure   Twelve 4 KB packets against a stalled port: exactly 7 are ad
                     with no payload at line rate, AXI always ready and write responses
                     after 10 to 40 cycles: WRITE ONLY round robin over 64 connections,
                     WRITE ONLY on one connection, and WRITE MIDDLE (58 bytes) of one
-                    open message. Each has a warm-up of 1,200 words and a window of
-                    2,400 words, whose rate (section 5) must be 200 Gb/s. Every packet
-                    must be acknowledged, and no drop counter may move.
+                    open message, each with a warm-up of 1,200 words; then WRITE
+                    MIDDLE of 1 to 6 bytes (four words) over 64 connections and on one,
+                    with warm-ups of 24,000 and 6,000 words, so that a release queue
+                    that grows slowly shows. Each window is 2,400 words, whose rate
+                    (section 5) must be 200 Gb/s. Every packet must be acknowledged,
+                    and no drop counter may move.
 test=lanes          One word lost on lane 0, one on lane 1, and a whole pair: the packet  L2, R5
                     ends with a frame error and one resync, and after a probe the next
                     two packets are received. Two pairs lost, which the tags cannot see:
@@ -414,7 +424,13 @@ test=skew           Lane skew in thirteen steps from -1.28 to +2.56 ns, from the
                     must be acknowledged within 2 us. Last, a lane reset on an idle
                     stream, after which the first packet, opening on lane 0 or lane 1 in
                     turn, must be received. The steps alternate between the lanes. Then
-                    framing faults at the same skews and at +0.189 and +0.6 ns. A packet
+                    30 lane resets at +1.1 and +1.28 ns, 58 to 70 cycles into a 4 KB
+                    packet. The first packet after the restart, for a connection that is
+                    not valid, loses a lane 0 word 2, 4 or 6 words before its eop, and
+                    may have opened before a packet boundary proved the lane order. One
+                    resync, and the packet behind it must be acknowledged within 2 us.
+                    Then framing faults at the same skews and at +0.189 and +0.6 ns. A
+                    packet
                     of 28 words for a connection that is not valid opens on lane 1 and
                     is followed by one or three words with no sop, or is cut with no
                     eop. A packet of 10 words for the same connection opens on lane 0
@@ -429,21 +445,23 @@ test=skew           Lane skew in thirteen steps from -1.28 to +2.56 ns, from the
                     and 21 at -1.28 ns: a lane reset in mid-packet, after which the MAC
                     sends the rest of a cut probe of 60 to 100 words (every other one
                     followed by a short probe) and stops, and after the flush bound one
-                    packet, which must be acknowledged within 2 us. Then 11 short stops
+                    packet, which must be acknowledged within 2 us. Then 36 such stops at
+                    each end with probes of 70 to 140 words, in which the leading lane
+                    pauses for three cycles 30 cycles after the reset. Then 11 short stops
                     at each end of the range: a cut probe of 190 to 230 words runs past
                     the flush bound, and a packet one idle cycle behind it must be
                     acknowledged within 2 us.
 ==================  ====================================================================  ============
 
 The resets run is given ``+verilator+rand+reset+2``, so that the design
-starts from random register contents. Each run takes 0.4 to 4.4 s of wall
-time with Verilator (19 to 212 us of simulated time, 596 us in all). The
+starts from random register contents. Each run takes 0.4 to 7.1 s of wall
+time with Verilator (19 to 215 us of simulated time, 629 us in all). The
 backpressure run is the longest, because setting up its 64 round-robin
 connections takes about 190 us of ring traffic, part of which runs beside
-its first phases. The skew run takes 2.2 s (94 us). A case of the skew
+its first phases. The skew run takes 4.4 s (124 us). A case of the skew
 run whose packet is lost waits 2 us for its ACK, so the run lengthens
 where the block loses packets. ``signoff run signoff/zlarin_rmt.toml
---only bench -j 2`` gave 13.0 s for the twelve runs together
+--only bench,mutants -j 2`` gave 20.2 s for the twelve runs together
 (rtl_simulation_s, two runs at a time), against a limit of 40 s. The
 watchdog ends a run at 500 us of simulated time.
 
@@ -456,7 +474,7 @@ at one skew. ``+stop_idle=N`` puts N idle cycles behind the short stops
 instead of one, and ``+stop_pause=N`` pauses the leading lane of each stop
 for three cycles, N lane 0 cycles after its reset (section 8). The skew
 run prints how many framing faults, restarts and short stops lost a
-packet.
+packet. ``+skew_lost`` runs the lost words after a restart alone.
 
 5. Throughput figure
 ====================
@@ -474,8 +492,8 @@ nothing reads 200.00 and every lost or late packet lowers it. The 2 us
 allowance covers a full staging buffer (32 KB at 25 bytes per ns) and the
 pipeline.
 
-The backpressure run measures its three windows of packets with no
-payload in the same way, and fails a window that reads below 200.00. It
+The backpressure run measures its five windows of four- and five-word
+packets in the same way, and fails a window that reads below 200.00. It
 prints each rate on a line of its own and not as a figure, so that the
 workload alone gives the bench's figure.
 
@@ -607,12 +625,14 @@ The bench does not check the items below.
 8. Mutants left alive
 =====================
 
-``signoff run signoff/zlarin_rmt.toml --only mutants`` on commit cdc32a1
-(the CI rehearsal of that commit) catches 27 of the 30 mutants drawn over
-all modules and 18 of the 20 drawn in control logic. The survivors are
-listed below, with the reason that no input within the specification shows
-them at a port. The reason for the bank arbiter's mutant is an argument
-from the reorder buffer description, section 6.2, and was not proved.
+``signoff run signoff/zlarin_rmt.toml --only bench,mutants`` on the
+testbench before its paused stops caught 26 of the 30 mutants drawn over
+all modules and 16 of the 20 drawn in control logic, against bars of 26
+and 14. The survivors other than the hunt wait (below) are listed with the reason that
+no input within the specification shows them at a port. The reasons for
+the bank arbiter's mutant (reorder buffer description, section 6.2) and
+for the two of beat_assembler.sv (RX front description, section 4.3) are
+arguments and were not proved.
 
 ================================  ==========================================  ===========================================
 Place                             Change                                      Why no port shows it
@@ -636,11 +656,29 @@ parser.sv, hdr_valid              no header event for one-beat packets        he
                                                                               against older packet ends, and a header
                                                                               always reaches the sequence unit at least
                                                                               a cycle after the previous packet's end
+beat_assembler.sv, jump_odd       a word with no sop beside a head that       the hunt drops the word a cycle later as
+                                  carries a lost count is dropped a cycle     A, at the same stream position. Only its
+                                  later instead of at once                    tag check, its gap mark in an unproven
+                                                                              order and its eop differ, which needs a
+                                                                              word lost at the MAC or an eop right at
+                                                                              an overflow loss. What an overflow costs
+                                                                              in words, packets and resyncs depends on
+                                                                              the clock phases (section 6)
+beat_assembler.sv, head_alone     a lane 1 word alone at its head is never    the first word of each lane after a stop
+                                  dropped in pairing, and empty heads count   is an anchor, which drops a lone word
+                                  toward the lone-word wait                   beside it and pairs the lanes, and in a
+                                                                              running stream no pairing waits eight
+                                                                              cycles, empty heads included, at any
+                                                                              skew of the specification
 ================================  ==========================================  ===========================================
 
+The excuse of the lane 0 word behind a lost word (excused0 held at 0) is
+caught only by the lost words after a restart in the skew run, at +1.1 and
++1.28 ns, where the first packet can open before the lane order is proven.
+
 The hunt wait of beat_assembler.sv that never counts (b_valid stuck at 0
-in its condition) is mutant 95 of that check. No run of the bench catches
-it. A stop of both lanes while the hunt holds a wrong order no longer
+in its condition) survived that check, because no run then paused one
+lane alone. A stop of both lanes while the hunt holds a wrong order no longer
 needs the wait, because the first word of the waiting lane after the gap
 is an anchor, and the lanes are paired again at the anchors (RX front,
 section 4.3). With the wait removed, the twelve runs pass, and so do the
@@ -658,8 +696,12 @@ anchor arrives, and the drain starts later. The stops at +2.56 and
 -1.28 ns with cut probes of 70 to 140 words and the pause 26 to 64 cycles
 after the reset (``+stop_pause``, seeds 1 to 10) pass in all 400 runs on
 the RTL. With the wait removed, 101 of them fail with a lane overflow, and
-24 of those also lose packets behind stops. tests/cases/hunt_wait_mutant.sh
-repeats eight of these runs on seed 1 (section 9).
+24 of those also lose packets behind stops. The skew run therefore ends
+its stops with 36 at each end that pause the leading lane at cycle 30,
+with cut probes of 70 to 140 words; with the wait removed it fails at
++2.56 ns (no ACK within 2 us of the packets behind the stops, NAKs 0x60).
+tests/cases/hunt_wait_mutant.sh repeats eight of the stop runs on seed 1
+(section 9).
 
 9. Coverage
 ===========

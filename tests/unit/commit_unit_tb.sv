@@ -191,9 +191,13 @@ module commit_unit_tb;
       p.meta.va          = {conn_base[c], 12'd0} + 64'(exact_offset);
     end
 
+    // The cursor does not wrap with the offset, so that a message that ends
+    // at the end of a SIZE 15 region is never followed by a packet that
+    // writes over one still in flight.
     reference(p);
     if (p.status == DONE_OK && (p.meta.kind == KIND_LAST || p.meta.kind == KIND_ONLY))
-      conn_cursor[c] = int'(conn_offset[c]) + 64 + $urandom_range(0, 200);
+      conn_cursor[c] = (length > 0 ? int'(p.address - {conn_base[c], 12'd0}) + length : int'(conn_offset[c]))
+                     + 64 + $urandom_range(0, 200);
 
     // the frame: payload at its start byte, beats numbered from 0
     start = payload_start(p.meta.kind);
@@ -242,12 +246,13 @@ module commit_unit_tb;
   endfunction
 
   // ================================================================ reorder buffer model
-  // Metadata may run one packet ahead of the beats, as in the reorder
-  // buffer, and every read returns four cycles after it is issued.
+  // Metadata may run meta_lead packets ahead of the beats, as far as the
+  // credit allows, and every read returns four cycles after it is issued.
   int           meta_next;
   int           beat_packet;
   int           beat_index;
   int           fetch_rate;
+  int           meta_lead;
   bit           flight_valid [4];
   bit           flight_meta  [4];
   int           flight_id    [4];
@@ -276,7 +281,7 @@ module commit_unit_tb;
     end else if (beat_packet < meta_next && packets[queue_ids[beat_packet]].beats.size() == 0) begin
       beat_packet++;
     end else if ($urandom_range(1, 100) <= fetch_rate) begin
-      if (fetch_allow_meta && meta_next < queue_ids.size() && meta_next <= beat_packet + 1)
+      if (fetch_allow_meta && meta_next < queue_ids.size() && meta_next <= beat_packet + meta_lead)
         issue_meta = 1;
       else if (fetch_allow_beat && beat_packet < meta_next) begin
         running = 1;
@@ -724,6 +729,76 @@ module commit_unit_tb;
     base = {conn_base[C], 12'd0};
   endtask
 
+  // ================================================================ forwarding
+  // Counts the two forwarding cases that only packets close behind each
+  // other reach: a read that missed the update kept two packets back, and
+  // a failed check in the job register with its connection's next packet
+  // in the first check cycle.
+  int forward_count [2];
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      automatic logic [6:0] conn = dut.u_context.read_meta[0].conn;
+      if (dut.u_context.to_check && !dut.u_context.step_forward && !dut.u_context.job_forward
+          && !(dut.u_context.last_valid[0] && dut.u_context.last_conn[0] == conn)
+          && dut.u_context.last_valid[1] && dut.u_context.last_conn[1] == conn
+          && dut.u_context.read_context[0][63:36] != {dut.u_context.last_open[1], dut.u_context.last_offset[1]})
+        forward_count[1]++;
+      if (dut.u_context.check_valid && dut.u_context.check_step == 2'd0 && dut.u_context.step_on
+          && dut.u_context.job_valid && dut.u_context.job_conn == dut.u_context.check_meta.conn
+          && dut.u_context.final_status != DONE_OK && !dut.u_context.job_discard
+          && !dut.u_context.check_failed[dut.u_context.check_meta.conn])
+        forward_count[0]++;
+    end
+  end
+
+  // Short packets of three connections with the metadata several packets
+  // ahead, so that the checks run back to back and a context read is
+  // issued before the updates of up to three packets ahead are written.
+  function automatic int next_short(int c, int length);
+    kind_t kind;
+    if (conn_open[c])
+      kind = ($urandom_range(0, 2) == 0) ? KIND_LAST : KIND_MIDDLE;
+    else
+      kind = ($urandom_range(0, 2) == 0) ? KIND_ONLY : KIND_FIRST;
+    return make_exact(c, 0, length, kind, longint'(conn_cursor[c]) + longint'($urandom_range(0, 31)));
+  endfunction
+
+  task automatic forwarding_cases();
+    int forwarded_before = forward_count[1];
+
+    // back to back on one connection, then interleaved
+    repeat (4) begin
+      repeat (40)
+        void'(next_short(0, $urandom_range(0, 3) == 0 ? 0 : $urandom_range(1, 80)));
+      drain();
+      repeat (120)
+        void'(next_short($urandom_range(0, 2), $urandom_range(0, 3) == 0 ? 0 : $urandom_range(1, 80)));
+      drain();
+    end
+    if (forward_count[1] == forwarded_before)
+      fail("no packet took the update kept two packets back");
+    $display("forwarding: %0d reads took the update kept two packets back", forward_count[1] - forwarded_before);
+    forwarded_before = forward_count[0];
+
+    // A failed check, with a packet of its connection right behind it and
+    // another connection's packets around, fails the packet behind.
+    for (int round = 0; round < 12; round++) begin
+      int c = round % 3;
+      void'(next_short((c + 1) % 3, $urandom_range(1, 64)));
+      void'(make_exact(c, 0, $urandom_range(1, 64), KIND_ONLY, -1));
+      void'(make_exact(c, 0, $urandom_range(1, 64), KIND_ONLY, longint'(conn_cursor[c])));
+      if (round % 2 == 1)
+        void'(make_exact(c, 0, 0, KIND_ONLY, longint'(conn_cursor[c])));
+      void'(next_short((c + 2) % 3, $urandom_range(1, 64)));
+      drain();
+      revive();
+    end
+    if (forward_count[0] == forwarded_before)
+      fail("no failed check met the next packet of its connection");
+    $display("forwarding: %0d failed checks met the next packet of their connection", forward_count[0] - forwarded_before);
+  endtask
+
   // ================================================================ sequence
   int throughput_start;
   int throughput_beats;
@@ -734,6 +809,7 @@ module commit_unit_tb;
     void'($urandom(seed));
     tbl_req = 1'b0;
     fetch_rate = 100;
+    meta_lead = 1;
     aw_rate = 100;
     w_rate = 100;
     b_error_rate = 0;
@@ -761,6 +837,11 @@ module commit_unit_tb;
 
     bounds_cases();
     zero_cases();
+
+    // metadata ahead of the beats, short packets at full rate
+    meta_lead = 6;
+    forwarding_cases();
+    meta_lead = 1;
 
     // random back-pressure everywhere, long response latency
     fetch_rate = 70;
