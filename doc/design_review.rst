@@ -130,9 +130,16 @@ columns. The register file column then kept 67 violations after pass 8
 instead of 149, but the context column kept 241 instead of 48, mostly M6
 shorts, because every route into bank 2's channel must cross it and the
 derate leaves those routes no detour (runs/26_stack_column_derate.rst,
-section 2). F1 therefore stays open. Its planned fix frees M6 tracks over
-the context column by stacking the context RAMs on every second stripe
-pair only, with two cuts a via in every macro stack to hold their drop.
+section 2). F1 therefore stays open.
+
+e8a4b17 stacks the context RAMs on every second stripe pair only, with two
+cuts a via in every macro stack, and keeps the derate over the register
+file column alone. In run 27, on the earlier RTL, the context column's
+global route overflow fell from 561 to 221, and the register file column's
+rose to 2,019, spread evenly over its 68 um height, so the east-west
+demand across that column exceeds its derated M6 capacity in every row
+(runs/27_two_cut_stacks.rst). No detailed route has measured either column
+since, and F1 stays open for both.
 
 The review found no fault in the moved macros' setup paths (the longest
 input about 290 ps and the longest read about 430 ps of 911 ps), their
