@@ -514,7 +514,8 @@
 
   // WRITE ONLY with an empty payload and a DMA length of 0, whose address
   // and rkey need not be valid. Each form must complete behind a packet
-  // whose bursts are still out, with no write, no NAK and no failure.
+  // whose bursts are still out, with no write, no NAK and no failure. With
+  // a DMA length of 4096 a wrong rkey fails the connection.
   task automatic zero_length_writes();
     int              c = 15;
     bit [47:0]       base = conn_base(c);
@@ -565,6 +566,17 @@
       mismatch($sformatf("%0d bursts issued for zero-length writes", u_memory.aw_count - bursts_before));
     send_expect(make_only(c, 512), RESULT_IN_ORDER, "packet after zero-length writes");
     wait_acked(c, req.next_psn[c] - 24'd1, 2000.0, "packet after zero-length writes");
+
+    // An empty ONLY with a nonzero DMA length is no zero-length RDMA WRITE,
+    // so its rkey is checked.
+    p = packet_for(c, OP_WRITE_ONLY, 0);
+    p.va         = 64'h0;
+    p.rkey       = ~p.rkey;
+    p.dma_length = 32'd4096;
+    req.next_psn[c]++;
+    access_error(c, roce::build_frame(p), "empty WRITE ONLY with DMA length 4096 and a wrong rkey");
+    send_expect(make_only(c, 512), RESULT_IN_ORDER, "packet after an empty WRITE ONLY with a wrong rkey");
+    wait_acked(c, req.next_psn[c] - 24'd1, 2000.0, "packet after an empty WRITE ONLY with a wrong rkey");
   endtask
 
   logic [7:0] vectors[0:32767];
@@ -2217,6 +2229,90 @@
              framing_cases[2]);
   endtask
 
+  // Framing faults back to back in a proven order, with no packet boundary
+  // between them that proves the order again. Each fault is a frame of a
+  // connection that is not valid, cut one word before its end with no eop
+  // (cut true), or sent whole and followed by one word with no sop. The sop
+  // behind fault f opens on lane (first_lane + f) mod 2. Reception resumes
+  // at the sop behind the last fault, so the six packets of connection c
+  // that follow must all be acknowledged within 2 us of the last word sent.
+  task automatic framing_chain(int c, int faults, bit cut, int first_lane, real skew_ns);
+    packet_t   p = roce::default_packet();
+    frame_t    frame;
+    bit [23:0] first_psn;
+    bit [23:0] last_psn;
+    realtime   limit;
+    string     kind = cut ? "frames with no eop" : "frames each followed by a word with no sop";
+    string     what = $sformatf("%0d %s in a row at skew %0.3f ns", faults, kind, skew_ns);
+    string     missing = "";
+
+    clear_stream();
+    lead_in(c, 0, 16 * $urandom_range(40, 8));
+    lead_in(c, 1, 16 * $urandom_range(40, 8));
+    p.dest_qp = {17'h1CAFE, 7'(INVALID_CONN)};
+    for (int f = 0; f < faults; f++) begin
+      int words = 2 * $urandom_range(9, 3);
+      if ((u_stream.stream.next_word + longint'(words + 1)) % 2 != longint'((first_lane + f) % 2))
+        words++;
+      p.payload_length = 16 * words - 76;
+      p.payload_seed   = $urandom;
+      frame = roce::build_frame(p);
+      if (cut) begin
+        u_stream.stream.push_part(frame, words - 1, 1'b1);
+        void'(model.receive(frame, 1'b1));
+      end else begin
+        send_expect(frame, RESULT_CONN, "packet ahead of a word with no sop");
+        push_strays(1);
+      end
+      model.count[CNT_LANE_RESYNCS]++;
+    end
+
+    first_psn = req.next_psn[c];
+    for (int i = 0; i < 6; i++)
+      send_expect(make_only(c, 4 * $urandom_range(1000, 1)), RESULT_IN_ORDER, {"packet behind ", what});
+    last_psn = req.next_psn[c] - 24'd1;
+
+    // ACKs are cumulative, so the last packet's ACK covers all six
+    wait_stream_empty();
+    limit = $realtime + 2000.0;
+    while (!check.acked(c, last_psn) && $realtime < limit)
+      @(posedge core_clk);
+    for (bit [23:0] psn = first_psn; psn != last_psn + 24'd1; psn++)
+      if (!check.acked(c, psn)) begin
+        mismatch($sformatf("%s, packet %0d behind them: no ACK of connection %0d PSN %h within 2000 ns", what,
+                           psn - first_psn + 1, c, psn));
+        missing = $sformatf("%s %0d", missing, psn - first_psn + 1);
+      end
+    framing_cases[0]++;
+    if (missing != "") begin
+      framing_losses[0]++;
+      $display("zlarin_tb: %s, first packet behind them on lane %0d: packets%s not acknowledged", what,
+               (first_lane + faults - 1) % 2, missing);
+    end
+    resend_lost(c, first_psn, last_psn);
+  endtask
+
+  // Chains of three and four faults of each kind at each skew, with the
+  // counters read around each skew
+  task automatic skew_chains(real skews[], int c);
+    bit [31:0]   block[4];
+    int unsigned expected[4];
+
+    framing_cases  = '{0, 0, 0};
+    framing_losses = '{0, 0, 0};
+    clear_stream();
+    framing_counters(block, expected, "");
+    foreach (skews[i]) begin
+      set_lane_skew(skews[i]);
+      for (int k = 0; k < 4; k++)
+        framing_chain(c, 3 + k / 2, k % 2 == 0, (i + k) % 2, skews[i]);
+      clear_stream();
+      framing_counters(block, expected, $sformatf("chains of framing faults at skew %0.3f ns", skews[i]));
+    end
+    $display("zlarin_tb: packets lost behind %0d of %0d chains of framing faults", framing_losses[0],
+             framing_cases[0]);
+  endtask
+
   int short_stops;
   int short_stop_losses;
 
@@ -2307,6 +2403,7 @@
     real       stops[] = '{2.56, -1.28};
     real       lost_skews[] = '{1.1, 1.28};
     real       framing[];
+    real       chains[];
     int        tail_first = 60;
     int        tail_last = 100;
     int        pause_at = -1;
@@ -2318,8 +2415,11 @@
     // +skew_ns=X +skew_step=N repeats step N of the sweep at skew X.
     // +skew_stop runs the stops alone, and +stop_ns, +tail_first and
     // +tail_last narrow them, and +stop_pause=N pauses the leading lane N
-    // cycles after each reset. +skew_framing runs the framing faults alone,
-    // and +framing_ns=X at one skew.
+    // cycles after each reset. +skew_framing runs the framing faults
+    // alone, and +framing_ns=X at one skew. +skew_chains runs chains of
+    // three and four faults in a row alone; the assembler still loses the
+    // packet behind such a chain (design review, finding R1), so they are
+    // left out of the default run, which must pass.
     framing = new[skews.size() + 2];
     foreach (skews[i])
       framing[i] = skews[i];
@@ -2330,22 +2430,34 @@
       skews   = '{only};
       stops   = '{};
       framing = '{};
+      chains  = '{};
     end
     if ($test$plusargs("skew_stop")) begin
       skews   = '{};
       framing = '{};
+      chains  = '{};
     end
     if ($test$plusargs("skew_framing")) begin
       skews = '{};
       stops = '{};
     end
+    if ($test$plusargs("skew_chains")) begin
+      skews   = '{};
+      stops   = '{};
+      framing = '{};
+      chains  = '{-1.0, 2.0, 2.5, 0.6};
+    end
     if ($test$plusargs("skew_lost")) begin
       skews   = '{};
       stops   = '{};
       framing = '{};
+      chains  = '{};
     end
-    if ($value$plusargs("framing_ns=%f", only))
+    if ($value$plusargs("framing_ns=%f", only)) begin
       framing = '{only};
+      if (chains.size() > 0)
+        chains = '{only};
+    end
     if ($value$plusargs("stop_ns=%f", only))
       stops = '{only};
     void'($value$plusargs("tail_first=%d", tail_first));
@@ -2377,6 +2489,10 @@
       configure_conn(35, 24'($urandom));
       configure_conn(36, 24'($urandom));
       skew_framing(framing, 35, 36);
+    end
+    if (chains.size() > 0) begin
+      configure_conn(38, 24'($urandom));
+      skew_chains(chains, 38);
     end
 
     // Stops after a restart, at both ends. Slips there are not bounded.

@@ -327,7 +327,10 @@ test=errors         ICRC errors in payload and ICRC, masked fields changed witho
                     rkey, and at address 0 with rkey 0, each behind a 2 KB packet. Each
                     must be acknowledged within 2 us, with no NAK and the failed bit
                     clear after them. Five more on an idle port issue no burst, and a
-                    packet after them completes.
+                    packet after them completes. A WRITE ONLY with no payload, DMA
+                    length 4096, a wrong rkey and address 0 is no zero-length write,
+                    so it must get NAK 0x62, the failed bit and the replay, and the
+                    connection is recovered as after the access errors above.
 test=backpressure   Twelve 4 KB packets against a stalled port: exactly 7 are admitted    O2, R3
                     (256 chunks, 33 each), the rest are refused whole, in arrival order,
                     and counted, with no lane word lost; B held so that up to 16 bursts
@@ -441,16 +444,28 @@ test=skew           Lane skew in thirteen steps from -1.28 to +2.56 ns, from the
                     idle cycles and packet B, which opens on lane 0 and lane 1 in turn.
                     A and B must be acknowledged within 2 us. RX_PACKETS, FRAME_ERRORS,
                     CONN_DROPS and LANE_RESYNCS are read around each skew and must rise
-                    as the model's, with one resync per fault. Then 21 stops at +2.56 ns
-                    and 21 at -1.28 ns: a lane reset in mid-packet, after which the MAC
-                    sends the rest of a cut probe of 60 to 100 words (every other one
-                    followed by a short probe) and stops, and after the flush bound one
-                    packet, which must be acknowledged within 2 us. Then 36 such stops at
-                    each end with probes of 70 to 140 words, in which the leading lane
-                    pauses for three cycles 30 cycles after the reset. Then 11 short stops
-                    at each end of the range: a cut probe of 190 to 230 words runs past
-                    the flush bound, and a packet one idle cycle behind it must be
-                    acknowledged within 2 us.
+                    as the model's, with one resync per fault. With ``+skew_chains``
+                    alone (not in the default run, because the current assembler fails
+                    it, section 10.3): chains of three and of four framing faults in a
+                    proven order at -1.0, +2.0, +2.5 and +0.6 ns, with no packet
+                    boundary between the faults that proves the order again. Each fault
+                    is a frame of 6 to 19 words for a connection that is not valid,
+                    either cut one word before its end with no eop or sent whole and
+                    followed by one word with no sop. The sops behind the faults
+                    alternate between the lanes. Six packets of 4 to 4,000 bytes of a
+                    valid connection follow, and all must be acknowledged within 2 us
+                    of the last word sent. The four counters are read around each skew
+                    as above, so FRAME_ERRORS must rise once per cut frame and
+                    LANE_RESYNCS once per fault. Then 21
+                    stops at +2.56 ns and 21 at -1.28 ns: a lane reset in mid-packet,
+                    after which the MAC sends the rest of a cut probe of 60 to 100 words
+                    (every other one followed by a short probe) and stops, and after the
+                    flush bound one packet, which must be acknowledged within 2 us. Then
+                    36 such stops at each end with probes of 70 to 140 words, in which
+                    the leading lane pauses for three cycles 30 cycles after the reset.
+                    Then 11 short stops at each end of the range: a cut probe of 190 to
+                    230 words runs past the flush bound, and a packet one idle cycle
+                    behind it must be acknowledged within 2 us.
 ==================  ====================================================================  ============
 
 The resets run is given ``+verilator+rand+reset+2``, so that the design
@@ -458,23 +473,24 @@ starts from random register contents. Each run takes 0.4 to 7.1 s of wall
 time with Verilator (19 to 215 us of simulated time, 629 us in all). The
 backpressure run is the longest, because setting up its 64 round-robin
 connections takes about 190 us of ring traffic, part of which runs beside
-its first phases. The skew run takes 4.4 s (124 us). A case of the skew
+its first phases. The skew run takes 3.9 s (162 us). A case of the skew
 run whose packet is lost waits 2 us for its ACK, so the run lengthens
 where the block loses packets. ``signoff run signoff/zlarin_rmt.toml
 --only bench,mutants -j 2`` gave 20.2 s for the twelve runs together
 (rtl_simulation_s, two runs at a time), against a limit of 40 s. The
 watchdog ends a run at 500 us of simulated time.
 
-``+skew_ns=X +skew_step=N`` repeats step N of the skew run alone at a skew
-of X ns, with that step's lane and idle gap. ``+skew_stop`` runs the stops
-alone, and ``+stop_ns=X +tail_first=N +tail_last=M`` limits them to one
-skew and to cut packets of N to M words. ``+skew_framing`` runs the
-framing faults and the restarts behind them alone, and ``+framing_ns=X``
-at one skew. ``+stop_idle=N`` puts N idle cycles behind the short stops
-instead of one, and ``+stop_pause=N`` pauses the leading lane of each stop
-for three cycles, N lane 0 cycles after its reset (section 8). The skew
-run prints how many framing faults, restarts and short stops lost a
-packet. ``+skew_lost`` runs the lost words after a restart alone.
+``+skew_ns=X +skew_step=N`` repeats step N of the skew run alone at a
+skew of X ns, with that step's lane and idle gap. ``+skew_stop`` runs the
+stops alone, and ``+stop_ns=X +tail_first=N +tail_last=M`` limits them to
+one skew and to cut packets of N to M words. ``+skew_framing`` runs the
+framing faults, the restarts behind them and the chains of faults alone,
+and ``+framing_ns=X`` at one skew. ``+stop_idle=N`` puts N idle cycles
+behind the short stops instead of one, and ``+stop_pause=N`` pauses the
+leading lane of each stop for three cycles, N lane 0 cycles after its
+reset (section 8). The skew run prints how many framing faults, restarts,
+chains of faults and short stops lost a packet. ``+skew_lost`` runs the
+lost words after a restart alone.
 
 5. Throughput figure
 ====================
@@ -855,3 +871,28 @@ next sop, which is then received only at a later sop after a retry. The
 short stops of the skew run test such a gap (section 4). On the current
 RTL, where the first word after a gap is an anchor, they lose no packet
 (none of 22 in the skew run on seeds 1 to 10).
+
+10.3 Chains of framing faults
+-----------------------------
+
+The skew run's chains of three and four framing faults in a row
+(``+test=skew +skew_chains``) fail on the current RTL. On seed 1 the first
+mismatch is the one below, and packets are lost behind all 16 chains, at
+all four skews, on seeds 1 to 3. Chains of one and two faults lose
+nothing.
+
+.. code-block:: text
+
+   MISMATCH: 108403.01 ns 3 frames with no eop in a row at skew -1.000 ns,
+   packet 1 behind them: no ACK of connection 38 PSN 6737b2 within 2000 ns
+
+At the third fault without a sop after an eop the assembler takes the
+lane order as a whole pair off and drains, and the drain pops the sop
+word that follows the fault, so the packet behind the chain is lost and
+the lanes are paired again from a skew band (design review, finding R1).
+Keeping a proven order through any number of faults mends these chains,
+but then an order that was taken as proven wrongly, which a word lost
+right after an idle gap can cause, is found again only at the next gap on
+both lanes, which a stream at line rate may never have. The fault stays
+open, and the chains are left out of the default skew run, which must
+pass for the other checks of the run to count.

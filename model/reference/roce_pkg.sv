@@ -49,6 +49,7 @@ package roce_pkg;
     bit [23:0] psn;
     bit [63:0] va;
     bit [31:0] rkey;
+    bit [31:0] dma_length;
     bit        has_reth;
     int        payload_offset;
     int        payload_length;
@@ -274,7 +275,8 @@ package roce_pkg;
           r.header_error = 1'b1;
         if (r.has_reth && length >= HEADER_BYTES + RETH_BYTES) begin
           r.va   = {get32(frame, 54), get32(frame, 58)};
-          r.rkey = get32(frame, 62);
+          r.rkey       = get32(frame, 62);
+          r.dma_length = get32(frame, 66);
         end
       end
 

@@ -893,11 +893,13 @@ package zlarin_ref_pkg;
         fail(c, packet, SYN_INVALID);
         return;
       end
-      // An empty ONLY, MIDDLE or LAST needs no valid address or rkey. A
+      // An empty ONLY, MIDDLE or LAST needs no valid address. An empty ONLY
+      // skips the rkey check only when its DMA length is 0, which makes it a
+      // zero-length RDMA WRITE (InfiniBand compliance statement C9-88). A
       // FIRST is checked at every length, because its message is written
       // from its address under its rkey.
       exempt = length == 0 && packet.fields.opcode != OP_WRITE_FIRST;
-      if (first && !exempt && packet.fields.rkey != conn[c].rkey) begin
+      if (first && !(exempt && packet.fields.dma_length == 32'h0) && packet.fields.rkey != conn[c].rkey) begin
         fail(c, packet, SYN_ACCESS);
         return;
       end
