@@ -134,7 +134,10 @@ Bytes        Field                     Check
 51-53        BTH PSN
 54-61        RETH virtual address      FIRST and ONLY only
 62-65        RETH rkey                 FIRST and ONLY only
-66-69        RETH DMA length           FIRST and ONLY only (not checked)
+66-69        RETH DMA length           FIRST and ONLY only; not compared
+                                       with the payload; zero marks an
+                                       empty ONLY as a zero-length write
+                                       (section 3.4)
 last 4       ICRC                      section 2.4
 ===========  ========================  =====================================
 
@@ -268,10 +271,11 @@ Condition                                      Syndrome   Name
 =============================================  =========  ==================
 FIRST or ONLY while a message is open, or      0x61       invalid request
 MIDDLE or LAST with no message open
-FIRST, or ONLY with payload, with an rkey      0x62       remote access error
-other than the context's
+FIRST, or ONLY other than a zero-length        0x62       remote access error
+write, with an rkey other than the context's
 payload not wholly inside the region, or a     0x62       remote access error
-FIRST address outside it
+FIRST address below BASE or above
+BASE + (4 KB << SIZE)
 an AXI write response other than OKAY          0x63       remote operational error
 =============================================  =========  ==================
 
@@ -282,14 +286,18 @@ discarded without a write until software clears the failed bit. The
 connection's waiting packets are released in PSN order at the same time and
 discarded without a write, so their chunks and descriptor entries are freed.
 
-A WRITE ONLY, MIDDLE or LAST without payload passes the rkey and region
-checks, whatever address, rkey and DMA length a WRITE ONLY carries, because
-a zero-length RDMA WRITE need not carry a valid address or rkey (InfiniBand
-compliance statement C9-88), and a WRITE ONLY without payload leaves the
-next offset of table 3 unchanged. A WRITE FIRST is checked at every length,
-because the rest of its message is written from its address under its
-rkey, so a FIRST without payload needs the context's rkey and an address
-from BASE up to and including the region's end.
+A zero-length write is a WRITE ONLY whose RETH DMA length is 0 and which
+carries no payload. It passes the rkey check whatever rkey it carries,
+because a zero-length RDMA WRITE need not carry a valid rkey (InfiniBand
+compliance statement C9-88). A WRITE ONLY without payload but with a
+nonzero DMA length is checked against the context's rkey like any other
+ONLY. A packet without payload writes nothing, so every WRITE ONLY, MIDDLE
+or LAST without payload passes the region check whatever its address. A
+WRITE ONLY without payload leaves the next offset of table 3 unchanged. A
+WRITE FIRST is checked at every length, because the rest of its message is
+written from its address under its rkey, so a FIRST without payload needs
+the context's rkey and an address from BASE up to and including the
+region's end.
 
 Payload is written in bursts of INCR type, 32-byte beats (awsize 5), at most
 16 beats, never crossing a 4 KB boundary. Partial first and last beats carry

@@ -258,6 +258,7 @@ end_unsupported        1      opcode not served
 end_icrc_error         1      ICRC failed
 end_va                 64     RETH virtual address (FIRST and ONLY)
 end_rkey               32     RETH rkey (FIRST and ONLY)
+end_dma_nonzero        1      RETH DMA length not zero (FIRST and ONLY)
 end_payload_len        13     payload bytes, 0 to 4096
 end_beats              8      beats of the packet, 1 to 131
 =====================  =====  ===================================================

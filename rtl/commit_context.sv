@@ -316,10 +316,11 @@ module commit_context
   // ---------------------------------------------------------------- first cycle
   // A FIRST or ONLY address must lie in the 2^27 byte window above BASE,
   // and every packet must end at or below BASE + (4 KB << SIZE).
-  // A packet without payload skips the rkey and bounds checks, because it
-  // writes nothing, and its empty mask passes the end check. A FIRST is
-  // checked at any length, because the rest of its message writes from its
-  // address under its rkey.
+  // A packet without payload skips the bounds checks, because it writes
+  // nothing, and its empty mask passes the end check. A FIRST is checked at
+  // any length, because the rest of its message writes from its address
+  // under its rkey. The rkey error arrives already cleared for a WRITE ONLY
+  // that is exempt.
   logic        first_kind;
   logic        invalid;
   logic        unbounded;
@@ -361,7 +362,7 @@ module commit_context
   always_ff @(posedge clk) begin
     if (check_valid && check_step == 2'd0) begin
       held_invalid       <= invalid;
-      held_refused       <= first_kind && check_meta.rkey_error && !unbounded;
+      held_refused       <= first_kind && check_meta.rkey_error;
       held_windowed      <= first_kind && !unbounded;
       held_keep          <= first_kind && unbounded;
       held_high_zero     <= (check_meta.va[63:49] == 15'd0);

@@ -35,6 +35,7 @@ module parser
   output logic               end_icrc_error,
   output logic [63:0]        end_va,
   output logic [31:0]        end_rkey,
+  output logic               end_dma_nonzero,
   output logic [LEN_W-1:0]   end_payload_len,
   output logic [7:0]         end_beats,
 
@@ -170,6 +171,7 @@ module parser
   logic [16:0] packet_payload;
   logic [63:0] packet_va;
   logic [31:0] packet_rkey;
+  logic        packet_dma_nonzero;
 
   always_ff @(posedge clk) begin
     if (in_beat1) begin
@@ -181,8 +183,10 @@ module parser
                             in_byte[26], in_byte[27], in_byte[28], in_byte[29]};
       packet_rkey[31:16] <= {in_byte[30], in_byte[31]};
     end
-    if (in_beat2)
-      packet_rkey[15:0] <= {in_byte[0], in_byte[1]};
+    if (in_beat2) begin
+      packet_rkey[15:0]  <= {in_byte[0], in_byte[1]};
+      packet_dma_nonzero <= ({in_byte[2], in_byte[3], in_byte[4], in_byte[5]} != 32'd0);
+    end
   end
 
   // A one-beat packet has no BTH, so its header event follows its only
@@ -344,6 +348,7 @@ module parser
   always_ff @(posedge clk) begin
     end_va          <= packet_va;
     end_rkey        <= packet_rkey;
+    end_dma_nonzero <= packet_dma_nonzero;
     end_payload_len <= packet_payload[LEN_W-1:0];
     end_beats       <= (eop_index == 8'hFF) ? 8'hFF : eop_index + 8'd1;
   end

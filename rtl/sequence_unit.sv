@@ -22,6 +22,7 @@ module sequence_unit
   input  logic                   end_icrc_error,
   input  logic [63:0]            end_va,
   input  logic [31:0]            end_rkey,
+  input  logic                   end_dma_nonzero,
   input  logic [LEN_W-1:0]       end_payload_len,
   input  logic [7:0]             end_beats,
 
@@ -99,6 +100,7 @@ module sequence_unit
     logic              error;
     logic [63:0]       data;
     logic [31:0]       rkey;
+    logic              dma_nonzero;
     logic [LEN_W-1:0]  payload_len;
     logic [5:0]        chunks;
     logic [1:0]        table_id;
@@ -124,6 +126,7 @@ module sequence_unit
     logic              error;
     logic [63:0]       va;
     logic [31:0]       rkey;
+    logic              dma_nonzero;
     logic [LEN_W-1:0]  payload_len;
     logic [5:0]        chunks;
   } end_entry_t;
@@ -215,6 +218,7 @@ module sequence_unit
     end_arrival.error       = end_frame_error || end_header_error || end_unsupported || end_icrc_error;
     end_arrival.va          = end_va;
     end_arrival.rkey        = end_rkey;
+    end_arrival.dma_nonzero = end_dma_nonzero;
     end_arrival.payload_len = end_payload_len;
     end_arrival.chunks      = 6'((end_beats + 8'd3) >> 2);
   end
@@ -348,6 +352,7 @@ module sequence_unit
     issue_op.qpn         = header_head.qpn;
     issue_op.data        = end_head.va;
     issue_op.rkey        = end_head.rkey;
+    issue_op.dma_nonzero = end_head.dma_nonzero;
     issue_op.payload_len = end_head.payload_len;
     issue_op.chunks      = end_head.chunks;
     issue_op.error       = end_head.error;
@@ -696,6 +701,16 @@ module sequence_unit
                       && !record_duplicate && !record_beyond;
   assign store_checked = end_checked && psn_in_window && store_allowed;
 
+  // ---------------------------------------------------------------- rkey check
+  // A WRITE ONLY with DMA length 0 and no payload is exempt, because a
+  // zero-length RDMA WRITE need not carry a valid rkey (InfiniBand
+  // compliance statement C9-88).
+  logic rkey_checked;
+
+  assign rkey_checked = (op_loop.packet_kind == KIND_FIRST)
+                     || ((op_loop.packet_kind == KIND_ONLY)
+                         && (op_loop.dma_nonzero || (op_loop.payload_len != '0)));
+
   // ---------------------------------------------------------------- decisions
   psn_state_t        next_state;
   logic [WINDOW-1:0] next_bitmap;
@@ -739,8 +754,7 @@ module sequence_unit
     next_meta.kind        = op_loop.packet_kind;
     next_meta.payload_len = op_loop.payload_len;
     next_meta.va          = op_loop.data;
-    next_meta.rkey_error  = ((op_loop.packet_kind == KIND_FIRST) || (op_loop.packet_kind == KIND_ONLY))
-                         && (op_loop.rkey != record_rkey);
+    next_meta.rkey_error  = rkey_checked && (op_loop.rkey != record_rkey);
     next_meta.size_log2   = record_size;
 
     unique case (op_loop.kind)

@@ -134,6 +134,7 @@ module zlarin_rmt
   logic                 end_icrc_error;
   logic [63:0]          end_va;
   logic [31:0]          end_rkey;
+  logic                 end_dma_nonzero;
   logic [LEN_W-1:0]     end_payload_len;
   logic [7:0]           end_beats;
 
@@ -164,6 +165,7 @@ module zlarin_rmt
     .end_icrc_error     (end_icrc_error),
     .end_va             (end_va),
     .end_rkey           (end_rkey),
+    .end_dma_nonzero    (end_dma_nonzero),
     .end_payload_len    (end_payload_len),
     .end_beats          (end_beats),
     .ev_header_errors   (events[EV_HEADER_ERRORS]),
@@ -227,6 +229,7 @@ module zlarin_rmt
     .end_icrc_error   (end_icrc_error),
     .end_va           (end_va),
     .end_rkey         (end_rkey),
+    .end_dma_nonzero  (end_dma_nonzero),
     .end_payload_len  (end_payload_len),
     .end_beats        (end_beats),
     .cmd_valid        (cmd_valid),

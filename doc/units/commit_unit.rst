@@ -114,8 +114,7 @@ Condition                                              Status
 =====================================================  ==========
 FIRST or ONLY with the message open, or MIDDLE or      INVALID
 LAST with it closed
-FIRST, or ONLY of length 1 or more, with an rkey       ACCESS
-error
+FIRST or ONLY with an rkey error                       ACCESS
 FIRST, or ONLY of length 1 or more, with an address    ACCESS
 below BASE, or BASE + 2^27 or above, or any address
 bit 63:49 set
@@ -128,8 +127,11 @@ The address is the RETH address for FIRST and ONLY, and BASE plus the next
 offset for MIDDLE and LAST. For FIRST and ONLY the offset is the address
 less BASE. A FIRST of length 0 passes when its offset lies within the
 region or at its end. A packet of length 0 of any other kind skips the
-rkey and bounds checks, because it writes nothing and its address is not
-used, as the interface specification requires.
+bounds checks, because it writes nothing and its address is not used, as
+the interface specification requires. The sequence unit sets the rkey
+error only where the rkey is checked, so a zero-length write (an ONLY
+without payload and with DMA length 0) arrives without one, while an ONLY
+without payload and with a nonzero DMA length is refused on a wrong rkey.
 
 3.3 Update and forwarding
 -------------------------

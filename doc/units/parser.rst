@@ -44,6 +44,7 @@ end_unsupported    1      out    the opcode is present and not served
 end_icrc_error     1      out    ICRC failed
 end_va             64     out    RETH virtual address
 end_rkey           32     out    RETH rkey
+end_dma_nonzero    1      out    RETH DMA length is not 0
 end_payload_len    13     out    payload bytes, valid without a header error
 end_beats          8      out    beats of the packet, 1 to 131
 ev_header_errors   1      out    packet dropped for a header error
@@ -81,7 +82,8 @@ Beat 0 gives the EtherType, IPv4 version and IHL, protocol and total
 length. The first three are reduced to one flag and stored with the total
 length. Beat 1 gives the UDP port and length, the BTH opcode, flags,
 destination QP and PSN, the RETH address and the upper half of the rkey.
-Beat 2 gives the lower half of the rkey. The results that the end event
+Beat 2 gives the lower half of the rkey and the DMA length, of which only
+a flag for a nonzero value is kept. The results that the end event
 needs are kept until the eop beat. The next packet's beats overwrite them
 only after the end event has been registered.
 
@@ -99,8 +101,8 @@ end_unsupported is set for an opcode other than 0x06, 0x07, 0x08 and 0x0A
 if the frame reaches byte 42. hdr_error also carries the opcode check, so
 that the sequence unit does not look up a packet that will be dropped.
 end_va, end_rkey and end_payload_len are meaningful only for packets
-without a header error, and end_va and end_rkey only for WRITE FIRST and
-WRITE ONLY.
+without a header error, and end_va, end_rkey and end_dma_nonzero only for
+WRITE FIRST and WRITE ONLY.
 
 The counter events follow the drop order of section 3.6 of the interface
 specification: a packet is counted once, for the first of frame error,

@@ -200,6 +200,12 @@ ceil(end_beats / 4) against OOO_LIMIT.CHUNKS. The descriptor entry of a
 packet is ``psn[7:0] XOR {conn, conn[6]}``. Beyond the window at the end
 can only follow a table write, because ePSN only moves forward.
 
+The metadata of a command carries an rkey error when the packet's rkey
+differs from the rkey kept at its header. This is tested for every WRITE
+FIRST and for every WRITE ONLY except a zero-length write, which has no
+payload and a RETH DMA length of 0 (section 3.4 of the interface
+specification). A MIDDLE or LAST never carries an rkey error.
+
 2.6 Drain
 ---------
 

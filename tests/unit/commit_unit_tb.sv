@@ -116,6 +116,10 @@ module commit_unit_tb;
     end
     // no payload, not FIRST: no rkey or bounds check; ONLY keeps the offset
     if (p.meta.payload_len == 0 && p.meta.kind != KIND_FIRST) begin
+      if (p.meta.kind == KIND_ONLY && p.meta.rkey_error) begin
+        p.status = DONE_ACCESS;
+        return;
+      end
       p.status  = DONE_OK;
       p.address = 64'd0;
       if (p.meta.kind != KIND_ONLY)
@@ -661,8 +665,8 @@ module commit_unit_tb;
     forms.push_back(make_zero(C, KIND_ONLY, 64'd0, 1'b0));
     forms.push_back(make_zero(C, KIND_ONLY, base - 64'd1, 1'b0));
     forms.push_back(make_zero(C, KIND_ONLY, base + 64'd4097, 1'b0));
-    forms.push_back(make_zero(C, KIND_ONLY, base + 64'd100, 1'b1));
-    forms.push_back(make_zero(C, KIND_ONLY, 64'd0, 1'b1));
+    forms.push_back(make_zero(C, KIND_ONLY, base + 64'd100, 1'b0));
+    forms.push_back(make_zero(C, KIND_ONLY, 64'd0, 1'b0));
     drain();
     foreach (forms[i]) begin
       expect_status(forms[i], DONE_OK, names[i]);
@@ -679,6 +683,13 @@ module commit_unit_tb;
     revive();
     base = {conn_base[C], 12'd0};
     b_latency = 20;
+
+    // ONLY without payload, nonzero DMA length
+    id = make_zero(C, KIND_ONLY, base + 64'd100, 1'b1);
+    drain();
+    expect_status(id, DONE_ACCESS, "ONLY without payload with an rkey error");
+    revive();
+    base = {conn_base[C], 12'd0};
 
     // 0x61 still applies
     void'(make_exact(C, 0, 64, KIND_FIRST, 0));

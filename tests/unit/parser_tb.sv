@@ -40,6 +40,7 @@ module parser_tb;
   logic               end_icrc_error;
   logic [63:0]        end_va;
   logic [31:0]        end_rkey;
+  logic               end_dma_nonzero;
   logic [LEN_W-1:0]   end_payload_len;
   logic [7:0]         end_beats;
   logic               ev_header_errors;
@@ -78,6 +79,7 @@ module parser_tb;
     logic [7:0]   opcode;
     logic [63:0]  va;
     logic [31:0]  rkey;
+    bit           dma_nonzero;
     int           beats;
   } frame_t;
 
@@ -127,6 +129,7 @@ module parser_tb;
     f.psn    = field(f.bytes, 51, 3);
     f.va     = {32'(field(f.bytes, 54, 4)), 32'(field(f.bytes, 58, 4))};
     f.rkey   = field(f.bytes, 62, 4);
+    f.dma_nonzero = field(f.bytes, 66, 4) != 0;
     f.beats  = (length + 31) / 32;
     f.payload = total - 20 - 8 - 12 - (f.reth ? 16 : 0) - pad - 4;
     check_fail = (field(f.bytes, 12, 2) != 16'h0800)
@@ -183,9 +186,17 @@ module parser_tb;
     for (int i = 0; i < 10; i++)
       f.bytes.push_back($urandom());
     // RETH and payload
-    if (with_reth)
+    if (with_reth) begin
+      int dma_mode;
+      int only_byte;
+      dma_mode  = $urandom_range(0, 2);
+      only_byte = $urandom_range(12, 15);
       for (int i = 0; i < 16; i++)
-        f.bytes.push_back($urandom());
+        f.bytes.push_back((i < 12) ? 8'($urandom())
+                        : (dma_mode == 0) ? 8'h00
+                        : (dma_mode == 1) ? ((i == only_byte) ? 8'($urandom_range(1, 255)) : 8'h00)
+                        : 8'($urandom()));
+    end
     for (int i = 0; i < payload + pad; i++)
       f.bytes.push_back($urandom());
     for (int i = 0; i < 4; i++)
@@ -354,7 +365,7 @@ module parser_tb;
             fail($sformatf("frame %0d end_icrc_error %0d, expected %0d", e.frame, end_icrc_error, f.icrc_error));
           if (!f.header_error && end_payload_len !== LEN_W'(f.payload))
             fail($sformatf("frame %0d payload %0d, expected %0d", e.frame, end_payload_len, f.payload));
-          if (!f.header_error && f.reth && (end_va !== f.va || end_rkey !== f.rkey))
+          if (!f.header_error && f.reth && (end_va !== f.va || end_rkey !== f.rkey || end_dma_nonzero !== f.dma_nonzero))
             fail($sformatf("frame %0d RETH fields", e.frame));
           // drop order: frame, header, opcode, ICRC
           if (ev_frame_errors !== f.frame_err

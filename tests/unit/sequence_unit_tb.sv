@@ -52,6 +52,7 @@ module sequence_unit_tb;
   logic                   end_icrc_error;
   logic [63:0]            end_va;
   logic [31:0]            end_rkey;
+  logic                   end_dma_nonzero;
   logic [LEN_W-1:0]       end_payload_len;
   logic [7:0]             end_beats;
   logic                   cmd_valid;
@@ -107,6 +108,7 @@ module sequence_unit_tb;
     bit        end_error;
     bit [63:0] va;
     bit [31:0] rkey;
+    bit        dma_nonzero;
     int        payload_len;
     int        beats;
     bit        header_done;
@@ -260,7 +262,8 @@ module sequence_unit_tb;
     expected.meta.kind        = kind_t'(packet.kind);
     expected.meta.payload_len = 13'(packet.payload_len);
     expected.meta.va          = packet.va;
-    expected.meta.rkey_error  = (packet.kind == KIND_FIRST || packet.kind == KIND_ONLY)
+    expected.meta.rkey_error  = (packet.kind == KIND_FIRST
+                                 || (packet.kind == KIND_ONLY && (packet.dma_nonzero || packet.payload_len != 0)))
                              && packet.rkey != packet.context_rkey;
     expected.meta.size_log2   = packet.context_size;
   endfunction
@@ -682,7 +685,8 @@ module sequence_unit_tb;
     endcase
     packet.va          = {$urandom, $urandom};
     packet.rkey        = ($urandom_range(0, 9) == 0) ? $urandom : context_table[c].rkey;
-    packet.payload_len = $urandom_range(0, 4096);
+    packet.payload_len = ($urandom_range(0, 4) == 0) ? 0 : $urandom_range(0, 4096);
+    packet.dma_nonzero = $urandom_range(0, 1);
     packet.beats       = ($urandom_range(0, 9) == 0) ? $urandom_range(2, 131) : $urandom_range(2, 8);
     if (mode != 1) begin
       if ($urandom_range(0, 99) < 3) begin
@@ -764,6 +768,7 @@ module sequence_unit_tb;
         end_icrc_error   <= packet.end_error && !packet.hdr_error;
         end_va           <= packet.va;
         end_rkey         <= packet.rkey;
+        end_dma_nonzero  <= packet.dma_nonzero;
         end_payload_len  <= 13'(packet.payload_len);
         end_beats        <= 8'(packet.beats);
         end_queue.push_back(packet);
