@@ -150,3 +150,37 @@ legality report lists 67 cells from the failed first legalization,
 although the retry placed every cell and the stage's placement check
 passed.
 
+
+4. Review of the receive-path changes
+=====================================
+
+The changes of 7d1de6c and 890222c to staging admission, the release
+queue walk, the commit unit's pipeline, the zero-length rule and the beat
+assembler were reviewed from the requirements and the changed documents,
+with the RTL read only to confirm a fault. R1 was confirmed in a
+unit-level simulation. The findings are listed below.
+
+====  ==========================================  ========  ================================================  ====================================
+ID    Failing case                                Severity  Fix                                               Test or run
+====  ==========================================  ========  ================================================  ====================================
+R1    in a proven lane order, three frames in a   medium    open: keeping a proven order through any number   bench test=skew +skew_chains, which
+      row with no eop (or each followed by a                of faults mends the chains, but an order taken    fails (testbench description,
+      stray word with no sop) make the assembler            as proven wrongly is then found only at a gap on  section 10.3)
+      drain at the third fault; the drain pops              both lanes; a bounded rule is still to be chosen
+      the next packet's sop word and the lanes
+      pair again from a band, so packets behind
+      the chain are lost at every skew
+R2    an empty WRITE ONLY with DMA length 4096    low       an empty WRITE ONLY skips the rkey check only     bench test=errors, an empty WRITE
+      and a wrong rkey is acknowledged, while               when its RETH DMA length is 0                     ONLY with DMA length 4096 and a
+      compliance statement C9-88, which the rule                                                              wrong rkey
+      cites, excuses only DMA length 0
+R3    interface 3.4's table gives 0x62 for a      low       the table row accepts a FIRST address from BASE   document only
+      FIRST address outside the region, while               up to BASE + (4 KB << SIZE)
+      its paragraph, the commit unit and the RTL
+      accept an empty FIRST at the region's end
+====  ==========================================  ========  ================================================  ====================================
+
+The review found no fault in the admission rule (the reserve of two
+largest packets beside OOO_LIMIT.CHUNKS = 190 still holds, and no in-order
+packet or gap filler can be refused forever), in the walk and the record
+reads, or in the commit unit's forwarding of back-to-back packets.
