@@ -69,6 +69,9 @@ Run  Commit      Stage         WNS (ps)   TNS (ns)     Hold     Overflow  DRC   
 27   27474c2     placement     -30.4      -3.0 (b)     --       --        --     (55.2% util.)      27_two_cut_stacks.rst
 27   27474c2     clock tree    -56.1      -6.1 (b)     +14.9    --        --     144,741 inst.      27_two_cut_stacks.rst
 27   27474c2     global route  --         --           --       2,242     --     --                 27_two_cut_stacks.rst
+29   7f048ce     placement     -14.7      -3.1 (b)     --       --        --     (54.9% util.)      29_receive_path_layout.rst
+29   7f048ce     clock tree    -150.4     -40.1        +14.9    --        --     159,139 inst.      29_receive_path_layout.rst
+29   7f048ce     global route  -164.0     --           +10.1    159       --     159,674 inst.      29_receive_path_layout.rst
 ===  ==========  ============  =========  ===========  =======  ========  =====  =================  ===================================
 
 Runs 01 and 02 were made on the working tree while the units were being
@@ -163,6 +166,11 @@ stacks on every second pair, the xp sizes barred in layout, the RX
 inputs asynchronous in shift). Its clock tree hold is core_clk at FF.
 Its global route row is before the stage's repair, in which it was
 stopped.
+Run 29 is ``make groute`` at 8 threads on 7f048ce, the first commit with
+the receive-path changes; its placement equals the CI rehearsal's at 4
+threads. Its tree and global route rows are core_clk at SS, on
+placement parasitics, and its hold is core_clk at FF; its tree TNS is
+core_clk and the TX pins.
 Run 22 is the ECO stage of a16f01e on a copy of run 19's routed
 database (3642ebc), at 4 threads: setup at SS and hold at FF without the
 TX pins, with the extracted parasitics.
@@ -233,4 +241,9 @@ afe2f1c     4        3 passed,    about 60 minutes at nice 10 beside run 24's tr
                                   placement, as in run 24's 3-thread trial; the floorplan
                                   check and the early sign-off run pass; 18 of 18 bench
                                   items, 27 of 30 and 18 of 20 mutants, coverage passes
+7f048ce     4        4 passed     56 minutes at nice 10 beside run 29 (8 threads);
+                                  receive-path changes; core_clk -14.7 ps, TX pins -91.5 ps,
+                                  TNS -3.1 ns, 54.9% utilization after placement, as in run 29;
+                                  early sign-off run and floorplan check pass; 18 of 18
+                                  bench items, coverage, 26 of 30 and 15 of 20 mutants
 ==========  =======  ===========  ============================================================
