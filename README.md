@@ -10,26 +10,31 @@ connections with ACK and NAK responses on a forwarded-clock TX lane.
 Configuration, the connection tables and 22 counters sit on the chip's 8-bit
 register ring.
 
-![Layout of run 19 after detailed routing (3642ebc, before the receive-path changes; cells, macros and wires, before fill)](runs/layout_run19_route.png)
+![Layout of run 29 after global routing (7f048ce; cells and macros, no wires)](runs/layout_run29_groute.png)
 
 **Status: not signed off.** The RTL, the testbench, the protocol models
 and the flow from synthesis to GDS with its hand-off views are written,
 and the project's own checks run in `make signoff`. The RTL was frozen
 at e3a1171, with coverage in CI from then on, and has changed since only
 for faults that tests and runs found. The current RTL holds the
-receive-path changes of 7d1de6c and 890222c: framing faults resume at
-the next sop at every lane skew, packets of four words are written and
+receive-path changes of 7d1de6c, 890222c and dcd63df: framing faults
+resume at the next sop at every lane skew (three or more in a row still
+lose the packet behind them, design review finding R1), packets of four words are written and
 acknowledged at 200 Gb/s at line rate, a packet keeps no staging
 reservation once its last word is in, a zero-length RDMA WRITE is not
-checked against the region or the rkey, and the lane flush holds the read
-side two cycles longer. Synthesis of it gives 141,408 cells, 21,790.7 um2
+checked against the region, nor against the rkey when its DMA length is 0,
+and the lane flush holds the read side two cycles longer. Synthesis of it gives 141,408 cells, 21,790.7 um2
 with scan and 30,990 flip-flops, about 2.9 times the planned 48,000 cells,
 on a core of 583.20 x 116.64 um at 53% utilization (run 29).
 
 No layout of the current RTL has been routed. Run 29, the flow of
-7f048ce at 8 threads, began in the landing window of these changes and
-was in the repair after its clock tree when they landed; it placed the
-design with core_clk at -14.7 ps. The last routed database is run 19's
+7f048ce at 8 threads, placed the design with core_clk at -14.7 ps and
+ended its global route stage at -164.0 ps on placement parasitics, with
+159 overflow. Its worst paths run from the sequence unit's command
+register through the fetch's wait for a record write to the bank grant
+and the skid gates of banks 2 and 3, so its detailed route was not
+started and that path is the next RTL change
+(runs/29_receive_path_layout.rst). The last routed database is run 19's
 (3642ebc, RTL before the changes), and the only whole sign-off run was made on it before the
 ECO, with the verdict FAIL on the figures given below. Runs 23, 25 and 26
 reached detailed routing and were stopped by landings, short of M6 tracks
@@ -52,17 +57,17 @@ are of the RTL before the receive-path changes.
 | CI rehearsal | all steps pass | 4 passed, 0 failed, in 56 minutes: the flow to placement, the early sign-off run, the floorplan check and the function checks (18 of 18 bench items, coverage, 26 of 30 and 15 of 20 mutants on 7f048ce's testbench) | clean export of 7f048ce, HOME unset, 4 threads at nice 10 beside run 29 |
 | Synthesized cells | about 48,000 planned (ceiling 96,000) | 141,408 cells, 21,790.7 um2 with scan, 30,990 flip-flops, SLVT 10.4% (missed, 2.9 times) | run 29, 7f048ce |
 | Setup at SS after placement | WNS no worse than -47 ps | core_clk -14.7 ps; TX pins -91.5 ps against an ideal tx_fclk (missed), TNS -3.1 ns, 54.9% utilization, the same at 4 threads and at 8 (run 29) | CI rehearsal of 7f048ce |
-| Setup after the tree and its repair | no violation | 27474c2: core_clk -56.1 ps at SS with the xp sizes barred in layout (missed), run 27; 25a6960: -35.3 ps, TNS -5.1 ns with the TX pins (missed), runs 25 and 26 | runs 27, 25 |
-| Hold after the tree and its repair | no violation | 27474c2: core_clk +14.9 ps at FF, run 27; the TX pins read -156.2 ps at FF in the flow's two-corner session, which mixes the corners of tx_fclk | run 27 |
+| Setup after the tree and its repair, and after the global route stage | no violation | 7f048ce: core_clk -150.4 ps at SS after the tree's repair, TNS -40.1 ns with the TX pins, and -164.0 ps after the global route stage on placement parasitics (missed), run 29; 27474c2 (RTL before the changes): -56.1 ps with the xp sizes barred in layout, run 27; 25a6960: -35.3 ps, runs 25 and 26 | runs 29, 27, 25 |
+| Hold after the tree and its repair | no violation | 7f048ce: core_clk +14.9 ps at FF after the tree, +10.1 ps after the global route stage, run 29; the TX pins read -120 to -131 ps at FF in the flow's two-corner session, which mixes the corners of tx_fclk | run 29 |
 | RX capture spread per lane | 150 ps | routed: 254.4 and 184.6 ps at SS (missed), 115.4 and 87.4 ps at FF; run 19 had the RX hold buffers that the flow no longer inserts | checks/rx_skew.tcl on run 19's routed database (3642ebc), extracted |
 | rx_fclk insertion | 350 ps | routed: 212.6 and 218.2 ps at SS, 134.4 and 139.3 ps at FF | same run |
 | TX pin window | within 120 ps of tx_fclk | routed: -57.8 to -36.0 ps at SS, -26.5 to -15.8 ps at FF | checks/tx_window.tcl on run 19's routed database, extracted |
 | tx_fclk insertion | 420 ps | routed: 668.5 ps at SS, 438.9 ps at FF (missed); 559.7 ps at SS on run 23's tree database, estimated (missed) | same run; run 23 (2993501) |
 | core_clk insertion and skew | 350 ps and 80 ps | routed, run 18's tree: 568.1 ps insertion (mean 430.0 ps) and 197.0 ps skew at SS (missed); the current tree on run 23's database, estimated: 461.3 ps (mean 428.8 ps) and 80.8 ps (missed) | checks/core_clock.tcl on run 19; run 23 (2993501) |
 | Setup and hold at SS and FF, both modes, routed | no violation | setup -201.0 ps at func SS (2,151 endpoints, TNS -106.7 ns), hold -53.1 ps at FF and -21.4 ps at SS; shift -20.5 ps setup and -43.2 ps hold at SS (missed); shift hold at the RX capture flops was not measured after d118c78 removed their hold buffers, and the shift constraints now take the RX inputs as asynchronous | whole sign-off run on run 19's routed database before the ECO (runs/19_routed_database.rst) |
-| Global route overflow | none | 27474c2: 2,242 after 15 iterations (missed), 2,019 of it over the register file column, where M6 is derated by a further 25%, and 221 over the context column; 25a6960 without the derate: 49 (missed) | run 27; run 25 |
+| Global route overflow | none | 7f048ce: 159 after 15 iterations (missed), 144 of it over the register file column, where M6 is derated by a further 25%, run 29; 27474c2 (RTL before the changes): 2,242, run 27; 25a6960 without the derate: 49, run 25 | runs 29, 27, 25 |
 | Detailed route | no violation | 0 after 8 passes on run 19 (3642ebc); runs 25 and 26 stood at 147 and 250 when stopped (missed) | runs 19, 25, 26 |
-| Static IR drop per rail | 3% | routed: 6.93% VDD and 6.88% VSS at the window bitmap macro (missed), run 19's sign-off run; placed, with the current grid (two cuts a via): 3.04% VDD and 2.51% VSS at SS with the register files at 6.64 mW (missed), run 27 with a1d7528's estimate settings | run 19; run 27 |
+| Static IR drop per rail | 3% | routed: 6.93% VDD and 6.88% VSS at the window bitmap macro (missed), run 19's sign-off run with one-cut stacks on every fourth pair; placed, with the current grid (two cuts a via) at SS and the register files at 6.64 mW: 1.71% VDD and 2.20% VSS on run 29's database, 3.04% and 2.51% on run 27's (RTL before the changes, narrower core), with a1d7528's estimate settings; not measured on a routed run | run 19; runs 29 and 27 |
 | Routing layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7, supply M8 and M9 | checks/floorplan_check.tcl, CI rehearsal of 7f048ce |
 | Floorplan and scan targets | utilization, keep-outs, pin sides, macro orientation, chains | all pass; core 583.20 x 116.64 um, 54.9% utilization, 8 chains of 5533 (five), 1583, 1583 and 159 flops | CI rehearsal of 7f048ce |
 | Constraints and taps (`signoff --early`) | pass | placement, constrained, exceptions and sdc pass; lock is not compared outside the checkout | CI rehearsal of 7f048ce |
@@ -73,6 +78,7 @@ are of the RTL before the receive-path changes.
 
 Known weaknesses, besides the misses in the table:
 
+- Three or more framing faults in a row lose the packet behind them at every skew (design review, finding R1; the skew run's `+skew_chains` fails on the current RTL and is left out of the default run). Keeping a proven order through any number of faults mends it, but then an order taken as proven wrongly is found only at a gap on both lanes.
 - The order of an ACK and a NAK 0x60 of one connection is free for the ACKs from q - 1 on (interface specification, section 7), so a requester can get a NAK 0x60 for q after an ACK that already covers q, and resend packets that are done.
 - At lane skews of 2.0 and 2.56 ns, a restart in mid-stream can cost one packet more than the lanes' own loss, because a wrong lane order is rejected only at its second framing fault (scratch runs of the assembler, 2 of 33).
 - A lane 0 word lost in the rest of a cut packet just before the first sop after a mid-stream restart loses that sop's packet too (seen at -0.34 ns, the word lost two words before the eop), because the word after the lost one looks like the first after a gap, which the assembler checks before the tag.
