@@ -246,4 +246,9 @@ afe2f1c     4        3 passed,    about 60 minutes at nice 10 beside run 24's tr
                                   TNS -3.1 ns, 54.9% utilization after placement, as in run 29;
                                   early sign-off run and floorplan check pass; 18 of 18
                                   bench items, coverage, 26 of 30 and 15 of 20 mutants
+1777a6c     4        4 passed     65 minutes at nice 10; zero-length DMA rule; core_clk
+                                  -54.0 ps, TX pins -88.8 ps, TNS -3.1 ns, 54.9% utilization
+                                  after placement; early sign-off run and floorplan check
+                                  pass; 18 of 18 bench items (19.4 s of simulation),
+                                  coverage 99.00% and 98.33%, 26 of 30 and 17 of 20 mutants
 ==========  =======  ===========  ============================================================

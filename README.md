@@ -50,13 +50,13 @@ are of the RTL before the receive-path changes.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, sustained workload (`FIGURE gbps`) | at least 200 Gb/s | 200.00 Gb/s; the backpressure run's line-rate phases of four- and five-word packets over 64 connections and on one also give 200.00 Gb/s with no drop counter moving | `signoff run --only design,bench,coverage,mutants` on a clean export of b5d3ac8 |
-| Bench runs passing | all 12 | 12 of 12 (18 of 18 items), 26.6 s of simulation together | same run |
+| Throughput, sustained workload (`FIGURE gbps`) | at least 200 Gb/s | 200.00 Gb/s; the backpressure run's line-rate phases of four- and five-word packets over 64 connections and on one also give 200.00 Gb/s with no drop counter moving | CI rehearsal of 1777a6c |
+| Bench runs passing | all 12 | 12 of 12 (18 of 18 items), 19.4 s of simulation together | same run |
 | Coverage, all runs | 90% of lines and of branches | 99.00% lines, 98.33% branches, no exclusions | same run |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 26 of 30 (86.7%), 17 of 20 (85%); the seven survivors and the reasons why no specified input shows them are in doc/units/testbench.rst, section 8 | same run |
-| CI rehearsal | all steps pass | 4 passed, 0 failed, in 56 minutes: the flow to placement, the early sign-off run, the floorplan check and the function checks (18 of 18 bench items, coverage, 26 of 30 and 15 of 20 mutants on 7f048ce's testbench) | clean export of 7f048ce, HOME unset, 4 threads at nice 10 beside run 29 |
+| CI rehearsal | all steps pass | 4 passed, 0 failed, in 65 minutes: the flow to placement, the early sign-off run, the floorplan check and the function checks | clean export of 1777a6c, HOME unset, 4 threads at nice 10 |
 | Synthesized cells | about 48,000 planned (ceiling 96,000) | 141,408 cells, 21,790.7 um2 with scan, 30,990 flip-flops, SLVT 10.4% (missed, 2.9 times) | run 29, 7f048ce |
-| Setup at SS after placement | WNS no worse than -47 ps | core_clk -14.7 ps; TX pins -91.5 ps against an ideal tx_fclk (missed), TNS -3.1 ns, 54.9% utilization, the same at 4 threads and at 8 (run 29) | CI rehearsal of 7f048ce |
+| Setup at SS after placement | WNS no worse than -47 ps | 1777a6c: core_clk -54.0 ps (missed), TX pins -88.8 ps against an ideal tx_fclk (missed), TNS -3.1 ns, 54.9% utilization (CI rehearsal, 4 threads); 7f048ce: core_clk -14.7 ps, TX pins -91.5 ps, the same at 4 threads and at 8 (run 29) | CI rehearsals of 1777a6c and 7f048ce |
 | Setup after the tree and its repair, and after the global route stage | no violation | 7f048ce: core_clk -150.4 ps at SS after the tree's repair, TNS -40.1 ns with the TX pins, and -164.0 ps after the global route stage on placement parasitics (missed), run 29; 27474c2 (RTL before the changes): -56.1 ps with the xp sizes barred in layout, run 27; 25a6960: -35.3 ps, runs 25 and 26 | runs 29, 27, 25 |
 | Hold after the tree and its repair | no violation | 7f048ce: core_clk +14.9 ps at FF after the tree, +10.1 ps after the global route stage, run 29; the TX pins read -120 to -131 ps at FF in the flow's two-corner session, which mixes the corners of tx_fclk | run 29 |
 | RX capture spread per lane | 150 ps | routed: 254.4 and 184.6 ps at SS (missed), 115.4 and 87.4 ps at FF; run 19 had the RX hold buffers that the flow no longer inserts | checks/rx_skew.tcl on run 19's routed database (3642ebc), extracted |
@@ -68,9 +68,9 @@ are of the RTL before the receive-path changes.
 | Global route overflow | none | 7f048ce: 159 after 15 iterations (missed), 144 of it over the register file column, where M6 is derated by a further 25%, run 29; 27474c2 (RTL before the changes): 2,242, run 27; 25a6960 without the derate: 49, run 25 | runs 29, 27, 25 |
 | Detailed route | no violation | 0 after 8 passes on run 19 (3642ebc); runs 25 and 26 stood at 147 and 250 when stopped (missed) | runs 19, 25, 26 |
 | Static IR drop per rail | 3% | routed: 6.93% VDD and 6.88% VSS at the window bitmap macro (missed), run 19's sign-off run with one-cut stacks on every fourth pair; placed, with the current grid (two cuts a via) at SS and the register files at 6.64 mW: 1.71% VDD and 2.20% VSS on run 29's database, 3.04% and 2.51% on run 27's (RTL before the changes, narrower core), with a1d7528's estimate settings; not measured on a routed run | run 19; runs 29 and 27 |
-| Routing layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7, supply M8 and M9 | checks/floorplan_check.tcl, CI rehearsal of 7f048ce |
-| Floorplan and scan targets | utilization, keep-outs, pin sides, macro orientation, chains | all pass; core 583.20 x 116.64 um, 54.9% utilization, 8 chains of 5533 (five), 1583, 1583 and 159 flops | CI rehearsal of 7f048ce |
-| Constraints and taps (`signoff --early`) | pass | placement, constrained, exceptions and sdc pass; lock is not compared outside the checkout | CI rehearsal of 7f048ce |
+| Routing layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7, supply M8 and M9 | checks/floorplan_check.tcl, CI rehearsal of 1777a6c |
+| Floorplan and scan targets | utilization, keep-outs, pin sides, macro orientation, chains | all pass; core 583.20 x 116.64 um, 54.9% utilization, 8 chains of 5533 (five), 1583, 1583 and 159 flops | CI rehearsal of 1777a6c |
+| Constraints and taps (`signoff --early`) | pass | placement, constrained, exceptions and sdc pass; lock is not compared outside the checkout | CI rehearsal of 1777a6c |
 | Scan shift, four-state reset | pass | both pass on run 19's final netlist (8 chains); each bad input fails | checks/scan_shift.sh, checks/four_state.sh, run 19 |
 | Routing, antennas, LVS, gate-level simulation, equivalence, power | pass | pass | run 19 and its sign-off run |
 | Slew and capacitance, clock-pin slew | within the limits | 1,163 pins over the slew limit at SS, worst 1.12 ns at scan chain heads; 1 to 3 pins over capacitance; clock-pin slew 86.4 ps at TT against 60 ps, one pin (missed) | same run |
