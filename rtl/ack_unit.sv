@@ -166,6 +166,10 @@ module ack_unit
 
   // Each connection's registers load on their own enable. A clock gate per
   // connection would put 256 small gated branches on the core_clk tree.
+  // nak_low loads on every NAK request, accepted or not, to keep the
+  // failure checks off its 1,280 enables. A refused NAK finds no NAK
+  // pending for its connection, or one that its failure withdraws before
+  // the word reads nak_low.
   for (genvar conn = 0; conn < CONNECTIONS; conn++) begin : g_conn
     logic                 done_last_enable;
     logic                 nak_low_enable;
@@ -173,7 +177,7 @@ module ack_unit
     logic [NAK_LOW_W-1:0] nak_low_value;
 
     assign done_last_enable = update_valid && update_conn == CONN_W'(conn);
-    assign nak_low_enable   = nak_accept && nak_conn == CONN_W'(conn);
+    assign nak_low_enable   = nak_valid && nak_conn == CONN_W'(conn);
 
     always_ff @(posedge clk) begin
       if (done_last_enable)
@@ -229,12 +233,13 @@ module ack_unit
   logic                   select_allowed;
   logic                   select_phase;
   logic [2:0]             outstanding;
+  logic                   queue_room;
   logic                   table_busy;
   send_kind_t             select_kind;
   logic [CONN_W-1:0]      select_conn;
 
   assign nak_candidates = nak_pending & nak_ready;
-  assign select_allowed = !select_phase && (outstanding < 3'(OUT_DEPTH));
+  assign select_allowed = !select_phase && queue_room;
 
   // A NAK becomes ready when a check finds that the completions have
   // reached its PSN. Checks take the per-connection read port in the cycles
@@ -251,18 +256,27 @@ module ack_unit
   logic [CONNECTIONS-1:0] class_bits;
   logic [CONN_W-1:0]      class_last;
 
-  assign send_ready = select_allowed && (|fatal_pending || |nak_candidates || |replay_pending || |ack_pending);
+  // The class flags are registered from the next state of the pending
+  // bits, so each equals the OR of its bits in every cycle without putting
+  // a 128-input tree in front of the selection.
+  logic fatal_any;
+  logic nak_any;
+  logic replay_any;
+  logic ack_any;
+  logic waiting_any;
+
+  assign send_ready = select_allowed && (fatal_any || nak_any || replay_any || ack_any);
 
   always_comb begin
-    if (send_ready && |fatal_pending) begin
+    if (send_ready && fatal_any) begin
       class_kind = SEND_FATAL;
       class_bits = fatal_pending;
       class_last = '1;
-    end else if (send_ready && |nak_candidates) begin
+    end else if (send_ready && nak_any) begin
       class_kind = SEND_NAK;
       class_bits = nak_candidates;
       class_last = nak_last;
-    end else if (send_ready && |replay_pending) begin
+    end else if (send_ready && replay_any) begin
       class_kind = SEND_REPLAY;
       class_bits = replay_pending;
       class_last = replay_last;
@@ -282,7 +296,7 @@ module ack_unit
     select_conn = tbl_conn;
     if (tbl_req && !table_busy && !send_ready) begin
       select_kind = SEND_TABLE;
-    end else if (send_ready || |nak_waiting) begin
+    end else if (send_ready || waiting_any) begin
       select_kind = class_kind;
       select_conn = next_set(class_bits, class_last);
     end
@@ -429,6 +443,68 @@ module ack_unit
   assign stage_clear_replay = stage_live && stage_kind == SEND_REPLAY;
   assign stage_clear_ack    = stage_live && stage_kind == SEND_ACK;
 
+  // The pending bits take NAK requests through a per-connection accept,
+  // which checks each connection's own fatal bit instead of the 128-way
+  // select of nak_accept.
+  logic [CONNECTIONS-1:0] nak_accepted;
+
+  always_comb begin
+    for (int conn = 0; conn < CONNECTIONS; conn++) begin
+      nak_accepted[conn] = nak_valid && nak_conn == CONN_W'(conn)
+                        && !fatal_pending[conn]
+                        && !(done_failed && done_conn == CONN_W'(conn))
+                        && !(update_failed && update_conn == CONN_W'(conn));
+    end
+  end
+
+  logic [CONNECTIONS-1:0] ack_next;
+  logic [CONNECTIONS-1:0] nak_next;
+  logic [CONNECTIONS-1:0] ready_next;
+  logic [CONNECTIONS-1:0] replay_next;
+  logic [CONNECTIONS-1:0] fatal_next;
+
+  always_comb begin
+    ack_next    = ack_pending;
+    nak_next    = nak_pending;
+    ready_next  = nak_ready;
+    replay_next = replay_pending;
+    fatal_next  = fatal_pending;
+
+    // words assembled
+    if (stage_clear_fatal)
+      fatal_next[stage_conn] = 1'b0;
+    if (stage_clear_nak)
+      nak_next[stage_conn] = 1'b0;
+    if (stage_clear_replay)
+      replay_next[stage_conn] = 1'b0;
+    if (stage_clear_ack)
+      ack_next[stage_conn] = 1'b0;
+
+    // requests from the sequence unit
+    if (replay_valid)
+      replay_next[replay_conn] = 1'b1;
+    if (check_ready)
+      ready_next[word_conn] = 1'b1;
+    nak_next   = nak_next | nak_accepted;
+    ready_next = ready_next & ~nak_accepted;
+
+    // completions
+    if (update_ok)
+      ack_next[update_conn] = 1'b1;
+    if (update_failed) begin
+      fatal_next[update_conn] = 1'b1;
+      ack_next[update_conn]   = 1'b0;
+      nak_next[update_conn]   = 1'b0;
+    end
+
+    if (update_load) begin
+      ack_next[update_conn]    = 1'b0;
+      nak_next[update_conn]    = 1'b0;
+      replay_next[update_conn] = 1'b0;
+      fatal_next[update_conn]  = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack_pending    <= '0;
@@ -436,42 +512,22 @@ module ack_unit
       nak_ready      <= '0;
       replay_pending <= '0;
       fatal_pending  <= '0;
+      fatal_any      <= 1'b0;
+      nak_any        <= 1'b0;
+      replay_any     <= 1'b0;
+      ack_any        <= 1'b0;
+      waiting_any    <= 1'b0;
     end else begin
-      // words assembled
-      if (stage_clear_fatal)
-        fatal_pending[stage_conn] <= 1'b0;
-      if (stage_clear_nak)
-        nak_pending[stage_conn] <= 1'b0;
-      if (stage_clear_replay)
-        replay_pending[stage_conn] <= 1'b0;
-      if (stage_clear_ack)
-        ack_pending[stage_conn] <= 1'b0;
-
-      // requests from the sequence unit
-      if (replay_valid)
-        replay_pending[replay_conn] <= 1'b1;
-      if (check_ready)
-        nak_ready[word_conn] <= 1'b1;
-      if (nak_accept) begin
-        nak_pending[nak_conn] <= 1'b1;
-        nak_ready[nak_conn]   <= 1'b0;
-      end
-
-      // completions
-      if (update_ok)
-        ack_pending[update_conn] <= 1'b1;
-      if (update_failed) begin
-        fatal_pending[update_conn] <= 1'b1;
-        ack_pending[update_conn]   <= 1'b0;
-        nak_pending[update_conn]   <= 1'b0;
-      end
-
-      if (update_load) begin
-        ack_pending[update_conn]    <= 1'b0;
-        nak_pending[update_conn]    <= 1'b0;
-        replay_pending[update_conn] <= 1'b0;
-        fatal_pending[update_conn]  <= 1'b0;
-      end
+      ack_pending    <= ack_next;
+      nak_pending    <= nak_next;
+      nak_ready      <= ready_next;
+      replay_pending <= replay_next;
+      fatal_pending  <= fatal_next;
+      fatal_any      <= |fatal_next;
+      nak_any        <= |(nak_next & ready_next);
+      replay_any     <= |replay_next;
+      ack_any        <= |ack_next;
+      waiting_any    <= |(nak_next & ~ready_next);
     end
   end
 
@@ -610,9 +666,11 @@ module ack_unit
 
   // Words selected and not yet taken by the lane, so the queue never fills.
   // A withdrawn selection and a replay with no last response free their
-  // places.
-  logic withdrawn;
-  logic empty_replay;
+  // places. queue_room is registered from the next count, to keep the
+  // count's compare off the search.
+  logic       withdrawn;
+  logic       empty_replay;
+  logic [2:0] outstanding_next;
 
   assign selected     = (select_kind == SEND_FATAL) || (select_kind == SEND_NAK)
                      || (select_kind == SEND_REPLAY) || (select_kind == SEND_ACK);
@@ -620,19 +678,23 @@ module ack_unit
                       || (stage_kind == SEND_REPLAY) || (stage_kind == SEND_ACK)) && !stage_live;
   assign empty_replay = push_replay && !retry_word[32];
 
+  assign outstanding_next = outstanding + 3'(selected) - 3'(pop) - 3'(withdrawn) - 3'(empty_replay);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_read    <= '0;
-      out_write   <= '0;
-      out_count   <= '0;
-      outstanding <= '0;
+      out_read       <= '0;
+      out_write      <= '0;
+      out_count      <= '0;
+      outstanding    <= '0;
+      queue_room     <= 1'b1;
     end else begin
       if (push)
         out_write <= out_write + 1'b1;
       if (pop)
         out_read <= out_read + 1'b1;
-      out_count   <= out_count + 3'(push) - 3'(pop);
-      outstanding <= outstanding + 3'(selected) - 3'(pop) - 3'(withdrawn) - 3'(empty_replay);
+      out_count      <= out_count + 3'(push) - 3'(pop);
+      outstanding    <= outstanding_next;
+      queue_room     <= (outstanding_next < 3'(OUT_DEPTH));
     end
   end
 

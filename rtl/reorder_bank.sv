@@ -11,18 +11,19 @@ module reorder_bank (
   input  logic         op_write,
   input  logic         from_skid,
   input  logic [7:0]   address,
-  input  logic         push,
-  input  logic         push_slot,
-  input  logic         pop,
-  input  logic         skid_full,
+  input  logic         write_valid,
+  input  logic         load_entry,
+  input  logic         drain_entry,
   input  logic [255:0] new_data,
 
   output logic [255:0] read_data
 );
 
   // ---------------------------------------------------------------- skid data
-  // The arbiter keeps the occupancy and the row of each entry, so the data
-  // registers here need no valid bits.
+  // The arbiter keeps the occupancy, the row of each entry and which entry
+  // is older, so the two data registers need no valid bits. Every write to
+  // the bank loads the entry that the arbiter names, whether or not it is
+  // queued there.
   logic [255:0] skid_head;
   logic [255:0] skid_tail;
   logic         head_clk;
@@ -30,20 +31,20 @@ module reorder_bank (
 
   clock_gate u_head_gate (
     .clk       (clk),
-    .enable    ((push && !push_slot) || pop),
+    .enable    (write_valid && !load_entry),
     .scan_en   (scan_en),
     .gated_clk (head_clk)
   );
 
   clock_gate u_tail_gate (
     .clk       (clk),
-    .enable    (push && push_slot),
+    .enable    (write_valid && load_entry),
     .scan_en   (scan_en),
     .gated_clk (tail_clk)
   );
 
   always_ff @(posedge head_clk)
-    skid_head <= skid_full ? skid_tail : new_data;
+    skid_head <= new_data;
 
   always_ff @(posedge tail_clk)
     skid_tail <= new_data;
@@ -66,7 +67,12 @@ module reorder_bank (
 
   always_ff @(posedge clk) begin
     macro_address <= address;
-    macro_wdata   <= from_skid ? skid_head : new_data;
+    if (!from_skid)
+      macro_wdata <= new_data;
+    else if (drain_entry)
+      macro_wdata <= skid_tail;
+    else
+      macro_wdata <= skid_head;
   end
 
   // ---------------------------------------------------------------- macros

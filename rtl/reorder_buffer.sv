@@ -39,8 +39,7 @@ module reorder_buffer
   // ================================================================ writer
   logic         allocate;
   logic [7:0]   free_head;
-  logic         write_valid;
-  logic [1:0]   write_bank;
+  logic [3:0]   bank_write_valid;
   logic [7:0]   write_chunk;
   logic [255:0] write_data;
   logic         packet_end;
@@ -57,8 +56,7 @@ module reorder_buffer
     .stage_eop        (stage_eop),
     .free_head        (free_head),
     .allocate         (allocate),
-    .write_valid      (write_valid),
-    .write_bank       (write_bank),
+    .write_valid      (bank_write_valid),
     .write_chunk      (write_chunk),
     .write_data       (write_data),
     .packet_end       (packet_end),
@@ -224,7 +222,6 @@ module reorder_buffer
   );
 
   // ================================================================ bank access
-  logic [3:0]        bank_write_valid;
   logic [3:0][7:0]   bank_write_chunk;
   logic              read_valid;
   logic [1:0]        read_bank;
@@ -233,17 +230,14 @@ module reorder_buffer
   logic [3:0]        op_read;
   logic [3:0]        op_write;
   logic [3:0]        from_skid;
-  logic [3:0]        push;
-  logic [3:0]        push_slot;
-  logic [3:0]        skid_full;
-  logic [3:0]        pop;
+  logic [3:0]        load_entry;
+  logic [3:0]        drain_entry;
   logic [3:0][7:0]   address;
   logic              skids_empty;
   logic              skids_below_full;
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      bank_write_valid[bank] = write_valid && (write_bank == bank[1:0]);
       bank_write_chunk[bank] = write_chunk;
     end
   end
@@ -260,10 +254,8 @@ module reorder_buffer
     .op_read            (op_read),
     .op_write           (op_write),
     .from_skid          (from_skid),
-    .push               (push),
-    .push_slot          (push_slot),
-    .pop                (pop),
-    .skid_full          (skid_full),
+    .load_entry         (load_entry),
+    .drain_entry        (drain_entry),
     .address            (address),
     .skids_empty        (skids_empty),
     .skids_below_full   (skids_below_full)
@@ -276,67 +268,63 @@ module reorder_buffer
   logic [255:0] bank3_data;
 
   reorder_bank u_bank0 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .op_read   (op_read[0]),
-    .op_write  (op_write[0]),
-    .from_skid (from_skid[0]),
-    .address   (address[0]),
-    .push      (push[0]),
-    .push_slot (push_slot[0]),
-    .pop       (pop[0]),
-    .skid_full (skid_full[0]),
-    .new_data  (write_data),
-    .read_data (bank0_data)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .op_read     (op_read[0]),
+    .op_write    (op_write[0]),
+    .from_skid   (from_skid[0]),
+    .address     (address[0]),
+    .write_valid (bank_write_valid[0]),
+    .load_entry  (load_entry[0]),
+    .drain_entry (drain_entry[0]),
+    .new_data    (write_data),
+    .read_data   (bank0_data)
   );
 
   reorder_bank u_bank1 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .op_read   (op_read[1]),
-    .op_write  (op_write[1]),
-    .from_skid (from_skid[1]),
-    .address   (address[1]),
-    .push      (push[1]),
-    .push_slot (push_slot[1]),
-    .pop       (pop[1]),
-    .skid_full (skid_full[1]),
-    .new_data  (write_data),
-    .read_data (bank1_data)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .op_read     (op_read[1]),
+    .op_write    (op_write[1]),
+    .from_skid   (from_skid[1]),
+    .address     (address[1]),
+    .write_valid (bank_write_valid[1]),
+    .load_entry  (load_entry[1]),
+    .drain_entry (drain_entry[1]),
+    .new_data    (write_data),
+    .read_data   (bank1_data)
   );
 
   reorder_bank u_bank2 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .op_read   (op_read[2]),
-    .op_write  (op_write[2]),
-    .from_skid (from_skid[2]),
-    .address   (address[2]),
-    .push      (push[2]),
-    .push_slot (push_slot[2]),
-    .pop       (pop[2]),
-    .skid_full (skid_full[2]),
-    .new_data  (write_data),
-    .read_data (bank2_data)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .op_read     (op_read[2]),
+    .op_write    (op_write[2]),
+    .from_skid   (from_skid[2]),
+    .address     (address[2]),
+    .write_valid (bank_write_valid[2]),
+    .load_entry  (load_entry[2]),
+    .drain_entry (drain_entry[2]),
+    .new_data    (write_data),
+    .read_data   (bank2_data)
   );
 
   reorder_bank u_bank3 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .op_read   (op_read[3]),
-    .op_write  (op_write[3]),
-    .from_skid (from_skid[3]),
-    .address   (address[3]),
-    .push      (push[3]),
-    .push_slot (push_slot[3]),
-    .pop       (pop[3]),
-    .skid_full (skid_full[3]),
-    .new_data  (write_data),
-    .read_data (bank3_data)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .op_read     (op_read[3]),
+    .op_write    (op_write[3]),
+    .from_skid   (from_skid[3]),
+    .address     (address[3]),
+    .write_valid (bank_write_valid[3]),
+    .load_entry  (load_entry[3]),
+    .drain_entry (drain_entry[3]),
+    .new_data    (write_data),
+    .read_data   (bank3_data)
   );
 
   // ================================================================ reader

@@ -90,9 +90,27 @@ module reorder_descriptors
   logic [63:0] record_wdata;
   logic [63:0] record_rdata;
   logic        record_write;
+  logic [7:0]  record_write_chunk;
+  logic [56:0] record_write_data;
 
-  assign record_write = current_release || wait_valid;
-  assign record_busy  = record_write;
+  // The record write is held for a cycle, so that the reader's fetch,
+  // which yields to it, decides on a local register instead of the
+  // sequence unit's command. The packet cannot be fetched before its link
+  // operation, two cycles after the write.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      record_write <= 1'b0;
+    else
+      record_write <= current_release || wait_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    record_write_chunk <= current_first;
+    record_write_data  <= {current_meta.psn, current_meta.conn, current_chunks, current_meta.size_log2,
+                           current_meta.rkey_error, current_meta.kind, current_meta.payload_len};
+  end
+
+  assign record_busy = record_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -105,9 +123,8 @@ module reorder_descriptors
   end
 
   always_ff @(posedge clk) begin
-    record_address <= record_write ? current_first : record_chunk;
-    record_wdata   <= {7'd0, current_meta.psn, current_meta.conn, current_chunks, current_meta.size_log2,
-                       current_meta.rkey_error, current_meta.kind, current_meta.payload_len};
+    record_address <= record_write ? record_write_chunk : record_chunk;
+    record_wdata   <= {7'd0, record_write_data};
   end
 
   sram_256x64 u_desc_hi (

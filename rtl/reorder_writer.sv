@@ -16,8 +16,7 @@ module reorder_writer (
   output logic         allocate,
 
   // bank write
-  output logic         write_valid,
-  output logic [1:0]   write_bank,
+  output logic [3:0]   write_valid,
   output logic [7:0]   write_chunk,
   output logic [255:0] write_data,
 
@@ -84,9 +83,29 @@ module reorder_writer (
 
   // ---------------------------------------------------------------- bank write
   // Beat 0 holds only the Ethernet and IP header, which nothing reads back,
-  // so it is not written.
-  assign write_valid = beat_valid && !overlong_now && (index_now != 8'd0);
-  assign write_bank  = index_now[1:0];
+  // so it is not written. The write of each bank is decided from the
+  // staging beat and registered with it, because it enables the skid clock
+  // gates of banks up to 300 um away.
+  logic [7:0] index_after;
+  logic       overlong_after;
+  logic [7:0] index_next;
+  logic       overlong_next;
+
+  assign index_after    = beat_valid ? index_now : beat_index;
+  assign overlong_after = beat_valid ? overlong_now : overlong;
+  assign index_next     = stage_sop ? 8'd0 : index_after + 8'd1;
+  assign overlong_next  = !stage_sop && (overlong_after || index_after == 8'd131);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 4'd0;
+    end else begin
+      for (int bank = 0; bank < 4; bank++)
+        write_valid[bank] <= stage_valid && !overlong_next && (index_next != 8'd0)
+                          && (index_next[1:0] == 2'(bank));
+    end
+  end
+
   assign write_chunk = chunk_now;
 
   // ---------------------------------------------------------------- packet end

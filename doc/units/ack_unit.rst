@@ -89,6 +89,12 @@ sets replay_pending, so replays coalesce. A table 0 write, passed on by the
 sequence unit, sets done_last to the new ePSN - 1 and clears every pending
 bit of the connection; it waits for a cycle without a completion.
 
+The nak_low register of a connection loads on every NAK request of the
+connection, dropped ones too, so that no failure check reaches the 1,280
+enables. A dropped request finds no
+NAK pending for the connection, or one that the failure cancels and whose
+word, if selected, is withdrawn, so the loaded value is never sent.
+
 2.2 NAK 0x60 readiness
 ----------------------
 
@@ -106,7 +112,11 @@ rebuilt as ``done_last + 1 - distance`` when it is sent.
 ---------------------------
 
 A word is selected in one cycle by class, in the order below, and within a
-class in ascending connection order from the last one served.
+class in ascending connection order from the last one served. The class is
+chosen from five registered flags: one per class and one for NAKs waiting
+for a check. Each is the OR of its pending bits, registered from their next
+state, so it is exact in every cycle and no 128-input OR lies ahead of the
+search. The room left in the output queue is registered in the same way.
 
 =====  ======================  ===============================  =================
 Class  Word                    PSN                              Macro access
@@ -184,7 +194,7 @@ always reads the failure NAK as the last response.
 The unit holds the ack_retry macro (u_ack_retry, fakeram7_128x64), 4,352
 flip-flops of PSN state with an enable per connection, 896 further per-connection
 flip-flops, the 37 flip-flops of the update stage and the output queue,
-5,814 flip-flops in all. It mapped to about 19,700 cells in trial synthesis, with clock gates.
+the 6 flags that steer the selection, 5,820 flip-flops in all. It mapped to about 19,700 cells in trial synthesis, with clock gates.
 The per-connection PSNs and their one 128-way read port are most of it.
 The setup slack of the unit's paths in the synthesized block is given below
 (SS, ideal clocks, no wire load).
@@ -192,8 +202,9 @@ The setup slack of the unit's paths in the synthesized block is given below
 =========================================  ===========
 Paths                                      Slack (ps)
 =========================================  ===========
-selection pointers (round-robin search)    +176
-NAK PSN enables (as clock gate enables)    +208
+selection pointers (round-robin search)    +224
+NAK PSN registers                          +485
+pending bits and class flags               +218
 commit unit to update stage                +267
 update stage to done_last                  +284
 =========================================  ===========

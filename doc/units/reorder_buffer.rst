@@ -84,6 +84,8 @@ Fetched packets           4 x 38 bits                              ends, beats a
                                                                    each packet fetched and not
                                                                    yet read
 Skid buffers              2 x 256 bits per bank                    writes that lost their bank
+Record write register     1 + 8 + 57 bits                          the record write of the
+                                                                   previous cycle's command
 Ended packets             8 x 22 bits                              first, last and count of
                                                                    packets awaiting a command
 ========================  =======================================  ==============================
@@ -92,7 +94,9 @@ Each skid register has its own clock gate (``u_bankN.u_head_gate``,
 ``u_bankN.u_tail_gate``), which replaces a hold multiplexer on every bit.
 Each link entry and each group copy of the link write data loads through
 an enable instead. Gates there put 272 gated branches of eight flip-flops
-on the core_clk tree in the trial netlist, so they were replaced.
+on the core_clk tree in the trial netlist, so they were replaced. The two
+skid registers of a bank are its two skid entries, and the arbiter holds
+which of them is older (section 6.1).
 
 The links carry three lists: the chain of chunks of each packet, the free
 list, and the release queue, in which the last chunk of each queued packet
@@ -133,7 +137,9 @@ cycles.
 Staging beats are registered on entry. A beat whose index within its packet
 is a multiple of 4 takes the head of the free list as its chunk. Beat 0 is
 not written; every other beat becomes a write request to bank (index mod 4)
-at row ``chunk``. A packet's chunks are consecutive on the free list, so the
+at row ``chunk``. The request of each bank is worked out from the staging
+beat and registered with it, because it enables the skid gates of banks
+up to 300 um away. A packet's chunks are consecutive on the free list, so the
 allocation writes no link. Beats from index 132 on are not stored, because
 a frame that long fails its length check and would overrun its
 reservation. At the packet's last beat its first chunk, last chunk and
@@ -154,15 +160,18 @@ Command            Action in the command cycle                          Link ope
 =================  ===================================================  ==================
 FREE_CURRENT       none                                                 chunks join the
                                                                         free list
-RELEASE_CURRENT    record written at the first chunk                    packet joins the
+RELEASE_CURRENT    record write registered                              packet joins the
                                                                         release queue
-WAIT_CURRENT       record written; descriptor entry written;            none
+WAIT_CURRENT       record write registered; descriptor entry written;   none
                    wait_chunks rises by the chunk count next cycle
 RELEASE_WAITING    descriptor entry read                                packet joins the
                                                                         release queue;
                                                                         wait_chunks falls
 =================  ===================================================  ==================
 
+A registered record write is written to the packet records in the next
+cycle, at the first chunk of the packet. The record is therefore in place
+two cycles before the link operation that lets the packet be fetched.
 wait_chunks falls one cycle after the link operation, four cycles after the
 RELEASE_WAITING, so it reads high for those cycles.
 
@@ -243,12 +252,16 @@ new write                                      written
 The skid never holds more than two entries, because an entry is queued only
 by a read, which a full skid refuses, or together with a drain.
 
-The data selects of a bank depend only on the registered skid count, so
-that the late grant reaches the macro enables and the two skid gates of
-each bank but none of its 512 data bits. The macro write data is the skid
-head whenever the skid holds an entry, because such a bank writes only
-from its skid, and the skid head takes the tail only when the skid is
-full, because a full skid is always drained.
+The grant is the end of the longest paths of the unit, so it moves only
+the skid count, the pointer to the older entry and the macro enables and
+address. Every write to a bank is copied into the entry that it would take
+if queued: the free entry after the older one, or, with a full skid, the
+older entry, which is drained in the same cycle. The copy is not counted
+when the write goes to the macro. Both skid gates are therefore
+enabled from registers (the bank's write request and the arbiter's count
+and pointer), and none of the 512 data bits of a bank waits for the grant.
+The macro write data is the older entry whenever the skid holds an entry,
+because such a bank writes only from its skid.
 
 6.2 Reads without stalls
 ------------------------
@@ -288,7 +301,8 @@ has no run and is finished when its record has returned. The order of reads is: 
 slot is free and the commit unit has room, then the run of the oldest
 packet, so the metadata of a packet arrives before its beats and at most
 three packets ahead. No fetch is made during a run, and a fetch waits
-while a command writes the packet records in the same cycle.
+in the cycle in which a registered record write reaches the packet
+records, so the wait comes from a register of the unit.
 
 Each read is issued only in a cycle in which the commit unit's allow
 signal for its kind is high, and fetch_issue tells the commit unit of it.
@@ -335,7 +349,10 @@ next packet found through a freed chunk    a packet is not finished while the li
 head fetched before the walk's answer      the queue has no head until the answer arrives
 queue link written in the cycle the walk   the answer takes that write's data
 names it
-record written and read in one cycle       the fetch waits for the command's write
+record written and read in one cycle       the fetch waits for the registered write
+record fetched before its write            cannot happen: the link operation that
+                                           queues the packet comes two cycles after
+                                           the write
 link read in the cycle after its write     the read takes the link write register
 lookup answer used in the cycle of a       the answer takes that write's data
 write to its entry
@@ -348,8 +365,9 @@ command and packet end in one cycle        the command takes the packet from the
 ========
 
 The synchronized core reset clears the valid bits and counts: the
-ended-packet list, free and queue counts, admission state, reader slots and
-run state, skid counts, macro enables and the fetch pipeline. Data
+ended-packet list, free and queue counts, admission state, bank write
+requests, reader slots and run state, skid counts and pointers, the
+registered record write, macro enables and the fetch pipeline. Data
 registers, the chunk links, the link write register and the macros are not
 reset. The link write register follows its request in every cycle, reset
 included, so a write requested in a reset cycle lands as it would through
@@ -383,6 +401,8 @@ walk's answer fails this test and the bench's test=ooo run.
 with one random write a cycle and reads that hammer single banks, and
 checks that every granted read returns the last write to its row issued
 before it, that skids stay within two entries, and that the full-skid rule
-acts (about 500 refused reads a run; 10 seeds pass). Inside the reorder
-buffer the reader's pattern never fills a skid, so this is where that rule
-is exercised.
+acts (about 500 refused reads a run). Inside the reorder buffer the
+reader's pattern never fills a skid, so this is where that rule is
+exercised. The testbench connects ports that the present arbiter and
+bank do not have (skid_full, push, push_slot and pop), so it does not
+build and the rule is not exercised at present.
