@@ -398,11 +398,12 @@ forwarding of the lookup answer removed. Removing either forwarding of the
 walk's answer fails this test and the bench's test=ooo run.
 
 ``tests/unit/reorder_arbiter_tb.sv`` drives the arbiter and four banks
-with one random write a cycle and reads that hammer single banks, and
-checks that every granted read returns the last write to its row issued
-before it, that skids stay within two entries, and that the full-skid rule
-acts (about 500 refused reads a run). Inside the reorder buffer the
-reader's pattern never fills a skid, so this is where that rule is
-exercised. The testbench connects ports that the present arbiter and
-bank do not have (skid_full, push, push_slot and pop), so it does not
-build and the rule is not exercised at present.
+with one random write a cycle and reads that hammer single banks or
+wander. It checks every grant and the two skid flags against a model of
+the rules of section 6.1, and that every granted read returns the last
+write to its row issued before it. Rows differ from one another in single
+address bits. Inside the reorder buffer the reader's pattern never fills a
+skid, so this is where the full-skid rule is exercised (300 to 600
+refused reads a run, seeds 1 to 5). The bench runs outside the sign-off
+command, so its coverage and mutants do not count there. It has no reset
+in mid-traffic.

@@ -85,7 +85,7 @@ Known weaknesses, besides the misses in the table:
 - By reasoning, not by test: a word lost right after an idle gap leaves two anchors three positions apart, which the pair tags do not show, so the order can be taken as proven a whole pair off and needs three framing faults to be found again.
 - The hunt wait of the beat assembler matters only when one lane pauses alone and the lane skew moves across its range while the stream runs; the interface specification bounds the skew of each pair but does not say whether it may move, and only the mutant script runs that case (doc/units/testbench.rst, section 8).
 - Sixteen outstanding bursts cover a write response round trip of about 45 cycles at one burst every 2.7 cycles, so write responses much slower than the bench's 10 to 40 cycles would limit the rate of the shortest packets.
-- The unit bench tests/unit/reorder_arbiter_tb.sv does not build against the reorder bank's current ports (no skid_full connection), so the arbiter is tested only through the reorder buffer's unit bench and the top-level bench.
+- The unit bench tests/unit/reorder_arbiter_tb.sv, which alone fills the skid buffers, runs outside the sign-off command, so its coverage and mutants do not count there.
 - Mutants that survive with no specified input that shows them are listed in doc/units/testbench.rst, section 8.
 - The link-write forwarding of the reorder buffer's chunk links was reached by no bench when it was written, and the links reworked in 7d1de6c have not been examined for it.
 - A connection retired with waiting packets keeps their chunks until a core reset (interface specification, section 5.3).
