@@ -667,7 +667,8 @@ reorder_arbiter.sv, grant         a full skid no longer gives the bank to     no
                                   a new write                                 reader asks for its bank; a run starts
                                                                               only with every skid below full, and
                                                                               between two reads of a bank its skid
-                                                                              drains an entry
+                                                                              drains an entry; the arbiter's unit
+                                                                              bench, outside sign-off, fails on it
 parser.sv, hdr_valid              no header event for one-beat packets        headers are numbered only to order them
                                                                               against older packet ends, and a header
                                                                               always reaches the sequence unit at least
