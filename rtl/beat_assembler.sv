@@ -109,7 +109,7 @@ module beat_assembler (
   logic [2:0]   pair_wait;
   band_t        band;
   logic         unproven;
-  logic [1:0]   strikes;
+  logic         faulted;
   logic         failed;
   logic [2:0]   anchor_wait;
   logic         excused0;
@@ -120,6 +120,17 @@ module beat_assembler (
   logic         loss_active1;
   logic [3:0]   loss_left0;
   logic [3:0]   loss_left1;
+
+  // framing since the last sop and eop, and a lane being shifted by a pair
+  logic [2:0]   packet_words;
+  logic [2:0]   strays;
+  logic         short_packet;
+  logic         shift_due;
+  logic         due_lane;
+  logic         suspect;
+  logic         suspect_lane;
+  logic [1:0]   shift_left;
+  logic         shift_lane;
 
   // =========================================================================
   // Words in stream order
@@ -248,6 +259,11 @@ module beat_assembler (
   logic    trusted;
   logic    regap;
   logic    strike;
+  logic [1:0] shift_load;
+  logic    shift_on;
+  logic    shift_ask;
+  logic    early_seen;
+  logic    late_seen;
   logic    jump;
   logic    skip_b;
   logic    excuse;
@@ -268,6 +284,21 @@ module beat_assembler (
   packet_t packet_next;
   mode_t   mode_next;
 
+  // ---------------------------------------------------------------- pair shift
+  // Where one lane runs a pair behind the other, the eop before a sop is
+  // seen four positions early or late. Early: a sop five positions after
+  // an eop with no sop between, and A's lane is behind. Late: a four-word
+  // packet that began after a fault, followed by a word with no sop, and
+  // the lane other than its sop's is behind. An eight-word packet whose
+  // sop lane is behind shows the late pattern too, and the early one
+  // follows at the next sop, so a late pattern waits for the hunt. A lane
+  // is shifted at the second pattern that names it with no proof between,
+  // so that one odd frame of the sender does not move a right order.
+  assign early_seen = (mode == MODE_HUNT) && a_valid && a_sop && !a_mark && a_tag_ok
+                   && !unproven && (strays == 3'd4);
+  assign late_seen  = (mode == MODE_HUNT) && a_valid && !a_mark && a_tag_ok
+                   && shift_due && (a_sop || strays == 3'd5 || strays == 3'd6) && !early_seen;
+
   always_comb begin
     drain0      = 1'b0;
     drain1      = 1'b0;
@@ -278,6 +309,9 @@ module beat_assembler (
     slip        = 1'b0;
     abandon     = 1'b0;
     strike      = 1'b0;
+    shift_load  = 2'd0;
+    shift_on    = 1'b0;
+    shift_ask   = 1'b0;
     jump        = 1'b0;
     skip_b      = 1'b0;
     excuse      = 1'b0;
@@ -326,6 +360,10 @@ module beat_assembler (
       held_next   = 1'b0;
       packet_next = PACKET_IDLE;
       mode_next   = MODE_DRAIN;
+
+    end else if (shift_left != 2'd0) begin
+      drain0 = !shift_lane && lane0_valid;
+      drain1 = shift_lane && lane1_valid;
 
     end else if (mode == MODE_DRAIN) begin
       // An anchor is kept while the other lane drains up to its own anchor,
@@ -444,22 +482,39 @@ module beat_assembler (
 
     end else if (mode == MODE_RUN && violation) begin
       // A framing fault keeps the order, and words are discarded up to the
-      // next sop. Faults that follow without a sop after an eop mean that
-      // the order is a whole pair off, and it is found again: at the second
-      // fault in an unproven order, at the third in a proven one.
+      // next sop. An unproven order broken twice before a proof is a whole
+      // pair off and is paired again. A proven order is kept, because its
+      // faults look like those of a faulty sender, and is moved by a pair
+      // only on the framing that a pair shift leaves behind.
       slip        = 1'b1;
       abandon     = (packet == PACKET_OPEN);
       held_next   = 1'b0;
       packet_next = PACKET_IDLE;
-      if (strikes == 2'd2 || (unproven && strikes != 2'd0)) begin
+      if (unproven && faulted) begin
         mode_next = MODE_DRAIN;
       end else begin
         strike    = 1'b1;
         mode_next = MODE_HUNT;
       end
 
+      // late pattern
+      shift_ask = !unproven && faulted && !a_sop && packet == PACKET_IDLE && after_eop && short_packet;
+
     end else if (mode == MODE_HUNT && a_sop && !trusted) begin
       mode_next = MODE_DRAIN;
+
+    end else if (early_seen && suspect && suspect_lane == expect_lane) begin
+      // A and the next word of its lane are dropped, and the position
+      // stays, so the lanes are level again.
+      shift_load = 2'd1;
+      shift_on   = expect_lane;
+      drain0     = !expect_lane;
+      drain1     = expect_lane;
+
+    end else if (late_seen && suspect && suspect_lane == due_lane) begin
+      // two words of the lane behind
+      shift_load = 2'd2;
+      shift_on   = due_lane;
 
     end else if (sop_wait) begin
       // admission in flight
@@ -544,6 +599,8 @@ module beat_assembler (
             take_b = 1'b1;
           end else if (!a_eop && !settled && unproven) begin
             mode_next = MODE_DRAIN;
+          end else if (!a_eop && !unproven && (strays == 3'd3 || shift_due)) begin
+            // left for the pair shift check as A
           end else if (!b_eop) begin
             take_b      = 1'b1;
             hold_b      = 1'b1;
@@ -616,6 +673,40 @@ module beat_assembler (
   assign emit       = abandon || (form && (!form_sop || admit_ok));
   assign pair_start = (mode_next == MODE_PAIR) && (mode != MODE_PAIR);
 
+  // ---------------------------------------------------------------- framing counters
+  // Words taken since the last sop and since the last eop, in stream
+  // order, with A counted before B. Seven stands for unknown.
+  logic [2:0] words_next;
+  logic [2:0] strays_next;
+  logic       short_next;
+  logic       counts_lost;
+
+  assign counts_lost = flush || pair || skip || jump || skip_b || shift_load != 2'd0 || mode_next == MODE_DRAIN;
+
+  always_comb begin
+    words_next  = packet_words;
+    strays_next = strays;
+    short_next  = short_packet;
+
+    if (take_a) begin
+      words_next  = a_sop ? 3'd1 : (words_next == 3'd7) ? 3'd7 : words_next + 3'd1;
+      strays_next = a_eop ? 3'd0 : a_sop ? 3'd7 : (strays_next == 3'd7) ? 3'd7 : strays_next + 3'd1;
+      short_next  = a_eop && (words_next == 3'd4);
+    end
+
+    if (take_b) begin
+      words_next  = b_sop ? 3'd1 : (words_next == 3'd7) ? 3'd7 : words_next + 3'd1;
+      strays_next = b_eop ? 3'd0 : b_sop ? 3'd7 : (strays_next == 3'd7) ? 3'd7 : strays_next + 3'd1;
+      short_next  = b_eop && (words_next == 3'd4);
+    end
+
+    if (counts_lost) begin
+      words_next  = 3'd7;
+      strays_next = 3'd7;
+      short_next  = 1'b0;
+    end
+  end
+
   // An order that no packet boundary has confirmed yet, given up by the
   // hunt or broken twice, was a whole pair off. The next pairing then
   // assumes the next skew band. A drain with no unproven order (flush,
@@ -651,7 +742,16 @@ module beat_assembler (
       band             <= BAND_MIDDLE;
       failed           <= 1'b0;
       unproven         <= 1'b0;
-      strikes          <= '0;
+      faulted          <= 1'b0;
+      packet_words     <= 3'd7;
+      strays           <= 3'd7;
+      short_packet     <= 1'b0;
+      shift_due        <= 1'b0;
+      due_lane         <= 1'b0;
+      suspect          <= 1'b0;
+      suspect_lane     <= 1'b0;
+      shift_left       <= '0;
+      shift_lane       <= 1'b0;
       anchor_wait      <= '0;
       excused0         <= 1'b0;
       excused1         <= 1'b0;
@@ -714,7 +814,7 @@ module beat_assembler (
         fresh <= 1'b1;
       else if (take_a || skip || jump)
         fresh <= 1'b0;
-      if (pair || skip || jump || skip_b)
+      if (pair || skip || jump || skip_b || shift_load != 2'd0)
         after_eop <= 1'b0;
       else if (take_b)
         after_eop <= b_eop;
@@ -783,9 +883,41 @@ module beat_assembler (
       else if (proof || flush)
         unproven <= 1'b0;
       if (pair || proof || flush)
-        strikes <= '0;
+        faulted <= 1'b0;
       else if (strike)
-        strikes <= strikes + 2'd1;
+        faulted <= 1'b1;
+
+      // pair shift asked for, and in progress
+      if (shift_ask) begin
+        shift_due <= 1'b1;
+        due_lane  <= !expect_lane;
+      end else if (late_seen || flush || pair || proof || strays_next == 3'd7 || mode_next == MODE_DRAIN) begin
+        shift_due <= 1'b0;
+      end
+
+      // An early pattern counts once, when its sop is taken
+      if (flush || pair || proof || shift_load != 2'd0 || mode_next == MODE_DRAIN) begin
+        suspect <= 1'b0;
+      end else if (early_seen && take_a) begin
+        suspect      <= 1'b1;
+        suspect_lane <= expect_lane;
+      end else if (late_seen) begin
+        suspect      <= 1'b1;
+        suspect_lane <= due_lane;
+      end
+
+      if (flush) begin
+        shift_left <= '0;
+      end else if (shift_load != 2'd0) begin
+        shift_left <= shift_load;
+        shift_lane <= shift_on;
+      end else if (shift_left != 2'd0 && (drain0 || drain1)) begin
+        shift_left <= shift_left - 2'd1;
+      end
+
+      packet_words <= words_next;
+      strays       <= strays_next;
+      short_packet <= short_next;
 
       if (emit)
         beat_count <= form_sop ? 8'd1 : beat_count + 8'd1;

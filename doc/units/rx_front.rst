@@ -299,16 +299,59 @@ under a band is unproven (``unproven``) until a sop is taken directly
 after an eop. Every restart begins in the middle band, which is the only
 band used at the first attempt, so a restart inside that band is found at
 its first sop. A framing fault in run keeps the order (section 4.5). When
-the hunt gives up an unproven order, or the order breaks the framing a
-second time before a proof, the lanes were a whole pair off. The assembler
-then drains and pairs again in the next band, in the order middle, late,
-early, middle. At any skew of section 4.4 one band pairs right at every
-attempt, so the stream is found at the third attempt at the latest. A
-flush, a saturated lost count or a third framing fault in a proven order
-without a proof between them returns the assembler to the middle band.
-In an unproven order, an anchor met while hunting or at a packet boundary
-starts a drain, which pairs the lanes at the anchors and so proves the
-order.
+the hunt gives up an unproven order, or an unproven order breaks the
+framing a second time before a proof, the lanes were a whole pair off. The
+assembler then drains and pairs again in the next band, in the order
+middle, late, early, middle. At any skew of section 4.4 one band pairs
+right at every attempt, so the stream is found at the third attempt at the
+latest. A flush or a saturated lost count returns the assembler to the
+middle band. In an unproven order, an anchor met while hunting or at a
+packet boundary starts a drain, which pairs the lanes at the anchors and
+so proves the order.
+
+A proven order is never drained on framing faults, because faults of the
+sender look the same as an order that is a whole pair off, and a drain
+would lose the sop behind the fault. Every fault in a right order
+resumes at the next sop, however many faults follow each other, unless
+the faults themselves repeat one of the patterns below. An order can still be proven wrongly, for example at two anchors three
+positions apart after a word was lost right behind a gap, or at a packet
+boundary that an order a pair off shows by chance. In such an order one
+lane runs a pair behind the other, and at a boundary between two packets
+of at least five words the eop of one packet is seen four positions early
+or late. The assembler counts the words taken since the last sop
+(``packet_words``) and since the last eop (``strays``) and checks a
+proven order for the two patterns listed below.
+
+==============================================  ==============  ============================================
+Framing seen                                    Lane behind     Shift
+==============================================  ==============  ============================================
+an eop, four words without a sop, then a sop    the sop's lane  the sop and the next word of its lane are
+(early)                                                         popped
+a four-word packet that began after a fault,    the other lane  two words of the other lane are popped when
+followed by a word without a sop (late)         than the sop's  the hunt has passed five positions after
+                                                                the eop or reaches a sop, unless the early
+                                                                pattern is seen first
+==============================================  ==============  ============================================
+
+A pattern is acted on only when the one before it named the same lane
+and no proof came between (``suspect``, ``suspect_lane``), so a single
+odd frame of the sender never moves a right order. The stream
+position is kept while the words are popped, so the two lanes are level
+again and the hunt goes on to the next sop. The late pattern waits
+because an eight-word packet that starts after a fault also shows it when
+the lane of its sop is the one behind, and the early pattern then follows
+at the next sop.
+
+A wrong proven order costs the packets up to the second boundary between
+two packets of at least five words that it meets in run, and the packet
+after that boundary. A proof by chance between the two, which needs a
+four-word packet, starts the count again. A stream of shorter packets can
+hide the shift, as it hides it from any framing check. A right order is
+shifted only where the sender itself sends two such patterns in a row
+that name the same lane, that is, frames each followed by exactly four
+words without a sop, or four-word frames between faults. No run of the
+unit bench or of the top-level testbench puts a proven order a pair off,
+so the patterns are not covered there.
 
 A sop found while hunting starts a packet only if the order is proven, if
 it is the first word taken since the lanes were paired, if the word before
@@ -339,8 +382,8 @@ situation is listed below.
 Situation                                      Skew tolerated
 =============================================  ================================
 running stream, one word lost                  -1.28 to 2.56 ns (depth 10)
-framing fault or words lost on a full FIFO,    any at which the order was
-received at the next sop                       found
+framing faults, any number in a row, or words  any at which the order was
+lost on a full FIFO, received at the next sop  found
 restart after an idle cycle on both lanes,     any
 also behind a stop that leaves words alone
 at a head
@@ -352,14 +395,16 @@ by the third attempt
 
 A failed attempt costs the packet at whose sop the hunt gave up the order.
 A packet that starts on the first word after pairing is taken without the
-sop check, and if the pairing was wrong it fails its ICRC. A wrong order is
-given up at its second framing fault, so that attempt costs the packets up
-to the second fault. In the unit test the stream is
+sop check, and if the pairing was wrong it fails its ICRC. A wrong
+unproven order is given up at its second framing fault, so that attempt
+costs the packets up to the second fault. In the unit test the stream is
 found again after the overflow flood, which leaves no gap, at skews of
 -1.28, -1.1, -0.9, -0.6, 1.5, 1.8, 2.1, 2.4 and 2.56 ns (seeds 1 and 2).
 The skew run of the top-level testbench passes with restarts in the middle
 of a stream at 13 skews from -1.28 to 2.56 ns, with stops at -1.28 and
-2.56 ns, and with a packet one idle cycle behind each stop.
+2.56 ns, and with a packet one idle cycle behind each stop. Its 16 chains
+of three and four framing faults in a proven order (``+skew_chains``)
+lose no packet behind them on seeds 1 to 3.
 
 4.5 Faults
 ----------
@@ -381,11 +426,13 @@ A carries a lost count                       the position steps over the missing
                                              count drains
 sop inside a packet, or a non-sop word       the order is kept: hunt. A second
 after an eop in run                          fault before a proof in an unproven
-                                             order, or a third in a proven one,
-                                             means that the lanes are off by a
-                                             whole pair, which the tag cannot
-                                             show: drain, and pair in the next
-                                             band if the order was unproven
+                                             order means that the lanes are off
+                                             by a whole pair, which the tag
+                                             cannot show: drain, and pair in the
+                                             next band. A proven order is kept
+                                             through any number of faults and is
+                                             shifted by a pair only on the
+                                             patterns of section 4.3
 ===========================================  =======================================
 
 Words lost on a full FIFO count once, however many positions they cover.
