@@ -349,9 +349,9 @@ four-word packet, starts the count again. A stream of shorter packets can
 hide the shift, as it hides it from any framing check. A right order is
 shifted only where the sender itself sends two such patterns in a row
 that name the same lane, that is, frames each followed by exactly four
-words without a sop, or four-word frames between faults. No run of the
-unit bench or of the top-level testbench puts a proven order a pair off,
-so the patterns are not covered there.
+words without a sop, or four-word frames between faults. The unit test
+puts a proven order a pair off at anchors three positions apart, with
+either lane behind (section 6).
 
 A sop found while hunting starts a packet only if the order is proven, if
 it is the first word taken since the lanes were paired, if the word before
@@ -488,6 +488,13 @@ lane0_reset,  resets in mid-traffic; packets outside 64 core cycles after
 lane1_reset,  the reset are all received
 core_reset,
 all_reset
+pair_shift    four bursts of packets of 5 to 25 words, each behind a flush
+              in an idle gap and with the first lane 1 word or the first
+              two lane 0 words lost; every packet after the bound of
+              section 4.3 received
+fault_chain   six chains of three to six framing faults in a proven order,
+              none of them a pair shift pattern; every packet with an eop
+              received, and one resync per fault
 ============  =============================================================
 
 Runs that restart in the middle of a stream (the four reset runs in traffic
@@ -495,3 +502,48 @@ and overflow) draw the skew from -0.3 to 1.2 ns; the others draw it from
 -1.28 to 2.56 ns. The depth parameter of the bench (LANE_DEPTH) was run at
 8, 10 and 12. With a lost word, depth 8 overflows for skews below -1.1 ns
 or above 2.0 ns, and depths 9 and 10 do not over the whole range.
+
+In pair_shift the anchors of each burst are paired a whole pair off. The
+lane that loses words is chosen from the skew, so that the two anchors
+arrive at most 2.56 ns apart. The bench walks the framing that the wrong
+order shows, charges each framing fault to the boundary of the packets
+that it mixes, and requires every packet after the one behind the second
+such boundary. It also requires the second packet of each burst to be
+lost, which shows that the order was taken a pair off. The fault_chain
+links are packets without an eop and packets followed by 1, 2, 3, 5 or 6
+words without a sop, and no packet of four words is followed by such
+words.
+
+The two runs were made at skews of -1.28, -0.9, -0.34, 0, 0.64, 1.28, 1.9
+and 2.56 ns on seeds 1 to 4, and the other runs on seeds 1 to 4. The
+results are listed below.
+
+============  ===========  ================================================
+Run           Runs passed  Result
+============  ===========  ================================================
+pair_shift    21 of 32     14 of 128 bursts lose one packet beyond the
+                           bound of section 4.3
+fault_chain   32 of 32     26 faults and 26 resyncs in each run
+other runs    56 of 56     all pass
+============  ===========  ================================================
+
+Four burst streams fail, each at every skew at which the same lane is
+behind. Traces of the assembler show three causes, listed below.
+
+* The order is paired while hunting, and the first packet taken holds the
+  eop of the packet before it. This four-word packet began at the pairing
+  and not after a fault, so it is not taken as a late pattern, and the
+  shift comes one boundary later (seed 4, lane 1 behind).
+* The packet after the second boundary has nine words, so its eop is seen
+  while the late shift waits. The early pattern is then completed at the
+  next sop, and the early shift pops that sop (seeds 1 and 2, lane 0
+  behind).
+* An eight-word packet after the first boundary shows the early pattern
+  at the next sop as well as the late one. The early pattern names the
+  lane that is not behind, so the second late pattern does not match it,
+  and the shift comes one boundary later (seed 1, lane 0 behind).
+
+With both shifts disabled in a copy of the assembler, pair_shift fails in
+all 32 runs and every burst is lost from the pairing on. With a proven
+order drained at its second framing fault, fault_chain fails in all 32
+runs. The chance proof of section 4.3 is not tested.

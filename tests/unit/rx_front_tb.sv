@@ -446,6 +446,192 @@ module rx_front_tb;
   endtask
 
   // =========================================================================
+  // Lane order a pair off
+  // =========================================================================
+
+  // +test=pair_shift sends bursts of packets of at least five words, each
+  // behind a gap in which the lanes are flushed. Right behind the gap,
+  // either the first lane 1 word is lost (the lane 1 anchor is then three
+  // positions after the lane 0 anchor, with unequal tags) or the first two
+  // lane 0 words are lost (three positions before it, equal tags). Paired
+  // by the tags alone, the anchors give a proven order a whole pair off.
+  typedef struct {
+    int first_packet;
+    int last_packet;
+    int lead_word;
+    int follow_word;
+    int bound;
+  } burst_t;
+
+  burst_t bursts[$];
+  bit     required[$];
+
+  function automatic bit is_sop(int n);
+    return word_ctrl[n][0];
+  endfunction
+
+  function automatic bit is_eop(int n);
+    return word_ctrl[n][1];
+  endfunction
+
+  // Walks the framing that the wrong order shows: lead_word, follow_word,
+  // lead_word + 2, follow_word + 2 and so on. Each framing fault in run is
+  // charged to the boundary whose packets it mixes, named by the packet
+  // after it. The last packet that the order may cost is the one after the
+  // second boundary charged.
+  function automatic int pair_off_bound(burst_t b);
+    int boundaries[$];
+    int state;
+    int last_eop_packet;
+    int last_word;
+    last_word = packets[b.last_packet].first_word + packets[b.last_packet].words - 1;
+    state = 0;
+    last_eop_packet = -1;
+    for (int j = 0; 2 * j + b.follow_word <= last_word; j++) begin
+      for (int side = 0; side < 2; side++) begin
+        int n;
+        int fault_packet;
+        n = (side == 0) ? b.lead_word + 2 * j : b.follow_word + 2 * j;
+        if (n > last_word || word_dropped[n])
+          continue;
+        fault_packet = -1;
+
+        // hunt, in packet, after eop
+        case (state)
+          0: if (is_sop(n))
+               state = 1;
+          1: if (is_sop(n))
+               fault_packet = word_packet[n];
+          default: begin
+            if (is_sop(n)) begin
+              $display("BENCH FAIL: burst at packet %0d proves the wrong order by chance", b.first_packet);
+              errors++;
+              state = 1;
+            end else begin
+              fault_packet = last_eop_packet + 1;
+              state = 0;
+            end
+          end
+        endcase
+        if (state == 1 && is_eop(n)) begin
+          state = 2;
+          last_eop_packet = word_packet[n];
+        end
+
+        if (fault_packet >= 0 && !(fault_packet inside {boundaries})) begin
+          boundaries.push_back(fault_packet);
+          if (boundaries.size() == 2)
+            return fault_packet;
+        end
+      end
+    end
+    $display("BENCH FAIL: burst at packet %0d ends before a second boundary", b.first_packet);
+    errors++;
+    return b.last_packet;
+  endfunction
+
+  // Every required packet must arrive whole and in order. Between them
+  // only packets that are not required may be missing, cut or mangled.
+  task automatic check_required();
+    int next = 0;
+    bit got[$];
+    foreach (packets[p])
+      got.push_back(1'b0);
+    foreach (received[i]) begin
+      int found;
+      found = -1;
+      for (int p = next; p < packets.size(); p++)
+        if (packet_matches(received[i], p)) begin
+          found = p;
+          break;
+        end
+      if (found < 0) begin
+        if (next < packets.size() && required[next]) begin
+          if (errors < 8)
+            $display("BENCH FAIL: received packet %0d (%0d beats, error %0d) where packet %0d is due",
+                     i, received[i].beats, received[i].error, next);
+          errors++;
+        end
+      end else begin
+        got[found] = 1'b1;
+        next = found + 1;
+      end
+    end
+    foreach (packets[p])
+      if (required[p] && !got[p]) begin
+        if (errors < 8)
+          $display("BENCH FAIL: packet %0d (%0d words) not received", p, packets[p].words);
+        errors++;
+      end
+    foreach (bursts[g]) begin
+      int lost;
+      lost = 0;
+      for (int p = bursts[g].first_packet; p <= bursts[g].last_packet; p++)
+        lost += !got[p];
+      $display("burst %0d: packets %0d to %0d, lead word %0d, follow word %0d, lost %0d, up to %0d may be",
+               g, bursts[g].first_packet, bursts[g].last_packet, bursts[g].lead_word,
+               bursts[g].follow_word, lost, bursts[g].bound);
+      // the wrong order must have been taken, or nothing was tested
+      if (got[bursts[g].first_packet + 1]) begin
+        $display("BENCH FAIL: burst %0d: packet %0d received, so the anchors were not paired a pair off",
+                 g, bursts[g].first_packet + 1);
+        errors++;
+      end
+    end
+    $display("received %0d packets of %0d sent, resyncs %0d, overflows %0d/%0d",
+             received.size(), packets.size(), count_resyncs, count_overflow0, count_overflow1);
+  endtask
+
+  // =========================================================================
+  // Fault chains in a right order
+  // =========================================================================
+
+  // +test=fault_chain puts chains of three to six framing faults into a
+  // stream whose order is proven at its start. A link is a packet without
+  // an eop, or a packet followed by 1, 2, 3, 5 or 6 words without a sop.
+  // Four such words, or a four-word packet after a fault with such words
+  // behind it, would be a pair shift pattern, so neither is sent.
+  int chain_faults = 0;
+
+  function automatic void add_strays(int count);
+    for (int s = 0; s < count; s++) begin
+      logic [127:0] data;
+      logic [7:0]   ctrl;
+      for (int i = 0; i < 4; i++)
+        data[32*i +: 32] = $urandom();
+      ctrl    = '0;
+      ctrl[7] = (word_data.size() / 2) % 2;
+      word_data.push_back(data);
+      word_ctrl.push_back(ctrl);
+      word_packet.push_back(packets.size() - 1);
+      word_time.push_back(0);
+      word_dropped.push_back(1'b0);
+    end
+  endfunction
+
+  function automatic void add_chain();
+    int links;
+    links = $urandom_range(3, 6);
+    for (int c = 0; c < links; c++) begin
+      if ($urandom_range(0, 1) == 0) begin
+        add_packet($urandom_range(20, 700), 1'b0, 1'b1);
+        required.push_back(1'b0);
+      end else begin
+        int bytes;
+        int strays;
+        do
+          bytes = random_length();
+        while ((bytes + 15) / 16 == 4);
+        add_packet(bytes, 1'b0, 1'b0);
+        required.push_back(1'b1);
+        strays = $urandom_range(1, 5);
+        add_strays((strays == 4) ? 6 : strays);
+      end
+      chain_faults++;
+    end
+  endfunction
+
+  // =========================================================================
   // Late pointer crossing
   // =========================================================================
 
@@ -676,6 +862,63 @@ module rx_front_tb;
             slot_pair.push_back(-1);
         end
       end
+      "pair_shift": begin
+        for (int g = 0; g < 4; g++) begin
+          burst_t b;
+          int     first_word;
+          bit     lane0_behind;
+          b.first_packet = packets.size();
+          first_word = word_data.size();
+          for (int i = 0; i < 16; i++)
+            add_packet($urandom_range(65, 400), 1'b0, 1'b0);
+          if (word_data.size() % 2 == 1)
+            add_packet($urandom_range(65, 80), 1'b0, 1'b0);
+          b.last_packet = packets.size() - 1;
+
+          // The lane that loses words is chosen so that the anchors arrive
+          // at most 2.56 ns apart, inside the five cycles that an anchor
+          // waits for its partner.
+          if (lane1_skew_ps > 1280)
+            lane0_behind = 1'b0;
+          else if (lane1_skew_ps < 0)
+            lane0_behind = 1'b1;
+          else
+            lane0_behind = (g % 2 == 0);
+          if (lane0_behind) begin
+            word_dropped[first_word + 1] = 1'b1;
+            b.lead_word   = first_word + 3;
+            b.follow_word = first_word;
+          end else begin
+            word_dropped[first_word] = 1'b1;
+            word_dropped[first_word + 2] = 1'b1;
+            b.lead_word   = first_word + 4;
+            b.follow_word = first_word + 1;
+          end
+          b.bound = pair_off_bound(b);
+          bursts.push_back(b);
+          for (int p = b.first_packet; p <= b.last_packet; p++)
+            required.push_back(p > b.bound);
+
+          schedule(0);
+          gap_slots.push_back(slot_pair.size());
+          repeat (300)
+            slot_pair.push_back(-1);
+        end
+      end
+      "fault_chain": begin
+        for (int g = 0; g < 6; g++) begin
+          for (int i = 0; i < 12; i++) begin
+            add_packet(random_length(), ($urandom_range(0, 99) < 5), 1'b0);
+            required.push_back(1'b1);
+          end
+          add_chain();
+        end
+        for (int i = 0; i < 12; i++) begin
+          add_packet(random_length(), 1'b0, 1'b0);
+          required.push_back(1'b1);
+        end
+        schedule(0);
+      end
       default: begin
         // resets in mid-traffic: lane0, lane1, core, together
         add_traffic(400, 0);
@@ -739,6 +982,17 @@ module rx_front_tb;
             join
           endcase
           lag_flushes++;
+        end
+      end
+      "pair_shift": begin
+        // a flush in each gap, so that the next burst is paired at anchors
+        for (int g = 0; g + 1 < gap_slots.size(); g++) begin
+          wait (lane0_slot > gap_slots[g] + 10 && lane1_slot > gap_slots[g] + 10);
+          case (g % 3)
+            0: pulse_lane_reset(0, 1ps * $urandom_range(0, 1279), 1'b0);
+            1: pulse_core_reset(1'b0);
+            default: pulse_lane_reset(1, 1ps * $urandom_range(0, 1279), 1'b0);
+          endcase
         end
       end
       "idle_reset": begin
@@ -820,7 +1074,15 @@ module rx_front_tb;
       end
     end
 
-    check_stream(admit_mode == 1);
+    if (test_name == "fault_chain" && count_resyncs != chain_faults) begin
+      $display("BENCH FAIL: %0d resyncs for %0d framing faults", count_resyncs, chain_faults);
+      errors++;
+    end
+
+    if (test_name inside {"pair_shift", "fault_chain"})
+      check_required();
+    else
+      check_stream(admit_mode == 1);
 
     if (errors == 0)
       $display("BENCH PASS");
