@@ -163,12 +163,12 @@ unit-level simulation. The findings are listed below.
 ====  ==========================================  ========  ================================================  ====================================
 ID    Failing case                                Severity  Fix                                               Test or run
 ====  ==========================================  ========  ================================================  ====================================
-R1    in a proven lane order, three frames in a   medium    open: keeping a proven order through any number   bench test=skew +skew_chains, which
-      row with no eop (or each followed by a                of faults mends the chains, but an order taken    fails (testbench description,
-      stray word with no sop) make the assembler            as proven wrongly is then found only at a gap on  section 10.3)
-      drain at the third fault; the drain pops              both lanes; a bounded rule is still to be chosen
-      the next packet's sop word and the lanes
-      pair again from a band, so packets behind
+R1    in a proven lane order, three frames in a   medium    a proven order is kept through any number of      bench test=skew, with its chains of
+      row with no eop (or each followed by a                faults and shifted by a pair only on the          three and four faults; RX front unit
+      stray word with no sop) make the assembler            framing that a pair shift leaves (RX front,       bench test=pair_shift, which fails in
+      drain at the third fault; the drain pops              section 4.3); the loss of an order proven         11 of 32 runs by one packet beyond
+      the next packet's sop word and the lanes              wrongly is bounded there                          the stated bound, and
+      pair again from a band, so packets behind                                                               test=fault_chain
       the chain are lost at every skew
 R2    an empty WRITE ONLY with DMA length 4096    low       an empty WRITE ONLY skips the rkey check only     bench test=errors, an empty WRITE
       and a wrong rkey is acknowledged, while               when its RETH DMA length is 0                     ONLY with DMA length 4096 and a

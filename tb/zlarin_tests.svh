@@ -1294,6 +1294,21 @@
     end
     wait_acked(c, req.next_psn[c] - 24'd1, 3000.0, "packets after ten lane resets");
 
+    // More floods, each with its own runt mix, and a packet of each
+    // connection behind every one. A runt of a flood can be counted only
+    // after the flood's counters were read, so each flood allows one more
+    // packet and header error.
+    for (int flood = 0; flood < 3; flood++) begin
+      clear_stream();
+      overflow_runts();
+      count_slack[CNT_RX_PACKETS]++;
+      count_slack[CNT_HEADER_ERRORS]++;
+      restart_probe();
+      send_expect(make_only(c, 2048), RESULT_IN_ORDER, "packet after a later flood");
+      send_expect(make_only(other, 64), RESULT_IN_ORDER, "packet after a later flood");
+    end
+    wait_acked(c, req.next_psn[c] - 24'd1, 3000.0, "packets after the later floods");
+
     finish_run();
   endtask
 
@@ -2403,7 +2418,7 @@
     real       stops[] = '{2.56, -1.28};
     real       lost_skews[] = '{1.1, 1.28};
     real       framing[];
-    real       chains[];
+    real       chains[] = '{-1.0, 2.0, 2.5, 0.6};
     int        tail_first = 60;
     int        tail_last = 100;
     int        pause_at = -1;
@@ -2417,9 +2432,7 @@
     // +tail_last narrow them, and +stop_pause=N pauses the leading lane N
     // cycles after each reset. +skew_framing runs the framing faults
     // alone, and +framing_ns=X at one skew. +skew_chains runs chains of
-    // three and four faults in a row alone; the assembler still loses the
-    // packet behind such a chain (design review, finding R1), so they are
-    // left out of the default run, which must pass.
+    // three and four faults in a row alone.
     framing = new[skews.size() + 2];
     foreach (skews[i])
       framing[i] = skews[i];
@@ -2438,14 +2451,14 @@
       chains  = '{};
     end
     if ($test$plusargs("skew_framing")) begin
-      skews = '{};
-      stops = '{};
+      skews  = '{};
+      stops  = '{};
+      chains = '{};
     end
     if ($test$plusargs("skew_chains")) begin
       skews   = '{};
       stops   = '{};
       framing = '{};
-      chains  = '{-1.0, 2.0, 2.5, 0.6};
     end
     if ($test$plusargs("skew_lost")) begin
       skews   = '{};

@@ -17,9 +17,9 @@ and the flow from synthesis to GDS with its hand-off views are written,
 and the project's own checks run in `make signoff`. The RTL was frozen
 at e3a1171, with coverage in CI from then on, and has changed since only
 for faults that tests and runs found. The current RTL holds the
-receive-path changes of 7d1de6c, 890222c and dcd63df: framing faults
-resume at the next sop at every lane skew (three or more in a row still
-lose the packet behind them, design review finding R1), packets of four words are written and
+receive-path changes of 7d1de6c, 890222c, dcd63df and 0127ddd: framing
+faults resume at the next sop at every lane skew, also in chains of any
+length in a proven order (design review finding R1), packets of four words are written and
 acknowledged at 200 Gb/s at line rate, a packet keeps no staging
 reservation once its last word is in, a zero-length RDMA WRITE is not
 checked against the region, nor against the rkey when its DMA length is 0,
@@ -78,11 +78,12 @@ are of the RTL before the receive-path changes.
 
 Known weaknesses, besides the misses in the table:
 
-- Three or more framing faults in a row lose the packet behind them at every skew (design review, finding R1; the skew run's `+skew_chains` fails on the current RTL and is left out of the default run). Keeping a proven order through any number of faults mends it, but then an order taken as proven wrongly is found only at a gap on both lanes.
+- A proven lane order is kept through any number of framing faults and shifted by a pair only on the framing that a pair shift leaves (RX front, section 4.3). In the RX front unit bench's pair_shift run, 11 of 32 runs lose one packet more than the bound stated there, and a stream of packets shorter than five words can keep a wrong order. A right order is shifted wrongly where the sender repeats one of the shift patterns, for example frames each followed by exactly four words without a sop (scratch probe runs, not in the tree: packets lost in 12 of 72 runs at two such faults in a row, 72 of 72 at six).
+- The lanes run's three later floods of runts each allow one more packet and header error at the end-of-run count, because a runt was counted after a flood's counters were read; the cause was not traced, and the allowance also takes in the one header error above range that the first flood gave on bench seeds 3 and 4 before the later floods were added. On seed 4 the lanes run loses a packet of connection 17 behind the later floods (scratch runs of seeds 1 to 10; the default run uses seed 1), against the rule that reception resumes at the next sop after an overflow.
 - The order of an ACK and a NAK 0x60 of one connection is free for the ACKs from q - 1 on (interface specification, section 7), so a requester can get a NAK 0x60 for q after an ACK that already covers q, and resend packets that are done.
 - At lane skews of 2.0 and 2.56 ns, a restart in mid-stream can cost one packet more than the lanes' own loss, because a wrong lane order is rejected only at its second framing fault (scratch runs of the assembler, 2 of 33).
 - A lane 0 word lost in the rest of a cut packet just before the first sop after a mid-stream restart loses that sop's packet too (seen at -0.34 ns, the word lost two words before the eop), because the word after the lost one looks like the first after a gap, which the assembler checks before the tag.
-- By reasoning, not by test: a word lost right after an idle gap leaves two anchors three positions apart, which the pair tags do not show, so the order can be taken as proven a whole pair off and needs three framing faults to be found again.
+- A word lost right after an idle gap leaves two anchors three positions apart, which the pair tags do not show, so the order can be taken as proven a whole pair off; the RX front unit bench's pair_shift run makes this case.
 - The hunt wait of the beat assembler matters only when one lane pauses alone and the lane skew moves across its range while the stream runs; the interface specification bounds the skew of each pair but does not say whether it may move, and only the mutant script runs that case (doc/units/testbench.rst, section 8).
 - Sixteen outstanding bursts cover a write response round trip of about 45 cycles at one burst every 2.7 cycles, so write responses much slower than the bench's 10 to 40 cycles would limit the rate of the shortest packets.
 - The unit bench tests/unit/reorder_arbiter_tb.sv, which alone fills the skid buffers, runs outside the sign-off command, so its coverage and mutants do not count there.
