@@ -72,6 +72,10 @@ Run  Commit      Stage         WNS (ps)   TNS (ns)     Hold     Overflow  DRC   
 29   7f048ce     placement     -14.7      -3.1 (b)     --       --        --     (54.9% util.)      29_receive_path_layout.rst
 29   7f048ce     clock tree    -150.4     -40.1        +14.9    --        --     159,139 inst.      29_receive_path_layout.rst
 29   7f048ce     global route  -164.0     --           +10.1    159       --     159,674 inst.      29_receive_path_layout.rst
+30   39b8fbd     placement     +1.2       -2.9 (b)     --       --        --     (55.1% util.)      30_timing_layout.rst
+30   39b8fbd     clock tree    -113.9     -7.3 (b)     -10.2    --        --     162,710 inst.      30_timing_layout.rst
+30   39b8fbd     global route  -71.3      --           -30.0    205       --     163,163 inst.      30_timing_layout.rst
+30   39b8fbd     detailed (i)  --         --           --       --        70615  --                 30_timing_layout.rst
 ===  ==========  ============  =========  ===========  =======  ========  =====  =================  ===================================
 
 Runs 01 and 02 were made on the working tree while the units were being
@@ -171,6 +175,14 @@ the receive-path changes; its placement equals the CI rehearsal's at 4
 threads. Its tree and global route rows are core_clk at SS, on
 placement parasitics, and its hold is core_clk at FF; its tree TNS is
 core_clk and the TX pins.
+Run 30 is ``make signoff`` at 8 threads on 39b8fbd, with the timing
+changes of the reorder buffer and the ack unit. Its placement row is
+core_clk at SS with TNS over the TX pins, its tree row the stage report
+with the TX pins, and its global route row core_clk at SS on placement
+parasitics. Its hold column is at SS for both, because the FF figures of
+the flow's two-corner session are the TX pins (-142.0 and -152.8 ps). (i)
+Its detailed route row is the violation count after the router's first
+pass; the run was still routing at the landing.
 Run 22 is the ECO stage of a16f01e on a copy of run 19's routed
 database (3642ebc), at 4 threads: setup at SS and hold at FF without the
 TX pins, with the extracted parasitics.
@@ -251,4 +263,10 @@ afe2f1c     4        3 passed,    about 60 minutes at nice 10 beside run 24's tr
                                   after placement; early sign-off run and floorplan check
                                   pass; 18 of 18 bench items (19.4 s of simulation),
                                   coverage 99.00% and 98.33%, 26 of 30 and 17 of 20 mutants
+7ebd342     4        4 passed     69 minutes at nice 10 beside run 30's detailed route; pair
+                                  shift and the lanes run's later floods; core_clk -10.9 ps,
+                                  TX pins -85.6 ps, TNS -3.0 ns, 54.9% utilization after
+                                  placement; early sign-off run and floorplan check pass; 18
+                                  of 18 bench items (25.2 s of simulation), coverage 98.29%
+                                  and 98.04%, 26 of 30 and 16 of 20 mutants
 ==========  =======  ===========  ============================================================

@@ -10,7 +10,7 @@ connections with ACK and NAK responses on a forwarded-clock TX lane.
 Configuration, the connection tables and 22 counters sit on the chip's 8-bit
 register ring.
 
-![Layout of run 29 after global routing (7f048ce; cells and macros, no wires)](runs/layout_run29_groute.png)
+![Layout of run 30 after global routing (39b8fbd; cells and macros, no wires)](runs/layout_run30_groute.png)
 
 **Status: not signed off.** The RTL, the testbench, the protocol models
 and the flow from synthesis to GDS with its hand-off views are written,
@@ -19,30 +19,28 @@ at e3a1171, with coverage in CI from then on, and has changed since only
 for faults that tests and runs found. The current RTL holds the
 receive-path changes of 7d1de6c, 890222c, dcd63df and 0127ddd: framing
 faults resume at the next sop at every lane skew, also in chains of any
-length in a proven order (design review finding R1), packets of four words are written and
-acknowledged at 200 Gb/s at line rate, a packet keeps no staging
-reservation once its last word is in, a zero-length RDMA WRITE is not
-checked against the region, nor against the rkey when its DMA length is 0,
-and the lane flush holds the read side two cycles longer. Synthesis of it gives 141,408 cells, 21,790.7 um2
-with scan and 30,990 flip-flops, about 2.9 times the planned 48,000 cells,
-on a core of 583.20 x 116.64 um at 53% utilization (run 29).
+length in a proven order (design review finding R1), packets of four
+words are written and acknowledged at 200 Gb/s at line rate, a packet
+keeps no staging reservation once its last word is in, a zero-length RDMA
+WRITE is not checked against the region, nor against the rkey when its
+DMA length is 0, and the lane flush holds the read side two cycles
+longer. 39b8fbd added the timing changes of the reorder buffer and the
+ack unit that run 29 called for.
 
-No layout of the current RTL has been routed. Run 29, the flow of
-7f048ce at 8 threads, placed the design with core_clk at -14.7 ps and
-ended its global route stage at -164.0 ps on placement parasitics, with
-159 overflow. Its worst paths run from the sequence unit's command
-register through the fetch's wait for a record write to the bank grant
-and the skid gates of banks 2 and 3, so its detailed route was not
-started and that path is the next RTL change
-(runs/29_receive_path_layout.rst). The last routed database is run 19's
-(3642ebc, RTL before the changes), and the only whole sign-off run was made on it before the
-ECO, with the verdict FAIL on the figures given below. Runs 23, 25 and 26
-reached detailed routing and were stopped by landings, short of M6 tracks
-over the register file column (x 244 to 252 um) and the context column
-beside bank 2 (runs/26_stack_column_derate.rst). Run 27 tried the current
-flow (two-cut macro stacks, the context RAMs' stacks on every second
-stripe pair, the RX inputs asynchronous in shift) on the previous RTL
-through global routing (runs/27_two_cut_stacks.rst).
+Run 30 is `make signoff THREADS=8` on a clean export of 39b8fbd, the RTL
+before the beat assembler's pair shift of 0127ddd, which is not laid
+out. Synthesis gave 143,650 cells (21,950.0 um2 with scan) on a core
+of 584.55 x 116.91 um. It placed the design at -84.4 ps, ended the tree's
+repair at -113.9 ps with TNS -7.3 ns, and ended the global route stage
+with core_clk at -71.3 ps on placement parasitics (worst
+u_ack.waiting_any) and 205 overflow, 177 of it over the register file
+column. Its detailed route had reached its second pass at the landing (70,615 violations after the first pass), so no routed database or sign-off run of the current RTL exists yet (runs/30_timing_layout.rst). The last
+routed database is run 19's (3642ebc, RTL before the receive-path
+changes), and the only whole sign-off run was made on it before the ECO,
+with the verdict FAIL on the figures given below. Runs 23, 25 and 26
+reached detailed routing and were stopped by landings, short of M6
+tracks over the register file column and the context column beside bank
+2 (runs/26_stack_column_derate.rst).
 
 The table below gives each target against the latest figure measured,
 with the run and commit that measured it. Figures of runs before 7d1de6c
@@ -50,23 +48,23 @@ are of the RTL before the receive-path changes.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, sustained workload (`FIGURE gbps`) | at least 200 Gb/s | 200.00 Gb/s; the backpressure run's line-rate phases of four- and five-word packets over 64 connections and on one also give 200.00 Gb/s with no drop counter moving | CI rehearsal of 1777a6c |
-| Bench runs passing | all 12 | 12 of 12 (18 of 18 items), 19.4 s of simulation together | same run |
-| Coverage, all runs | 90% of lines and of branches | 99.00% lines, 98.33% branches, no exclusions | same run |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 26 of 30 (86.7%), 17 of 20 (85%); the seven survivors and the reasons why no specified input shows them are in doc/units/testbench.rst, section 8 | same run |
-| CI rehearsal | all steps pass | 4 passed, 0 failed, in 65 minutes: the flow to placement, the early sign-off run, the floorplan check and the function checks | clean export of 1777a6c, HOME unset, 4 threads at nice 10 |
-| Synthesized cells | about 48,000 planned (ceiling 96,000) | 141,408 cells, 21,790.7 um2 with scan, 30,990 flip-flops, SLVT 10.4% (missed, 2.9 times) | run 29, 7f048ce |
-| Setup at SS after placement | WNS no worse than -47 ps | 1777a6c: core_clk -54.0 ps (missed), TX pins -88.8 ps against an ideal tx_fclk (missed), TNS -3.1 ns, 54.9% utilization (CI rehearsal, 4 threads); 7f048ce: core_clk -14.7 ps, TX pins -91.5 ps, the same at 4 threads and at 8 (run 29) | CI rehearsals of 1777a6c and 7f048ce |
-| Setup after the tree and its repair, and after the global route stage | no violation | 7f048ce: core_clk -150.4 ps at SS after the tree's repair, TNS -40.1 ns with the TX pins, and -164.0 ps after the global route stage on placement parasitics (missed), run 29; 27474c2 (RTL before the changes): -56.1 ps with the xp sizes barred in layout, run 27; 25a6960: -35.3 ps, runs 25 and 26 | runs 29, 27, 25 |
-| Hold after the tree and its repair | no violation | 7f048ce: core_clk +14.9 ps at FF after the tree, +10.1 ps after the global route stage, run 29; the TX pins read -120 to -131 ps at FF in the flow's two-corner session, which mixes the corners of tx_fclk | run 29 |
+| Throughput, sustained workload (`FIGURE gbps`) | at least 200 Gb/s | 200.00 Gb/s; the backpressure run's line-rate phases of four- and five-word packets over 64 connections and on one also give 200.00 Gb/s with no drop counter moving | CI rehearsal of 7ebd342 |
+| Bench runs passing | all 12 | 12 of 12 (18 of 18 items), 25.2 s of simulation together | same run |
+| Coverage, all runs | 90% of lines and of branches | 98.29% lines, 98.04% branches, no exclusions | same run |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 26 of 30 (86.7%), 16 of 20 (80%); the eight survivors and the reasons why no specified input shows them are in doc/units/testbench.rst, section 8, where the control survivor in the beat assembler's short_packet is listed as not analysed | same run |
+| CI rehearsal | all steps pass | 4 passed, 0 failed, in 69 minutes beside run 30's detailed route: the flow to placement, the early sign-off run, the floorplan check and the function checks | clean export of 7ebd342, HOME unset, 4 threads at nice 10 |
+| Synthesized cells | about 48,000 planned (ceiling 96,000) | 143,650 cells, 21,950.0 um2 with scan, 31,058 flip-flops, SLVT 9.4% (missed, 3.0 times) | run 30, 39b8fbd |
+| Setup at SS after placement | WNS no worse than -47 ps | 7ebd342: core_clk -10.9 ps, TX pins -85.6 ps against an ideal tx_fclk (missed), TNS -3.0 ns, 54.9% utilization (CI rehearsal, 4 threads); 39b8fbd: core_clk +1.2 ps, TX pins -84.4 ps, TNS -2.9 ns, 55.1% utilization (run 30, 8 threads) | CI rehearsal of 7ebd342, run 30 |
+| Setup after the tree and its repair, and after the global route stage | no violation | 39b8fbd: -113.9 ps at SS after the tree's repair with the TX pins, TNS -7.3 ns, and core_clk -71.3 ps after the global route stage on placement parasitics, worst u_ack.waiting_any (missed), run 30; 7f048ce: -150.4 ps and -164.0 ps, run 29 | runs 30 and 29 |
+| Hold after the tree and its repair | no violation | 39b8fbd: -10.2 ps at SS after the tree's repair and -30.0 ps after the global route stage (missed), run 30; the TX pins read -142.0 and -152.8 ps at FF in the flow's two-corner session, which mixes the corners of tx_fclk | run 30 |
 | RX capture spread per lane | 150 ps | routed: 254.4 and 184.6 ps at SS (missed), 115.4 and 87.4 ps at FF; run 19 had the RX hold buffers that the flow no longer inserts | checks/rx_skew.tcl on run 19's routed database (3642ebc), extracted |
 | rx_fclk insertion | 350 ps | routed: 212.6 and 218.2 ps at SS, 134.4 and 139.3 ps at FF | same run |
 | TX pin window | within 120 ps of tx_fclk | routed: -57.8 to -36.0 ps at SS, -26.5 to -15.8 ps at FF | checks/tx_window.tcl on run 19's routed database, extracted |
 | tx_fclk insertion | 420 ps | routed: 668.5 ps at SS, 438.9 ps at FF (missed); 559.7 ps at SS on run 23's tree database, estimated (missed) | same run; run 23 (2993501) |
 | core_clk insertion and skew | 350 ps and 80 ps | routed, run 18's tree: 568.1 ps insertion (mean 430.0 ps) and 197.0 ps skew at SS (missed); the current tree on run 23's database, estimated: 461.3 ps (mean 428.8 ps) and 80.8 ps (missed) | checks/core_clock.tcl on run 19; run 23 (2993501) |
 | Setup and hold at SS and FF, both modes, routed | no violation | setup -201.0 ps at func SS (2,151 endpoints, TNS -106.7 ns), hold -53.1 ps at FF and -21.4 ps at SS; shift -20.5 ps setup and -43.2 ps hold at SS (missed); shift hold at the RX capture flops was not measured after d118c78 removed their hold buffers, and the shift constraints now take the RX inputs as asynchronous | whole sign-off run on run 19's routed database before the ECO (runs/19_routed_database.rst) |
-| Global route overflow | none | 7f048ce: 159 after 15 iterations (missed), 144 of it over the register file column, where M6 is derated by a further 25%, run 29; 27474c2 (RTL before the changes): 2,242, run 27; 25a6960 without the derate: 49, run 25 | runs 29, 27, 25 |
-| Detailed route | no violation | 0 after 8 passes on run 19 (3642ebc); runs 25 and 26 stood at 147 and 250 when stopped (missed) | runs 19, 25, 26 |
+| Global route overflow | none | 39b8fbd: 205 in 94 gcells after the repair's incremental route (missed), 177 of it over the register file column at x 250 to 260 um, where M6 is derated by a further 25%, run 30; 7f048ce: 159, run 29; 25a6960 without the derate: 49, run 25 | runs 30, 29, 25 |
+| Detailed route | no violation | 39b8fbd: 70,615 after the first pass, still routing at the landing (run 30); 0 after 8 passes on run 19 (3642ebc); runs 25 and 26 stood at 147 and 250 when stopped (missed) | runs 30, 19, 25, 26 |
 | Static IR drop per rail | 3% | routed: 6.93% VDD and 6.88% VSS at the window bitmap macro (missed), run 19's sign-off run with one-cut stacks on every fourth pair; placed, with the current grid (two cuts a via) at SS and the register files at 6.64 mW: 1.71% VDD and 2.20% VSS on run 29's database, 3.04% and 2.51% on run 27's (RTL before the changes, narrower core), with a1d7528's estimate settings; not measured on a routed run | run 19; runs 29 and 27 |
 | Routing layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7, supply M8 and M9 | checks/floorplan_check.tcl, CI rehearsal of 1777a6c |
 | Floorplan and scan targets | utilization, keep-outs, pin sides, macro orientation, chains | all pass; core 583.20 x 116.64 um, 54.9% utilization, 8 chains of 5533 (five), 1583, 1583 and 159 flops | CI rehearsal of 1777a6c |
