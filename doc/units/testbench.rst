@@ -703,6 +703,16 @@ lanes run failed on seeds 3 and 4 with one header error above the
 expected range. The end of run check now takes such an error within the
 allowance of the later floods.
 
+A trace of seed 4 (``+seed=4``) shows the cause of both. A flood that
+ends with words lost on one lane leaves the other lane's last runt words
+at its head. In a proven order the assembler waits for the missing
+position however long the gap lasts, and at the restart it steps through
+the stale positions, which ends the stale runt (the late count) while the
+first words of the restart wait in the FIFO. On seed 4 that wait
+overflows lane 1 in the 13th word of the connection 17 packet, which is
+then lost. This is an open fault of the beat assembler (RX front, section
+4.5), and the allowance hides its late count.
+
 The excuse of the lane 0 word behind a lost word (excused0 held at 0) is
 caught only by the lost words after a restart in the skew run, at +1.1 and
 +1.28 ns, where the first packet can open before the lane order is proven.
