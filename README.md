@@ -17,9 +17,10 @@ and the flow from synthesis to GDS with its hand-off views are written,
 and the project's own checks run in `make signoff`. The RTL was frozen
 at e3a1171, with coverage in CI from then on, and has changed since only
 for faults that tests and runs found. The current RTL holds the
-receive-path changes of 7d1de6c, 890222c, dcd63df and 0127ddd: framing
-faults resume at the next sop at every lane skew, also in chains of any
-length in a proven order (design review finding R1), packets of four
+receive-path changes of 7d1de6c, 890222c, dcd63df, 0127ddd and e1ddcf8:
+framing faults resume at the next sop at every lane skew, also in chains
+of any length in a proven order (design review finding R1) and after a
+flood that ends with words lost on one lane, packets of four
 words are written and acknowledged at 200 Gb/s at line rate, a packet
 keeps no staging reservation once its last word is in, a zero-length RDMA
 WRITE is not checked against the region, nor against the rkey when its
@@ -28,8 +29,8 @@ longer. 39b8fbd added the timing changes of the reorder buffer and the
 ack unit that run 29 called for.
 
 Run 30 is `make signoff THREADS=8` on a clean export of 39b8fbd, the RTL
-before the beat assembler's pair shift of 0127ddd, which is not laid
-out. Synthesis gave 143,650 cells (21,950.0 um2 with scan) on a core
+before the beat assembler's pair shift (0127ddd) and eight-cycle drain
+(e1ddcf8), which are not laid out. Synthesis gave 143,650 cells (21,950.0 um2 with scan) on a core
 of 584.55 x 116.91 um. It placed the design with core_clk at +1.2 ps and the TX pins at
 -84.4 ps, ended the tree's repair at -113.9 ps with TNS -7.3 ns, and ended the global route stage
 with core_clk at -71.3 ps on placement parasitics (worst
