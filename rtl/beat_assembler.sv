@@ -107,7 +107,6 @@ module beat_assembler (
   logic         skipped;
   logic [1:0]   hunt_wait;
   logic [2:0]   pair_wait;
-  logic [2:0]   stall_wait;
   band_t        band;
   logic         unproven;
   logic         faulted;
@@ -428,15 +427,6 @@ module beat_assembler (
           mode_next = MODE_PAIR;
         else if (hunt_wait == 2'd3)
           mode_next = MODE_DRAIN;
-      end else if (stall_wait == 3'd7) begin
-        // A lane empty for eight cycles while the other holds a word is
-        // past any skew of the lanes, so words were lost at a stop. The
-        // lanes are drained, so that stale words do not outlive the gap
-        // and hold FIFO entries that the restart needs.
-        abandon     = (packet == PACKET_OPEN);
-        held_next   = 1'b0;
-        packet_next = PACKET_IDLE;
-        mode_next   = MODE_DRAIN;
       end
 
     end else if (regap) begin
@@ -749,7 +739,6 @@ module beat_assembler (
       skipped          <= 1'b0;
       hunt_wait        <= '0;
       pair_wait        <= '0;
-      stall_wait       <= '0;
       band             <= BAND_MIDDLE;
       failed           <= 1'b0;
       unproven         <= 1'b0;
@@ -843,10 +832,6 @@ module beat_assembler (
         hunt_wait <= hunt_wait + 2'd1;
       else
         hunt_wait <= '0;
-      if (!flush && (mode == MODE_HUNT || mode == MODE_RUN) && !a_valid && b_valid && shift_left == 2'd0)
-        stall_wait <= stall_wait + 3'd1;
-      else
-        stall_wait <= '0;
       if (mode == MODE_PAIR && head_alone && !drain0 && !drain1)
         pair_wait <= pair_wait + 3'd1;
       else
@@ -870,19 +855,12 @@ module beat_assembler (
       if (step0 != 4'd0) begin
         loss_active0 <= 1'b1;
         loss_left0   <= rest0 - step0;
-      end else if (pair && anchors && lane0_lost != 4'd0) begin
-        // pairing at the anchors spends the count
-        loss_active0 <= 1'b1;
-        loss_left0   <= '0;
       end else if (lane0_pop) begin
         loss_active0 <= 1'b0;
       end
       if (step1 != 4'd0) begin
         loss_active1 <= 1'b1;
         loss_left1   <= rest1 - step1;
-      end else if (pair && anchors && lane1_lost != 4'd0) begin
-        loss_active1 <= 1'b1;
-        loss_left1   <= '0;
       end else if (lane1_pop) begin
         loss_active1 <= 1'b0;
       end

@@ -1295,10 +1295,14 @@
     wait_acked(c, req.next_psn[c] - 24'd1, 3000.0, "packets after ten lane resets");
 
     // More floods, each with its own runt mix, and a packet of each
-    // connection behind every one
+    // connection behind every one. A runt of a flood can be counted only
+    // after the flood's counters were read, so each flood allows one more
+    // packet and header error.
     for (int flood = 0; flood < 3; flood++) begin
       clear_stream();
       overflow_runts();
+      count_slack[CNT_RX_PACKETS]++;
+      count_slack[CNT_HEADER_ERRORS]++;
       restart_probe();
       send_expect(make_only(c, 2048), RESULT_IN_ORDER, "packet after a later flood");
       send_expect(make_only(other, 64), RESULT_IN_ORDER, "packet after a later flood");

@@ -433,9 +433,6 @@ after an eop in run                          fault before a proof in an unproven
                                              through any number of faults and is
                                              shifted by a pair only on the
                                              patterns of section 4.3
-A's lane empty for eight cycles while B's    words were lost at a stop, past any
-lane holds a word, in hunt or run            skew of section 4.4: drain, no count.
-                                             An open packet is ended with an error
 ===========================================  =======================================
 
 Words lost on a full FIFO count once, however many positions they cover.
@@ -445,16 +442,6 @@ no sop is discarded in the same cycle, as the hunt would discard it.
 Stepping therefore moves through the stream faster than words arrive, and
 the FIFOs empty during a flood of losses. The skip after a tag fault keeps
 both lanes draining, so a single lost word costs only its packet.
-
-A flood that ends with words lost on one lane leaves the other lane's last
-words at its head, and the lost count waits in the lane until the lane
-writes again. Without the eight-cycle drain a proven order would wait for
-the missing position through the whole gap and step through the stale
-positions at the restart, while the restart's first words wait in the
-FIFO, and those positions can overflow it. The drain empties both lanes
-during the gap, and a pairing at the anchors of the restart spends any
-lost count that an anchor carries. Words drained this way are not counted,
-so a runt whose sop is drained adds nothing to RX_PACKETS.
 
 5. Resets
 =========

@@ -17,10 +17,9 @@ and the flow from synthesis to GDS with its hand-off views are written,
 and the project's own checks run in `make signoff`. The RTL was frozen
 at e3a1171, with coverage in CI from then on, and has changed since only
 for faults that tests and runs found. The current RTL holds the
-receive-path changes of 7d1de6c, 890222c, dcd63df, 0127ddd and e1ddcf8:
-framing faults resume at the next sop at every lane skew, also in chains
-of any length in a proven order (design review finding R1) and after a
-flood that ends with words lost on one lane, packets of four
+receive-path changes of 7d1de6c, 890222c, dcd63df and 0127ddd: framing
+faults resume at the next sop at every lane skew, also in chains of any
+length in a proven order (design review finding R1), packets of four
 words are written and acknowledged at 200 Gb/s at line rate, a packet
 keeps no staging reservation once its last word is in, a zero-length RDMA
 WRITE is not checked against the region, nor against the rkey when its
@@ -29,8 +28,8 @@ longer. 39b8fbd added the timing changes of the reorder buffer and the
 ack unit that run 29 called for.
 
 Run 30 is `make signoff THREADS=8` on a clean export of 39b8fbd, the RTL
-before the beat assembler's pair shift (0127ddd) and eight-cycle drain
-(e1ddcf8), which are not laid out. Synthesis gave 143,650 cells (21,950.0 um2 with scan) on a core
+before the beat assembler's pair shift of 0127ddd, which is not laid
+out. Synthesis gave 143,650 cells (21,950.0 um2 with scan) on a core
 of 584.55 x 116.91 um. It placed the design with core_clk at +1.2 ps and the TX pins at
 -84.4 ps, ended the tree's repair at -113.9 ps with TNS -7.3 ns, and ended the global route stage
 with core_clk at -71.3 ps on placement parasitics (worst
@@ -80,7 +79,7 @@ are of the RTL before the receive-path changes.
 Known weaknesses, besides the misses in the table:
 
 - A proven lane order is kept through any number of framing faults and shifted by a pair only on the framing that a pair shift leaves (RX front, section 4.3). In the RX front unit bench's pair_shift run, 11 of 32 runs lose one packet more than the bound stated there, and a stream of packets shorter than five words can keep a wrong order. A right order is shifted wrongly where the sender repeats one of the shift patterns, for example frames each followed by exactly four words without a sop (scratch probe runs, not in the tree: packets lost in 12 of 72 runs at two such faults in a row, 72 of 72 at six).
-- The beat assembler drains the lanes when one has been empty for eight cycles while the other holds a word (RX front, section 4.5), which relies on the lane skew limit of the interface specification (about three core cycles). Words drained this way are not counted, so a runt whose sop is drained adds nothing to RX_PACKETS.
+- A flood of runts that ends with words lost on one lane leaves stale words at the other lane's head, and in a proven order the beat assembler waits for the missing position through the whole idle gap and steps through the stale positions at the restart. The stale runt is then counted late, and on bench seed 4 (`+seed=4`, scratch runs of seeds 1 to 10; the default run uses seed 1) the restart's first words overflow lane 1 and a packet of connection 17 is lost, against the rule that a restart after a gap is received. The lanes run's three later floods each allow one more packet and header error at the end-of-run count for the late count, and the allowance also takes in the one header error above range that the first flood gave on seeds 3 and 4 before the later floods were added (doc/units/testbench.rst, section 8). A trial mend that drains a proven order when one lane has been empty for eight cycles passed the lanes run on seeds 1 to 10 in scratch runs and is not in the tree.
 - The order of an ACK and a NAK 0x60 of one connection is free for the ACKs from q - 1 on (interface specification, section 7), so a requester can get a NAK 0x60 for q after an ACK that already covers q, and resend packets that are done.
 - At lane skews of 2.0 and 2.56 ns, a restart in mid-stream can cost one packet more than the lanes' own loss, because a wrong lane order is rejected only at its second framing fault (scratch runs of the assembler, 2 of 33).
 - A lane 0 word lost in the rest of a cut packet just before the first sop after a mid-stream restart loses that sop's packet too (seen at -0.34 ns, the word lost two words before the eop), because the word after the lost one looks like the first after a gap, which the assembler checks before the tag.
