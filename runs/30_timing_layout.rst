@@ -74,17 +74,79 @@ the skid gate enables, which are now off the list of failing paths.
 4. Detailed route
 =================
 
-The detailed route began at about 01:40 at 8 threads, beside the CI
-rehearsal of 7ebd342. The machine's 47 GB were full from the first pass
-on, with up to 16 GB in swap, and the first pass took about 45 minutes.
-It ended with 70,615 violations (run 18: 56,796 after its first pass, 0
-after eight). The run was still in its second pass (39,646 at 70%) when
-this record was written.
+The detailed route began at about 01:40 at 8 threads, beside two CI
+rehearsals. The machine's 47 GB were full through the first three
+passes, with up to 16 GB in swap, and the peak was 47.1 GB. It ended with
+no violation after six passes, in 2 h 25 min:
 
-5. Not checked
+=====  ==========  ===========
+Pass   Violations  Time (min)
+=====  ==========  ===========
+0      70,615      38.9
+1      13,245      50.9
+2      10,209      36.9
+3      295         17.5
+4      10          1.6
+5      0           0.2
+=====  ==========  ===========
+
+The antenna check of the stage reported nothing. The global route's 205
+overflow over the register file column therefore routed clean, but not
+at the length that the global route stage had timed.
+
+5. Routed timing and the ECO
+============================
+
+With extracted parasitics the ECO stage starts at -661.7 ps at SS on
+core_clk, against -71.3 ps after the global route stage on placement
+parasitics. The worst endpoints are the sequence unit's result1,
+cmd_meta, occupancy and cmd_op registers and the ack unit's
+word_done_last, all in the connection state region around the register
+file column:
+
+.. code-block:: text
+
+   u_sequence.result1[39]$_DFF_P_/D       1379.9  2041.6  -661.7 (VIOLATED)
+   u_sequence.cmd_meta[95]$_DFF_P_/D      1231.3  1880.7  -649.3 (VIOLATED)
+   u_sequence.occupancy_write$_SDFF_PN0_/D 1355.8 1924.5  -568.7 (VIOLATED)
+   u_ack.word_done_last[23]$_DFF_P_/D     1328.3  1857.2  -528.9 (VIOLATED)
+
+The threshold voltage swaps of the ECO took it to -493.8 ps in the first
+pass and -423.6 ps from the third pass on.
+Its hold passes ended at -3.9 ps at SS and -51.4 ps at FF with 331
+failing endpoints, after 8,897 swaps in all (SLVT 10.2% of 154,878
+cells).
+
+A timing session on the routed database with the ECO's input SPEF
+(SS) shows the cause in the worst path, from u_sequence.result1[89] to
+result1[39]. Two weak drivers carry long routed nets, and the launch and
+capture leaves hang from different trunk taps:
+
+=====================================================  ===========  ===========  ==========
+Stage                                                  Load (fF)    Slew (ps)    Delay (ps)
+=====================================================  ===========  ===========  ==========
+result1[89]/QN (SDFHx1), and its net to the next gate  40.3         526.5        224.2 + 126.6
+_168946_ (AO21x1), and its net to the next gate        32.6         390.5        188.5 + 91.7
+launch clock at result1[89] (east_south tap)           --           --           589.2
+capture clock at result1[39] (west_south tap)          --           --           443.4
+=====================================================  ===========  ===========  ==========
+
+The paths to cmd_meta[95] and word_done_last[23] look the same (QN of an
+SDFHx1 into 41 fF at 403 ps of slew, an AO32x1 into 37 fF at 423 ps).
+The global route stage repaired on placement parasitics, because its
+route left overflow, so nets that detour round the register file column
+were never seen at their routed length, and the ECO changes only
+threshold voltages. Its repair needs global route parasitics, which
+needs a global route without overflow, or a post-route repair of slew
+and load. The 146 ps between the two leaves is skew between the trunk's
+taps at x 257.
+
+6. Not checked
 ==============
 
-The pair shift of 0127ddd is not in this layout. No static IR estimate
-was made on the placed database, and the routed checks, the project's own
-checks and the sign-off run had not started at the landing, so none of
-the routed figures in the README comes from this run.
+The pair shift of 0127ddd and the later floods of 7ebd342 are not in
+this layout. No static IR estimate was made on the placed database.
+The final stages (fill, GDS and the hand-off views), the project's own
+checks and the sign-off run had not ended at the landing, so the run
+gives no sign-off figure, and no routed figure here comes from the
+sign-off command.

@@ -75,7 +75,8 @@ Run  Commit      Stage         WNS (ps)   TNS (ns)     Hold     Overflow  DRC   
 30   39b8fbd     placement     +1.2       -2.9 (b)     --       --        --     (55.1% util.)      30_timing_layout.rst
 30   39b8fbd     clock tree    -113.9     -7.3 (b)     -10.2    --        --     162,710 inst.      30_timing_layout.rst
 30   39b8fbd     global route  -71.3      --           -30.0    205       --     163,163 inst.      30_timing_layout.rst
-30   39b8fbd     detailed (i)  --         --           --       --        70615  --                 30_timing_layout.rst
+30   39b8fbd     detailed rt.  --         --           --       --        0      --                 30_timing_layout.rst
+30   39b8fbd     ECO (i)       -423.6     --           -51.4    --        --     154,878 cells      30_timing_layout.rst
 ===  ==========  ============  =========  ===========  =======  ========  =====  =================  ===================================
 
 Runs 01 and 02 were made on the working tree while the units were being
@@ -181,8 +182,9 @@ core_clk at SS with TNS over the TX pins, its tree row the stage report
 with the TX pins, and its global route row core_clk at SS on placement
 parasitics. Its hold column is at SS for both, because the FF figures of
 the flow's two-corner session are the TX pins (-142.0 and -152.8 ps). (i)
-Its detailed route row is the violation count after the router's first
-pass; the run was still routing at the landing.
+Its ECO row is core_clk at SS and hold at FF on extracted parasitics,
+after the threshold voltage swaps (-661.7 ps before them). The run had
+not finished its final stages at the landing.
 Run 22 is the ECO stage of a16f01e on a copy of run 19's routed
 database (3642ebc), at 4 threads: setup at SS and hold at FF without the
 TX pins, with the extracted parasitics.

@@ -34,11 +34,16 @@ of 584.55 x 116.91 um. It placed the design with core_clk at +1.2 ps and the TX 
 -84.4 ps, ended the tree's repair at -113.9 ps with TNS -7.3 ns, and ended the global route stage
 with core_clk at -71.3 ps on placement parasitics (worst
 u_ack.waiting_any) and 205 overflow, 177 of it over the register file
-column. Its detailed route had reached its second pass at the landing
-(70,615 violations after the first pass), so no routed database or
-sign-off run of the current RTL exists yet (runs/30_timing_layout.rst).
-The last routed database is run 19's (3642ebc, RTL before the receive-path
-changes), and the only whole sign-off run was made on it before the ECO,
+column. Its detailed route ended with no violation after six passes.
+With extracted parasitics the ECO stage found core_clk at -661.7 ps at SS,
+behind weak drivers on long routed nets of the sequence and ack units
+around the register file column and 146 ps of skew between two trunk
+taps, and its threshold voltage swaps took it to -423.6 ps, with hold at
+-3.9 ps at SS and -51.4 ps at FF (runs/30_timing_layout.rst). The run's
+final stages, the project's own checks and the sign-off run had not
+ended at the landing, so run 30 has no sign-off figures.
+The only whole sign-off run was made on run 19's routed database
+(3642ebc, RTL before the receive-path changes) before its ECO,
 with the verdict FAIL on the figures given below. Runs 23, 25 and 26
 reached detailed routing and were stopped by landings, short of M6
 tracks over the register file column and the context column beside bank
@@ -64,9 +69,9 @@ are of the RTL before the receive-path changes.
 | TX pin window | within 120 ps of tx_fclk | routed: -57.8 to -36.0 ps at SS, -26.5 to -15.8 ps at FF | checks/tx_window.tcl on run 19's routed database, extracted |
 | tx_fclk insertion | 420 ps | routed: 668.5 ps at SS, 438.9 ps at FF (missed); 559.7 ps at SS on run 23's tree database, estimated (missed) | same run; run 23 (2993501) |
 | core_clk insertion and skew | 350 ps and 80 ps | routed, run 18's tree: 568.1 ps insertion (mean 430.0 ps) and 197.0 ps skew at SS (missed); the current tree on run 23's database, estimated: 461.3 ps (mean 428.8 ps) and 80.8 ps (missed) | checks/core_clock.tcl on run 19; run 23 (2993501) |
-| Setup and hold at SS and FF, both modes, routed | no violation | setup -201.0 ps at func SS (2,151 endpoints, TNS -106.7 ns), hold -53.1 ps at FF and -21.4 ps at SS; shift -20.5 ps setup and -43.2 ps hold at SS (missed); shift hold at the RX capture flops was not measured after d118c78 removed their hold buffers, and the shift constraints now take the RX inputs as asynchronous | whole sign-off run on run 19's routed database before the ECO (runs/19_routed_database.rst) |
+| Setup and hold at SS and FF, both modes, routed | no violation | 39b8fbd, func only, the flow's ECO stage on extracted parasitics: setup -661.7 ps at SS before the ECO and -423.6 ps after it, hold -3.9 ps at SS and -51.4 ps at FF after it (missed), run 30; the last sign-off run (run 19, 3642ebc, before its ECO): setup -201.0 ps at func SS (2,151 endpoints, TNS -106.7 ns), hold -53.1 ps at FF and -21.4 ps at SS; shift -20.5 ps setup and -43.2 ps hold at SS (missed) | run 30; runs/19_routed_database.rst |
 | Global route overflow | none | 39b8fbd: 205 in 94 gcells after the repair's incremental route (missed), 177 of it over the register file column at x 250 to 260 um, where M6 is derated by a further 25%, run 30; 7f048ce: 159, run 29; 25a6960 without the derate: 49, run 25 | runs 30, 29, 25 |
-| Detailed route | no violation | 39b8fbd: 70,615 after the first pass, still routing at the landing (run 30); 0 after 8 passes on run 19 (3642ebc); runs 25 and 26 stood at 147 and 250 when stopped (missed) | runs 30, 19, 25, 26 |
+| Detailed route | no violation | 39b8fbd: 0 after 6 passes (70,615 after the first), run 30; 0 after 8 passes on run 19 (3642ebc) | runs 30 and 19 |
 | Static IR drop per rail | 3% | routed: 6.93% VDD and 6.88% VSS at the window bitmap macro (missed), run 19's sign-off run with one-cut stacks on every fourth pair; placed, with the current grid (two cuts a via) at SS and the register files at 6.64 mW: 1.71% VDD and 2.20% VSS on run 29's database, 3.04% and 2.51% on run 27's (RTL before the changes, narrower core), with a1d7528's estimate settings; not measured on a routed run | run 19; runs 29 and 27 |
 | Routing layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7, supply M8 and M9 | checks/floorplan_check.tcl, CI rehearsal of 1777a6c |
 | Floorplan and scan targets | utilization, keep-outs, pin sides, macro orientation, chains | all pass; core 583.20 x 116.64 um, 54.9% utilization, 8 chains of 5533 (five), 1583, 1583 and 159 flops | CI rehearsal of 1777a6c |
