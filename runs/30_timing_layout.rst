@@ -146,7 +146,8 @@ taps at x 257.
 
 The pair shift of 0127ddd and the later floods of 7ebd342 are not in
 this layout. No static IR estimate was made on the placed database.
-The final stages (fill, GDS and the hand-off views), the project's own
-checks and the sign-off run had not ended at the landing, so the run
+The final stage wrote its database, DEF and netlist
+(runs/layout_run30_final.png, with fill). GDS, the hand-off views, the
+project's own checks and the sign-off run had not ended at the landing, so the run
 gives no sign-off figure, and no routed figure here comes from the
 sign-off command.
