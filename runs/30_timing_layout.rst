@@ -141,7 +141,29 @@ needs a global route without overflow, or a post-route repair of slew
 and load. The 146 ps between the two leaves is skew between the trunk's
 taps at x 257.
 
-6. Not checked
+6. Clock and port checks
+========================
+
+The project's own layout checks ran in ``make signoff`` on the final
+database with extracted parasitics. Their results are listed below.
+
+=================================  ==================  ==================  =========
+Check                              SS                  FF                  Limit
+=================================  ==================  ==================  =========
+RX capture spread, lanes 0 and 1   105.0, 115.1 ps     56.4, 73.7 ps       150 ps
+rx_fclk insertion, lanes 0 and 1   212.0, 229.4 ps     135.5, 156.8 ps     350 ps
+TX pin window                      -61.7 to -20.3 ps   -29.2 to -8.7 ps    +-120 ps
+tx_fclk insertion                  728.7 ps            527.0 ps            420 ps
+core_clk insertion (mean)          597.6 (495.8) ps    not reached         350 ps
+core_clk skew, late and early      202.8, 170.6 ps     not reached         80 ps
+SLVT share                         10.2%                                   25%
+=================================  ==================  ==================  =========
+
+The RX capture spread passes at both corners for the first time on a
+routed database (run 19 had 254.4 ps in lane 0 at SS). The core_clk tree
+misses its insertion and skew, and the TX leaf follows it.
+
+7. Not checked
 ==============
 
 The pair shift of 0127ddd and the later floods of 7ebd342 are not in

@@ -64,11 +64,11 @@ are of the RTL before the receive-path changes.
 | Setup at SS after placement | WNS no worse than -47 ps | 7ebd342: core_clk -10.9 ps, TX pins -85.6 ps against an ideal tx_fclk (missed), TNS -3.0 ns, 54.9% utilization (CI rehearsal, 4 threads); 39b8fbd: core_clk +1.2 ps, TX pins -84.4 ps, TNS -2.9 ns, 55.1% utilization (run 30, 8 threads) | CI rehearsal of 7ebd342, run 30 |
 | Setup after the tree and its repair, and after the global route stage | no violation | 39b8fbd: -113.9 ps at SS after the tree's repair with the TX pins, TNS -7.3 ns, and core_clk -71.3 ps after the global route stage on placement parasitics, worst u_ack.waiting_any (missed), run 30; 7f048ce: -150.4 ps and -164.0 ps, run 29 | runs 30 and 29 |
 | Hold after the tree and its repair | no violation | 39b8fbd: -10.2 ps at SS after the tree's repair and -30.0 ps after the global route stage (missed), run 30; the TX pins read -142.0 and -152.8 ps at FF in the flow's two-corner session, which mixes the corners of tx_fclk | run 30 |
-| RX capture spread per lane | 150 ps | routed: 254.4 and 184.6 ps at SS (missed), 115.4 and 87.4 ps at FF; run 19 had the RX hold buffers that the flow no longer inserts | checks/rx_skew.tcl on run 19's routed database (3642ebc), extracted |
-| rx_fclk insertion | 350 ps | routed: 212.6 and 218.2 ps at SS, 134.4 and 139.3 ps at FF | same run |
-| TX pin window | within 120 ps of tx_fclk | routed: -57.8 to -36.0 ps at SS, -26.5 to -15.8 ps at FF | checks/tx_window.tcl on run 19's routed database, extracted |
-| tx_fclk insertion | 420 ps | routed: 668.5 ps at SS, 438.9 ps at FF (missed); 559.7 ps at SS on run 23's tree database, estimated (missed) | same run; run 23 (2993501) |
-| core_clk insertion and skew | 350 ps and 80 ps | routed, run 18's tree: 568.1 ps insertion (mean 430.0 ps) and 197.0 ps skew at SS (missed); the current tree on run 23's database, estimated: 461.3 ps (mean 428.8 ps) and 80.8 ps (missed) | checks/core_clock.tcl on run 19; run 23 (2993501) |
+| RX capture spread per lane | 150 ps | routed: 105.0 and 115.1 ps at SS, 56.4 and 73.7 ps at FF (late arrivals; early 93.8, 102.8, 49.7 and 65.4 ps) | checks/rx_skew.tcl in make signoff of run 30 (39b8fbd), extracted |
+| rx_fclk insertion | 350 ps | routed: 212.0 and 229.4 ps at SS, 135.5 and 156.8 ps at FF | same run |
+| TX pin window | within 120 ps of tx_fclk | routed: -61.7 to -20.3 ps at SS, -29.2 to -8.7 ps at FF | checks/tx_window.tcl in make signoff of run 30, extracted |
+| tx_fclk insertion | 420 ps | routed: 728.7 ps at SS, 527.0 ps at FF (missed) | same run |
+| core_clk insertion and skew | 350 ps and 80 ps | routed: 597.6 ps insertion (mean 495.8 ps), 202.8 ps late and 170.6 ps early skew at SS (missed) | checks/core_clock.tcl in make signoff of run 30 (39b8fbd) |
 | Setup and hold at SS and FF, both modes, routed | no violation | 39b8fbd, func only, the flow's ECO stage on extracted parasitics: setup -661.7 ps at SS before the ECO and -423.6 ps after it, hold -3.9 ps at SS and -51.4 ps at FF after it (missed), run 30; the last sign-off run (run 19, 3642ebc, before its ECO): setup -201.0 ps at func SS (2,151 endpoints, TNS -106.7 ns), hold -53.1 ps at FF and -21.4 ps at SS; shift -20.5 ps setup and -43.2 ps hold at SS (missed) | run 30; runs/19_routed_database.rst |
 | Global route overflow | none | 39b8fbd: 205 in 94 gcells after the repair's incremental route (missed), 177 of it over the register file column at x 250 to 260 um, where M6 is derated by a further 25%, run 30; 7f048ce: 159, run 29; 25a6960 without the derate: 49, run 25 | runs 30, 29, 25 |
 | Detailed route | no violation | 39b8fbd: 0 after 6 passes (70,615 after the first), run 30; 0 after 8 passes on run 19 (3642ebc) | runs 30 and 19 |
