@@ -159,8 +159,9 @@ core_clk skew, late and early      202.8, 170.6 ps     not reached         80 ps
 SLVT share                         10.2%                                   25%
 =================================  ==================  ==================  =========
 
-The RX capture spread passes at both corners for the first time on a
-routed database (run 19 had 254.4 ps in lane 0 at SS). The core_clk tree
+The scan shift simulation through every chain and the four-state
+simulation pass on the final netlist. The RX capture spread passes at
+both corners for the first time on a routed database (run 19 had 254.4 ps in lane 0 at SS). The core_clk tree
 misses its insertion and skew, and the TX leaf follows it.
 
 7. Not checked

@@ -271,4 +271,11 @@ afe2f1c     4        3 passed,    about 60 minutes at nice 10 beside run 24's tr
                                   placement; early sign-off run and floorplan check pass; 18
                                   of 18 bench items (25.2 s of simulation), coverage 98.29%
                                   and 98.04%, 26 of 30 and 16 of 20 mutants
+b645d72     4        stopped      function checks: 18 of 18 bench items and coverage pass,
+                                  25 of 30 mutants (bar 26) with the eight-cycle drain of
+                                  e1ddcf8, whose lanes run no longer catches jump_odd; backed
+                                  out in 31f2856
+31f2856     4        4 passed     77 minutes at nice 10 beside run 30's final stages; the
+                                  RTL and tests of 7ebd342; 18 of 18 bench items, coverage,
+                                  26 of 30 and 16 of 20 mutants
 ==========  =======  ===========  ============================================================
