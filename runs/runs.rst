@@ -275,7 +275,7 @@ b645d72     4        stopped      function checks: 18 of 18 bench items and cove
                                   25 of 30 mutants (bar 26) with the eight-cycle drain of
                                   e1ddcf8, whose lanes run no longer catches jump_odd; backed
                                   out in 31f2856
-31f2856     4        4 passed     77 minutes at nice 10 beside run 30's final stages; the
+31f2856     4        4 passed     75 minutes at nice 10 beside run 30's final stages; the
                                   RTL and tests of 7ebd342; 18 of 18 bench items, coverage,
                                   26 of 30 and 16 of 20 mutants
 ==========  =======  ===========  ============================================================

@@ -59,7 +59,7 @@ are of the RTL before the receive-path changes.
 | Bench runs passing | all 12 | 12 of 12 (18 of 18 items), 25.2 s of simulation together | same run |
 | Coverage, all runs | 90% of lines and of branches | 98.29% lines, 98.04% branches, no exclusions | same run |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 26 of 30 (86.7%), 16 of 20 (80%); the eight survivors and the reasons why no specified input shows them are in doc/units/testbench.rst, section 8, where the control survivor in the beat assembler's short_packet is listed as not analysed | same run |
-| CI rehearsal | all steps pass | 4 passed, 0 failed, in 77 minutes beside run 30's final stages: the flow to placement, the early sign-off run, the floorplan check and the function checks (18 of 18 bench items, coverage, 26 of 30 and 16 of 20 mutants); 7ebd342 also passed, in 69 minutes | clean export of 31f2856 (the RTL and tests of 7ebd342), HOME unset, 4 threads at nice 10 |
+| CI rehearsal | all steps pass | 4 passed, 0 failed, in 75 minutes beside run 30's final stages: the flow to placement, the early sign-off run, the floorplan check and the function checks (18 of 18 bench items, coverage, 26 of 30 and 16 of 20 mutants); 7ebd342 also passed, in 69 minutes | clean export of 31f2856 (the RTL and tests of 7ebd342), HOME unset, 4 threads at nice 10 |
 | Synthesized cells | about 48,000 planned (ceiling 96,000) | 143,650 cells, 21,950.0 um2 with scan, 31,058 flip-flops, SLVT 9.4% (missed, 3.0 times) | run 30, 39b8fbd |
 | Setup at SS after placement | WNS no worse than -47 ps | 7ebd342: core_clk -10.9 ps, TX pins -85.6 ps against an ideal tx_fclk (missed), TNS -3.0 ns, 54.9% utilization (CI rehearsal, 4 threads); 39b8fbd: core_clk +1.2 ps, TX pins -84.4 ps, TNS -2.9 ns, 55.1% utilization (run 30, 8 threads) | CI rehearsal of 7ebd342, run 30 |
 | Setup after the tree and its repair, and after the global route stage | no violation | 39b8fbd: -113.9 ps at SS after the tree's repair with the TX pins, TNS -7.3 ns, and core_clk -71.3 ps after the global route stage on placement parasitics, worst u_ack.waiting_any (missed), run 30; 7f048ce: -150.4 ps and -164.0 ps, run 29 | runs 30 and 29 |
