@@ -170,7 +170,9 @@ misses its insertion and skew, and the TX leaf follows it.
 The pair shift of 0127ddd and the later floods of 7ebd342 are not in
 this layout. No static IR estimate was made on the placed database.
 The final stage wrote its database, DEF and netlist
-(runs/layout_run30_final.png, with fill). GDS, the hand-off views, the
-project's own checks and the sign-off run had not ended at the landing, so the run
-gives no sign-off figure, and no routed figure here comes from the
-sign-off command.
+(runs/layout_run30_final.png, with fill), and GDS, the Liberty views and
+the project's own checks of section 6 followed. The sign-off command
+itself had not started at the landing, so the run gives no sign-off
+verdict, and no routed figure here comes from the sign-off command. The
+own checks' bad-input runs and the core_clk check at FF had not reported
+either.

@@ -39,9 +39,10 @@ With extracted parasitics the ECO stage found core_clk at -661.7 ps at SS,
 behind weak drivers on long routed nets of the sequence and ack units
 around the register file column and 146 ps of skew between two trunk
 taps, and its threshold voltage swaps took it to -423.6 ps, with hold at
--3.9 ps at SS and -51.4 ps at FF (runs/30_timing_layout.rst). The run's
-final stages, the project's own checks and the sign-off run had not
-ended at the landing, so run 30 has no sign-off figures.
+-3.9 ps at SS and -51.4 ps at FF (runs/30_timing_layout.rst). GDS, the
+Liberty views and the project's own checks followed, but the sign-off
+command itself had not started at the landing, so run 30 has no sign-off
+verdict.
 The only whole sign-off run was made on run 19's routed database
 (3642ebc, RTL before the receive-path changes) before its ECO,
 with the verdict FAIL on the figures given below. Runs 23, 25 and 26
