@@ -323,7 +323,9 @@ A NAK with syndrome 0x60 for PSN q tells the requester that every packet
 before q is done, so it is sent only after every packet of the connection
 before q has completed, and it is dropped if the connection fails first. A
 newer NAK 0x60 of a connection replaces one that is still waiting for its
-completions.
+completions. Once every packet before q has completed, the NAK is sent
+ahead of the connection's pending ACK, which follows it, so a NAK 0x60 for
+q never leaves after an ACK of its connection for q or a later PSN.
 
 A failure NAK (0x61 to 0x63) for packet p also tells the requester that
 every packet before p is done. It is held until every earlier packet of the
@@ -579,9 +581,9 @@ two requests meet on one address or resource.
 | a duplicate during a replay of its connection  | coalesces with the pending replay; one word    |
 |                                                | sent                                           |
 +------------------------------------------------+------------------------------------------------+
-| one connection's ACK and NAK 0x60 for PSN q    | the NAK follows every ACK below q - 1, and an  |
-|                                                | ACK for q - 1 or later can leave before or     |
-|                                                | after it                                       |
+| one connection's ACK and NAK 0x60 for PSN q    | ACKs below q - 1 can leave before the NAK.     |
+|                                                | Once every packet before q has completed, the  |
+|                                                | NAK is sent first and the pending ACK follows  |
 +------------------------------------------------+------------------------------------------------+
 | two duplicates of one PSN in flight            | each is dropped; one replay or two, coalesced  |
 +------------------------------------------------+------------------------------------------------+

@@ -353,6 +353,7 @@ module ack_unit
   logic [CONN_W-1:0]    word_conn;
   logic                 word_write;
   logic                 word_request;
+  logic                 word_nak_pending;
   logic [PSN_W-1:0]     word_done_last;
   logic [NAK_LOW_W-1:0] word_nak_low;
   logic [1:0]           word_status;
@@ -390,12 +391,13 @@ module ack_unit
   end
 
   always_ff @(posedge clk) begin
-    word_conn      <= stage_conn;
-    word_write     <= stage_write;
-    word_request   <= stage_request;
-    word_done_last <= done_last[stage_conn];
-    word_nak_low   <= nak_low[stage_conn];
-    word_status    <= fatal_status[stage_conn];
+    word_conn        <= stage_conn;
+    word_write       <= stage_write;
+    word_request     <= stage_request;
+    word_nak_pending <= nak_pending[stage_conn];
+    word_done_last   <= done_last[stage_conn];
+    word_nak_low     <= nak_low[stage_conn];
+    word_status      <= fatal_status[stage_conn];
   end
 
   // ---------------------------------------------------------------- word
@@ -409,6 +411,18 @@ module ack_unit
 
   assign nak_distance = word_done_last[NAK_LOW_W-1:0] + NAK_LOW_W'(1) - word_nak_low;
   assign check_ready  = (word_kind == SEND_CHECK) && !nak_distance[NAK_LOW_W-1] && !word_request;
+
+  // ---------------------------------------------------------------- ACK behind a ready NAK
+  // A NAK 0x60 is marked ready only by its check, so an ACK of the same
+  // connection can be selected while the NAK is already due. Such an ACK
+  // is cancelled here before it reaches the macro, the NAK is marked ready
+  // and the ACK is left pending, so the NAK class sends the NAK first and
+  // the ACK follows. Sent the other way round, an ACK for q or later would
+  // be overwritten as the last response by the NAK for q.
+  logic ack_deferred;
+
+  assign ack_deferred = (word_kind == SEND_ACK) && word_nak_pending && !word_request
+                     && !nak_distance[NAK_LOW_W-1];
 
   always_comb begin
     word_psn      = word_done_last;
@@ -479,6 +493,12 @@ module ack_unit
       replay_next[stage_conn] = 1'b0;
     if (stage_clear_ack)
       ack_next[stage_conn] = 1'b0;
+
+    // ACK deferred behind its NAK
+    if (ack_deferred) begin
+      ack_next[word_conn]   = 1'b1;
+      ready_next[word_conn] = 1'b1;
+    end
 
     // requests from the sequence unit
     if (replay_valid)
@@ -554,7 +574,7 @@ module ack_unit
       retry_enable <= 1'b0;
       retry_write  <= 1'b0;
     end else begin
-      retry_enable <= (word_kind != SEND_NONE) && (word_kind != SEND_CHECK);
+      retry_enable <= (word_kind != SEND_NONE) && (word_kind != SEND_CHECK) && !ack_deferred;
       retry_write  <= (word_kind == SEND_TABLE) ? word_write
                     : (word_kind == SEND_FATAL || word_kind == SEND_NAK || word_kind == SEND_ACK);
     end
@@ -595,7 +615,7 @@ module ack_unit
       read_kind   <= SEND_NONE;
       push_kind   <= SEND_NONE;
     end else begin
-      if (word_kind == SEND_CHECK)
+      if (word_kind == SEND_CHECK || ack_deferred)
         access_kind <= SEND_NONE;
       else
         access_kind <= word_kind;
@@ -665,9 +685,9 @@ module ack_unit
   assign word_ctrl  = {5'd0, out_queue[out_read][41:39]};
 
   // Words selected and not yet taken by the lane, so the queue never fills.
-  // A withdrawn selection and a replay with no last response free their
-  // places. queue_room is registered from the next count, to keep the
-  // count's compare off the search.
+  // A withdrawn selection, a deferred ACK and a replay with no last
+  // response free their places. queue_room is registered from the next
+  // count, to keep the count's compare off the search.
   logic       withdrawn;
   logic       empty_replay;
   logic [2:0] outstanding_next;
@@ -678,7 +698,8 @@ module ack_unit
                       || (stage_kind == SEND_REPLAY) || (stage_kind == SEND_ACK)) && !stage_live;
   assign empty_replay = push_replay && !retry_word[32];
 
-  assign outstanding_next = outstanding + 3'(selected) - 3'(pop) - 3'(withdrawn) - 3'(empty_replay);
+  assign outstanding_next = outstanding + 3'(selected) - 3'(pop) - 3'(withdrawn) - 3'(ack_deferred)
+                          - 3'(empty_replay);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -365,14 +365,36 @@ module zlarin_tb;
     tx_rise_time = $realtime;
   end
 
+  // NAK 0x60 order against the ACKs already sent
+  int unsigned late_naks;
+
+  initial
+    late_naks = 0;
+
+  // A NAK 0x60 for PSN q says that every packet before q is done, so it must
+  // not follow an ACK of its connection for q or later. It is judged before
+  // the checker takes the word as the connection's last response.
+  function automatic void check_nak_order(logic [63:0] data, logic [7:0] control);
+    int        c   = int'(data[62:56]);
+    bit [23:0] psn = data[23:0];
+    if ($isunknown({data, control}) || control[1] || data[31:24] != SYN_SEQUENCE || check.probe[c])
+      return;
+    if (check.last_ack_valid[c] && !zlarin_ref::psn_before(check.last_ack_psn[c], psn)) begin
+      late_naks++;
+      mismatch($sformatf("NAK 60 for connection %0d PSN %h after its ACK for PSN %h",
+                         c, psn, check.last_ack_psn[c]));
+    end
+  endfunction
+
   always @(negedge tx_fclk) begin
     tx_fall_time = $realtime;
     if (reset_high_cycles > 8) begin
       if (tx_change_time > tx_rise_time)
         mismatch("TX pins changed after the tx_fclk rising edge");
-      if (tx_valid === 1'b1)
+      if (tx_valid === 1'b1) begin
+        check_nak_order(tx_data, tx_ctrl);
         check.receive(tx_data, tx_ctrl);
-      else if (tx_valid !== 1'b0)
+      end else if (tx_valid !== 1'b0)
         mismatch("tx_valid unknown");
     end
   end

@@ -365,6 +365,105 @@
   // duplicates: replays, the window, NAK once per gap, timeouts
   // ==========================================================================
 
+  // Connection 90 fills a gap while other connections' NAKs 0x60 wait for
+  // slow write responses. Its NAK 0x60 for q must leave before its ACK for q
+  // or later, and a copy of q + 1 must then replay the ACK.
+  int nak_order_configured;
+
+  task automatic nak_order_rounds();
+    localparam int ROUNDS = 24;
+    localparam int FIRST_OTHER = 70;
+    localparam int OTHERS = 14;
+    int          hole = 90;
+    int unsigned saved_latency = u_memory.b_latency;
+    int unsigned saved_spread = u_memory.b_latency_spread;
+    int unsigned saved_aw = u_memory.aw_ready_percent;
+    int unsigned saved_w = u_memory.w_ready_percent;
+    int unsigned late_before = late_naks;
+    int          wrong_replays = 0;
+
+    // The first rounds use the connections set up so far, so that the ring
+    // traffic of the set-up overlaps them.
+    configure_conn(hole, 24'($urandom));
+    nak_order_configured = 0;
+    fork
+      for (int i = 0; i < OTHERS; i++) begin
+        configure_conn(FIRST_OTHER + i, 24'($urandom));
+        nak_order_configured++;
+      end
+    join_none
+    wait (nak_order_configured >= 6);
+    quiesce();
+    u_memory.b_latency        = 300;
+    u_memory.b_latency_spread = 0;
+    u_memory.aw_ready_percent = 100;
+    u_memory.w_ready_percent  = 100;
+
+    for (int round = 0; round < ROUNDS; round++) begin
+      int        others = $urandom_range(OTHERS, 6);
+      frame_t    frames[3];
+      bit [23:0] q;
+      int        hole_entry;
+      bit        seen = 1'b0;
+      realtime   limit;
+
+      if (others > nak_order_configured)
+        others = nak_order_configured;
+      foreach (frames[i])
+        frames[i] = make_only(hole, $urandom_range(1) == 0 ? 0 : $urandom_range(31, 1));
+      q          = frame_psn(frames[1]);
+      hole_entry = model.descriptor_index(hole, q + 24'd1);
+
+      // in-order packet, then one beyond a gap, on each other connection
+      for (int i = 0; i < others; i++) begin
+        int     c = FIRST_OTHER + i;
+        frame_t ahead;
+        void'(send(make_only(c, $urandom_range(512, 64))));
+        void'(make_only(c, 0));
+        ahead = make_only(c, 0);
+        if (model.descriptor_index(c, frame_psn(ahead)) == hole_entry)
+          ahead = make_only(c, 0);
+        void'(send(ahead));
+      end
+
+      // q - 1, then q + 1, then q
+      send_expect(frames[0], RESULT_IN_ORDER, "q - 1 before the gap");
+      send_expect(frames[2], RESULT_OOO_STORED, "q + 1 beyond the gap");
+      u_stream.stream.push_idle($urandom_range(4));
+      send_expect(frames[1], RESULT_IN_ORDER, "q filling the gap");
+      wait_acked(hole, q + 24'd1, 3000.0, "gap filled behind slow write responses");
+      wait_naks_sent(hole, 3000.0, "NAK 0x60 for q");
+
+      for (int i = 0; i < others; i++)
+        fill_gaps(FIRST_OTHER + i);
+      quiesce();
+
+      // a copy of q + 1 replays the ACK that covers it
+      send_expect(frames[2], RESULT_DUPLICATE, "copy of q + 1");
+      limit = $realtime + 2000.0;
+      while (!seen && $realtime < limit) begin
+        @(negedge tx_fclk);
+        seen = tx_valid === 1'b1 && tx_ctrl[1] === 1'b1 && int'(tx_data[62:56]) == hole;
+      end
+      if (!seen) begin
+        mismatch($sformatf("round %0d: no replay for the copy of PSN %h", round, q + 24'd1));
+      end else if (tx_data[31:24] != SYN_ACK || tx_data[23:0] != q + 24'd1) begin
+        wrong_replays++;
+        mismatch($sformatf("round %0d: copy of PSN %h replayed syndrome %h PSN %h, not the ACK for it",
+                           round, q + 24'd1, tx_data[31:24], tx_data[23:0]));
+      end
+    end
+
+    $display("zlarin_tb: NAK 0x60 order, %0d late NAKs and %0d wrong replays in %0d rounds",
+             late_naks - late_before, wrong_replays, ROUNDS);
+    wait (nak_order_configured == OTHERS);
+    quiesce();
+    u_memory.b_latency        = saved_latency;
+    u_memory.b_latency_spread = saved_spread;
+    u_memory.aw_ready_percent = saved_aw;
+    u_memory.w_ready_percent  = saved_w;
+  endtask
+
   task automatic test_duplicates();
     int          c = 103;
     int          fresh = 8;
@@ -477,6 +576,8 @@
       mismatch("timeout replays continue with TIMEOUT 0");
     check.timeout_scan = 1'b0;
     send_expect(gap[0], RESULT_IN_ORDER, "late gap filler");
+
+    nak_order_rounds();
 
     finish_run();
   endtask

@@ -108,6 +108,17 @@ ahead of done_last + 1, and a ready NAK leaves long before the completions
 move 512 past it, so 10 bits tell the two apart. The NAK's full PSN is
 rebuilt as ``done_last + 1 - distance`` when it is sent.
 
+Because checks run only in spare cycles, a NAK can be due but not yet
+marked ready when an ACK of its connection is selected. The ACK's cycle 2
+therefore also reads the connection's NAK pending bit, and cycle 3 computes
+the same distance. When a NAK is pending and the distance is not negative,
+the ACK is cancelled before it reaches ack_retry, the NAK is marked ready
+and the ACK is left pending. The NAK class then sends the NAK first, and
+the ACK follows with the latest done_last. Sent the other way round, an ACK
+for q or later would be replaced as the last response by the NAK for q. A
+NAK request of the connection in the ACK's cycle 2 leaves the ACK to be
+sent, because the newer NAK's PSN is beyond it.
+
 2.3 Word order and pipeline
 ---------------------------
 
@@ -127,9 +138,11 @@ Class  Word                    PSN                              Macro access
 4      ACK 0x1F                done_last                        write
 =====  ======================  ===============================  =================
 
-Failure NAKs are taken lowest connection first. A replay of a connection
-whose last response is not valid sends nothing. The selection pipeline is
-given below.
+Failure NAKs are taken lowest connection first. A NAK 0x60 joins class 2
+when its check or a deferred ACK marks it ready (section 2.2), so an ACK of
+its connection is sent ahead of it only for a PSN below q - 1. A replay of
+a connection whose last response is not valid sends nothing. The selection
+pipeline is given below.
 
 =====  ==============================================================
 Cycle  Work
@@ -145,7 +158,8 @@ Cycle  Work
 A selection is withdrawn in cycle 2 if its pending bit was cleared in
 cycle 1 by a failure, a table 0 write or a newer NAK request, or if a
 failure (ACK, NAK 0x60) or a table 0 write (any word) of its connection is
-in the update stage. A pending bit
+in the update stage. An ACK deferred behind its NAK is cancelled in cycle 3
+and frees its place in the output queue there. A pending bit
 is cleared in cycle 2 unless a new request for the same connection arrives
 in that cycle, and a completion in cycle 2 leaves another ACK pending.
 Selections are made at most every other cycle, and only while the words
@@ -156,8 +170,8 @@ full.
 2.4 Last responses
 ------------------
 
-Every failure NAK, NAK 0x60 and ACK is written to ack_retry as the
-connection's last response in table 4's format, in selection order, so a
+Every failure NAK, NAK 0x60 and ACK that is sent is written to ack_retry as
+the connection's last response in table 4's format, in selection order, so a
 replay selected later reads every response selected before it. The words
 of the lane and of table 4 are given below.
 
@@ -194,7 +208,7 @@ always reads the failure NAK as the last response.
 The unit holds the ack_retry macro (u_ack_retry, fakeram7_128x64), 4,352
 flip-flops of PSN state with an enable per connection, 896 further per-connection
 flip-flops, the 37 flip-flops of the update stage and the output queue,
-the 6 flags that steer the selection, 5,820 flip-flops in all. It mapped to about 19,700 cells in trial synthesis, with clock gates.
+the 6 flags that steer the selection, 5,821 flip-flops in all. It mapped to about 19,700 cells in trial synthesis, with clock gates.
 The per-connection PSNs and their one 128-way read port are most of it.
 The setup slack of the unit's paths in the synthesized block is given below
 (SS, ideal clocks, no wire load).
@@ -233,6 +247,8 @@ NAK request just after a failure                  dropped while the failure is o
 word staged while its connection fails or         withdrawn in cycle 2 (section 2.3)
 restarts in the update stage
 replay and failure NAK of one connection          the failure NAK class goes first
+ACK selected while its connection's NAK 0x60 is   the ACK is cancelled in cycle 3 and follows the
+due but not yet marked ready                      NAK (section 2.2)
 table 0 write and a completion in one cycle       the load waits a cycle, as both use the update
                                                   stage
 replay selected after a send of its connection    reads the send's write (macro order)

@@ -469,6 +469,20 @@ test=skew           Lane skew in thirteen steps from -1.28 to +2.56 ns, from the
                     behind it must be acknowledged within 2 us.
 ==================  ====================================================================  ============
 
+The duplicates run ends with 24 rounds on the order of a NAK 0x60 and the
+ACKs of its connection. Write responses then return 300 cycles after each
+burst, and AW and W are always ready. In each round 6 to 14 of connections
+70 to 83 receive an in-order packet of 64 to 512 bytes and then a packet
+beyond a gap, so that each holds a NAK 0x60 waiting for a write response.
+Connection 90 then receives q - 1, q + 1 and q, each with a payload that is
+empty or of 1 to 31 bytes, with equal odds. Its ACK for q + 1 and its NAK
+0x60 for q must both arrive. The other gaps are then filled, and once the
+block is quiet a copy of q + 1 must be answered by a replay of the ACK for
+q + 1. In every
+run, a NAK 0x60 for PSN q that leaves after an ACK of its connection for q
+or later is a mismatch (interface specification, sections 3.5 and 7). The
+run prints the number of such NAKs and of wrong replays.
+
 The resets run is given ``+verilator+rand+reset+2``, so that the design
 starts from random register contents. Each run takes 0.4 to 7.1 s of wall
 time with Verilator (19 to 215 us of simulated time, 629 us in all). The

@@ -97,6 +97,8 @@ module ack_unit_tb;
     bit        last_valid;
     bit [7:0]  last_syndrome;
     bit [23:0] last_psn;
+    bit        ack_sent;
+    bit [23:0] ack_sent_psn;
   } conn_t;
 
   conn_t     conn [CONNECTIONS];
@@ -112,6 +114,14 @@ module ack_unit_tb;
   int        count_naks_event;
   int        count_replays_event;
   bit [6:0]  ack_last;
+
+  // An ACK assembled while its connection's NAK 0x60 is due is cancelled
+  // the next cycle and left pending behind the NAK, unless a NAK request
+  // of the connection comes in its assembly cycle.
+  bit        defer_held;
+  int        defer_conn;
+  bit        deferred;
+  int        deferred_conn;
 
   function automatic void fail(input string message);
     $display("ERROR cycle %0d: %s", cycle, message);
@@ -230,6 +240,10 @@ module ack_unit_tb;
           count_fatal++;
         end
         2: begin
+          bit [23:0] ahead = conn[c].ack_sent_psn - conn[c].nak_psn;
+          if (conn[c].ack_sent && !ahead[23])
+            fail($sformatf("NAK 0x60 for %0h of %0d after an ACK for %0h", conn[c].nak_psn, c,
+                           conn[c].ack_sent_psn));
           expected_words.push_back(word_of(c, SYN_NAK_SEQUENCE, conn[c].nak_psn, 1'b0));
           conn[c].last_valid    = 1'b1;
           conn[c].last_syndrome = SYN_NAK_SEQUENCE;
@@ -244,12 +258,13 @@ module ack_unit_tb;
           count_replay++;
         end
         4: begin
-          expected_words.push_back(word_of(c, SYN_ACK, conn[c].done_next - 24'd1, 1'b0));
-          conn[c].last_valid    = 1'b1;
-          conn[c].last_syndrome = SYN_ACK;
-          conn[c].last_psn      = conn[c].done_next - 24'd1;
-          conn[c].ack           = 1'b0;
-          count_ack++;
+          conn[c].ack = 1'b0;
+          if (conn[c].nak && nak_is_ready(c)) begin
+            defer_held = 1'b1;
+            defer_conn = c;
+          end else begin
+            send_ack(c);
+          end
         end
         default: ;
       endcase
@@ -269,16 +284,42 @@ module ack_unit_tb;
     if (ev_replays_sent) count_replays_event++;
   endtask
 
+  function automatic void send_ack(int c);
+    expected_words.push_back(word_of(c, SYN_ACK, conn[c].done_next - 24'd1, 1'b0));
+    conn[c].last_valid    = 1'b1;
+    conn[c].last_syndrome = SYN_ACK;
+    conn[c].last_psn      = conn[c].done_next - 24'd1;
+    conn[c].ack_sent      = 1'b1;
+    conn[c].ack_sent_psn  = conn[c].done_next - 24'd1;
+    count_ack++;
+  endfunction
+
   // Requests of this cycle take effect at its end, after the words above.
   // Completions and connection starts pass the unit's update stage first,
   // so they take effect at the end of the next cycle.
   task automatic apply_requests();
     bit staged_failed = staged_valid && staged_status != DONE_OK;
+    bit nak_taken     = nak_valid && !conn[nak_conn].fatal
+                     && !(done_valid && done_status != DONE_OK && done_conn == nak_conn)
+                     && !(staged_failed && staged_conn == int'(nak_conn));
+
+    // ACK behind a due NAK
+    if (deferred)
+      conn[deferred_conn].ack = 1'b1;
+    deferred = 1'b0;
+    if (defer_held) begin
+      if (nak_taken && int'(nak_conn) == defer_conn) begin
+        send_ack(defer_conn);
+      end else begin
+        deferred      = 1'b1;
+        deferred_conn = defer_conn;
+      end
+      defer_held = 1'b0;
+    end
+
     if (replay_valid)
       conn[replay_conn].replay = 1'b1;
-    if (nak_valid && !conn[nak_conn].fatal
-        && !(done_valid && done_status != DONE_OK && done_conn == nak_conn)
-        && !(staged_failed && staged_conn == int'(nak_conn))) begin
+    if (nak_taken) begin
       conn[nak_conn].nak     = 1'b1;
       conn[nak_conn].nak_psn = nak_psn;
     end
@@ -298,6 +339,7 @@ module ack_unit_tb;
       int c = int'(dut.update_conn);
       conn[c].done_next = conn[c].start_psn;
       conn[c].ack       = 1'b0;
+      conn[c].ack_sent  = 1'b0;
       conn[c].nak       = 1'b0;
       conn[c].replay    = 1'b0;
       conn[c].fatal     = 1'b0;
@@ -519,13 +561,16 @@ module ack_unit_tb;
     expected_words.delete();
     staged_valid = 1'b0;
     for (int c = 0; c < CONNECTIONS; c++) begin
-      conn[c].ack    = 1'b0;
-      conn[c].nak    = 1'b0;
-      conn[c].replay = 1'b0;
-      conn[c].fatal  = 1'b0;
-      conn[c].failed = 1'b0;
+      conn[c].ack      = 1'b0;
+      conn[c].nak      = 1'b0;
+      conn[c].replay   = 1'b0;
+      conn[c].fatal    = 1'b0;
+      conn[c].failed   = 1'b0;
+      conn[c].ack_sent = 1'b0;
     end
-    ack_last = '0;
+    ack_last   = '0;
+    defer_held = 1'b0;
+    deferred   = 1'b0;
     @(negedge clk);
     checking = 1'b1;
     for (int i = 0; i < CONNS_USED; i++)
@@ -563,6 +608,55 @@ module ack_unit_tb;
     finish_traffic();
   endtask
 
+  // One connection's hole fills while its NAK 0x60 waits behind the
+  // checks of the other connections' waiting NAKs, so its ACK is selected
+  // while the NAK is due. A duplicate then asks for the last response.
+  task automatic test_order();
+    for (int round = 0; round < 24; round++) begin
+      int        filler = ((round % CONNS_USED) * 11) % CONNECTIONS;
+      bit [23:0] hole;
+
+      // waiting NAKs of the other connections
+      for (int i = 0; i < CONNS_USED; i++) begin
+        int c = (i * 11) % CONNECTIONS;
+        if (c == filler)
+          continue;
+        next_cycle();
+        idle();
+        conn[c].released_next = conn[c].completion_next + 24'd2;
+        nak_valid <= 1'b1;
+        nak_conn  <= 7'(c);
+        nak_psn   <= conn[c].completion_next + 24'd2;
+      end
+
+      // q - 1 released, NAK for q, then q and q + 1 fill the hole
+      hole = conn[filler].completion_next + 24'd1;
+      next_cycle();
+      idle();
+      nak_valid <= 1'b1;
+      nak_conn  <= 7'(filler);
+      nak_psn   <= hole;
+      conn[filler].released_next = hole + 24'd2;
+      settle($urandom_range(0, 6));
+      for (int step = 0; step < 3; step++) begin
+        next_cycle();
+        idle();
+        done_valid  <= 1'b1;
+        done_conn   <= 7'(filler);
+        done_psn    <= conn[filler].completion_next;
+        done_status <= DONE_OK;
+      end
+      settle($urandom_range(10, 40));
+
+      // duplicate of q + 1
+      next_cycle();
+      idle();
+      replay_valid <= 1'b1;
+      replay_conn  <= 7'(filler);
+      finish_traffic();
+    end
+  endtask
+
   initial begin
     rst_n        = 1'b0;
     errors       = 0;
@@ -588,6 +682,7 @@ module ack_unit_tb;
       "random": test_random();
       "load":   test_load();
       "table":  test_table();
+      "order":  test_order();
       default:  fail({"unknown test ", test_name});
     endcase
 
