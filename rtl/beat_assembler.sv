@@ -107,6 +107,7 @@ module beat_assembler (
   logic         skipped;
   logic [1:0]   hunt_wait;
   logic [2:0]   pair_wait;
+  logic [2:0]   stall_wait;
   band_t        band;
   logic         unproven;
   logic         faulted;
@@ -114,6 +115,7 @@ module beat_assembler (
   logic [2:0]   anchor_wait;
   logic         excused0;
   logic         excused1;
+  logic         flushed;
 
   // words lost on a full FIFO, being stepped over on each lane
   logic         loss_active0;
@@ -121,16 +123,10 @@ module beat_assembler (
   logic [3:0]   loss_left0;
   logic [3:0]   loss_left1;
 
-  // framing since the last sop and eop, and a lane being shifted by a pair
+  // words of the packet taken in order since its sop, and whether the
+  // last word taken closed a packet of at least five words
   logic [2:0]   packet_words;
-  logic [2:0]   strays;
-  logic         short_packet;
-  logic         shift_due;
-  logic         due_lane;
-  logic         suspect;
-  logic         suspect_lane;
-  logic [1:0]   shift_left;
-  logic         shift_lane;
+  logic         long_eop;
 
   // =========================================================================
   // Words in stream order
@@ -191,8 +187,8 @@ module beat_assembler (
 
   assign mark0    = lane0_valid && (lane0_lost != 4'd0) && !(loss_active0 && loss_left0 == 4'd0);
   assign mark1    = lane1_valid && (lane1_lost != 4'd0) && !(loss_active1 && loss_left1 == 4'd0);
-  assign anchor0  = lane0_valid && lane0_gap && !excused0;
-  assign anchor1  = lane1_valid && lane1_gap && !excused1;
+  assign anchor0  = lane0_valid && lane0_gap && !excused0 && !flushed;
+  assign anchor1  = lane1_valid && lane1_gap && !excused1 && !flushed;
   assign anchors  = anchor0 && anchor1;
   assign a_mark   = expect_lane ? mark1   : mark0;
   assign b_mark   = expect_lane ? mark0   : mark1;
@@ -259,11 +255,8 @@ module beat_assembler (
   logic    trusted;
   logic    regap;
   logic    strike;
-  logic [1:0] shift_load;
-  logic    shift_on;
-  logic    shift_ask;
-  logic    early_seen;
-  logic    late_seen;
+  logic    reanchor;
+  logic    stalled;
   logic    jump;
   logic    skip_b;
   logic    excuse;
@@ -284,21 +277,6 @@ module beat_assembler (
   packet_t packet_next;
   mode_t   mode_next;
 
-  // ---------------------------------------------------------------- pair shift
-  // Where one lane runs a pair behind the other, the eop before a sop is
-  // seen four positions early or late. Early: a sop five positions after
-  // an eop with no sop between, and A's lane is behind. Late: a four-word
-  // packet that began after a fault, followed by a word with no sop, and
-  // the lane other than its sop's is behind. An eight-word packet whose
-  // sop lane is behind shows the late pattern too, and the early one
-  // follows at the next sop, so a late pattern waits for the hunt. A lane
-  // is shifted at the second pattern that names it with no proof between,
-  // so that one odd frame of the sender does not move a right order.
-  assign early_seen = (mode == MODE_HUNT) && a_valid && a_sop && !a_mark && a_tag_ok
-                   && !unproven && (strays == 3'd4);
-  assign late_seen  = (mode == MODE_HUNT) && a_valid && !a_mark && a_tag_ok
-                   && shift_due && (a_sop || strays == 3'd5 || strays == 3'd6) && !early_seen;
-
   always_comb begin
     drain0      = 1'b0;
     drain1      = 1'b0;
@@ -309,9 +287,7 @@ module beat_assembler (
     slip        = 1'b0;
     abandon     = 1'b0;
     strike      = 1'b0;
-    shift_load  = 2'd0;
-    shift_on    = 1'b0;
-    shift_ask   = 1'b0;
+    stalled     = 1'b0;
     jump        = 1'b0;
     skip_b      = 1'b0;
     excuse      = 1'b0;
@@ -348,6 +324,12 @@ module beat_assembler (
     // at a packet boundary starts a pairing by the tags alone.
     regap = unproven && a_anchor && (mode == MODE_HUNT || packet == PACKET_IDLE || packet == PACKET_DROP);
 
+    // Words that an anchor counts as lost were lost before the gap, so the
+    // positions after the gap are not stepped by them. The lanes are paired
+    // again at their anchors, and the words still queued from before the
+    // gap on the other lane are dropped.
+    reanchor = a_anchor && a_mark;
+
     // B is left for the next cycle when it carries a mark or an anchor
     b_usable = b_valid && b_tag_ok && !b_mark && !(unproven && b_anchor);
 
@@ -360,10 +342,6 @@ module beat_assembler (
       held_next   = 1'b0;
       packet_next = PACKET_IDLE;
       mode_next   = MODE_DRAIN;
-
-    end else if (shift_left != 2'd0) begin
-      drain0 = !shift_lane && lane0_valid;
-      drain1 = shift_lane && lane1_valid;
 
     end else if (mode == MODE_DRAIN) begin
       // An anchor is kept while the other lane drains up to its own anchor,
@@ -388,6 +366,9 @@ module beat_assembler (
         slip      = 1'b1;
         mode_next = MODE_DRAIN;
       end else if (anchors) begin
+        // A count on an anchor is a loss from before the gap. It moves no
+        // position after the gap, but the overflow is still counted once.
+        slip      = (anchor0 && lane0_lost != 4'd0) || (anchor1 && lane1_lost != 4'd0);
         pair      = 1'b1;
         mode_next = MODE_HUNT;
       end else if (anchor0 || anchor1) begin
@@ -427,7 +408,26 @@ module beat_assembler (
           mode_next = MODE_PAIR;
         else if (hunt_wait == 2'd3)
           mode_next = MODE_DRAIN;
+      end else if (stall_wait == 3'd7) begin
+        // A's word reaches its head within the lane skew and one lost word
+        // after B. Eight cycles without it mean that the stream stopped
+        // behind words lost on A's lane, whose count comes only with the
+        // lane's next word after the gap, or that the order is a pair off.
+        // The lanes are drained now, so that no word from before the gap
+        // waits at a head or holds a FIFO entry that the restart needs,
+        // and the restart is paired at its anchors.
+        stalled     = 1'b1;
+        abandon     = (packet == PACKET_OPEN);
+        held_next   = 1'b0;
+        packet_next = PACKET_IDLE;
+        mode_next   = MODE_DRAIN;
       end
+
+    end else if (reanchor) begin
+      abandon     = (packet == PACKET_OPEN);
+      held_next   = 1'b0;
+      packet_next = PACKET_IDLE;
+      mode_next   = MODE_DRAIN;
 
     end else if (regap) begin
       held_next   = 1'b0;
@@ -483,9 +483,8 @@ module beat_assembler (
     end else if (mode == MODE_RUN && violation) begin
       // A framing fault keeps the order, and words are discarded up to the
       // next sop. An unproven order broken twice before a proof is a whole
-      // pair off and is paired again. A proven order is kept, because its
-      // faults look like those of a faulty sender, and is moved by a pair
-      // only on the framing that a pair shift leaves behind.
+      // pair off and is paired again. A proven order is kept through any
+      // number of faults, because they are the sender's.
       slip        = 1'b1;
       abandon     = (packet == PACKET_OPEN);
       held_next   = 1'b0;
@@ -497,24 +496,8 @@ module beat_assembler (
         mode_next = MODE_HUNT;
       end
 
-      // late pattern
-      shift_ask = !unproven && faulted && !a_sop && packet == PACKET_IDLE && after_eop && short_packet;
-
     end else if (mode == MODE_HUNT && a_sop && !trusted) begin
       mode_next = MODE_DRAIN;
-
-    end else if (early_seen && suspect && suspect_lane == expect_lane) begin
-      // A and the next word of its lane are dropped, and the position
-      // stays, so the lanes are level again.
-      shift_load = 2'd1;
-      shift_on   = expect_lane;
-      drain0     = !expect_lane;
-      drain1     = expect_lane;
-
-    end else if (late_seen && suspect && suspect_lane == due_lane) begin
-      // two words of the lane behind
-      shift_load = 2'd2;
-      shift_on   = due_lane;
 
     end else if (sop_wait) begin
       // admission in flight
@@ -599,8 +582,6 @@ module beat_assembler (
             take_b = 1'b1;
           end else if (!a_eop && !settled && unproven) begin
             mode_next = MODE_DRAIN;
-          end else if (!a_eop && !unproven && (strays == 3'd3 || shift_due)) begin
-            // left for the pair shift check as A
           end else if (!b_eop) begin
             take_b      = 1'b1;
             hold_b      = 1'b1;
@@ -673,37 +654,42 @@ module beat_assembler (
   assign emit       = abandon || (form && (!form_sop || admit_ok));
   assign pair_start = (mode_next == MODE_PAIR) && (mode != MODE_PAIR);
 
-  // ---------------------------------------------------------------- framing counters
-  // Words taken since the last sop and since the last eop, in stream
-  // order, with A counted before B. Seven stands for unknown.
+  // ---------------------------------------------------------------- packet length
+  // Words of the packet taken in order since its sop, in stream order with
+  // A before B, counted up to five. Zero stands for no packet in order:
+  // hunting, or the position was lost since the sop.
   logic [2:0] words_next;
-  logic [2:0] strays_next;
-  logic       short_next;
-  logic       counts_lost;
-
-  assign counts_lost = flush || pair || skip || jump || skip_b || shift_load != 2'd0 || mode_next == MODE_DRAIN;
+  logic       long_a;
+  logic       long_next;
 
   always_comb begin
-    words_next  = packet_words;
-    strays_next = strays;
-    short_next  = short_packet;
+    words_next = packet_words;
+    long_a     = 1'b0;
 
     if (take_a) begin
-      words_next  = a_sop ? 3'd1 : (words_next == 3'd7) ? 3'd7 : words_next + 3'd1;
-      strays_next = a_eop ? 3'd0 : a_sop ? 3'd7 : (strays_next == 3'd7) ? 3'd7 : strays_next + 3'd1;
-      short_next  = a_eop && (words_next == 3'd4);
+      if (a_sop)
+        words_next = 3'd1;
+      else if (mode == MODE_HUNT)
+        words_next = 3'd0;
+      else if (words_next != 3'd0 && words_next != 3'd5)
+        words_next = words_next + 3'd1;
+      long_a = a_eop && (words_next == 3'd5);
     end
 
     if (take_b) begin
-      words_next  = b_sop ? 3'd1 : (words_next == 3'd7) ? 3'd7 : words_next + 3'd1;
-      strays_next = b_eop ? 3'd0 : b_sop ? 3'd7 : (strays_next == 3'd7) ? 3'd7 : strays_next + 3'd1;
-      short_next  = b_eop && (words_next == 3'd4);
+      if (b_sop)
+        words_next = 3'd1;
+      else if (words_next != 3'd0 && words_next != 3'd5)
+        words_next = words_next + 3'd1;
     end
 
-    if (counts_lost) begin
-      words_next  = 3'd7;
-      strays_next = 3'd7;
-      short_next  = 1'b0;
+    long_next = take_b ? (b_eop && words_next == 3'd5)
+              : take_a ? long_a
+              :          long_eop;
+
+    if (flush || pair || slip || skip || jump || skip_b || mode_next == MODE_DRAIN) begin
+      words_next = 3'd0;
+      long_next  = 1'b0;
     end
   end
 
@@ -711,8 +697,13 @@ module beat_assembler (
   // hunt or broken twice, was a whole pair off. The next pairing then
   // assumes the next skew band. A drain with no unproven order (flush,
   // uncounted overflow) returns to the middle band.
-  assign retry = unproven && !flush && !regap && !overrun && (mode == MODE_HUNT || mode == MODE_RUN) && (mode_next == MODE_DRAIN);
-  assign proof = (take_a && a_sop && after_eop) || (take_b && b_sop && a_eop);
+  assign retry = unproven && !flush && !regap && !reanchor && !stalled && !overrun
+              && (mode == MODE_HUNT || mode == MODE_RUN) && (mode_next == MODE_DRAIN);
+
+  // An order a pair off shows a sop right after an eop only where a real
+  // packet boundary lies three or four positions back, inside the packet
+  // just closed, so a packet of five words or more proves the order.
+  assign proof = (take_a && a_sop && long_eop) || (take_b && b_sop && a_eop && long_a);
 
   // An abandoned packet ends with one word, whatever it holds
   assign bytes_next = abandon                ? 6'd16
@@ -739,22 +730,17 @@ module beat_assembler (
       skipped          <= 1'b0;
       hunt_wait        <= '0;
       pair_wait        <= '0;
+      stall_wait       <= '0;
       band             <= BAND_MIDDLE;
       failed           <= 1'b0;
       unproven         <= 1'b0;
       faulted          <= 1'b0;
-      packet_words     <= 3'd7;
-      strays           <= 3'd7;
-      short_packet     <= 1'b0;
-      shift_due        <= 1'b0;
-      due_lane         <= 1'b0;
-      suspect          <= 1'b0;
-      suspect_lane     <= 1'b0;
-      shift_left       <= '0;
-      shift_lane       <= 1'b0;
+      packet_words     <= '0;
+      long_eop         <= 1'b0;
       anchor_wait      <= '0;
       excused0         <= 1'b0;
       excused1         <= 1'b0;
+      flushed          <= 1'b1;
       loss_active0     <= 1'b0;
       loss_active1     <= 1'b0;
       loss_left0       <= '0;
@@ -814,7 +800,7 @@ module beat_assembler (
         fresh <= 1'b1;
       else if (take_a || skip || jump)
         fresh <= 1'b0;
-      if (pair || skip || jump || skip_b || shift_load != 2'd0)
+      if (pair || skip || jump || skip_b)
         after_eop <= 1'b0;
       else if (take_b)
         after_eop <= b_eop;
@@ -832,6 +818,10 @@ module beat_assembler (
         hunt_wait <= hunt_wait + 2'd1;
       else
         hunt_wait <= '0;
+      if ((mode == MODE_HUNT || mode == MODE_RUN) && !flush && !a_valid && b_valid)
+        stall_wait <= stall_wait + 3'd1;
+      else
+        stall_wait <= '0;
       if (mode == MODE_PAIR && head_alone && !drain0 && !drain1)
         pair_wait <= pair_wait + 3'd1;
       else
@@ -851,16 +841,32 @@ module beat_assembler (
       else if (lane1_pop)
         excused1 <= 1'b0;
 
-      // lost words being stepped over, until the marked head is popped
+      // After a flush the lanes write again at different times, so the
+      // first word of each can follow a different idle cycle. Gap marks are
+      // ignored until the lanes have been cut at one core cycle.
+      if (flush)
+        flushed <= 1'b1;
+      else if (cut)
+        flushed <= 1'b0;
+
+      // Lost words being stepped over, until the marked head is popped. A
+      // pairing at an anchor spends the anchor's count, which was lost
+      // before the gap.
       if (step0 != 4'd0) begin
         loss_active0 <= 1'b1;
         loss_left0   <= rest0 - step0;
+      end else if (pair && anchor0 && lane0_lost != 4'd0) begin
+        loss_active0 <= 1'b1;
+        loss_left0   <= '0;
       end else if (lane0_pop) begin
         loss_active0 <= 1'b0;
       end
       if (step1 != 4'd0) begin
         loss_active1 <= 1'b1;
         loss_left1   <= rest1 - step1;
+      end else if (pair && anchor1 && lane1_lost != 4'd0) begin
+        loss_active1 <= 1'b1;
+        loss_left1   <= '0;
       end else if (lane1_pop) begin
         loss_active1 <= 1'b0;
       end
@@ -887,37 +893,8 @@ module beat_assembler (
       else if (strike)
         faulted <= 1'b1;
 
-      // pair shift asked for, and in progress
-      if (shift_ask) begin
-        shift_due <= 1'b1;
-        due_lane  <= !expect_lane;
-      end else if (late_seen || flush || pair || proof || strays_next == 3'd7 || mode_next == MODE_DRAIN) begin
-        shift_due <= 1'b0;
-      end
-
-      // An early pattern counts once, when its sop is taken
-      if (flush || pair || proof || shift_load != 2'd0 || mode_next == MODE_DRAIN) begin
-        suspect <= 1'b0;
-      end else if (early_seen && take_a) begin
-        suspect      <= 1'b1;
-        suspect_lane <= expect_lane;
-      end else if (late_seen) begin
-        suspect      <= 1'b1;
-        suspect_lane <= due_lane;
-      end
-
-      if (flush) begin
-        shift_left <= '0;
-      end else if (shift_load != 2'd0) begin
-        shift_left <= shift_load;
-        shift_lane <= shift_on;
-      end else if (shift_left != 2'd0 && (drain0 || drain1)) begin
-        shift_left <= shift_left - 2'd1;
-      end
-
       packet_words <= words_next;
-      strays       <= strays_next;
-      short_packet <= short_next;
+      long_eop     <= long_next;
 
       if (emit)
         beat_count <= form_sop ? 8'd1 : beat_count + 8'd1;

@@ -258,7 +258,10 @@ apart. The first words of the two lanes after a gap in the stream are
 neighbours at any skew, because stream positions run on across idle cycles.
 A word that carries the gap mark (section 2.1) is an anchor while it is at
 its head, unless a tag fault showed that the word before it on its lane was
-lost, which leaves that lane alone idle. In drain and pair an anchor is
+lost, which leaves that lane alone idle. After a flush the gap marks are
+ignored until the lanes have been cut (``flushed``), because the lanes
+write again at different times and the first word of each can follow a
+different idle cycle. In drain and pair an anchor is
 kept while the other lane pops its words up to its own anchor, since those
 words were written before the gap, and two anchors are paired by the tags
 alone. At any skew of section 4.4 the partner of an anchor reaches its head
@@ -296,12 +299,13 @@ band drops it whatever the order.
 
 An order paired at a gap or at anchors is proven at once. An order chosen
 under a band is unproven (``unproven``) until a sop is taken directly
-after an eop. Every restart begins in the middle band, which is the only
-band used at the first attempt, so a restart inside that band is found at
-its first sop. A framing fault in run keeps the order (section 4.5). When
-the hunt gives up an unproven order, or an unproven order breaks the
-framing a second time before a proof, the lanes were a whole pair off. The
-assembler then drains and pairs again in the next band, in the order
+after the eop of a packet of at least five words that was taken in order
+from its sop (``packet_words``, ``long_eop``). Every restart begins in the
+middle band, which is the only band used at the first attempt, so a
+restart inside that band is found at its first sop. A framing fault in
+run keeps the order (section 4.5). When the hunt gives up an unproven
+order, or an unproven order breaks the framing a second time before a
+proof, the lanes were a whole pair off. The assembler then drains and pairs again in the next band, in the order
 middle, late, early, middle. At any skew of section 4.4 one band pairs
 right at every attempt, so the stream is found at the third attempt at the
 latest. A flush or a saturated lost count returns the assembler to the
@@ -309,49 +313,32 @@ middle band. In an unproven order, an anchor met while hunting or at a
 packet boundary starts a drain, which pairs the lanes at the anchors and
 so proves the order.
 
-A proven order is never drained on framing faults, because faults of the
-sender look the same as an order that is a whole pair off, and a drain
-would lose the sop behind the fault. Every fault in a right order
-resumes at the next sop, however many faults follow each other, unless
-the faults themselves repeat one of the patterns below. An order can still be proven wrongly, for example at two anchors three
-positions apart after a word was lost right behind a gap, or at a packet
-boundary that an order a pair off shows by chance. In such an order one
-lane runs a pair behind the other, and at a boundary between two packets
-of at least five words the eop of one packet is seen four positions early
-or late. The assembler counts the words taken since the last sop
-(``packet_words``) and since the last eop (``strays``) and checks a
-proven order for the two patterns listed below.
+A proven order is never drained or moved on framing faults, because faults
+of the sender look the same as an order that is a whole pair off. Every
+fault in a proven order resumes at the next sop, however many faults
+follow each other and whatever framing they show.
 
-==============================================  ==============  ============================================
-Framing seen                                    Lane behind     Shift
-==============================================  ==============  ============================================
-an eop, four words without a sop, then a sop    the sop's lane  the sop and the next word of its lane are
-(early)                                                         popped
-a four-word packet that began after a fault,    the other lane  two words of the other lane are popped when
-followed by a word without a sop (late)         than the sop's  the hunt has passed five positions after
-                                                                the eop or reaches a sop, unless the early
-                                                                pattern is seen first
-==============================================  ==============  ============================================
+In an order a pair off, a sop directly after an eop is seen only where a
+real packet boundary lies three or four positions back in the order taken,
+which is inside the packet that the eop closed. Such a sop therefore never
+follows a packet of five words or more taken in order, unless the sender
+itself sent an eop, exactly four words without a sop and a sop, or a
+four-word packet behind a packet without an eop, while the order was
+unproven.
 
-A pattern is acted on only when the one before it named the same lane
-and no proof came between (``suspect``, ``suspect_lane``), so a single
-odd frame of the sender never moves a right order. The stream
-position is kept while the words are popped, so the two lanes are level
-again and the hunt goes on to the next sop. The late pattern waits
-because an eight-word packet that starts after a fault also shows it when
-the lane of its sop is the one behind, and the early pattern then follows
-at the next sop.
-
-A wrong proven order costs the packets up to the second boundary between
-two packets of at least five words that it meets in run, and the packet
-after that boundary. A proof by chance between the two, which needs a
-four-word packet, starts the count again. A stream of shorter packets can
-hide the shift, as it hides it from any framing check. A right order is
-shifted only where the sender itself sends two such patterns in a row
-that name the same lane, that is, frames each followed by exactly four
-words without a sop, or four-word frames between faults. The unit test
-puts a proven order a pair off at anchors three positions apart, with
-either lane behind (section 6).
+An order is also proven wrongly at two anchors three positions apart.
+This happens when the first word of one lane after the gap at which the
+order is found was lost (the lane 1 word when the stream restarts on lane
+0, the lane 0 word when it restarts on lane 1), or when two words of one
+lane were lost there. In such an order one lane runs a pair behind the
+other. When the stream stops, one lane still holds words from before the
+stop while the word expected at A comes only after it, so the stall drain
+of section 4.5 empties both lanes during the stop and the restart is paired
+at its anchors. A wrongly proven order therefore costs the packets up to
+the first stop of the stream that lasts more than about eight core cycles,
+and the packet cut by that stop. The unit test puts a proven order a pair
+off at anchors three positions apart, with either lane behind, and stops
+the stream halfway through each burst (section 6).
 
 A sop found while hunting starts a packet only if the order is proven, if
 it is the first word taken since the lanes were paired, if the word before
@@ -411,7 +398,8 @@ lose no packet behind them on seeds 1 to 3.
 
 The faults that the assembler handles are listed below. In each, an open
 packet is ended with an eop beat that carries beat_error and 16 bytes (the
-held word if there is one), and ev_lane_resyncs pulses, except for a flush.
+held word if there is one), and ev_lane_resyncs pulses where the table
+does not say otherwise.
 
 ===========================================  =======================================
 Fault                                        Action
@@ -424,15 +412,19 @@ A has the wrong pair tag                     one word was lost: the position mov
 A carries a lost count                       the position steps over the missing
                                              words of its lane, hunt. A saturated
                                              count drains
+A is an anchor with a lost count             the words were lost before the gap:
+                                             drain, keeping the anchors, and pair
+                                             at them, which spends the count. The
+                                             loss counts once, at the pairing
+A's lane empty for eight cycles while B's    the stream stopped (stall drain):
+lane holds a word, in hunt or run            drain, no count
 sop inside a packet, or a non-sop word       the order is kept: hunt. A second
 after an eop in run                          fault before a proof in an unproven
                                              order means that the lanes are off
                                              by a whole pair, which the tag
                                              cannot show: drain, and pair in the
                                              next band. A proven order is kept
-                                             through any number of faults and is
-                                             shifted by a pair only on the
-                                             patterns of section 4.3
+                                             through any number of faults
 ===========================================  =======================================
 
 Words lost on a full FIFO count once, however many positions they cover.
@@ -442,6 +434,23 @@ no sop is discarded in the same cycle, as the hunt would discard it.
 Stepping therefore moves through the stream faster than words arrive, and
 the FIFOs empty during a flood of losses. The skip after a tag fault keeps
 both lanes draining, so a single lost word costs only its packet.
+
+A lane's lost count reaches the core only with the next word that the lane
+writes. When the stream stops right after words were lost on one lane, the
+position expected at A lies on that lane, and the other lane's last words
+wait at B. At line rate A's word reaches its head at most the lane skew
+and one lost word after B's, about five core cycles with the
+synchronizers, so a lane empty for eight cycles beside a waiting word
+means a stop (``stall_wait``). The stall drain empties both lanes during
+the stop, so that no word from before the gap waits at a head across it or
+holds a FIFO entry that the restart needs. The restart is then paired at
+its anchors, whose gap marks show that the counted words were lost before
+the gap, so the count moves no position after the gap and is counted as
+one resync at the pairing. Words drained at a
+stop are not counted, and a packet that they hold is not seen. A stop of
+the same length also gives up an order a pair off (section 4.3). Where
+the other lane is empty at the stop too, no stall is seen, and the count
+comes with an anchor at the restart, as in the table.
 
 5. Resets
 =========
@@ -489,12 +498,13 @@ lane1_reset,  the reset are all received
 core_reset,
 all_reset
 pair_shift    four bursts of packets of 5 to 25 words, each behind a flush
-              in an idle gap and with the first lane 1 word or the first
-              two lane 0 words lost; every packet after the bound of
-              section 4.3 received
+              in an idle gap, with the first lane 1 word or the first two
+              lane 0 words lost, and with a stop of twelve idle slots
+              halfway through; every packet after the stop received
 fault_chain   six chains of three to six framing faults in a proven order,
-              none of them a pair shift pattern; every packet with an eop
-              received, and one resync per fault
+              every other one of packets each followed by exactly four
+              words without a sop; every packet with an eop received, and
+              one resync per fault
 ============  =============================================================
 
 Runs that restart in the middle of a stream (the four reset runs in traffic
@@ -505,45 +515,24 @@ or above 2.0 ns, and depths 9 and 10 do not over the whole range.
 
 In pair_shift the anchors of each burst are paired a whole pair off. The
 lane that loses words is chosen from the skew, so that the two anchors
-arrive at most 2.56 ns apart. The bench walks the framing that the wrong
-order shows, charges each framing fault to the boundary of the packets
-that it mixes, and requires every packet after the one behind the second
-such boundary. It also requires the second packet of each burst to be
-lost, which shows that the order was taken a pair off. The fault_chain
-links are packets without an eop and packets followed by 1, 2, 3, 5 or 6
-words without a sop, and no packet of four words is followed by such
-words.
+arrive at most 2.56 ns apart. The bench requires every packet after the
+stop, and requires the second packet of each burst to be lost, which shows
+that the order was taken a pair off. The fault_chain links are packets
+without an eop and packets followed by one to six words without a sop.
 
-The two runs were made at skews of -1.28, -0.9, -0.34, 0, 0.64, 1.28, 1.9
-and 2.56 ns on seeds 1 to 4, and the other runs on seeds 1 to 4. The
-results are listed below.
+Every run was made on seeds 1 to 8 at random skews. stream, gaps, slip,
+overflow, idle_reset, flush_lag, pair_shift and fault_chain were also run
+at skews of -1.28, -0.9, -0.34, 0, 0.64, 1.28, 1.9 and 2.56 ns on seeds 1
+to 4. The results are listed below.
 
 ============  ===========  ================================================
 Run           Runs passed  Result
 ============  ===========  ================================================
-pair_shift    21 of 32     14 of 128 bursts lose one packet beyond the
-                           bound of section 4.3
-fault_chain   32 of 32     26 faults and 26 resyncs in each run
-other runs    56 of 56     all pass
+pair_shift    40 of 40     each burst loses packets before its stop only
+fault_chain   40 of 40     one resync per fault, no packet lost
+other runs    304 of 304   all pass
 ============  ===========  ================================================
 
-Four burst streams fail, each at every skew at which the same lane is
-behind. Traces of the assembler show three causes, listed below.
-
-* The order is paired while hunting, and the first packet taken holds the
-  eop of the packet before it. This four-word packet began at the pairing
-  and not after a fault, so it is not taken as a late pattern, and the
-  shift comes one boundary later (seed 4, lane 1 behind).
-* The packet after the second boundary has nine words, so its eop is seen
-  while the late shift waits. The early pattern is then completed at the
-  next sop, and the early shift pops that sop (seeds 1 and 2, lane 0
-  behind).
-* An eight-word packet after the first boundary shows the early pattern
-  at the next sop as well as the late one. The early pattern names the
-  lane that is not behind, so the second late pattern does not match it,
-  and the shift comes one boundary later (seed 1, lane 0 behind).
-
-With both shifts disabled in a copy of the assembler, pair_shift fails in
-all 32 runs and every burst is lost from the pairing on. With a proven
-order drained at its second framing fault, fault_chain fails in all 32
-runs. The chance proof of section 4.3 is not tested.
+With the stall drain disabled in a copy of the assembler, pair_shift fails
+on seeds 1 to 4, because every burst is lost up to the next flush. The
+chance proof of section 4.3 is not tested.

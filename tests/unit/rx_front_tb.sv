@@ -454,81 +454,20 @@ module rx_front_tb;
   // either the first lane 1 word is lost (the lane 1 anchor is then three
   // positions after the lane 0 anchor, with unequal tags) or the first two
   // lane 0 words are lost (three positions before it, equal tags). Paired
-  // by the tags alone, the anchors give a proven order a whole pair off.
+  // by the tags alone, the anchors give a proven order a whole pair off,
+  // which framing never moves. Halfway through each burst the stream stops
+  // for a while without a flush, and the order must be right behind that
+  // stop.
   typedef struct {
     int first_packet;
     int last_packet;
     int lead_word;
     int follow_word;
-    int bound;
+    int stop_packet;
   } burst_t;
 
   burst_t bursts[$];
   bit     required[$];
-
-  function automatic bit is_sop(int n);
-    return word_ctrl[n][0];
-  endfunction
-
-  function automatic bit is_eop(int n);
-    return word_ctrl[n][1];
-  endfunction
-
-  // Walks the framing that the wrong order shows: lead_word, follow_word,
-  // lead_word + 2, follow_word + 2 and so on. Each framing fault in run is
-  // charged to the boundary whose packets it mixes, named by the packet
-  // after it. The last packet that the order may cost is the one after the
-  // second boundary charged.
-  function automatic int pair_off_bound(burst_t b);
-    int boundaries[$];
-    int state;
-    int last_eop_packet;
-    int last_word;
-    last_word = packets[b.last_packet].first_word + packets[b.last_packet].words - 1;
-    state = 0;
-    last_eop_packet = -1;
-    for (int j = 0; 2 * j + b.follow_word <= last_word; j++) begin
-      for (int side = 0; side < 2; side++) begin
-        int n;
-        int fault_packet;
-        n = (side == 0) ? b.lead_word + 2 * j : b.follow_word + 2 * j;
-        if (n > last_word || word_dropped[n])
-          continue;
-        fault_packet = -1;
-
-        // hunt, in packet, after eop
-        case (state)
-          0: if (is_sop(n))
-               state = 1;
-          1: if (is_sop(n))
-               fault_packet = word_packet[n];
-          default: begin
-            if (is_sop(n)) begin
-              $display("BENCH FAIL: burst at packet %0d proves the wrong order by chance", b.first_packet);
-              errors++;
-              state = 1;
-            end else begin
-              fault_packet = last_eop_packet + 1;
-              state = 0;
-            end
-          end
-        endcase
-        if (state == 1 && is_eop(n)) begin
-          state = 2;
-          last_eop_packet = word_packet[n];
-        end
-
-        if (fault_packet >= 0 && !(fault_packet inside {boundaries})) begin
-          boundaries.push_back(fault_packet);
-          if (boundaries.size() == 2)
-            return fault_packet;
-        end
-      end
-    end
-    $display("BENCH FAIL: burst at packet %0d ends before a second boundary", b.first_packet);
-    errors++;
-    return b.last_packet;
-  endfunction
 
   // Every required packet must arrive whole and in order. Between them
   // only packets that are not required may be missing, cut or mangled.
@@ -568,9 +507,9 @@ module rx_front_tb;
       lost = 0;
       for (int p = bursts[g].first_packet; p <= bursts[g].last_packet; p++)
         lost += !got[p];
-      $display("burst %0d: packets %0d to %0d, lead word %0d, follow word %0d, lost %0d, up to %0d may be",
+      $display("burst %0d: packets %0d to %0d, lead word %0d, follow word %0d, lost %0d, from %0d on required",
                g, bursts[g].first_packet, bursts[g].last_packet, bursts[g].lead_word,
-               bursts[g].follow_word, lost, bursts[g].bound);
+               bursts[g].follow_word, lost, bursts[g].stop_packet);
       // the wrong order must have been taken, or nothing was tested
       if (got[bursts[g].first_packet + 1]) begin
         $display("BENCH FAIL: burst %0d: packet %0d received, so the anchors were not paired a pair off",
@@ -588,9 +527,9 @@ module rx_front_tb;
 
   // +test=fault_chain puts chains of three to six framing faults into a
   // stream whose order is proven at its start. A link is a packet without
-  // an eop, or a packet followed by 1, 2, 3, 5 or 6 words without a sop.
-  // Four such words, or a four-word packet after a fault with such words
-  // behind it, would be a pair shift pattern, so neither is sent.
+  // an eop, or a packet followed by one to six words without a sop. In
+  // every other chain each link is a packet followed by exactly four such
+  // words, which an order a pair off would also show at its boundaries.
   int chain_faults = 0;
 
   function automatic void add_strays(int count);
@@ -609,23 +548,17 @@ module rx_front_tb;
     end
   endfunction
 
-  function automatic void add_chain();
+  function automatic void add_chain(input bit four_strays);
     int links;
     links = $urandom_range(3, 6);
     for (int c = 0; c < links; c++) begin
-      if ($urandom_range(0, 1) == 0) begin
+      if (!four_strays && $urandom_range(0, 1) == 0) begin
         add_packet($urandom_range(20, 700), 1'b0, 1'b1);
         required.push_back(1'b0);
       end else begin
-        int bytes;
-        int strays;
-        do
-          bytes = random_length();
-        while ((bytes + 15) / 16 == 4);
-        add_packet(bytes, 1'b0, 1'b0);
+        add_packet(random_length(), 1'b0, 1'b0);
         required.push_back(1'b1);
-        strays = $urandom_range(1, 5);
-        add_strays((strays == 4) ? 6 : strays);
+        add_strays(four_strays ? 4 : $urandom_range(1, 6));
       end
       chain_faults++;
     end
@@ -869,11 +802,10 @@ module rx_front_tb;
           bit     lane0_behind;
           b.first_packet = packets.size();
           first_word = word_data.size();
-          for (int i = 0; i < 16; i++)
+          for (int i = 0; i < 8; i++)
             add_packet($urandom_range(65, 400), 1'b0, 1'b0);
           if (word_data.size() % 2 == 1)
             add_packet($urandom_range(65, 80), 1'b0, 1'b0);
-          b.last_packet = packets.size() - 1;
 
           // The lane that loses words is chosen so that the anchors arrive
           // at most 2.56 ns apart, inside the five cycles that an anchor
@@ -894,10 +826,20 @@ module rx_front_tb;
             b.lead_word   = first_word + 4;
             b.follow_word = first_word + 1;
           end
-          b.bound = pair_off_bound(b);
+          schedule(0);
+
+          // stop without a flush, twelve idle slots
+          repeat (12)
+            slot_pair.push_back(-1);
+          b.stop_packet = packets.size();
+          for (int i = 0; i < 8; i++)
+            add_packet($urandom_range(65, 400), 1'b0, 1'b0);
+          if (word_data.size() % 2 == 1)
+            add_packet($urandom_range(65, 80), 1'b0, 1'b0);
+          b.last_packet = packets.size() - 1;
           bursts.push_back(b);
           for (int p = b.first_packet; p <= b.last_packet; p++)
-            required.push_back(p > b.bound);
+            required.push_back(p >= b.stop_packet);
 
           schedule(0);
           gap_slots.push_back(slot_pair.size());
@@ -911,7 +853,7 @@ module rx_front_tb;
             add_packet(random_length(), ($urandom_range(0, 99) < 5), 1'b0);
             required.push_back(1'b1);
           end
-          add_chain();
+          add_chain(g % 2 == 1);
         end
         for (int i = 0; i < 12; i++) begin
           add_packet(random_length(), 1'b0, 1'b0);

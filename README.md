@@ -84,11 +84,9 @@ are of the RTL before the receive-path changes.
 
 Known weaknesses, besides the misses in the table:
 
-- A proven lane order is kept through any number of framing faults and shifted by a pair only on the framing that a pair shift leaves (RX front, section 4.3). In the RX front unit bench's pair_shift run, 11 of 32 runs lose one packet more than the bound stated there, and a stream of packets shorter than five words can keep a wrong order. A right order is shifted wrongly where the sender repeats one of the shift patterns, for example frames each followed by exactly four words without a sop (scratch probe runs, not in the tree: packets lost in 12 of 72 runs at two such faults in a row, 72 of 72 at six).
-- A flood of runts that ends with words lost on one lane leaves stale words at the other lane's head, and in a proven order the beat assembler waits for the missing position through the whole idle gap and steps through the stale positions at the restart. The stale runt is then counted late, and on bench seed 4 (`+seed=4`, scratch runs of seeds 1 to 10; the default run uses seed 1) the restart's first words overflow lane 1 and a packet of connection 17 is lost, against the rule that a restart after a gap is received. The lanes run's three later floods each allow one more packet and header error at the end-of-run count for the late count, and the allowance also takes in the one header error above range that the first flood gave on seeds 3 and 4 before the later floods were added (doc/units/testbench.rst, section 8). A mend that drains the lanes when one has been empty for eight cycles passed the lanes run on seeds 1 to 10 without the allowance (e1ddcf8), but with it the lanes run no longer catches the beat assembler's jump_odd mutant, so the mutant check fell to 25 of 30 against 26 and the mend was backed out (31f2856).
 - At lane skews of 2.0 and 2.56 ns, a restart in mid-stream can cost one packet more than the lanes' own loss, because a wrong lane order is rejected only at its second framing fault (scratch runs of the assembler, 2 of 33).
 - A lane 0 word lost in the rest of a cut packet just before the first sop after a mid-stream restart loses that sop's packet too (seen at -0.34 ns, the word lost two words before the eop), because the word after the lost one looks like the first after a gap, which the assembler checks before the tag.
-- A word lost right after an idle gap leaves two anchors three positions apart, which the pair tags do not show, so the order can be taken as proven a whole pair off; the RX front unit bench's pair_shift run makes this case.
+- A word lost right after an idle gap leaves two anchors three positions apart, which the pair tags do not show, so the order can be taken as proven a whole pair off. A proven order is never moved by framing, so such an order loses every packet up to the next stop of the stream longer than about eight core cycles, where the stall drain pairs the lanes again at the restart (RX front, section 4.3). The RX front unit bench's pair_shift run makes this case. An order that is not yet proven can also be taken a pair off where the sender itself sends an eop, exactly four words without a sop and a sop before the first packet of five words or more.
 - The hunt wait of the beat assembler matters only when one lane pauses alone and the lane skew moves across its range while the stream runs; the interface specification bounds the skew of each pair but does not say whether it may move, and only the mutant script runs that case (doc/units/testbench.rst, section 8).
 - Sixteen outstanding bursts cover a write response round trip of about 45 cycles at one burst every 2.7 cycles, so write responses much slower than the bench's 10 to 40 cycles would limit the rate of the shortest packets.
 - The unit bench tests/unit/reorder_arbiter_tb.sv, which alone fills the skid buffers, runs outside the sign-off command, so its coverage and mutants do not count there.
