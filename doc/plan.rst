@@ -429,8 +429,8 @@ Ring and registers  ring pins on the west edge, ring node, register block, count
 Reorder west        bank pairs 0 and 1; the two macros of a bank face each other across
                     the bank's channel, which holds its registers and skid buffer
 Connection state    the two descriptor macros stacked against bank 1, the sequence
-                    channel, and the two register files stacked in one narrow column
-                    that leaves rows above it for the routes to the datapath
+                    channel, and the two register files side by side on the south edge,
+                    one register file tall, with rows above for the routes to the datapath
 Datapath            on the south edge from west to east the TX pins, lane 0 and lane 1
                     pins with the capture registers and FIFOs fenced at their pins;
                     assembler, parser and bank control above, the commit unit under
@@ -454,7 +454,9 @@ RAMs keep every second pair, because every route into bank 2's channel
 crosses their column on M6. Every macro stack has two cuts a via, which
 took the register files' drop from 4.27% to 3.04% in a probe on a placed
 database (run 26) with pads of the same height on M6. The buses cross the connection-state region mainly in the rows
-above the register file column (67.9 um up). With the descriptor, register
+above the register files (33.8 um up). Stacked two high, the register
+files' column overflowed on 177 edges at window_bitmap's pin edge in the
+global route of run 30. With the descriptor, register
 file, context and ack retry macros in three columns side by side there,
 routes at low height could cross only on M6, and the global route of run
 23 overflowed on 1,165 edges over the PSN state register file. With the

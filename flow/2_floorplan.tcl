@@ -177,30 +177,35 @@ foreach bank {0 1 2 3} {
 # Two columns face the sequence channel, and the RAMs of the commit and ack
 # units stand at the far side of the datapath, back to bank 2:
 #   A (pins east): desc_hi below desc_lo, back to bank 1
-#   B (pins west): psn_state below window_bitmap, toward the datapath
+#   B (pins west): psn_state and window_bitmap side by side on the south
+#     edge, toward the datapath, with a routing gap for window_bitmap's pins
 #   C (pins west): ack_retry, ctx1 and ctx0 upward
-# B is one register file wide and leaves rows above it, so that east-west
-# routes between the sequence channel and the datapath are not held to M6
-# there. With B and C side by side, 1,165 edges overflowed over the PSN
-# state register file (run 23). The two descriptor RAMs fill the bank
-# height, so desc_lo ends one stripe step (0.24 um) above the bank tops.
+# B is one register file tall and leaves the rows above it for the
+# east-west routes between the sequence channel and the datapath. The
+# register files carry a supply stack on every stripe pair, so only a
+# fraction of M6 crosses them. Stacked two high, window_bitmap's pin edge
+# overflowed on 177 edges in the global route (run 30). With B and C side
+# by side, 1,165 edges overflowed over the PSN state register file (run 23).
+# The two descriptor RAMs fill the bank height, so desc_lo ends one stripe
+# step (0.24 um) above the bank tops.
+set regfile_gap [expr {8 * $stripe_grid}]
 set column_a [grid_up [expr {[lindex $bank_x(1) 1] + $bank_w}]]
-set column_b [grid_down [expr {$state_x1 - $regfile_w}]]
+set column_b [grid_down [expr {$state_x1 - 2 * $regfile_w - $regfile_gap}]]
+set window_x [grid_up [expr {$column_b + $regfile_w + $regfile_gap}]]
 set column_c [grid_down [expr {[lindex $bank_x(2) 0] - $small_w}]]
-set window_y [grid_up $regfile_h]
 set ctx1_y   [grid_up $small_h]
 set ctx0_y   [grid_up [expr {$ctx1_y + $small_h}]]
 
 put [macro fakeram_256x64 [token desc_hi]]           $column_a 0 MY
 put [macro fakeram_256x64 [token desc_lo]]           $column_a [grid_up $desc_h] MY
 put [macro fakeregfile_128x64 [token psn_state]]     $column_b 0 R0
-put [macro fakeregfile_128x64 [token window_bitmap]] $column_b $window_y R0
+put [macro fakeregfile_128x64 [token window_bitmap]] $window_x 0 R0
 put [macro fakeram7_128x64 [token ack_retry]]        $column_c 0 R0
 put [macro fakeram7_128x64 [token ctx1]]             $column_c $ctx1_y R0
 put [macro fakeram7_128x64 [token ctx0]]             $column_c $ctx0_y R0
 
 set sequence_channel [expr {$column_b - $column_a - $desc_w}]
-set band_y0 [expr {$window_y + $regfile_h + $macro_halo_y}]
+set band_y0 [expr {$regfile_h + $macro_halo_y}]
 set band_y1 $core_height
 # A band of rows runs the full length of the north edge above every macro.
 # It carries the long east-west wires and joins the rails of all regions
@@ -220,7 +225,7 @@ puts "Regions (um from the core's west edge)"
 puts [format "  ring and registers     %8.2f to %8.2f" 0 $ring_x1]
 puts [format "  reorder west           %8.2f to %8.2f (bank channels %.2f um)" $ring_x1 $west_x1 $channel_width]
 puts [format "  connection state       %8.2f to %8.2f (sequence channel %.2f um, rows %.2f to %.2f)" \
-  $column_a [expr {$column_b + $regfile_w}] $sequence_channel $band_y0 $band_y1]
+  $column_a [expr {$window_x + $regfile_w}] $sequence_channel $band_y0 $band_y1]
 puts [format "  north band             %8.2f um of rows above every macro" $north_band]
 puts [format "  datapath               %8.2f to %8.2f" $datapath_x0 $datapath_x1]
 puts [format "  datapath spread        %8.2f to %8.2f (ctx0, ctx1, ack retry to %.2f)" \
