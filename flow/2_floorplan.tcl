@@ -177,8 +177,8 @@ foreach bank {0 1 2 3} {
 # Two columns face the sequence channel, and the RAMs of the commit and ack
 # units stand at the far side of the datapath, back to bank 2:
 #   A (pins east): desc_hi below desc_lo, back to bank 1
-#   B (pins west): psn_state and window_bitmap side by side on the south
-#     edge, toward the datapath, with a routing gap for window_bitmap's pins
+#   B: psn_state (pins west) and window_bitmap (pins east) back to back on
+#     the south edge, between the sequence channel and the datapath
 #   C (pins west): ack_retry, ctx1 and ctx0 upward
 # B is one register file tall and leaves the rows above it for the
 # east-west routes between the sequence channel and the datapath. The
@@ -186,12 +186,13 @@ foreach bank {0 1 2 3} {
 # fraction of M6 crosses them. Stacked two high, window_bitmap's pin edge
 # overflowed on 177 edges in the global route (run 30). With B and C side
 # by side, 1,165 edges overflowed over the PSN state register file (run 23).
-# The two descriptor RAMs fill the bank height, so desc_lo ends one stripe
-# step (0.24 um) above the bank tops.
-set regfile_gap [expr {8 * $stripe_grid}]
+# A gap between the two register files would hold a strip of rows that no
+# M9 strap crosses, which the grid cannot supply (PDN-0179), so they stand
+# back to back. The two descriptor RAMs fill the bank height, so desc_lo
+# ends one stripe step (0.24 um) above the bank tops.
 set column_a [grid_up [expr {[lindex $bank_x(1) 1] + $bank_w}]]
-set column_b [grid_down [expr {$state_x1 - 2 * $regfile_w - $regfile_gap}]]
-set window_x [grid_up [expr {$column_b + $regfile_w + $regfile_gap}]]
+set column_b [grid_down [expr {$state_x1 - 2 * $regfile_w}]]
+set window_x [grid_up [expr {$column_b + $regfile_w}]]
 set column_c [grid_down [expr {[lindex $bank_x(2) 0] - $small_w}]]
 set ctx1_y   [grid_up $small_h]
 set ctx0_y   [grid_up [expr {$ctx1_y + $small_h}]]
@@ -199,7 +200,7 @@ set ctx0_y   [grid_up [expr {$ctx1_y + $small_h}]]
 put [macro fakeram_256x64 [token desc_hi]]           $column_a 0 MY
 put [macro fakeram_256x64 [token desc_lo]]           $column_a [grid_up $desc_h] MY
 put [macro fakeregfile_128x64 [token psn_state]]     $column_b 0 R0
-put [macro fakeregfile_128x64 [token window_bitmap]] $window_x 0 R0
+put [macro fakeregfile_128x64 [token window_bitmap]] $window_x 0 MY
 put [macro fakeram7_128x64 [token ack_retry]]        $column_c 0 R0
 put [macro fakeram7_128x64 [token ctx1]]             $column_c $ctx1_y R0
 put [macro fakeram7_128x64 [token ctx0]]             $column_c $ctx0_y R0
