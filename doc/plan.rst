@@ -526,12 +526,15 @@ The clock tree stage (flow/5_cts.tcl) builds this structure as follows.
 2. Every core_clk sink is taken off the pin net. The clock gates are moved
    to the median position of their registers, because the placer leaves a
    gate beside its enable logic, up to 300 um from its branch.
-3. A binary trunk of BUFx16f SLVT buffers runs at mid height from the
-   core's centre, four levels deep, with a repeater halfway along each arm
-   longer than 100 um. Its last level drives two tap nets for each of the
-   16 columns of the core (35.2 um wide), one for the rows below the trunk
-   and one for those above, all at the same wire length and buffer depth
-   from the pin.
+3. A binary trunk of BUFx16f SLVT buffers runs 6 um below the north edge,
+   above the macro columns, from the core's centre, four levels deep, with
+   a repeater halfway along each arm longer than 100 um. Its last level
+   drives two tap buffers at mid height for each of the 16 columns of the
+   core (36.5 um wide), one for the rows below mid height and one for those
+   above, all at the same wire length and buffer depth from the pin. At mid
+   height the macros block M4 and M6 is full over them, so the router took
+   the trunk's arms up to the north edge and back at about 2.8 times their
+   length (run 30: 2,500 um of trunk wire, 69 to 86 ps on one arm).
 4. Each clock gate takes the SLVT ICGx1 and drives its registers through
    one BUFx16f placed beside it. Each register outside a gated branch
    joins the tap net of its column and half, and the OpenROAD tree builder

@@ -11,8 +11,9 @@ read_corners
 read_sdc $sdc_func
 
 # Clock wires are estimated on M5 (19 ohm/um), as in the repair stage. The
-# tree is routed on M4 to M7 and checked on its extracted wires, and the
-# platform's 51 ohm/um put about 75 ps more on the trunk alone.
+# extracted trunk and tap tree roots, on M4 to M7, come to about 20 ohm/um
+# with their vias. The leaves are routed mostly on M2 and M3, but they are
+# short, and the tap trees keep their estimated delay within a few ps.
 source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_res
 set_layer_rc -layer M9 -resistance $m9_res
@@ -202,16 +203,22 @@ foreach iterm $gate_pins {
 }
 
 # ---------------------------------------------------------------- trunk
-# A binary trunk at mid height, so that every tap sits the same wire length
-# and buffer depth from the pin. Each node has one buffer for each arm, and
-# arms longer than trunk_repeat_um get a repeater halfway. The last level
-# drives the tap nets, two for each column of the core, one for the rows
-# below the trunk and one for those above. Nodes that fall on a macro are
-# moved to the free column beside it.
+# A binary trunk, so that every tap sits the same wire length and buffer
+# depth from the pin. Each node has one buffer for each arm, and arms longer
+# than trunk_repeat_um get a repeater halfway. The last level drives the tap
+# nets, two for each column of the core at mid height, one for the rows
+# below and one for those above. Tap buffers that fall on a macro are moved
+# to the free column beside it.
+#
+# The trunk itself runs trunk_band_um below the north edge, above the
+# macros, and drops to the taps on vertical layers. At mid height the macros
+# block M4 and M6 is full over them, so the router takes a trunk arm placed
+# there up to this band and back, at about 2.8 times its length.
 set core         [$block getCoreArea]
 set core_left    [expr {[$core xMin] / double($dbu)}]
 set core_width   [expr {[$core dx] / double($dbu)}]
-set trunk_y      [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+set tap_y        [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+set trunk_y      [expr {[$core yMax] / double($dbu) - $trunk_band_um}]
 set column_count [expr {1 << $trunk_levels}]
 set column_width [expr {$core_width / $column_count}]
 
@@ -254,14 +261,14 @@ proc place_clock_buffer { master name net_name x y input } {
 
 set taps {}
 proc build_trunk { input x half level } {
-  global trunk_levels trunk_buffer trunk_repeat_um trunk_y taps
+  global trunk_levels trunk_buffer trunk_repeat_um trunk_y tap_y taps
   set arm [expr {$half / 2.0}]
   foreach side {-1 1} name {west east} {
     set buffer core_trunk_${level}_[expr {int($x)}]_$name
     if {$level == $trunk_levels - 1} {
       foreach row {south north} {
         lappend taps [place_clock_buffer $trunk_buffer ${buffer}_$row ${buffer}_${row}_clk \
-          [clear_of_macros $x $trunk_y] $trunk_y $input]
+          [clear_of_macros $x $tap_y] $tap_y $input]
       }
       continue
     }
@@ -275,7 +282,7 @@ proc build_trunk { input x half level } {
   }
 }
 build_trunk $core_net [expr {$core_left + $core_width / 2}] [expr {$core_width / 2}] 0
-puts "Trunk: $trunk_levels levels, [llength $taps] taps, two to each [format %.1f $column_width] um column, at y [format %.1f $trunk_y]"
+puts "Trunk: $trunk_levels levels at y [format %.1f $trunk_y], [llength $taps] taps at y [format %.1f $tap_y], two to each [format %.1f $column_width] um column"
 
 # ---------------------------------------------------------------- gated branches
 # Each gate drives its registers through one buffer beside it, where the
@@ -300,9 +307,9 @@ foreach iterm $gate_pins {
 }
 
 proc tap_of { x y } {
-  global core_left column_width column_count trunk_y taps
+  global core_left column_width column_count tap_y taps
   set column [expr {max(0, min($column_count - 1, int(($x - $core_left) / $column_width)))}]
-  return [lindex $taps [expr {2 * $column + ($y >= $trunk_y)}]]
+  return [lindex $taps [expr {2 * $column + ($y >= $tap_y)}]]
 }
 
 # ---------------------------------------------------------------- tap trees

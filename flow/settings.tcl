@@ -173,15 +173,18 @@ set cts_buffers        {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_
 set cts_cluster_size   20
 set cts_cluster_um     30
 set cts_buffer_um      80
-# core_clk trunk: 2^levels columns at mid height, each with a tap net for
-# the rows below the trunk and one for those above, and a repeater halfway
-# along arms longer than trunk_repeat_um (um). Three levels saved a trunk
-# stage, but the tap trees over 70 by 56 um took it back and spread 35 ps.
-# A trunk arm loads its buffer with 15 to 40 fF, where BUFx16f is 3 to
-# 4 ps faster than BUFx24 at the same input capacitance.
+# core_clk trunk: 2^levels columns, each with a tap net for the rows below
+# mid height and one for those above, and a repeater halfway along arms
+# longer than trunk_repeat_um (um). Three levels saved a trunk stage, but
+# the tap trees over 70 by 56 um took it back and spread 35 ps. A trunk arm
+# loads its buffer with 15 to 40 fF, where BUFx16f is 3 to 4 ps faster
+# than BUFx24 at the same input capacitance. The trunk runs trunk_band_um
+# (um) below the core's north edge, above the 84 um macro columns, where
+# M4 and M6 are free of macro blockages.
 set trunk_levels       4
 set trunk_buffer       BUFx16f_ASAP7_75t_SL
 set trunk_repeat_um    100
+set trunk_band_um      6.0
 # A tap tree whose mean arrival is this far ahead of the mean gets a pad
 # buffer (ps).
 set tap_pad_threshold  12
