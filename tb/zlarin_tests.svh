@@ -1277,6 +1277,286 @@
       model.count[moved[i]] += change[i];
   endtask
 
+  // A flood of runts at line rate that overflows the lane FIFOs, an idle
+  // gap and three packets of connection c. The gap is long enough for both
+  // FIFOs to empty, so the restart behind it is a restart after a gap and
+  // all three packets must be acknowledged within 2 us of the last word.
+  // With pause_from_end set, the lane that leads pauses for two cycles from
+  // that many words before the end of the flood, so that the other lane is
+  // fuller as the flood ends. The skew stays inside its range.
+  int gap_cases;
+  int gap_losses;
+
+  // Lost packets sent again outside the model, which RX_PACKETS counts
+  int resent_frames;
+
+  task automatic flood_gap(int c, int runts, int longest, int idle_cycles, int pause_from_end, real skew_ns);
+    packet_t         p = roce::default_packet();
+    frame_t          header;
+    frame_t          runt;
+    int              leader = skew_ns > 0.8 ? 0 : 1;
+    longint unsigned pause_index;
+    bit [23:0]       first_psn;
+    bit [23:0]       last_psn;
+    realtime         limit;
+    string           what = $sformatf("%0d runts of 1 to %0d words and %0d idle cycles at skew %0.3f ns", runts,
+                                      longest, idle_cycles, skew_ns);
+    string           missing = "";
+
+    // runts shorter than the headers
+    p.dest_qp      = {17'h1CAFE, 7'(INVALID_CONN)};
+    p.payload_seed = $urandom;
+    header = roce::build_frame(p);
+    for (int i = 0; i < runts; i++) begin
+      runt = header[0 : 16 * $urandom_range(longest, 1) - 1];
+      u_stream.stream.push_frame(runt, 1'b0, 1'b0);
+    end
+    pause_index = u_stream.stream.next_word - longint'(pause_from_end);
+    u_stream.stream.push_idle(idle_cycles);
+
+    first_psn = req.next_psn[c];
+    for (int i = 0; i < 3; i++)
+      send_expect(make_only(c, 4 * $urandom_range(64, 1)), RESULT_IN_ORDER, {"packet behind ", what});
+    last_psn = req.next_psn[c] - 24'd1;
+
+    if (pause_from_end > 0) begin
+      what = $sformatf("%s, lane %0d paused %0d words before the end", what, leader, pause_from_end);
+      while (!u_stream.stream.slot_time.exists(pause_index))
+        @(posedge rx_fclk0);
+      u_stream.stream.delay_cycles[leader] += 2;
+    end
+
+    wait_stream_empty();
+    limit = $realtime + 2000.0;
+    while (!check.acked(c, last_psn) && $realtime < limit)
+      @(posedge core_clk);
+    for (bit [23:0] psn = first_psn; psn != last_psn + 24'd1; psn++)
+      if (!check.acked(c, psn)) begin
+        mismatch($sformatf("%s, packet %0d behind them: no ACK of connection %0d PSN %h within 2000 ns", what,
+                           psn - first_psn + 1, c, psn));
+        missing = $sformatf("%s %0d", missing, psn - first_psn + 1);
+        resent_frames++;
+      end
+    if (pause_from_end > 0)
+      set_lane_skew(skew_ns);
+    gap_cases++;
+    if (missing != "") begin
+      gap_losses++;
+      $display("zlarin_tb: %s: packets%s not acknowledged", what, missing);
+    end
+    resend_lost(c, first_psn, last_psn);
+  endtask
+
+  // Floods of 20 to 160 runts with 40 to 80 idle cycles behind them, at
+  // each skew. Runts of one to three words alternate with runts of one or
+  // two, and every other flood pauses the leading lane. The runts are not
+  // in the model, so the counters that they move are read around each
+  // skew. Every runt seen must be a header error or a frame error, and a
+  // skew whose floods lost words must count from one resync up to one per
+  // word lost.
+  localparam int FLOOD_COUNTERS[7] = '{CNT_RX_PACKETS, CNT_HEADER_ERRORS, CNT_FRAME_ERRORS, CNT_LANE0_OVERFLOWS,
+                                       CNT_LANE1_OVERFLOWS, CNT_LANE_RESYNCS, CNT_CONN_DROPS};
+
+  task automatic flood_gaps(real skews[], int floods, int c);
+    gap_cases  = 0;
+    gap_losses = 0;
+    foreach (skews[i]) begin
+      bit [31:0]   count_before[7];
+      bit [31:0]   count_after[7];
+      int unsigned model_start[7];
+      longint      change[7];
+      longint      seen;
+      longint      words_lost;
+      int          sent = 0;
+      int          resent_start = resent_frames;
+      string       what = $sformatf("floods of runts at skew %0.3f ns", skews[i]);
+
+      set_lane_skew(skews[i]);
+      foreach (FLOOD_COUNTERS[k]) begin
+        reg_read(REG_COUNTERS + 16'(4 * FLOOD_COUNTERS[k]), count_before[k]);
+        model_start[k] = model.count[FLOOD_COUNTERS[k]];
+      end
+      for (int flood = 0; flood < floods; flood++) begin
+        int runts = $urandom_range(160, 20);
+        flood_gap(c, runts, flood % 4 < 2 ? 2 : 3, $urandom_range(80, 40), flood % 2 == 1 ? flood / 2 % 4 + 1 : 0,
+                  skews[i]);
+        sent += runts;
+      end
+      clear_stream();
+      foreach (FLOOD_COUNTERS[k]) begin
+        reg_read(REG_COUNTERS + 16'(4 * FLOOD_COUNTERS[k]), count_after[k]);
+        change[k] = longint'(count_after[k] - count_before[k]) - longint'(model.count[FLOOD_COUNTERS[k]] - model_start[k]);
+      end
+
+      seen       = change[0] - (resent_frames - resent_start);
+      words_lost = change[3] + change[4];
+      $display("zlarin_tb: %s: %0d runts, %0d seen, %0d and %0d words lost, %0d resyncs", what, sent, seen,
+               change[3], change[4], change[5]);
+      if (seen != change[1] + change[2] || seen > sent || seen < 0)
+        mismatch($sformatf("%s: %0d of %0d runts seen, with %0d header errors and %0d frame errors", what, seen,
+                           sent, change[1], change[2]));
+      if (change[6] != 0)
+        mismatch($sformatf("%s: CONN_DROPS off the model's by %0d", what, change[6]));
+      if (words_lost == 0)
+        mismatch($sformatf("%s: no word lost on a full FIFO", what));
+      if (change[5] < 1 || change[5] > words_lost)
+        mismatch($sformatf("%s: %0d resyncs for %0d words lost", what, change[5], words_lost));
+      foreach (FLOOD_COUNTERS[k])
+        model.count[FLOOD_COUNTERS[k]] += int'(change[k]);
+    end
+    $display("zlarin_tb: packets lost behind %0d of %0d floods with a gap", gap_losses, gap_cases);
+  endtask
+
+  // Words lost on the full FIFO of one lane, with no gap before the next
+  // packet. A few one-word runts fill both FIFOs, and packet S of 2 KB for
+  // a connection that is not valid follows at line rate. The lane that
+  // leads pauses for three cycles from S's word pause_word on, which moves
+  // the skew from one end of the range to the other, so the other lane can
+  // lose words of S while the core waits. The FIFOs have emptied long
+  // before S ends, and reception resumes at the next sop, so the two
+  // packets of connection c right behind S must be acknowledged within
+  // 2 us of the last word.
+  int one_lane_cases[2];
+
+  task automatic one_lane_loss(int c, int runts, int pause_word, real skew_ns, ref int lost_words[2]);
+    packet_t         p = roce::default_packet();
+    frame_t          header;
+    longint unsigned pause_index;
+    int              leader = skew_ns > 0.0 ? 0 : 1;
+    bit [31:0]       overflow_before[2];
+    bit [23:0]       first_psn;
+    bit [23:0]       last_psn;
+    realtime         limit;
+    string           what = $sformatf("%0d runts, lane %0d paused at word %0d of a 2 KB packet, skew %0.2f ns",
+                                      runts, leader, pause_word, skew_ns);
+    string           missing = "";
+    int              lost[2];
+
+    foreach (overflow_before[k])
+      reg_read(REG_COUNTERS + 16'(4 * (CNT_LANE0_OVERFLOWS + k)), overflow_before[k]);
+    p.dest_qp        = {17'h1CAFE, 7'(INVALID_CONN)};
+    p.payload_length = 2048;
+    p.payload_seed   = $urandom;
+    header = roce::build_frame(p);
+    for (int i = 0; i < runts; i++)
+      u_stream.stream.push_frame(header[0:15], 1'b0, 1'b0);
+    pause_index = u_stream.stream.next_word + longint'(pause_word);
+    u_stream.stream.push_frame(header, 1'b0, 1'b0);
+    first_psn = req.next_psn[c];
+    send_expect(make_only(c, 16 * $urandom_range(40, 1)), RESULT_IN_ORDER, {"packet behind ", what});
+    send_expect(make_only(c, 16 * $urandom_range(40, 1)), RESULT_IN_ORDER, {"packet behind ", what});
+    last_psn = req.next_psn[c] - 24'd1;
+
+    // pause of the leading lane, once the MAC has sent the chosen word
+    while (!u_stream.stream.slot_time.exists(pause_index))
+      @(posedge rx_fclk0);
+    u_stream.stream.delay_cycles[leader] += 3;
+
+    wait_stream_empty();
+    limit = $realtime + 2000.0;
+    while (!check.acked(c, last_psn) && $realtime < limit)
+      @(posedge core_clk);
+    for (bit [23:0] psn = first_psn; psn != last_psn + 24'd1; psn++)
+      if (!check.acked(c, psn)) begin
+        mismatch($sformatf("%s, packet %0d behind it: no ACK of connection %0d PSN %h within 2000 ns", what,
+                           psn - first_psn + 1, c, psn));
+        missing = $sformatf("%s %0d", missing, psn - first_psn + 1);
+        resent_frames++;
+      end
+
+    clear_stream();
+    foreach (lost[k]) begin
+      bit [31:0] value;
+      reg_read(REG_COUNTERS + 16'(4 * (CNT_LANE0_OVERFLOWS + k)), value);
+      lost[k] = int'(value - overflow_before[k]);
+      lost_words[k] += lost[k];
+    end
+    if ((lost[0] == 0) != (lost[1] == 0))
+      one_lane_cases[lost[0] > 0 ? 0 : 1]++;
+    if (missing != "")
+      $display("zlarin_tb: %s: %0d and %0d words lost, packets%s not acknowledged", what, lost[0], lost[1],
+               missing);
+    resend_lost(c, first_psn, last_psn);
+    set_lane_skew(skew_ns);
+  endtask
+
+  // Losses on one lane at -1.28 and +2.56 ns, with the pause swept over
+  // six words so that the first word lost takes both pair tags. The runts
+  // and S are not in the model, so the counters that they move are read
+  // around each skew. Every one seen must be dropped as a header error,
+  // frame error or connection drop, and the resyncs must number from one
+  // per case that lost words up to one per word lost.
+  localparam int LOSS_COUNTERS[5] = '{CNT_RX_PACKETS, CNT_HEADER_ERRORS, CNT_FRAME_ERRORS, CNT_CONN_DROPS,
+                                      CNT_LANE_RESYNCS};
+
+  task automatic one_lane_losses(int c);
+    real skews[2] = '{-1.28, 2.56};
+
+    one_lane_cases = '{0, 0};
+    foreach (skews[i]) begin
+      bit [31:0]   count_before[5];
+      int unsigned model_start[5];
+      longint      change[5];
+      longint      seen;
+      int          lost_words[2] = '{0, 0};
+      int          frames = 0;
+      int          cases_lost = 0;
+      int          resent_start = resent_frames;
+      string       what = $sformatf("losses on one lane at skew %0.2f ns", skews[i]);
+
+      set_lane_skew(skews[i]);
+      foreach (LOSS_COUNTERS[k]) begin
+        reg_read(REG_COUNTERS + 16'(4 * LOSS_COUNTERS[k]), count_before[k]);
+        model_start[k] = model.count[LOSS_COUNTERS[k]];
+      end
+      for (int runts = 4; runts <= 6; runts++)
+        for (int pause_word = 18; pause_word <= 23; pause_word++) begin
+          int before_case = lost_words[0] + lost_words[1];
+          one_lane_loss(c, runts, pause_word, skews[i], lost_words);
+          frames += runts + 1;
+          if (lost_words[0] + lost_words[1] > before_case)
+            cases_lost++;
+        end
+      foreach (LOSS_COUNTERS[k]) begin
+        bit [31:0] value;
+        reg_read(REG_COUNTERS + 16'(4 * LOSS_COUNTERS[k]), value);
+        change[k] = longint'(value - count_before[k]) - longint'(model.count[LOSS_COUNTERS[k]] - model_start[k]);
+      end
+      seen = change[0] - (resent_frames - resent_start);
+      $display("zlarin_tb: %s: %0d of %0d frames seen, %0d and %0d words lost in %0d cases, %0d resyncs", what,
+               seen, frames, lost_words[0], lost_words[1], cases_lost, change[4]);
+      if (seen != change[1] + change[2] + change[3] || seen > frames || seen < 0)
+        mismatch($sformatf("%s: %0d frames seen, %0d header errors, %0d frame errors, %0d connection drops", what,
+                           seen, change[1], change[2], change[3]));
+      if (change[4] < cases_lost || change[4] > lost_words[0] + lost_words[1])
+        mismatch($sformatf("%s: %0d resyncs for %0d words lost in %0d cases", what, change[4],
+                           lost_words[0] + lost_words[1], cases_lost));
+      foreach (LOSS_COUNTERS[k])
+        model.count[LOSS_COUNTERS[k]] += int'(change[k]);
+      model.count[CNT_LANE0_OVERFLOWS] += lost_words[0];
+      model.count[CNT_LANE1_OVERFLOWS] += lost_words[1];
+    end
+    $display("zlarin_tb: words lost on lane 0 alone in %0d cases, on lane 1 alone in %0d", one_lane_cases[0],
+             one_lane_cases[1]);
+    if (one_lane_cases[0] + one_lane_cases[1] == 0)
+      mismatch("no case lost words on one lane alone");
+  endtask
+
+  // Floods with an idle gap behind them, at skews where a lane can hold a
+  // stale word through the gap. +lanes_gaps runs them alone, +gap_ns=X at
+  // one skew and +gap_floods=N with N floods at each skew.
+  task automatic lanes_gaps();
+    real skews[] = '{2.5, -0.47, 1.7};
+    real only;
+    int  floods = 24;
+
+    if ($value$plusargs("gap_ns=%f", only))
+      skews = '{only};
+    void'($value$plusargs("gap_floods=%d", floods));
+    configure_conn(20, 24'($urandom));
+    flood_gaps(skews, floods, 20);
+  endtask
+
   task automatic test_lanes();
     int        c = 17;
     int        other = 18;
@@ -1288,6 +1568,17 @@
     bit [31:0] resyncs_after;
 
     start_run();
+    if ($test$plusargs("lanes_gaps")) begin
+      lanes_gaps();
+      finish_run();
+      return;
+    end
+    if ($test$plusargs("lanes_one")) begin
+      configure_conn(21, 24'($urandom));
+      one_lane_losses(21);
+      finish_run();
+      return;
+    end
     configure_conn(c, 24'($urandom));
     configure_conn(other, 24'($urandom));
 
@@ -1396,19 +1687,21 @@
     wait_acked(c, req.next_psn[c] - 24'd1, 3000.0, "packets after ten lane resets");
 
     // More floods, each with its own runt mix, and a packet of each
-    // connection behind every one. A runt of a flood can be counted only
-    // after the flood's counters were read, so each flood allows one more
-    // packet and header error.
+    // connection behind every one
     for (int flood = 0; flood < 3; flood++) begin
       clear_stream();
       overflow_runts();
-      count_slack[CNT_RX_PACKETS]++;
-      count_slack[CNT_HEADER_ERRORS]++;
       restart_probe();
       send_expect(make_only(c, 2048), RESULT_IN_ORDER, "packet after a later flood");
       send_expect(make_only(other, 64), RESULT_IN_ORDER, "packet after a later flood");
     end
     wait_acked(c, req.next_psn[c] - 24'd1, 3000.0, "packets after the later floods");
+
+    lanes_gaps();
+
+    // Words lost on one lane with no gap behind them
+    configure_conn(21, 24'($urandom));
+    one_lane_losses(21);
 
     finish_run();
   endtask
@@ -2429,6 +2722,139 @@
              framing_cases[0]);
   endtask
 
+  // Framing faults back to back in a proven order at line rate: packets of
+  // a connection that is not valid, each followed at once by strays[i]
+  // words with no sop, then three packets of connection c, the first at its
+  // expected PSN. Every packet behind a fault starts at its sop, so each
+  // fault is one connection drop and one resync, and the three packets must
+  // be acknowledged within 2 us of the last word sent. With same_lane set,
+  // every faulty packet opens on the lane of the first.
+  localparam int ROUND_COUNTERS[5] = '{CNT_RX_PACKETS, CNT_HEADER_ERRORS, CNT_FRAME_ERRORS, CNT_CONN_DROPS,
+                                       CNT_LANE_RESYNCS};
+
+  int round_cases;
+  int round_losses;
+
+  task automatic fault_round(int c, int strays[], int payloads[], bit same_lane, int first_lane, real skew_ns);
+    packet_t     p = roce::default_packet();
+    frame_t      frame;
+    bit [31:0]   block[5];
+    int unsigned expected[5];
+    bit [23:0]   first_psn;
+    bit [23:0]   last_psn;
+    realtime     limit;
+    string       what = "";
+    string       missing = "";
+
+    foreach (strays[i])
+      what = {what, i == 0 ? "" : ", ", $sformatf("%0d", strays[i])};
+    what = $sformatf("%0d packets followed by %s words with no sop at skew %0.3f ns", strays.size(), what, skew_ns);
+
+    clear_stream();
+    foreach (ROUND_COUNTERS[i]) begin
+      reg_read(REG_COUNTERS + 16'(4 * ROUND_COUNTERS[i]), block[i]);
+      expected[i] = model.count[ROUND_COUNTERS[i]];
+    end
+    lead_in(c, 1 - first_lane, 16 * $urandom_range(40, 8));
+    lead_in(c, first_lane, 16 * $urandom_range(40, 8));
+
+    // faulty packets
+    p.dest_qp = {17'h1CAFE, 7'(INVALID_CONN)};
+    foreach (strays[i]) begin
+      p.payload_length = payloads[i];
+      p.payload_seed   = $urandom;
+      frame = roce::build_frame(p);
+      if (same_lane && ((frame.size() + 15) / 16 + strays[i]) % 2 != 0) begin
+        p.payload_length += 16;
+        frame = roce::build_frame(p);
+      end
+      send_expect(frame, RESULT_CONN, {"packet ahead of words with no sop, ", what});
+      push_strays(strays[i]);
+      model.count[CNT_LANE_RESYNCS]++;
+    end
+
+    // packets of the valid connection
+    first_psn = req.next_psn[c];
+    for (int i = 0; i < 3; i++)
+      send_expect(make_only(c, 4 * $urandom_range(600, 1)), RESULT_IN_ORDER, {"packet behind ", what});
+    last_psn = req.next_psn[c] - 24'd1;
+
+    wait_stream_empty();
+    limit = $realtime + 2000.0;
+    while (!check.acked(c, last_psn) && $realtime < limit)
+      @(posedge core_clk);
+    for (bit [23:0] psn = first_psn; psn != last_psn + 24'd1; psn++)
+      if (!check.acked(c, psn)) begin
+        mismatch($sformatf("%s, packet %0d behind them: no ACK of connection %0d PSN %h within 2000 ns", what,
+                           psn - first_psn + 1, c, psn));
+        missing = $sformatf("%s %0d", missing, psn - first_psn + 1);
+      end
+    clear_stream();
+    foreach (ROUND_COUNTERS[i]) begin
+      bit [31:0] value;
+      reg_read(REG_COUNTERS + 16'(4 * ROUND_COUNTERS[i]), value);
+      if (value - block[i] != 32'(model.count[ROUND_COUNTERS[i]] - expected[i]))
+        mismatch($sformatf("%s: %s rose by %0d, expected %0d", what, counter_name(ROUND_COUNTERS[i]),
+                           value - block[i], model.count[ROUND_COUNTERS[i]] - expected[i]));
+    end
+    round_cases++;
+    if (missing != "") begin
+      round_losses++;
+      $display("zlarin_tb: %s: packets%s not acknowledged", what, missing);
+    end
+    resend_lost(c, first_psn, last_psn);
+  endtask
+
+  // Payloads of the faulty packets, one in four of them short
+  function automatic void round_payloads(int count, output int payloads[]);
+    payloads = new[count];
+    foreach (payloads[i])
+      payloads[i] = $urandom_range(3) == 0 ? $urandom_range(40) : $urandom_range(600, 60);
+  endfunction
+
+  // Five rounds at each skew: four faults of four words on one lane, four
+  // words after each of two to six faults, the two mixes of the fault
+  // report, and a random mix
+  task automatic fault_rounds(real skews[], int c);
+    int mix_long[]  = '{2, 4, 3, 4, 4, 3};
+    int mix_short[] = '{2, 2, 3};
+    int strays[];
+    int payloads[];
+
+    round_cases  = 0;
+    round_losses = 0;
+    foreach (skews[i]) begin
+      set_lane_skew(skews[i]);
+
+      strays = '{4, 4, 4, 4};
+      payloads = new[4];
+      foreach (payloads[j])
+        payloads[j] = $urandom_range(580, 60);
+      fault_round(c, strays, payloads, 1'b1, i % 2, skews[i]);
+
+      strays = new[$urandom_range(6, 2)];
+      foreach (strays[j])
+        strays[j] = 4;
+      round_payloads(strays.size(), payloads);
+      fault_round(c, strays, payloads, 1'b0, 1 - i % 2, skews[i]);
+
+      round_payloads(mix_long.size(), payloads);
+      fault_round(c, mix_long, payloads, 1'b0, i % 2, skews[i]);
+
+      payloads = new[mix_short.size()];
+      foreach (payloads[j])
+        payloads[j] = $urandom_range(40);
+      fault_round(c, mix_short, payloads, 1'b0, 1 - i % 2, skews[i]);
+
+      strays = new[$urandom_range(6, 2)];
+      foreach (strays[j])
+        strays[j] = $urandom_range(4, 2);
+      round_payloads(strays.size(), payloads);
+      fault_round(c, strays, payloads, 1'b0, i % 2, skews[i]);
+    end
+    $display("zlarin_tb: packets lost behind %0d of %0d rounds of framing faults", round_losses, round_cases);
+  endtask
+
   int short_stops;
   int short_stop_losses;
 
@@ -2520,6 +2946,7 @@
     real       lost_skews[] = '{1.1, 1.28};
     real       framing[];
     real       chains[] = '{-1.0, 2.0, 2.5, 0.6};
+    real       rounds[] = '{1.76, -1.28, 0.5, 2.56, -0.6};
     int        tail_first = 60;
     int        tail_last = 100;
     int        pause_at = -1;
@@ -2533,7 +2960,8 @@
     // +tail_last narrow them, and +stop_pause=N pauses the leading lane N
     // cycles after each reset. +skew_framing runs the framing faults
     // alone, and +framing_ns=X at one skew. +skew_chains runs chains of
-    // three and four faults in a row alone.
+    // three and four faults in a row alone. +skew_rounds runs the rounds
+    // of faults behind packets alone, and +rounds_ns=X at one skew.
     framing = new[skews.size() + 2];
     foreach (skews[i])
       framing[i] = skews[i];
@@ -2545,28 +2973,41 @@
       stops   = '{};
       framing = '{};
       chains  = '{};
+      rounds  = '{};
     end
     if ($test$plusargs("skew_stop")) begin
       skews   = '{};
       framing = '{};
       chains  = '{};
+      rounds  = '{};
     end
     if ($test$plusargs("skew_framing")) begin
       skews  = '{};
       stops  = '{};
       chains = '{};
+      rounds = '{};
     end
     if ($test$plusargs("skew_chains")) begin
       skews   = '{};
       stops   = '{};
       framing = '{};
+      rounds  = '{};
+    end
+    if ($test$plusargs("skew_rounds")) begin
+      skews   = '{};
+      stops   = '{};
+      framing = '{};
+      chains  = '{};
     end
     if ($test$plusargs("skew_lost")) begin
       skews   = '{};
       stops   = '{};
       framing = '{};
       chains  = '{};
+      rounds  = '{};
     end
+    if (rounds.size() > 0 && $value$plusargs("rounds_ns=%f", only))
+      rounds = '{only};
     if ($value$plusargs("framing_ns=%f", only)) begin
       framing = '{only};
       if (chains.size() > 0)
@@ -2607,6 +3048,10 @@
     if (chains.size() > 0) begin
       configure_conn(38, 24'($urandom));
       skew_chains(chains, 38);
+    end
+    if (rounds.size() > 0) begin
+      configure_conn(39, 24'($urandom));
+      fault_rounds(rounds, 39);
     end
 
     // Stops after a restart, at both ends. Slips there are not bounded.

@@ -378,6 +378,26 @@ test=lanes          One word lost on lane 0, one on lane 1, and a whole pair: th
                     then a probe and the resent packet, which must complete. Three
                     more floods of 120 runts with the same checks, each followed by a
                     probe and a packet of each connection, which must be received.
+                    Then 24 floods at each of 2.5, -0.47 and 1.7 ns (``+lanes_gaps``
+                    alone, ``+gap_ns=X`` at one skew, ``+gap_floods=N``): 20 to 160
+                    runts of one to two or one to three words, shorter than the
+                    headers, for a connection that is not valid, then 40 to 80 idle
+                    cycles and three packets of connection 20, which must be
+                    acknowledged within 2 us. In every other flood the leading lane
+                    pauses for two cycles one to four words before the flood ends,
+                    so that the other lane is the fuller one at the end. Around each
+                    skew the runts seen must equal the new header and frame errors,
+                    words must be lost, and LANE_RESYNCS must rise by at least one
+                    and at most one per word lost. Last, at -1.28 and +2.56 ns
+                    (``+lanes_one`` alone), 36 cases of four to six one-word runts
+                    and a 2 KB packet for a connection that is not valid, in which
+                    the leading lane pauses for three cycles at the packet's word 18
+                    to 23. The other lane can then lose words of that packet with no
+                    gap behind it, and the two packets of connection 21 that follow
+                    must be acknowledged within 2 us. The frames seen must equal the
+                    new header errors, frame errors and connection drops, every case
+                    that lost words must count a resync, and at least one case must
+                    lose words on one lane alone.
 test=axi_errors     Connection 9, in 15 steps: a gap, then its filler, then a packet      R2
                     after a second gap, pushed 5 to 11 cycles after the first AW of the
                     packet before the first gap, with write responses after 20 to 22
@@ -457,7 +477,20 @@ test=skew           Lane skew in thirteen steps from -1.28 to +2.56 ns, from the
                     valid connection follow, and all must be acknowledged within 2 us
                     of the last word sent. The four counters are read around each skew
                     as above, so FRAME_ERRORS must rise once per cut frame and
-                    LANE_RESYNCS once per fault. Then 21
+                    LANE_RESYNCS once per fault. Then 25 rounds of framing faults in
+                    a proven order (``+skew_rounds`` alone, ``+rounds_ns=X`` at one
+                    skew), five at each of 1.76, -1.28, 0.5, 2.56 and -0.6 ns. In a
+                    round, two to six packets of 60 to 600 bytes (one in four of 0 to
+                    40 bytes) for a connection that is not valid are each followed at
+                    once by two to four words with no sop, and three packets of a
+                    valid connection follow at line rate, the first at its expected
+                    PSN. The word counts are four after each of four packets that all
+                    open on one lane, four after each of two to six packets, the
+                    mixes 2, 4, 3, 4, 4, 3 and 2, 2, 3, and a random mix. RX_PACKETS,
+                    HEADER_ERRORS, FRAME_ERRORS, CONN_DROPS and LANE_RESYNCS are read
+                    around each round, so CONN_DROPS and LANE_RESYNCS must rise once
+                    per fault, and the three packets must be acknowledged within 2 us
+                    of the last word sent. Then 21
                     stops at +2.56 ns and 21 at -1.28 ns: a lane reset in mid-packet,
                     after which the MAC sends the rest of a cut probe of 60 to 100 words
                     (every other one followed by a short probe) and stops, and after the
@@ -488,10 +521,11 @@ starts from random register contents. Each run takes 0.4 to 7.1 s of wall
 time with Verilator (19 to 215 us of simulated time, 629 us in all). The
 backpressure run is the longest, because setting up its 64 round-robin
 connections takes about 190 us of ring traffic, part of which runs beside
-its first phases. The skew run takes 3.9 s (162 us). A case of the skew
+its first phases. The skew run takes 7.6 s (208 us), and the lanes run
+3.1 s (104 us). A case of the skew
 run whose packet is lost waits 2 us for its ACK, so the run lengthens
 where the block loses packets. ``signoff run signoff/zlarin_rmt.toml
---only bench,mutants -j 2`` gave 20.2 s for the twelve runs together
+--only bench -j 2`` gave 30.4 s for the twelve runs together
 (rtl_simulation_s, two runs at a time), against a limit of 40 s. The
 watchdog ends a run at 500 us of simulated time.
 
@@ -504,7 +538,8 @@ and ``+framing_ns=X`` at one skew. ``+stop_idle=N`` puts N idle cycles
 behind the short stops instead of one, and ``+stop_pause=N`` pauses the
 leading lane of each stop for three cycles, N lane 0 cycles after its
 reset (section 8). The skew run prints how many framing faults, restarts,
-chains of faults and short stops lost a packet. ``+skew_lost`` runs the
+chains of faults, rounds of faults and short stops lost a packet, and the
+lanes run how many floods with a gap did. ``+skew_lost`` runs the
 lost words after a restart alone.
 
 5. Throughput figure
@@ -703,29 +738,35 @@ beat_assembler.sv, head_alone     a lane 1 word alone at its head is never    th
 
 The word with no sop beside a head that carries a lost count, dropped a
 cycle late (jump_odd of beat_assembler.sv), is caught by the lanes run.
-On seed 1 the packet of connection 17 behind the first flood is lost with
-``+verilator+rand+reset+1`` (NAK 0x60 for its PSN when the next packet
-arrives), and a packet of connection 17 behind the three later floods is
-lost without it. On seeds 1 to 10 the lanes run fails on the mutant in 7
-runs. The RTL passes on 9 of them and loses a packet of connection 17
-behind the later floods on seed 4, which is an open fault (RX front,
-section 4.5). Each later flood allows one more packet and header error
-than its counters show, because on the RTL a runt was counted after the
-flood's counters were read, with no runt before the probe. The first
-flood has no such allowance, and before the later floods were added the
-lanes run failed on seeds 3 and 4 with one header error above the
-expected range. The end of run check now takes such an error within the
-allowance of the later floods.
+On the beat assembler of commit 4446345, a copy with that step's parity
+held at 0 fails on seed 1 in the later floods, in the floods with a gap
+and in the losses on one lane, and a copy with the parity of the step
+over a lost count inverted fails in the later floods and in the floods
+with a gap. The losses on one lane send the next packet with no gap
+behind the lost words, so they judge the step over a lost count
+directly.
 
-A trace of seed 4 (``+seed=4``) shows the cause of both. A flood that
-ends with words lost on one lane leaves the other lane's last runt words
-at its head. In a proven order the assembler waits for the missing
-position however long the gap lasts, and at the restart it steps through
-the stale positions, which ends the stale runt (the late count) while the
-first words of the restart wait in the FIFO. On seed 4 that wait
-overflows lane 1 in the 13th word of the connection 17 packet, which is
-then lost. This is an open fault of the beat assembler (RX front, section
-4.5), and the allowance hides its late count.
+The later floods have no allowance beyond the probes, because the
+interface specification has none. The misses of the lanes and skew runs
+are listed below, from ``signoff run signoff/zlarin_rmt.toml --only
+bench -j 2`` on seed 1.
+
+================================  ==========================================  ==========================================
+Beat assembler                    Run and case                                Mismatch
+================================  ==========================================  ==========================================
+commit 4446345                    lanes, end of run                           HEADER_ERRORS one above the range, on
+                                                                              seeds 1 to 4, 6, 7 and 9 of 1 to 10
+commit 4446345                    lanes, floods with a gap                    packets lost behind a flood on seeds 2
+                                                                              and 6 of 1 to 10, none on seed 1
+commit 4446345                    skew, rounds of framing faults              packets lost behind 17 of 25 rounds,
+                                                                              with four faults of four words each,
+                                                                              CONN_DROPS 2 of 4, HEADER_ERRORS 3,
+                                                                              LANE_RESYNCS 5
+commit ef110f5                    lanes, losses on one lane                   the packets behind the 2 KB packet are
+                                                                              lost in 8 of 72 cases, and LANE_RESYNCS
+                                                                              rises by 1 for 6 cases that lost words
+                                                                              at -1.28 ns and by 3 for 4 at +2.56 ns
+================================  ==========================================  ==========================================
 
 The excuse of the lane 0 word behind a lost word (excused0 held at 0) is
 caught only by the lost words after a restart in the skew run, at +1.1 and
