@@ -256,6 +256,7 @@ module beat_assembler (
   logic    regap;
   logic    strike;
   logic    reanchor;
+  logic    anchor_hold;
   logic    stalled;
   logic    jump;
   logic    skip_b;
@@ -327,8 +328,12 @@ module beat_assembler (
     // Words that an anchor counts as lost were lost before the gap, so the
     // positions after the gap are not stepped by them. The lanes are paired
     // again at their anchors, and the words still queued from before the
-    // gap on the other lane are dropped.
-    reanchor = a_anchor && a_mark;
+    // gap on the other lane are dropped. A gap on one lane alone (a pause
+    // of that lane that moves the skew) leaves B a word without the mark,
+    // and the count is stepped over as any other, so the order is kept.
+    // While B is empty, A waits for it.
+    reanchor    = a_anchor && a_mark && b_valid && b_anchor;
+    anchor_hold = a_anchor && a_mark && !b_valid;
 
     // B is left for the next cycle when it carries a mark or an anchor
     b_usable = b_valid && b_tag_ok && !b_mark && !(unproven && b_anchor);
@@ -422,6 +427,9 @@ module beat_assembler (
         packet_next = PACKET_IDLE;
         mode_next   = MODE_DRAIN;
       end
+
+    end else if (anchor_hold) begin
+      // partner word of the anchor still on its way
 
     end else if (reanchor) begin
       abandon     = (packet == PACKET_OPEN);
