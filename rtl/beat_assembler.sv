@@ -331,9 +331,13 @@ module beat_assembler (
     // gap on the other lane are dropped. A gap on one lane alone (a pause
     // of that lane that moves the skew) leaves B a word without the mark,
     // and the count is stepped over as any other, so the order is kept.
-    // While B is empty, A waits for it.
+    // While B is empty, A waits for it as long as any skew can keep the
+    // partner away. An anchor whose partner does not come within that wait
+    // follows a pause of its own lane at the end of a burst, so its count
+    // is stepped over as any other, and the lanes meet again after the gap.
     reanchor    = a_anchor && a_mark && b_valid && b_anchor;
-    anchor_hold = a_anchor && a_mark && !b_valid;
+    anchor_hold = (mode == MODE_HUNT || mode == MODE_RUN) && !flush && a_anchor && a_mark && !b_valid
+               && anchor_wait != ANCHOR_WAIT;
 
     // B is left for the next cycle when it carries a mark or an anchor
     b_usable = b_valid && b_tag_ok && !b_mark && !(unproven && b_anchor);
@@ -834,7 +838,7 @@ module beat_assembler (
         pair_wait <= pair_wait + 3'd1;
       else
         pair_wait <= '0;
-      if ((mode == MODE_DRAIN || mode == MODE_PAIR) && !flush && (anchor0 != anchor1) && !(drain0 && anchor0) && !(drain1 && anchor1))
+      if (anchor_hold || ((mode == MODE_DRAIN || mode == MODE_PAIR) && !flush && (anchor0 != anchor1) && !(drain0 && anchor0) && !(drain1 && anchor1)))
         anchor_wait <= anchor_wait + 3'd1;
       else
         anchor_wait <= '0;

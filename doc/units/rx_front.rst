@@ -412,10 +412,15 @@ A has the wrong pair tag                     one word was lost: the position mov
 A carries a lost count                       the position steps over the missing
                                              words of its lane, hunt. A saturated
                                              count drains
-A is an anchor with a lost count             the words were lost before the gap:
-                                             drain, keeping the anchors, and pair
+A is an anchor with a lost count and B is    the words were lost before the gap:
+an anchor too                                drain, keeping the anchors, and pair
                                              at them, which spends the count. The
                                              loss counts once, at the pairing
+A is an anchor with a lost count and B is    A waits up to five cycles for B. If
+empty, or B is a word without the gap mark   B comes without the gap mark, or not
+                                             at all, the gap was a pause of A's
+                                             lane alone, and the count is stepped
+                                             over as for any lost count
 A's lane empty for eight cycles while B's    the stream stopped (stall drain):
 lane holds a word, in hunt or run            drain, no count
 sop inside a packet, or a non-sop word       the order is kept: hunt. A second
