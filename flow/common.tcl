@@ -17,10 +17,12 @@ proc read_corners { } {
 }
 
 # ---------------------------------------------------------------- fences
+# Instances are known by name, because the database hands a new instance
+# the handle of one deleted before it (global placement's timing repair).
 proc known_instances { } {
   set known [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set known $inst 1
+    dict set known [$inst getName] 1
   }
   return $known
 }
@@ -32,10 +34,11 @@ proc join_fences { } {
   global known_insts
   set joined 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $known_insts $inst]} {
+    set name [$inst getName]
+    if {[dict exists $known_insts $name]} {
       continue
     }
-    dict set known_insts $inst 1
+    dict set known_insts $name 1
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
       continue
     }
