@@ -77,6 +77,11 @@ Run  Commit      Stage         WNS (ps)   TNS (ns)     Hold     Overflow  DRC   
 30   39b8fbd     global route  -71.3      --           -30.0    205       --     163,163 inst.      30_timing_layout.rst
 30   39b8fbd     detailed rt.  --         --           --       --        0      --                 30_timing_layout.rst
 30   39b8fbd     ECO (i)       -423.6     --           -51.4    --        --     154,878 cells      30_timing_layout.rst
+31   50ecf5c     placement     -33.6      -3.3 (b)     --       --        --     (54.9% util.)      31_floorplan_trunk.rst
+31   50ecf5c     clock tree    -88.4      -3.7 (b)     -32.2    --        --     161,731 inst.      31_floorplan_trunk.rst
+31   50ecf5c     global route  -104.0     --           -52.4    12        --     162,087 inst.      31_floorplan_trunk.rst
+31   50ecf5c     detailed rt.  --         --           --       --        0      --                 31_floorplan_trunk.rst
+31   50ecf5c     ECO (j)       -143.5     --           -6.5     --        --     154,180 cells      31_floorplan_trunk.rst
 ===  ==========  ============  =========  ===========  =======  ========  =====  =================  ===================================
 
 Runs 01 and 02 were made on the working tree while the units were being
@@ -185,6 +190,15 @@ the flow's two-corner session are the TX pins (-142.0 and -152.8 ps). (i)
 Its ECO row is core_clk at SS and hold at FF on extracted parasitics,
 after the threshold voltage swaps (-661.7 ps before them). The run had
 not finished its final stages at the landing.
+Run 31 is ``make signoff`` at 8 threads on 50ecf5c, with the register
+files back to back on the south edge and the core_clk trunk in the band
+above the macros. Its rows are read as run 30's: the placement row is
+core_clk at SS (the TX pins -83.1 ps), the tree and global route rows
+include the TX pins with hold at SS, and the global route row is on
+placement parasitics. (j) Its ECO row is setup at SS and hold at FF on
+extracted parasitics after the threshold voltage swaps (-412.8 ps before
+them). The stop ended the run after its GDS and views; its clock, port
+and simulation checks were run afterwards on its final database.
 Run 22 is the ECO stage of a16f01e on a copy of run 19's routed
 database (3642ebc), at 4 threads: setup at SS and hold at FF without the
 TX pins, with the extracted parasitics.
