@@ -517,16 +517,17 @@ or later is a mismatch (interface specification, sections 3.5 and 7). The
 run prints the number of such NAKs and of wrong replays.
 
 The resets run is given ``+verilator+rand+reset+2``, so that the design
-starts from random register contents. Each run takes 0.4 to 7.1 s of wall
-time with Verilator (19 to 215 us of simulated time, 629 us in all). The
+starts from random register contents. On bd61440 each run took 0.6 to
+8.5 s of wall time with Verilator (20 to 242 us of simulated time, 853 us
+in all). The
 backpressure run is the longest, because setting up its 64 round-robin
 connections takes about 190 us of ring traffic, part of which runs beside
-its first phases. The skew run takes 7.6 s (208 us), and the lanes run
-3.1 s (104 us). A case of the skew
+its first phases. The skew run took 6.8 s (208 us), and the lanes run
+2.7 s (89 us). A case of the skew
 run whose packet is lost waits 2 us for its ACK, so the run lengthens
 where the block loses packets. ``signoff run signoff/zlarin_rmt.toml
---only bench -j 2`` gave 30.4 s for the twelve runs together
-(rtl_simulation_s, two runs at a time), against a limit of 40 s. The
+--only bench -j 6`` gave 31.3 s for the twelve runs together
+(rtl_simulation_s), against a limit of 40 s. The
 watchdog ends a run at 500 us of simulated time.
 
 ``+skew_ns=X +skew_step=N`` repeats step N of the skew run alone at a
