@@ -83,14 +83,30 @@ global_route -congestion_iterations 15 -allow_congestion -verbose \
   -congestion_report_file $reports_dir/6_groute_congestion.rpt
 
 # ---------------------------------------------------------------- repair
-# The router writes its congestion report only when overflow is left. Then
-# every repeater that the repair inserts would reroute its nets through the
-# router's maze passes over the overflow, which held run 08 for 80 minutes
-# in its first step, so the repair uses placement parasitics instead.
+# The router writes its congestion report only when overflow is left. With
+# much overflow every repeater that the repair inserts reroutes its nets
+# through the router's maze passes over it, which held run 08 (7,224
+# overflowed gcells) for 80 minutes in its first step, so the repair then
+# uses placement parasitics. A few overflowed gcells do not, and placement
+# parasitics miss the long nets: run 31 (12 gcells) repaired to -104.0 ps
+# on them and met -412.8 ps extracted, where the global route's parasitics
+# give -327.9 ps.
+set overflow_gcells 0
 if {[file exists $reports_dir/6_groute_congestion.rpt]} {
-  utl::warn FLW 156 "Global route left overflow; repair uses placement parasitics."
+  set in [open $reports_dir/6_groute_congestion.rpt]
+  while {[gets $in line] >= 0} {
+    if {[regexp {overflow:([0-9]+)} $line]} {
+      incr overflow_gcells
+    }
+  }
+  close $in
+}
+set repair_overflow_limit 100
+if {$overflow_gcells > $repair_overflow_limit} {
+  utl::warn FLW 156 "Global route left overflow in $overflow_gcells gcells; repair uses placement parasitics."
   estimate_parasitics -placement
 } else {
+  puts "Overflowed gcells after the global route: $overflow_gcells; repair uses its parasitics"
   estimate_parasitics -global_routing
 }
 # Incremental routing starts ahead of the repair, so that the router knows
