@@ -1557,6 +1557,45 @@
     flood_gaps(skews, floods, 20);
   endtask
 
+  // Two neighbouring words lost in a running stream. Words lost from lane 0
+  // are a whole pair and put the second tag fault on lane 1, and words
+  // lost from lane 1 put it on lane 0. Where that lane is late, its word
+  // reaches the head some core cycles after the first fault. The loss is
+  // still one resync, and the next packet and the retransmission arrive.
+  task automatic neighbour_loss(int c, int other, int first_lane, real skew_ns);
+    frame_t          frame = make_only(c, 2048);
+    int              first = word_on_lane(40, first_lane);
+    longint unsigned middle = u_stream.stream.next_word + 80;
+    bit [31:0]       resyncs_before;
+    bit [31:0]       resyncs_after;
+    string           what = $sformatf("two words lost from lane %0d at skew %0.2f ns", first_lane, skew_ns);
+
+    reg_read(REG_COUNTERS + 16'(4 * CNT_LANE_RESYNCS), resyncs_before);
+    u_stream.stream.push_frame(frame, 1'b0, 1'b0, first, 2);
+    void'(model.receive(frame, 1'b1));
+    model.count[CNT_LANE_RESYNCS]++;
+    send_expect(make_only(other, 16 * $urandom_range(64, 1)), RESULT_IN_ORDER, {"packet after ", what});
+    send_expect(frame, RESULT_IN_ORDER, {"retransmission after ", what});
+    clear_stream();
+    skew_seen(middle, skew_ns, what);
+
+    reg_read(REG_COUNTERS + 16'(4 * CNT_LANE_RESYNCS), resyncs_after);
+    if (resyncs_after - resyncs_before != 32'd1)
+      mismatch($sformatf("%s counted as %0d resyncs", what, resyncs_after - resyncs_before));
+  endtask
+
+  // Lane 1 late at the positive skews, lane 0 at the negative ones
+  task automatic neighbour_losses(int c, int other);
+    real skews[6] = '{1.1, 1.28, 2.4, 2.56, -1.1, -1.28};
+
+    foreach (skews[i]) begin
+      set_lane_skew(skews[i]);
+      neighbour_loss(c, other, 0, skews[i]);
+      neighbour_loss(c, other, 1, skews[i]);
+    end
+    wait_acked(c, req.next_psn[c] - 24'd1, 3000.0, "packets after the neighbouring losses");
+  endtask
+
   task automatic test_lanes();
     int        c = 17;
     int        other = 18;
@@ -1581,6 +1620,11 @@
     end
     configure_conn(c, 24'($urandom));
     configure_conn(other, 24'($urandom));
+    if ($test$plusargs("lanes_neighbours")) begin
+      neighbour_losses(c, other);
+      finish_run();
+      return;
+    end
 
     // One word lost on lane 0, one on lane 1, then a whole pair. The slip
     // ends the packet with an error, and the assembler restarts at the
@@ -1702,6 +1746,9 @@
     // Words lost on one lane with no gap behind them
     configure_conn(21, 24'($urandom));
     one_lane_losses(21);
+
+    // Neighbouring words lost with one lane late
+    neighbour_losses(c, other);
 
     finish_run();
   endtask
