@@ -111,8 +111,10 @@ if {$overflow_gcells > $repair_overflow_limit} {
 }
 # Incremental routing starts ahead of the repair, so that the router knows
 # every net that the repair creates. Started after it, the legalizer's moves
-# of new buffers crashed the router (run 15, signal 11 in addDirtyNet).
-global_route -start_incremental
+# of new buffers crashed the router (run 15, signal 11 in addDirtyNet). The
+# command sets the congestion mode again, and the repair's reroutes over the
+# overflow left stop with GRT-0232 unless congestion is allowed (run 32).
+global_route -start_incremental -allow_congestion
 remove_port_clocks
 repair_design -max_wire_length $max_wire_um
 # Bounded like the tree stage's repair: the clock gate enables that the
