@@ -82,6 +82,8 @@ Run  Commit      Stage         WNS (ps)   TNS (ns)     Hold     Overflow  DRC   
 31   50ecf5c     global route  -104.0     --           -52.4    12        --     162,087 inst.      31_floorplan_trunk.rst
 31   50ecf5c     detailed rt.  --         --           --       --        0      --                 31_floorplan_trunk.rst
 31   50ecf5c     ECO (j)       -143.5     --           -6.5     --        --     154,180 cells      31_floorplan_trunk.rst
+32   2b11639     placement     -5.5       -2.9 (b)     --       --        --     (54.8% util.)      32_route_parasitics.rst
+32   2b11639     clock tree    -120.6     -4.9 (b)     +27.9    --        --     161,319 inst.      32_route_parasitics.rst
 ===  ==========  ============  =========  ===========  =======  ========  =====  =================  ===================================
 
 Runs 01 and 02 were made on the working tree while the units were being
@@ -199,6 +201,9 @@ placement parasitics. (j) Its ECO row is setup at SS and hold at FF on
 extracted parasitics after the threshold voltage swaps (-412.8 ps before
 them). The stop ended the run after its GDS and views; its clock, port
 and simulation checks were run afterwards on its final database.
+Run 32 is ``make signoff`` at 8 threads on the current RTL with the fence
+join by name (2b11639), read as run 31. Its global route stage was
+restarted from the saved tree for 5bcb150 and f15fa53.
 Run 22 is the ECO stage of a16f01e on a copy of run 19's routed
 database (3642ebc), at 4 threads: setup at SS and hold at FF without the
 TX pins, with the extracted parasitics.
@@ -292,4 +297,16 @@ b645d72     4        stopped      function checks: 18 of 18 bench items and cove
 31f2856     4        4 passed     75 minutes at nice 10 beside run 30's final stages; the
                                   RTL and tests of 7ebd342; 18 of 18 bench items, coverage,
                                   26 of 30 and 16 of 20 mutants
+7631316     4        0 passed,    beat assembler of ef110f5; the power grid stage stopped
+                     4 failed     with PDN-0179 on the gap between the register files
+                                  (mended in 7a0a9d4); 18 of 18 bench items and coverage
+                                  pass, 25 of 30 mutants (bar 26), jump_odd surviving
+2b11639     4        4 passed     71 minutes at nice 10 beside run 32's placement and tree;
+                                  core_clk -5.5 ps, TX pins -82.7 ps, TNS -2.9 ns, 54.8%
+                                  utilization after placement; 18 of 18 bench items,
+                                  coverage 99.20% and 98.74%, 26 of 30 and 16 of 20 mutants
+a13d799     4        4 passed     62 minutes at nice 10 beside run 32's global route stage;
+                                  the lanes run's neighbouring losses; placement as for
+                                  2b11639; 18 of 18 bench items (29.7 s of simulation),
+                                  coverage 99.20% and 98.74%, 26 of 30 and 17 of 20 mutants
 ==========  =======  ===========  ============================================================

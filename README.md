@@ -10,45 +10,48 @@ connections with ACK and NAK responses on a forwarded-clock TX lane.
 Configuration, the connection tables and 22 counters sit on the chip's 8-bit
 register ring.
 
-![Layout of run 30 after global routing (39b8fbd; cells and macros, no wires)](runs/layout_run30_groute.png)
+![Layout of run 31 after its ECO (50ecf5c; cells and macros, no wires)](runs/layout_run31_final.png)
 
 **Status: not signed off.** The RTL, the testbench, the protocol models
 and the flow from synthesis to GDS with its hand-off views are written,
 and the project's own checks run in `make signoff`. The RTL was frozen
 at e3a1171, with coverage in CI from then on, and has changed since only
-for faults that tests and runs found. The current RTL holds the
-receive-path changes of 7d1de6c, 890222c, dcd63df and 0127ddd: framing
-faults resume at the next sop at every lane skew, also in chains of any
-length in a proven order (design review finding R1), packets of four
-words are written and acknowledged at 200 Gb/s at line rate, a packet
-keeps no staging reservation once its last word is in, a zero-length RDMA
-WRITE is not checked against the region, nor against the rkey when its
-DMA length is 0, and the lane flush holds the read side two cycles
-longer. 39b8fbd added the timing changes of the reorder buffer and the
-ack unit that run 29 called for.
+for faults that tests and runs found. The current RTL (bd61440) holds
+the receive-path changes of 7d1de6c, 890222c, dcd63df and 0127ddd, the
+beat assembler of ef110f5, 2fb17fc and bd61440 and the ack unit of
+4446345. Framing faults resume at the next sop at every lane skew, also
+in chains of any length, and framing never moves a proven lane order.
+Words lost on a full FIFO before an idle gap move no position after it,
+and a restart after the gap is received. Packets of four words are
+written and acknowledged at 200 Gb/s at line rate, a packet keeps no
+staging reservation once its last word is in, a zero-length RDMA WRITE
+is not checked against the region, nor against the rkey when its DMA
+length is 0, and an ACK behind a due NAK 0x60 of its connection leaves
+after that NAK.
 
-Run 30 is `make signoff THREADS=8` on a clean export of 39b8fbd, the RTL
-before the beat assembler's pair shift of 0127ddd, which is not laid
-out. Synthesis gave 143,650 cells (21,950.0 um2 with scan) on a core
-of 584.55 x 116.91 um. It placed the design with core_clk at +1.2 ps and the TX pins at
--84.4 ps, ended the tree's repair at -113.9 ps with TNS -7.3 ns, and ended the global route stage
-with core_clk at -71.3 ps on placement parasitics (worst
-u_ack.waiting_any) and 205 overflow, 177 of it over the register file
-column. Its detailed route ended with no violation after six passes.
-With extracted parasitics the ECO stage found core_clk at -661.7 ps at SS,
-behind weak drivers on long routed nets of the sequence and ack units
-around the register file column and 146 ps of skew between two trunk
-taps, and its threshold voltage swaps took it to -423.6 ps, with hold at
--3.9 ps at SS and -51.4 ps at FF (runs/30_timing_layout.rst). GDS, the
-Liberty views and the project's own checks followed, but the sign-off
-command itself had not started at the landing, so run 30 has no sign-off
-verdict.
-The only whole sign-off run was made on run 19's routed database
-(3642ebc, RTL before the receive-path changes) before its ECO,
-with the verdict FAIL on the figures given below. Runs 23, 25 and 26
-reached detailed routing and were stopped by landings, short of M6
-tracks over the register file column and the context column beside bank
-2 (runs/26_stack_column_derate.rst).
+The current RTL and flow are not yet laid out to the end. Run 32, `make
+signoff THREADS=8` on a clean export of the current RTL with the fence
+join of 2b11639 and the global route stage of f15fa53, had placed the
+design (core_clk -5.5 ps at SS) and built its tree, and was in its global
+route stage at the landing, so it has no routed figures yet
+(runs/32_route_parasitics.rst). That stage now repairs on the global
+route's parasitics when little overflow is left, which on run 31's tree
+database took setup from -327.9 ps on those parasitics to -62.9 ps.
+The latest layout is run 31, `make signoff THREADS=8` on a
+clean export of 50ecf5c, with the beat assembler of ef110f5 (before
+2fb17fc and bd61440) and without 2b11639's fence join, on a floorplan
+with the register files back to back on the south edge and the core_clk
+trunk in a band above the macros (runs/31_floorplan_trunk.rst). It placed
+the design with core_clk at -33.6 ps, left 12 overflow in the global
+route and none in the detailed route, and its ECO stage took setup at SS
+from -412.8 ps to -143.5 ps on extracted parasitics, with hold at -6.5 ps
+at FF. Its clock and port checks ran afterwards on its final database:
+core_clk insertion, core_clk skew and tx_fclk insertion are better than
+in runs 19 and 30 and still miss, and lane 1's RX capture spread misses
+at SS because the port buffers of 71 RX inputs were placed outside the
+lane fence, which 2b11639 mends. The sign-off command has not run on a
+layout since run 19's routed database (3642ebc, RTL before the
+receive-path changes), whose verdict was FAIL on the figures below.
 
 The table below gives each target against the latest figure measured,
 with the run and commit that measured it. Figures of runs before 7d1de6c
@@ -56,28 +59,28 @@ are of the RTL before the receive-path changes.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, sustained workload (`FIGURE gbps`) | at least 200 Gb/s | 200.00 Gb/s; the backpressure run's line-rate phases of four- and five-word packets over 64 connections and on one also give 200.00 Gb/s with no drop counter moving | CI rehearsal of 7ebd342 |
-| Bench runs passing | all 12 | 12 of 12 (18 of 18 items), 25.2 s of simulation together | same run |
-| Coverage, all runs | 90% of lines and of branches | 98.29% lines, 98.04% branches, no exclusions | same run |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 26 of 30 (86.7%), 16 of 20 (80%); the eight survivors and the reasons why no specified input shows them are in doc/units/testbench.rst, section 8, where the control survivor in the beat assembler's short_packet is listed as not analysed | same run |
-| CI rehearsal | all steps pass | 4 passed, 0 failed, in 75 minutes beside run 30's final stages: the flow to placement, the early sign-off run, the floorplan check and the function checks (18 of 18 bench items, coverage, 26 of 30 and 16 of 20 mutants); 7ebd342 also passed, in 69 minutes | clean export of 31f2856 (the RTL and tests of 7ebd342), HOME unset, 4 threads at nice 10 |
-| Synthesized cells | about 48,000 planned (ceiling 96,000) | 143,650 cells, 21,950.0 um2 with scan, 31,058 flip-flops, SLVT 9.4% (missed, 3.0 times) | run 30, 39b8fbd |
-| Setup at SS after placement | WNS no worse than -47 ps | 7ebd342: core_clk -10.9 ps, TX pins -85.6 ps against an ideal tx_fclk (missed), TNS -3.0 ns, 54.9% utilization (CI rehearsal, 4 threads); 39b8fbd: core_clk +1.2 ps, TX pins -84.4 ps, TNS -2.9 ns, 55.1% utilization (run 30, 8 threads) | CI rehearsal of 7ebd342, run 30 |
-| Setup after the tree and its repair, and after the global route stage | no violation | 39b8fbd: -113.9 ps at SS after the tree's repair with the TX pins, TNS -7.3 ns, and core_clk -71.3 ps after the global route stage on placement parasitics, worst u_ack.waiting_any (missed), run 30; 7f048ce: -150.4 ps and -164.0 ps, run 29 | runs 30 and 29 |
-| Hold after the tree and its repair | no violation | 39b8fbd: -10.2 ps at SS after the tree's repair and -30.0 ps after the global route stage (missed), run 30; the TX pins read -142.0 and -152.8 ps at FF in the flow's two-corner session, which mixes the corners of tx_fclk | run 30 |
-| RX capture spread per lane | 150 ps | routed: 105.0 and 115.1 ps at SS, 56.4 and 73.7 ps at FF (late arrivals; early 93.8, 102.8, 49.7 and 65.4 ps) | checks/rx_skew.tcl in make signoff of run 30 (39b8fbd), extracted |
-| rx_fclk insertion | 350 ps | routed: 212.0 and 229.4 ps at SS, 135.5 and 156.8 ps at FF | same run |
-| TX pin window | within 120 ps of tx_fclk | routed: -61.7 to -20.3 ps at SS, -29.2 to -8.7 ps at FF | checks/tx_window.tcl in make signoff of run 30, extracted |
-| tx_fclk insertion | 420 ps | routed: 728.7 ps at SS, 527.0 ps at FF (missed) | same run |
-| core_clk insertion and skew | 350 ps and 80 ps | routed: 597.6 ps insertion (mean 495.8 ps), 202.8 ps late and 170.6 ps early skew at SS (missed) | checks/core_clock.tcl in make signoff of run 30 (39b8fbd) |
-| Setup and hold at SS and FF, both modes, routed | no violation | 39b8fbd, func only, the flow's ECO stage on extracted parasitics: setup -661.7 ps at SS before the ECO and -423.6 ps after it, hold -3.9 ps at SS and -51.4 ps at FF after it (missed), run 30; the last sign-off run (run 19, 3642ebc, before its ECO): setup -201.0 ps at func SS (2,151 endpoints, TNS -106.7 ns), hold -53.1 ps at FF and -21.4 ps at SS; shift -20.5 ps setup and -43.2 ps hold at SS (missed) | run 30; runs/19_routed_database.rst |
-| Global route overflow | none | 39b8fbd: 205 in 94 gcells after the repair's incremental route (missed), 177 of it over the register file column at x 250 to 260 um, where M6 is derated by a further 25%, run 30; 7f048ce: 159, run 29; 25a6960 without the derate: 49, run 25 | runs 30, 29, 25 |
-| Detailed route | no violation | 39b8fbd: 0 after 6 passes (70,615 after the first), run 30; 0 after 8 passes on run 19 (3642ebc) | runs 30 and 19 |
+| Throughput, sustained workload (`FIGURE gbps`) | at least 200 Gb/s | 200.00 Gb/s; the backpressure run's line-rate phases of four- and five-word packets over 64 connections and on one also give 200.00 Gb/s with no drop counter moving | CI rehearsal of a13d799 |
+| Bench runs passing | all 12 | 12 of 12 (18 of 18 items), 29.7 s of simulation together | same run |
+| Coverage, all runs | 90% of lines and of branches | 99.20% lines, 98.74% branches, no exclusions | same run |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 26 of 30 (86.7%), 17 of 20 (85%); the survivors and the reasons why no specified input shows them are in doc/units/testbench.rst, section 8 | same run (16 of 20 on 2b11639, before the lanes run's neighbouring losses) |
+| CI rehearsal | all steps pass | 4 passed, 0 failed, in 62 minutes beside run 32's global route stage: the flow to placement, the early sign-off run, the floorplan check and the function checks; 2b11639 also passed, in 71 minutes | clean export of a13d799, HOME unset, 4 threads at nice 10 |
+| Synthesized cells | about 48,000 planned (ceiling 96,000) | 144,423 cells, 22,017.7 um2 with scan, 31,066 flip-flops (missed, 3.0 times) | run 32, 2b11639 |
+| Setup at SS after placement | WNS no worse than -47 ps | core_clk -5.5 ps, TX pins -82.7 ps against an ideal tx_fclk (missed), TNS -2.9 ns, 54.8% utilization, the same at 4 threads (CI rehearsals of 2b11639 and a13d799) and 8 threads (run 32) | run 32 and the CI rehearsals |
+| Setup after the tree and its repair, and after the global route stage | no violation | 2b11639: -120.6 ps at SS after the tree's repair with the TX pins, TNS -4.9 ns (missed), run 32; 50ecf5c: -88.4 ps after the tree's repair and -104.0 ps after the global route stage on placement parasitics, run 31 | runs 32 and 31 |
+| Hold after the tree and its repair | no violation | 2b11639: +27.9 ps at SS after the tree's repair, run 32; 50ecf5c: -32.2 ps after the tree's repair and -52.4 ps after the global route stage (missed), run 31; the TX pins read -93.2 ps (run 32) and -178.3 ps (run 31) at FF in the flow's two-corner session, which mixes the corners of tx_fclk | runs 32 and 31 |
+| RX capture spread per lane | 150 ps | routed: 96.6 and 152.2 ps at SS (lane 1 missed), 48.8 and 78.8 ps at FF (late arrivals; early 86.6, 137.7, 43.4 and 71.2 ps); lane 1's port buffers stood outside its fence, mended in 2b11639, not yet laid out | checks/rx_skew.tcl on run 31's final database (50ecf5c), extracted |
+| rx_fclk insertion | 350 ps | routed: 228.0 and 232.5 ps at SS, 146.5 and 154.0 ps at FF | same run |
+| TX pin window | within 120 ps of tx_fclk | routed: -80.3 to -61.1 ps at SS, -42.6 to -32.0 ps at FF | checks/tx_window.tcl on run 31's final database, extracted |
+| tx_fclk insertion | 420 ps | routed: 541.2 ps at SS (missed), 347.1 ps at FF; run 30 gave 728.7 ps and run 19 668.5 ps at SS | same run |
+| core_clk insertion and skew | 350 ps and 80 ps | routed: 392.1 ps insertion (mean 337.8 ps), 112.4 ps late and 82.7 ps early skew at SS (missed); run 30 gave 597.6 ps and 202.8 ps, run 19 568.1 ps and 197.0 ps | checks/core_clock.tcl on run 31's final database (50ecf5c) |
+| Setup and hold at SS and FF, both modes, routed | no violation | 50ecf5c, func only, the flow's ECO stage on extracted parasitics: setup -412.8 ps at SS before the ECO and -143.5 ps after it (worst u_parser.block_crc and u_sequence.result1), hold +20.3 ps at SS and -6.5 ps at FF after it (missed), run 31; 39b8fbd: -661.7 and -423.6 ps, run 30; the last sign-off run (run 19, 3642ebc, before its ECO): setup -201.0 ps at func SS (2,151 endpoints, TNS -106.7 ns), hold -53.1 ps at FF and -21.4 ps at SS; shift -20.5 ps setup and -43.2 ps hold at SS (missed) | run 31; runs/19_routed_database.rst |
+| Global route overflow | none | 50ecf5c: 12 in 12 gcells (missed), 8 of them in the gcell column between the two register files on the south edge, run 31; 39b8fbd: 205, run 30 | runs 31 and 30 |
+| Detailed route | no violation | 50ecf5c: 0 (69,494 after the first pass), run 31; 39b8fbd: 0, run 30 | runs 31 and 30 |
 | Static IR drop per rail | 3% | routed: 6.93% VDD and 6.88% VSS at the window bitmap macro (missed), run 19's sign-off run with one-cut stacks on every fourth pair; placed, with the current grid (two cuts a via) at SS and the register files at 6.64 mW: 1.71% VDD and 2.20% VSS on run 29's database, 3.04% and 2.51% on run 27's (RTL before the changes, narrower core), with a1d7528's estimate settings; not measured on a routed run | run 19; runs 29 and 27 |
-| Routing layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7, supply M8 and M9 | checks/floorplan_check.tcl, CI rehearsal of 1777a6c |
-| Floorplan and scan targets | utilization, keep-outs, pin sides, macro orientation, chains | all pass; core 583.20 x 116.64 um, 54.9% utilization, 8 chains of 5533 (five), 1583, 1583 and 159 flops | CI rehearsal of 1777a6c |
-| Constraints and taps (`signoff --early`) | pass | placement, constrained, exceptions and sdc pass; lock is not compared outside the checkout | CI rehearsal of 1777a6c |
-| Scan shift, four-state reset | pass | both pass on run 30's final netlist (39b8fbd, 8 chains); each bad input fails (run 19) | checks/scan_shift.sh, checks/four_state.sh in make signoff of run 30 |
+| Routing layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7, supply M8 and M9 | checks/floorplan_check.tcl, CI rehearsal of a13d799 |
+| Floorplan and scan targets | utilization, keep-outs, pin sides, macro orientation, chains | all pass; core 584.55 x 116.91 um, 54.8% utilization, 8 chains of 5549, 5548 (four), 1583, 1583 and 159 flops | CI rehearsal of a13d799 |
+| Constraints and taps (`signoff --early`) | pass | pass; lock is not compared outside the checkout | CI rehearsal of a13d799 |
+| Scan shift, four-state reset | pass | both pass on run 31's final netlist (50ecf5c, 8 chains); each bad input fails (run 19) | checks/scan_shift.sh, checks/four_state.sh on run 31's final netlist |
 | Routing, antennas, LVS, gate-level simulation, equivalence, power | pass | pass | run 19 and its sign-off run |
 | Slew and capacitance, clock-pin slew | within the limits | 1,163 pins over the slew limit at SS, worst 1.12 ns at scan chain heads; 1 to 3 pins over capacitance; clock-pin slew 86.4 ps at TT against 60 ps, one pin (missed) | same run |
 | Final netlist against the RTL | equal | tx_data[32] to [41] and 40 output queue registers differed (missed); 5c283a3 changed that queue, not yet checked on a netlist | same run |
@@ -87,6 +90,7 @@ Known weaknesses, besides the misses in the table:
 - At lane skews of 2.0 and 2.56 ns, a restart in mid-stream can cost one packet more than the lanes' own loss, because a wrong lane order is rejected only at its second framing fault (scratch runs of the assembler, 2 of 33).
 - A lane 0 word lost in the rest of a cut packet just before the first sop after a mid-stream restart loses that sop's packet too (seen at -0.34 ns, the word lost two words before the eop), because the word after the lost one looks like the first after a gap, which the assembler checks before the tag.
 - A word lost right after an idle gap leaves two anchors three positions apart, which the pair tags do not show, so the order can be taken as proven a whole pair off. A proven order is never moved by framing, so such an order loses every packet up to the next stop of the stream longer than about eight core cycles, where the stall drain pairs the lanes again at the restart (RX front, section 4.3). The RX front unit bench's pair_shift run makes this case. An order that is not yet proven can also be taken a pair off where the sender itself sends an eop, exactly four words without a sop and a sop before the first packet of five words or more.
+- In an order that is not yet proven, the first word after a gap at a packet boundary drains both lanes up to their anchors and pairs them again without a resync count (`regap`); whether a word lost there can go uncounted has not been examined.
 - The hunt wait of the beat assembler matters only when one lane pauses alone and the lane skew moves across its range while the stream runs; the interface specification bounds the skew of each pair but does not say whether it may move, and only the mutant script runs that case (doc/units/testbench.rst, section 8).
 - Sixteen outstanding bursts cover a write response round trip of about 45 cycles at one burst every 2.7 cycles, so write responses much slower than the bench's 10 to 40 cycles would limit the rate of the shortest packets.
 - The unit bench tests/unit/reorder_arbiter_tb.sv, which alone fills the skid buffers, runs outside the sign-off command, so its coverage and mutants do not count there.
