@@ -56,3 +56,26 @@ In run 32 the router left 24 overflowed gcells, and the repair stopped
 with GRT-0232: ``global_route -start_incremental`` resets the congestion
 mode, so the reroutes of the repair refused the overflow. f15fa53 starts
 incremental routing with congestion allowed.
+
+With f15fa53 the stage completed. The repair on the global route's
+parasitics buffered 1,152 long wires and 574 slew violations (1,772
+buffers), took core_clk setup from -287.6 ps to -41.4 ps (73 endpoints
+left, worst u_sequence.entry_occupied) and hold to +10.1 ps at SS, and
+the incremental route ended with no overflow report. The stage's closing
+report fell back to placement parasitics (EST-0005 after the incremental
+route), which give -136.7 ps at SS with the TX pins and -109.8 ps hold at
+FF in the two-corner session. The stage took 113 minutes at 8 threads.
+
+::
+
+       0* | ... | -287.644 |  -17965.3 | -125750.3 | 2123 | u_parser.block_crc[28]
+    final | ... |  -41.371 |    -548.4 |    -427.8 |   73 | u_sequence.entry_occupied
+
+3. Not reached
+==============
+
+The detailed route started at 20:22 and was still running at the
+landing, which ended the run. The ECO, final, GDS and view stages, the
+own checks and the sign-off command have not run on the current RTL. The
+saved stages are content-stamped, so ``make signoff THREADS=8`` in the
+same export continues at the detailed route.

@@ -84,6 +84,7 @@ Run  Commit      Stage         WNS (ps)   TNS (ns)     Hold     Overflow  DRC   
 31   50ecf5c     ECO (j)       -143.5     --           -6.5     --        --     154,180 cells      31_floorplan_trunk.rst
 32   2b11639     placement     -5.5       -2.9 (b)     --       --        --     (54.8% util.)      32_route_parasitics.rst
 32   2b11639     clock tree    -120.6     -4.9 (b)     +27.9    --        --     161,319 inst.      32_route_parasitics.rst
+32   f15fa53     global route  -41.4 (k)  --           +10.1    24        --     163,255 inst.      32_route_parasitics.rst
 ===  ==========  ============  =========  ===========  =======  ========  =====  =================  ===================================
 
 Runs 01 and 02 were made on the working tree while the units were being
@@ -203,7 +204,11 @@ them). The stop ended the run after its GDS and views; its clock, port
 and simulation checks were run afterwards on its final database.
 Run 32 is ``make signoff`` at 8 threads on the current RTL with the fence
 join by name (2b11639), read as run 31. Its global route stage was
-restarted from the saved tree for 5bcb150 and f15fa53.
+restarted from the saved tree for 5bcb150 and f15fa53. (k) Its global
+route row is the repair's end on the global route's parasitics (core_clk
+at SS, hold at SS), with overflow before the repair; the stage's report,
+on placement parasitics, gives -136.7 ps with the TX pins. Its detailed
+route was running at the landing.
 Run 22 is the ECO stage of a16f01e on a copy of run 19's routed
 database (3642ebc), at 4 threads: setup at SS and hold at FF without the
 TX pins, with the extracted parasitics.

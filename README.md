@@ -32,11 +32,12 @@ after that NAK.
 The current RTL and flow are not yet laid out to the end. Run 32, `make
 signoff THREADS=8` on a clean export of the current RTL with the fence
 join of 2b11639 and the global route stage of f15fa53, had placed the
-design (core_clk -5.5 ps at SS) and built its tree, and was in its global
-route stage at the landing, so it has no routed figures yet
-(runs/32_route_parasitics.rst). That stage now repairs on the global
-route's parasitics when little overflow is left, which on run 31's tree
-database took setup from -327.9 ps on those parasitics to -62.9 ps.
+design (core_clk -5.5 ps at SS), built its tree and ended its global
+route stage, and was in its detailed route at the landing, so it has no
+routed figures yet (runs/32_route_parasitics.rst). The global route stage
+now repairs on the global route's parasitics when little overflow is
+left; in run 32 that repair took core_clk setup on those parasitics from
+-287.6 ps to -41.4 ps, and hold to +10.1 ps at SS.
 The latest layout is run 31, `make signoff THREADS=8` on a
 clean export of 50ecf5c, with the beat assembler of ef110f5 (before
 2fb17fc and bd61440) and without 2b11639's fence join, on a floorplan
@@ -66,7 +67,7 @@ are of the RTL before the receive-path changes.
 | CI rehearsal | all steps pass | 4 passed, 0 failed, in 62 minutes beside run 32's global route stage: the flow to placement, the early sign-off run, the floorplan check and the function checks; 2b11639 also passed, in 71 minutes | clean export of a13d799, HOME unset, 4 threads at nice 10 |
 | Synthesized cells | about 48,000 planned (ceiling 96,000) | 144,423 cells, 22,017.7 um2 with scan, 31,066 flip-flops (missed, 3.0 times) | run 32, 2b11639 |
 | Setup at SS after placement | WNS no worse than -47 ps | core_clk -5.5 ps, TX pins -82.7 ps against an ideal tx_fclk (missed), TNS -2.9 ns, 54.8% utilization, the same at 4 threads (CI rehearsals of 2b11639 and a13d799) and 8 threads (run 32) | run 32 and the CI rehearsals |
-| Setup after the tree and its repair, and after the global route stage | no violation | 2b11639: -120.6 ps at SS after the tree's repair with the TX pins, TNS -4.9 ns (missed), run 32; 50ecf5c: -88.4 ps after the tree's repair and -104.0 ps after the global route stage on placement parasitics, run 31 | runs 32 and 31 |
+| Setup after the tree and its repair, and after the global route stage | no violation | run 32: -120.6 ps at SS after the tree's repair with the TX pins, TNS -4.9 ns, and core_clk -41.4 ps at the end of the global route stage's repair on the global route's parasitics, 73 endpoints (missed; -136.7 ps with the TX pins on placement parasitics in the stage's report); run 31 (50ecf5c): -88.4 ps and -104.0 ps, the latter on placement parasitics, which extraction put at -412.8 ps | runs 32 (f15fa53) and 31 |
 | Hold after the tree and its repair | no violation | 2b11639: +27.9 ps at SS after the tree's repair, run 32; 50ecf5c: -32.2 ps after the tree's repair and -52.4 ps after the global route stage (missed), run 31; the TX pins read -93.2 ps (run 32) and -178.3 ps (run 31) at FF in the flow's two-corner session, which mixes the corners of tx_fclk | runs 32 and 31 |
 | RX capture spread per lane | 150 ps | routed: 96.6 and 152.2 ps at SS (lane 1 missed), 48.8 and 78.8 ps at FF (late arrivals; early 86.6, 137.7, 43.4 and 71.2 ps); lane 1's port buffers stood outside its fence, mended in 2b11639, not yet laid out | checks/rx_skew.tcl on run 31's final database (50ecf5c), extracted |
 | rx_fclk insertion | 350 ps | routed: 228.0 and 232.5 ps at SS, 146.5 and 154.0 ps at FF | same run |
