@@ -75,7 +75,9 @@ FF in the two-corner session. The stage took 113 minutes at 8 threads.
 ==============
 
 The detailed route started at 20:22 and was still running at the
-landing, which ended the run. The ECO, final, GDS and view stages, the
+landing, which ended the run. Its first pass ended with 71,583
+violations (run 31: 69,494), with the machine's 47 GB in use and swap
+taken besides. The ECO, final, GDS and view stages, the
 own checks and the sign-off command have not run on the current RTL. The
 saved stages are content-stamped, so ``make signoff THREADS=8`` in the
 same export continues at the detailed route.

@@ -314,4 +314,6 @@ a13d799     4        4 passed     62 minutes at nice 10 beside run 32's global r
                                   the lanes run's neighbouring losses; placement as for
                                   2b11639; 18 of 18 bench items (29.7 s of simulation),
                                   coverage 99.20% and 98.74%, 26 of 30 and 17 of 20 mutants
+482b277     4        4 passed     72 minutes at nice 10 beside run 32's detailed route, with
+                                  up to 18 GB of swap in use; results as for a13d799
 ==========  =======  ===========  ============================================================

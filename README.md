@@ -64,7 +64,7 @@ are of the RTL before the receive-path changes.
 | Bench runs passing | all 12 | 12 of 12 (18 of 18 items), 29.7 s of simulation together | same run |
 | Coverage, all runs | 90% of lines and of branches | 99.20% lines, 98.74% branches, no exclusions | same run |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 26 of 30 (86.7%), 17 of 20 (85%); the survivors and the reasons why no specified input shows them are in doc/units/testbench.rst, section 8 | same run (16 of 20 on 2b11639, before the lanes run's neighbouring losses) |
-| CI rehearsal | all steps pass | 4 passed, 0 failed, in 62 minutes beside run 32's global route stage: the flow to placement, the early sign-off run, the floorplan check and the function checks; 2b11639 also passed, in 71 minutes | clean export of a13d799, HOME unset, 4 threads at nice 10 |
+| CI rehearsal | all steps pass | 4 passed, 0 failed, in 72 minutes beside run 32's detailed route: the flow to placement, the early sign-off run, the floorplan check and the function checks; a13d799 and 2b11639 also passed, in 62 and 71 minutes | clean export of 482b277, HOME unset, 4 threads at nice 10 |
 | Synthesized cells | about 48,000 planned (ceiling 96,000) | 144,423 cells, 22,017.7 um2 with scan, 31,066 flip-flops (missed, 3.0 times) | run 32, 2b11639 |
 | Setup at SS after placement | WNS no worse than -47 ps | core_clk -5.5 ps, TX pins -82.7 ps against an ideal tx_fclk (missed), TNS -2.9 ns, 54.8% utilization, the same at 4 threads (CI rehearsals of 2b11639 and a13d799) and 8 threads (run 32) | run 32 and the CI rehearsals |
 | Setup after the tree and its repair, and after the global route stage | no violation | run 32: -120.6 ps at SS after the tree's repair with the TX pins, TNS -4.9 ns, and core_clk -41.4 ps at the end of the global route stage's repair on the global route's parasitics, 73 endpoints (missed; -136.7 ps with the TX pins on placement parasitics in the stage's report); run 31 (50ecf5c): -88.4 ps and -104.0 ps, the latter on placement parasitics, which extraction put at -412.8 ps | runs 32 (f15fa53) and 31 |
