@@ -117,6 +117,12 @@ module beat_assembler (
   logic         excused1;
   logic         flushed;
 
+  // a restart order taken without a sop at either anchor
+  logic         doubt;
+  logic         doubt_lane;
+  logic [1:0]   realign;
+  logic         flipped;
+
   // words lost on a full FIFO, being stepped over on each lane
   logic         loss_active0;
   logic         loss_active1;
@@ -230,6 +236,27 @@ module beat_assembler (
   assign pair_stale0 = tags_differ && !gap && (band == BAND_EARLY || (band == BAND_MIDDLE && lane0_first));
   assign pair_stale1 = !tags_differ && !gap && (band == BAND_LATE);
 
+  // ---------------------------------------------------------------- pairing at anchors
+  // The tags put two anchors next to each other, but if the first word of
+  // one lane after the gap was lost they are three positions apart the
+  // other way round. A sop at the second anchor by the tags after a first
+  // anchor without eop is a framing fault in the one order and a lost word
+  // in the other, so that lane is taken first (behind) and the order waits
+  // for a proof. With no sop at either anchor, the gap lies inside a packet
+  // or the sop was lost, and the order is kept in doubt up to the first
+  // packet boundary that the hunt meets.
+  logic first_eop;
+  logic first_sop;
+  logic second_sop;
+  logic behind;
+  logic in_doubt;
+
+  assign first_sop  = tags_differ ? lane1_ctrl[CTRL_SOP] : lane0_ctrl[CTRL_SOP];
+  assign first_eop  = tags_differ ? lane1_ctrl[CTRL_EOP] : lane0_ctrl[CTRL_EOP];
+  assign second_sop = tags_differ ? lane0_ctrl[CTRL_SOP] : lane1_ctrl[CTRL_SOP];
+  assign behind     = anchors && second_sop && !first_eop;
+  assign in_doubt   = anchors && !first_sop && !second_sop;
+
   // ---------------------------------------------------------------- admission
   // admit_ok counts an admission from the cycle after the admit pulse, so a
   // sop beat is never formed while admit is high; it waits one cycle.
@@ -253,6 +280,10 @@ module beat_assembler (
   logic    abandon;
   logic    violation;
   logic    trusted;
+  logic    doubt_hunt;
+  logic    flip_eop;
+  logic    flip_sop;
+  logic    flip;
   logic    regap;
   logic    strike;
   logic    reanchor;
@@ -288,6 +319,7 @@ module beat_assembler (
     slip        = 1'b0;
     abandon     = 1'b0;
     strike      = 1'b0;
+    flip        = 1'b0;
     stalled     = 1'b0;
     jump        = 1'b0;
     skip_b      = 1'b0;
@@ -319,7 +351,16 @@ module beat_assembler (
     // is the first word since the lanes were paired, if the word before it
     // was an eop, or if the hunt began inside a running order (a lost word,
     // words lost on a full FIFO or a framing fault).
-    trusted = fresh || after_eop || settled || !unproven;
+    trusted = fresh || after_eop || settled || !unproven || flipped;
+
+    // In doubt, the other pairing of the anchors puts doubt_lane two words
+    // earlier. The first packet boundary shows which one holds: an eop
+    // followed by a word without sop on doubt_lane, or a sop on the other
+    // lane after a word without eop. doubt_lane then drops two words, and
+    // the new order waits for a proof.
+    doubt_hunt = doubt && !settled && (mode == MODE_HUNT);
+    flip_eop   = doubt_hunt && after_eop && !a_sop && (expect_lane == doubt_lane);
+    flip_sop   = doubt_hunt && a_sop && !after_eop && !fresh && (expect_lane != doubt_lane);
 
     // In an order that is not proven, the first word of a lane after a gap
     // at a packet boundary starts a pairing by the tags alone.
@@ -351,6 +392,10 @@ module beat_assembler (
       held_next   = 1'b0;
       packet_next = PACKET_IDLE;
       mode_next   = MODE_DRAIN;
+
+    end else if (realign != 2'd0) begin
+      drain0 = !doubt_lane && lane0_valid;
+      drain1 = doubt_lane && lane1_valid;
 
     end else if (mode == MODE_DRAIN) begin
       // An anchor is kept while the other lane drains up to its own anchor,
@@ -412,7 +457,7 @@ module beat_assembler (
       // An unconfirmed order is checked again when both lanes run dry, and
       // given up when one lane waits longer than any skew allows, which
       // happens when the order is a whole pair off across a gap.
-      if (mode == MODE_HUNT && !settled && unproven) begin
+      if (mode == MODE_HUNT && !settled && unproven && !doubt) begin
         if (!b_valid)
           mode_next = MODE_PAIR;
         else if (hunt_wait == 2'd3)
@@ -508,6 +553,9 @@ module beat_assembler (
         mode_next = MODE_HUNT;
       end
 
+    end else if (flip_eop || flip_sop) begin
+      flip = 1'b1;
+
     end else if (mode == MODE_HUNT && a_sop && !trusted) begin
       mode_next = MODE_DRAIN;
 
@@ -590,8 +638,12 @@ module beat_assembler (
         step1  = expect_lane ? 4'd0 : 4'd1;
       end else if (b_usable) begin
         if (mode_next == MODE_HUNT) begin
+          // in doubt, the word after an eop and a sop after a word without
+          // eop are left for the boundary check
           if (!b_sop) begin
-            take_b = 1'b1;
+            take_b = !(doubt_hunt && a_eop);
+          end else if (doubt_hunt && !a_eop) begin
+            // sop left for the boundary check
           end else if (!a_eop && !settled && unproven) begin
             mode_next = MODE_DRAIN;
           end else if (!b_eop) begin
@@ -753,6 +805,10 @@ module beat_assembler (
       excused0         <= 1'b0;
       excused1         <= 1'b0;
       flushed          <= 1'b1;
+      doubt            <= 1'b0;
+      doubt_lane       <= 1'b0;
+      realign          <= '0;
+      flipped          <= 1'b0;
       loss_active0     <= 1'b0;
       loss_active1     <= 1'b0;
       loss_left0       <= '0;
@@ -774,8 +830,8 @@ module beat_assembler (
 
       // stream position
       if (pair) begin
-        expect_lane <= tags_differ;
-        expect_tag  <= lane1_ctrl[CTRL_PAIR_TAG];
+        expect_lane <= tags_differ ^ behind;
+        expect_tag  <= behind ? lane0_ctrl[CTRL_PAIR_TAG] : lane1_ctrl[CTRL_PAIR_TAG];
       end else if (take_b) begin
         expect_tag <= !expect_tag;
       end else if (jump) begin
@@ -844,11 +900,12 @@ module beat_assembler (
         anchor_wait <= '0;
 
       // the word after a lost word, until it is popped
-      if (excuse && !expect_lane)
+      // and the anchors of a pairing, which must not start another
+      if ((excuse && !expect_lane) || (pair && anchor0))
         excused0 <= 1'b1;
       else if (lane0_pop)
         excused0 <= 1'b0;
-      if (excuse && expect_lane)
+      if ((excuse && expect_lane) || (pair && anchor1))
         excused1 <= 1'b1;
       else if (lane1_pop)
         excused1 <= 1'b0;
@@ -895,11 +952,31 @@ module beat_assembler (
               :                         BAND_MIDDLE;
       else if (mode == MODE_DRAIN && !unproven)
         band <= BAND_MIDDLE;
-      // After a gap the tags alone give the order, which needs no proof
+      // After a gap the tags give the order, unless one lane was taken behind
       if (pair)
-        unproven <= !(gap || anchors);
+        unproven <= behind || !(gap || anchors);
+      else if (flip)
+        unproven <= 1'b1;
       else if (proof || flush)
         unproven <= 1'b0;
+
+      // restart order in doubt, and its realignment
+      if (pair) begin
+        doubt      <= in_doubt;
+        doubt_lane <= !(tags_differ ^ behind);
+      end else if (flip || proof || flush || mode_next == MODE_DRAIN) begin
+        doubt <= 1'b0;
+      end
+      if (flush)
+        realign <= '0;
+      else if (flip)
+        realign <= 2'd2;
+      else if (drain0 || drain1)
+        realign <= (realign == 2'd0) ? 2'd0 : realign - 2'd1;
+      if (flip)
+        flipped <= 1'b1;
+      else if (pair || flush || take_a || mode_next == MODE_DRAIN)
+        flipped <= 1'b0;
       if (pair || proof || flush)
         faulted <= 1'b0;
       else if (strike)

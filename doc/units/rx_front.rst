@@ -263,8 +263,8 @@ ignored until the lanes have been cut (``flushed``), because the lanes
 write again at different times and the first word of each can follow a
 different idle cycle. In drain and pair an anchor is
 kept while the other lane pops its words up to its own anchor, since those
-words were written before the gap, and two anchors are paired by the tags
-alone. At any skew of section 4.4 the partner of an anchor reaches its head
+words were written before the gap, and two anchors are paired as
+described below. At any skew of section 4.4 the partner of an anchor reaches its head
 within four cycles. An anchor left alone for five cycles (its partner was
 lost in a flush, or only one lane was idle) is popped, and the lanes are
 cut again once both have shown no word behind the head, because words
@@ -297,7 +297,40 @@ its head in the same core cycle as a lane 0 word that follows it, so the
 arrival order does not show that the lane 0 head is stale, and the early
 band drops it whatever the order.
 
-An order paired at a gap or at anchors is proven at once. An order chosen
+The tags put two anchors next to each other. If the first word of one lane
+after the gap was lost, the anchors are three positions apart the other way
+round, which the tags cannot show. The sop and eop bits of the anchors
+choose the pairing, as listed below. First and second are meant in the
+order that the tags give.
+
+=========================================  ===================================
+Anchors                                    Pairing
+=========================================  ===================================
+second is a sop, first has no eop          second lane first (``behind``), the
+                                           position after it was lost: the
+                                           tag fault ends the packet with one
+                                           resync. The order waits for a proof
+neither is a sop                           tag order, proven, in doubt up to
+                                           the first packet boundary
+any other                                  tag order, proven
+=========================================  ===================================
+
+A sop at the second anchor after a first anchor without eop is a framing
+fault in the tag order and a lost word in the other. Taken as the lost
+word, it costs only the packet that lost it. With no sop at either anchor,
+either the gap lies inside a packet, or the sop was lost together with the
+next word of its lane, and the anchors are then three positions apart with
+the other lane first. The hunt checks the first packet boundary that it
+meets in doubt (``doubt``). An eop followed by a word without sop on the
+second lane (``doubt_lane``), or a sop on the first lane after a word
+without eop, shows the other pairing. The second lane then drops two words
+(``realign``), the hunt takes the sop that follows, and the order waits
+for a proof. A framing fault of the sender at that boundary moves a right
+order in the same way, and the unproven order is then given up at its
+second fault as any other.
+
+An order paired at a gap without anchors is proven at once, as is an
+anchor pairing outside the first row of the table. An order chosen
 under a band is unproven (``unproven``) until a sop is taken directly
 after the eop of a packet of at least five words that was taken in order
 from its sop (``packet_words``, ``long_eop``). Every restart begins in the
@@ -310,8 +343,8 @@ middle, late, early, middle. At any skew of section 4.4 one band pairs
 right at every attempt, so the stream is found at the third attempt at the
 latest. A flush or a saturated lost count returns the assembler to the
 middle band. In an unproven order, an anchor met while hunting or at a
-packet boundary starts a drain, which pairs the lanes at the anchors and
-so proves the order.
+packet boundary starts a drain, which pairs the lanes at the anchors as
+in the table above.
 
 A proven order is never drained or moved on framing faults, because faults
 of the sender look the same as an order that is a whole pair off. Every
@@ -326,19 +359,15 @@ itself sent an eop, exactly four words without a sop and a sop, or a
 four-word packet behind a packet without an eop, while the order was
 unproven.
 
-An order is also proven wrongly at two anchors three positions apart.
-This happens when the first word of one lane after the gap at which the
-order is found was lost (the lane 1 word when the stream restarts on lane
-0, the lane 0 word when it restarts on lane 1), or when two words of one
-lane were lost there. In such an order one lane runs a pair behind the
-other. When the stream stops, one lane still holds words from before the
-stop while the word expected at A comes only after it, so the stall drain
-of section 4.5 empties both lanes during the stop and the restart is paired
-at its anchors. A wrongly proven order therefore costs the packets up to
-the first stop of the stream that lasts more than about eight core cycles,
-and the packet cut by that stop. The unit test puts a proven order a pair
-off at anchors three positions apart, with either lane behind, and stops
-the stream halfway through each burst (section 6).
+Where the lane without the restart's sop lost its first two words, the
+anchors are five positions apart, which the tags and the sop bits read as
+neighbours. That order is proven a whole pair off. When the stream stops,
+the lane that runs ahead empties first while the word expected at A is
+still queued behind the stop, so the stall drain of section 4.5 pairs the
+restart at its anchors again. Such an order costs the packets up to the
+first stop of the stream that lasts more than about eight core cycles.
+The interface specification promises one lost word, and this case is not
+tested.
 
 A sop found while hunting starts a packet only if the order is proven, if
 it is the first word taken since the lanes were paired, if the word before
@@ -374,6 +403,9 @@ lost on a full FIFO, received at the next sop  found
 restart after an idle cycle on both lanes,     any
 also behind a stop that leaves words alone
 at a head
+restart after an idle gap whose first word     any
+on one lane was lost, received at the next
+sop
 restart in the middle of a stream, received    -0.34 to 1.28 ns (T - Tc early,
 at its first sop                               T late)
 restart in the middle of a stream, received    -1.28 to 2.56 ns

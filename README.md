@@ -90,7 +90,8 @@ Known weaknesses, besides the misses in the table:
 
 - At lane skews of 2.0 and 2.56 ns, a restart in mid-stream can cost one packet more than the lanes' own loss, because a wrong lane order is rejected only at its second framing fault (scratch runs of the assembler, 2 of 33).
 - A lane 0 word lost in the rest of a cut packet just before the first sop after a mid-stream restart loses that sop's packet too (seen at -0.34 ns, the word lost two words before the eop), because the word after the lost one looks like the first after a gap, which the assembler checks before the tag.
-- A word lost right after an idle gap leaves two anchors three positions apart, which the pair tags do not show, so the order can be taken as proven a whole pair off. A proven order is never moved by framing, so such an order loses every packet up to the next stop of the stream longer than about eight core cycles, where the stall drain pairs the lanes again at the restart (RX front, section 4.3). The RX front unit bench's pair_shift run makes this case. An order that is not yet proven can also be taken a pair off where the sender itself sends an eop, exactly four words without a sop and a sop before the first packet of five words or more.
+- Where the lane without the restart's sop loses its first two words after an idle gap, the anchors are five positions apart, which the pair tags and sop bits read as neighbours, so the order is taken as proven a whole pair off. It then loses every packet up to the next stop of the stream longer than about eight core cycles, where the stall drain pairs the lanes again (RX front, section 4.3). The interface specification promises one lost word, and no bench makes this case. A single lost word at a restart, and the restart's sop lost with the next word of its lane, are received from the next sop on.
+- An order that is not yet proven can be taken a pair off where the sender itself sends an eop, exactly four words without a sop and a sop before the first packet of five words or more. A framing fault of the sender at the first packet boundary after a restart whose anchors carry no sop moves a right order by a pair, which is given up at its second fault (RX front, section 4.3).
 - In an order that is not yet proven, the first word after a gap at a packet boundary drains both lanes up to their anchors and pairs them again without a resync count (`regap`); whether a word lost there can go uncounted has not been examined.
 - The hunt wait of the beat assembler matters only when one lane pauses alone and the lane skew moves across its range while the stream runs; the interface specification bounds the skew of each pair but does not say whether it may move, and only the mutant script runs that case (doc/units/testbench.rst, section 8).
 - Sixteen outstanding bursts cover a write response round trip of about 45 cycles at one burst every 2.7 cycles, so write responses much slower than the bench's 10 to 40 cycles would limit the rate of the shortest packets.
