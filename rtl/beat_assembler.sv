@@ -241,10 +241,10 @@ module beat_assembler (
   // one lane after the gap was lost they are three positions apart the
   // other way round. A sop at the second anchor by the tags after a first
   // anchor without eop is a framing fault in the one order and a lost word
-  // in the other, so that lane is taken first (behind) and the order waits
-  // for a proof. With no sop at either anchor, the gap lies inside a packet
-  // or the sop was lost, and the order is kept in doubt up to the first
-  // packet boundary that the hunt meets.
+  // in the other, so that lane is taken first (behind). With no sop at
+  // either anchor, the gap lies inside a packet or the sop was lost, and
+  // the order is kept in doubt up to the first packet boundary that the
+  // hunt meets.
   logic first_eop;
   logic first_sop;
   logic second_sop;
@@ -952,9 +952,9 @@ module beat_assembler (
               :                         BAND_MIDDLE;
       else if (mode == MODE_DRAIN && !unproven)
         band <= BAND_MIDDLE;
-      // After a gap the tags give the order, unless one lane was taken behind
+      // A pairing at a gap or at anchors needs no proof
       if (pair)
-        unproven <= behind || !(gap || anchors);
+        unproven <= !(gap || anchors);
       else if (flip)
         unproven <= 1'b1;
       else if (proof || flush)

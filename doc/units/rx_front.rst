@@ -309,10 +309,10 @@ Anchors                                    Pairing
 second is a sop, first has no eop          second lane first (``behind``), the
                                            position after it was lost: the
                                            tag fault ends the packet with one
-                                           resync. The order waits for a proof
-neither is a sop                           tag order, proven, in doubt up to
-                                           the first packet boundary
-any other                                  tag order, proven
+                                           resync
+neither is a sop                           tag order, in doubt up to the first
+                                           packet boundary
+any other                                  tag order
 =========================================  ===================================
 
 A sop at the second anchor after a first anchor without eop is a framing
@@ -329,8 +329,10 @@ for a proof. A framing fault of the sender at that boundary moves a right
 order in the same way, and the unproven order is then given up at its
 second fault as any other.
 
-An order paired at a gap without anchors is proven at once, as is an
-anchor pairing outside the first row of the table. An order chosen
+An order paired at a gap or at anchors is proven at once. A one-lane pause
+right after the restart (the MAC holds a lane that runs ahead) gives a
+word with the gap mark on that lane alone, which in an unproven order
+would start another pairing. An order chosen
 under a band is unproven (``unproven``) until a sop is taken directly
 after the eop of a packet of at least five words that was taken in order
 from its sop (``packet_words``, ``long_eop``). Every restart begins in the
@@ -537,7 +539,8 @@ all_reset
 pair_shift    four bursts of packets of 5 to 25 words, each behind a flush
               in an idle gap, with the first lane 1 word or the first two
               lane 0 words lost, and with a stop of twelve idle slots
-              halfway through; every packet after the stop received
+              halfway through; every packet of a burst but the first
+              received whole and in order
 fault_chain   six chains of three to six framing faults in a proven order,
               every other one of packets each followed by exactly four
               words without a sop; every packet with an eop received, and
@@ -550,12 +553,13 @@ and overflow) draw the skew from -0.3 to 1.2 ns; the others draw it from
 8, 10 and 12. With a lost word, depth 8 overflows for skews below -1.1 ns
 or above 2.0 ns, and depths 9 and 10 do not over the whole range.
 
-In pair_shift the anchors of each burst are paired a whole pair off. The
-lane that loses words is chosen from the skew, so that the two anchors
-arrive at most 2.56 ns apart. The bench requires every packet after the
-stop, and requires the second packet of each burst to be lost, which shows
-that the order was taken a pair off. The fault_chain links are packets
-without an eop and packets followed by one to six words without a sop.
+In pair_shift the pair tags alone would pair the anchors of each burst a
+whole pair off. The lane that loses words is chosen from the skew, so that
+the two anchors arrive at most 2.56 ns apart. Only the first packet of a
+burst loses words, and the bench requires every later packet of the burst
+to arrive whole and in order, before the stop and after it. The
+fault_chain links are packets without an eop and packets followed by one
+to six words without a sop.
 
 Every run was made on seeds 1 to 8 at random skews. stream, gaps, slip,
 overflow, idle_reset, flush_lag, pair_shift and fault_chain were also run
@@ -565,11 +569,15 @@ to 4. The results are listed below.
 ============  ===========  ================================================
 Run           Runs passed  Result
 ============  ===========  ================================================
-pair_shift    40 of 40     each burst loses packets before its stop only
+pair_shift    40 of 40     each of the 160 bursts loses its first packet
+                           only
 fault_chain   40 of 40     one resync per fault, no packet lost
 other runs    304 of 304   all pass
 ============  ===========  ================================================
 
 With the stall drain disabled in a copy of the assembler, pair_shift fails
-on seeds 1 to 4, because every burst is lost up to the next flush. The
-chance proof of section 4.3 is not tested.
+on seeds 1 to 4, because every burst is lost up to the next flush. On the
+beat assembler of commit b87f7a5, which paired the anchors by their tags
+alone, pair_shift fails all 40 runs, because each of the 160 bursts loses
+every packet before its stop, 1,220 required packets in all. The chance
+proof of section 4.3 is not tested.
