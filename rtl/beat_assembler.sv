@@ -555,6 +555,7 @@ module beat_assembler (
 
     end else if (flip_eop || flip_sop) begin
       flip = 1'b1;
+      slip = 1'b1;
 
     end else if (mode == MODE_HUNT && a_sop && !trusted) begin
       mode_next = MODE_DRAIN;

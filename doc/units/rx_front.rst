@@ -323,7 +323,8 @@ next word of its lane, and the anchors are then three positions apart with
 the other lane first. The hunt checks the first packet boundary that it
 meets in doubt (``doubt``). An eop followed by a word without sop on the
 second lane (``doubt_lane``), or a sop on the first lane after a word
-without eop, shows the other pairing. The second lane then drops two words
+without eop, shows the other pairing. That boundary is a framing fault,
+counted as one resync. The second lane then drops two words
 (``realign``), the hunt takes the sop that follows, and the order waits
 for a proof. A framing fault of the sender at that boundary moves a right
 order in the same way, and the unproven order is then given up at its
