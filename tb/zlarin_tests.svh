@@ -75,6 +75,104 @@
     end
   endtask
 
+  // Packet X of a connection that is not valid opens the stream after a
+  // gap, and its word 1, the first word of the other lane, never leaves.
+  // Six packets of that connection (Y1 to Y6) and three of connection c
+  // (Z1 to Z3) follow at line rate with no idle word. X ends with an error
+  // and one resync, each Y is a connection drop, and every Z must be
+  // acknowledged within 2 us of the last word sent. X forms no beat when
+  // its sop word is dropped with the slip, so it counts in RX_PACKETS and
+  // FRAME_ERRORS together or in neither.
+  int first_lost_cases;
+  int first_lost_losses;
+  int first_lost_open;
+
+  task automatic first_word_lost(int c, string what);
+    packet_t   p = roce::default_packet();
+    frame_t    frame;
+    bit [23:0] first_psn;
+    bit [23:0] last_psn;
+    realtime   limit;
+    string     missing = "";
+
+    p.dest_qp        = {17'h1CAFE, 7'(INVALID_CONN)};
+    p.payload_length = $urandom_range(600, 60);
+    p.payload_seed   = $urandom;
+    frame = roce::build_frame(p);
+    u_stream.stream.push_frame(frame, 1'b0, 1'b0, 1, 1);
+    model.count[CNT_LANE_RESYNCS]++;
+    count_slack[CNT_RX_PACKETS]++;
+    count_slack[CNT_FRAME_ERRORS]++;
+    first_lost_open++;
+    for (int i = 0; i < 6; i++) begin
+      p.payload_length = $urandom_range(400, 10);
+      p.payload_seed   = $urandom;
+      send_expect(roce::build_frame(p), RESULT_CONN, $sformatf("packet Y%0d behind X, %s", i + 1, what));
+    end
+    first_psn = req.next_psn[c];
+    for (int i = 0; i < 3; i++)
+      send_expect(make_only(c, 4 * $urandom_range(600, 1)), RESULT_IN_ORDER,
+                  $sformatf("packet Z%0d behind X, %s", i + 1, what));
+    last_psn = req.next_psn[c] - 24'd1;
+
+    wait_stream_empty();
+    limit = $realtime + 2000.0;
+    while (!check.acked(c, last_psn) && $realtime < limit)
+      @(posedge core_clk);
+    for (bit [23:0] psn = first_psn; psn != last_psn + 24'd1; psn++)
+      if (!check.acked(c, psn)) begin
+        mismatch($sformatf("%s, packet Z%0d: no ACK of connection %0d PSN %h within 2000 ns", what,
+                           psn - first_psn + 1, c, psn));
+        missing = $sformatf("%s Z%0d", missing, psn - first_psn + 1);
+      end
+    first_lost_cases++;
+    if (missing != "") begin
+      first_lost_losses++;
+      $display("zlarin_tb: %s: packets%s not acknowledged", what, missing);
+    end
+    resend_lost(c, first_psn, last_psn);
+  endtask
+
+  // Counters that X and the packets behind it move, read around a group
+  // of cases and compared with the model
+  localparam int RESTART_COUNTERS[8] = '{CNT_RX_PACKETS, CNT_FRAME_ERRORS, CNT_HEADER_ERRORS, CNT_ICRC_ERRORS,
+                                         CNT_CONN_DROPS, CNT_LANE_RESYNCS, CNT_LANE0_OVERFLOWS,
+                                         CNT_LANE1_OVERFLOWS};
+
+  task automatic restart_counters(ref bit [31:0] block[8], ref int unsigned expected[8], input string what);
+    longint extra[2];
+
+    foreach (RESTART_COUNTERS[i]) begin
+      bit [31:0] value;
+      longint    rise;
+      reg_read(REG_COUNTERS + 16'(4 * RESTART_COUNTERS[i]), value);
+      rise = longint'(value - block[i]) - longint'(model.count[RESTART_COUNTERS[i]] - expected[i]);
+      if (i < 2)
+        extra[i] = rise;
+      else if (what != "" && rise != 0)
+        mismatch($sformatf("%s: %s rose by %0d, expected %0d", what, counter_name(RESTART_COUNTERS[i]),
+                           value - block[i], model.count[RESTART_COUNTERS[i]] - expected[i]));
+      block[i]    = value;
+      expected[i] = model.count[RESTART_COUNTERS[i]];
+    end
+
+    // packets X seen
+    if (what != "" && (extra[0] != extra[1] || extra[0] < 0 || extra[0] > first_lost_open))
+      mismatch($sformatf("%s: RX_PACKETS and FRAME_ERRORS rose by %0d and %0d beyond the model, expected equal, 0 to %0d",
+                         what, extra[0], extra[1], first_lost_open));
+    first_lost_open = 0;
+  endtask
+
+  // A one-word frame on an idle stream, so that the next packet opens on
+  // the other lane
+  task automatic shift_lane();
+    frame_t runt;
+    for (int i = 0; i < 16; i++)
+      runt.push_back(8'($urandom));
+    send_expect(runt, RESULT_HEADER_ERROR, "frame of one word ahead of a restart");
+    clear_stream();
+  endtask
+
   // Software brings a connection back after a core reset: the requester
   // resumes after the last ACK it saw, and the last response is kept.
   task automatic reenable(int c);
@@ -2245,6 +2343,29 @@
     restart_probe();
   endtask
 
+  // Core reset on an idle stream, then set-up of connection c, and the
+  // first packet X opens on lane x_lane and loses its word 1
+  task automatic core_reset_first_lost(int c, int x_lane, real skew_ns);
+    bit [31:0]   block[8];
+    int unsigned expected[8];
+    string       what = $sformatf("core reset at skew %0.3f ns, X on lane %0d", skew_ns, x_lane);
+
+    set_lane_skew(skew_ns);
+    if (u_stream.stream.next_lane() != x_lane)
+      shift_lane();
+    core_rst_n = 1'b0;
+    core_reset_seen();
+    clock_edges(17, 1'b1, 1'b1, 1'b1, 1'b0);
+    core_rst_n = 1'b1;
+    wait_flush();
+    reg_write(REG_TIMEOUT, 32'h0);
+    reenable(c);
+    restart_counters(block, expected, "");
+    first_word_lost(c, what);
+    clear_stream();
+    restart_counters(block, expected, what);
+  endtask
+
   task automatic test_core_reset();
     int        c = 21;
     int        other = 22;
@@ -2252,100 +2373,111 @@
     bit [31:0] value;
     bit [7:0]  reply;
     longint unsigned limit;
+    real       lost_skews[] = '{-1.23, -1.06, -0.35, 0.10, 0.33, 0.60, 1.79, 2.48};
 
+    // +core_first_lost runs the first packets that lose a word alone
     start_run();
     configure_conn(c, 24'($urandom));
     configure_conn(other, 24'($urandom));
+    if (!$test$plusargs("core_first_lost")) begin
 
-    // core reset in mid-burst, with the NoC port reset alongside
-    producing = 1'b1;
-    fork
-      produce(c, 2, 4096);
-    join_none
-    wait_core(600);
-    u_memory.triggered    = 1'b0;
-    u_memory.trigger_beat = 6;
-    limit = core_cycle + 4000;
-    while (!u_memory.triggered && core_cycle < limit)
-      @(posedge core_clk);
-    if (!u_memory.triggered)
-      mismatch("no burst reached its sixth beat");
-    producing = 1'b0;
-    #0.1;
-    core_reset_with_access(1'b0);
-    reg_write(REG_TIMEOUT, 32'h0);
-    reenable(c);
-    reenable(other);
-    wait_acked(c, req.next_psn[c] - 24'd1, 4000.0, "resent packets after a core reset");
-    wait_acked(other, req.next_psn[other] - 24'd1, 4000.0, "resent packets after a core reset");
-
-    // packets queued behind a stalled port when the core resets
-    u_memory.stall_until = u_memory.cycle + 64'd1000000;
-    for (int i = 0; i < 3; i++)
-      void'(send(make_only(c, 1024)));
-    wait_stream_empty();
-    wait_core(300);
-    core_reset_with_access(1'b1);
-    u_memory.stall_until = 0;
-    reg_write(REG_TIMEOUT, 32'h0);
-    table_expect(c, TABLE_RESPONSE, {31'h0, 1'b1, check.last_response[c].syndrome, check.last_response[c].psn},
-                 "last response across a core reset");
-    table_expect(c, TABLE_CONTEXT0, model.context0_word(c), "context across a core reset");
-    reenable(c);
-    wait_acked(c, req.next_psn[c] - 24'd1, 4000.0, "queued packets resent after a core reset");
-
-    // every reset together from mid-traffic, each at its minimum length
-    producing = 1'b1;
-    fork
-      produce(c, 1, 2048);
-    join_none
-    wait_core(700);
-    producing = 1'b0;
-    @(negedge ring_clk);
-    core_rst_n = 1'b0;
-    rx0_rst_n  = 1'b0;
-    rx1_rst_n  = 1'b0;
-    ring_rst_n = 1'b0;
-    u_stream.stream.flush();
-    core_reset_seen();
-    clock_edges(17, 1'b1, 1'b1, 1'b1, 1'b1);
-    @(negedge ring_clk);
-    core_rst_n = 1'b1;
-    rx0_rst_n  = 1'b1;
-    rx1_rst_n  = 1'b1;
-    ring_rst_n = 1'b1;
-    wait_flush();
-    restart_probe();
-    repeat (4) @(posedge ring_clk);
-    reg_write(REG_TIMEOUT, 32'h0);
-    reenable(c);
-    wait_acked(c, req.next_psn[c] - 24'd1, 4000.0, "packets resent after all resets");
-
-    // core reset start swept across a register write
-    for (int step = 0; step < 24; step++) begin
-      bit [31:0] written = 32'h300 + 32'(step);
+      // core reset in mid-burst, with the NoC port reset alongside
+      producing = 1'b1;
       fork
-        reg_access(8'h02, REG_TIMEOUT, written, reply, value);
-        begin
-          @(negedge ring_in_frame);
-          wait_core(step);
-          core_rst_n = 1'b0;
-          core_reset_seen();
-          clock_edges(17, 1'b1, 1'b1, 1'b1, 1'b0);
-          core_rst_n = 1'b1;
-        end
-      join
+        produce(c, 2, 4096);
+      join_none
+      wait_core(600);
+      u_memory.triggered    = 1'b0;
+      u_memory.trigger_beat = 6;
+      limit = core_cycle + 4000;
+      while (!u_memory.triggered && core_cycle < limit)
+        @(posedge core_clk);
+      if (!u_memory.triggered)
+        mismatch("no burst reached its sixth beat");
+      producing = 1'b0;
+      #0.1;
+      core_reset_with_access(1'b0);
+      reg_write(REG_TIMEOUT, 32'h0);
+      reenable(c);
+      reenable(other);
+      wait_acked(c, req.next_psn[c] - 24'd1, 4000.0, "resent packets after a core reset");
+      wait_acked(other, req.next_psn[other] - 24'd1, 4000.0, "resent packets after a core reset");
+
+      // packets queued behind a stalled port when the core resets
+      u_memory.stall_until = u_memory.cycle + 64'd1000000;
+      for (int i = 0; i < 3; i++)
+        void'(send(make_only(c, 1024)));
+      wait_stream_empty();
+      wait_core(300);
+      core_reset_with_access(1'b1);
+      u_memory.stall_until = 0;
+      reg_write(REG_TIMEOUT, 32'h0);
+      table_expect(c, TABLE_RESPONSE, {31'h0, 1'b1, check.last_response[c].syndrome, check.last_response[c].psn},
+                   "last response across a core reset");
+      table_expect(c, TABLE_CONTEXT0, model.context0_word(c), "context across a core reset");
+      reenable(c);
+      wait_acked(c, req.next_psn[c] - 24'd1, 4000.0, "queued packets resent after a core reset");
+
+      // every reset together from mid-traffic, each at its minimum length
+      producing = 1'b1;
+      fork
+        produce(c, 1, 2048);
+      join_none
+      wait_core(700);
+      producing = 1'b0;
+      @(negedge ring_clk);
+      core_rst_n = 1'b0;
+      rx0_rst_n  = 1'b0;
+      rx1_rst_n  = 1'b0;
+      ring_rst_n = 1'b0;
+      u_stream.stream.flush();
+      core_reset_seen();
+      clock_edges(17, 1'b1, 1'b1, 1'b1, 1'b1);
+      @(negedge ring_clk);
+      core_rst_n = 1'b1;
+      rx0_rst_n  = 1'b1;
+      rx1_rst_n  = 1'b1;
+      ring_rst_n = 1'b1;
       wait_flush();
-      if (reply != 8'h82 && reply != 8'hC2)
-        mismatch($sformatf("step %0d of the core reset sweep: reply %h", step, reply));
-      reg_read(REG_TIMEOUT, value);
-      if (value != TIMEOUT_RESET && value != written)
-        mismatch($sformatf("step %0d of the core reset sweep: TIMEOUT %h", step, value));
-      if (reply == 8'hC2 && value != TIMEOUT_RESET)
-        mismatch($sformatf("step %0d of the core reset sweep: refused write landed", step));
       restart_probe();
+      repeat (4) @(posedge ring_clk);
+      reg_write(REG_TIMEOUT, 32'h0);
+      reenable(c);
+      wait_acked(c, req.next_psn[c] - 24'd1, 4000.0, "packets resent after all resets");
+
+      // core reset start swept across a register write
+      for (int step = 0; step < 24; step++) begin
+        bit [31:0] written = 32'h300 + 32'(step);
+        fork
+          reg_access(8'h02, REG_TIMEOUT, written, reply, value);
+          begin
+            @(negedge ring_in_frame);
+            wait_core(step);
+            core_rst_n = 1'b0;
+            core_reset_seen();
+            clock_edges(17, 1'b1, 1'b1, 1'b1, 1'b0);
+            core_rst_n = 1'b1;
+          end
+        join
+        wait_flush();
+        if (reply != 8'h82 && reply != 8'hC2)
+          mismatch($sformatf("step %0d of the core reset sweep: reply %h", step, reply));
+        reg_read(REG_TIMEOUT, value);
+        if (value != TIMEOUT_RESET && value != written)
+          mismatch($sformatf("step %0d of the core reset sweep: TIMEOUT %h", step, value));
+        if (reply == 8'hC2 && value != TIMEOUT_RESET)
+          mismatch($sformatf("step %0d of the core reset sweep: refused write landed", step));
+        restart_probe();
+      end
+      reg_write(REG_TIMEOUT, 32'h0);
     end
-    reg_write(REG_TIMEOUT, 32'h0);
+
+    // the first packet after a core reset and set-up loses its word 1
+    first_lost_cases  = 0;
+    first_lost_losses = 0;
+    foreach (lost_skews[i])
+      core_reset_first_lost(c, i % 2, lost_skews[i]);
+    $display("zlarin_tb: packets behind X lost in %0d of %0d core resets", first_lost_losses, first_lost_cases);
 
     finish_run();
   endtask
@@ -2984,6 +3116,56 @@
     wait_acked(c, frame_psn(frame), 2000.0, {what, ", retransmission"});
   endtask
 
+  // A lane reset on an idle stream, 90 core cycles, then X on lane x_lane
+  task automatic idle_reset_first_lost(int c, int reset_lane, int x_lane, real skew_ns);
+    clear_stream();
+    if (u_stream.stream.next_lane() != x_lane)
+      shift_lane();
+    pulse_lane_reset(reset_lane);
+    wait_core(90);
+    first_word_lost(c, $sformatf("lane %0d reset on an idle stream at skew %0.3f ns, X on lane %0d",
+                                 reset_lane, skew_ns, x_lane));
+  endtask
+
+  // Packets of connection c at line rate, a stop of 8 to 16 lane cycles,
+  // then X on lane x_lane
+  task automatic stop_first_lost(int c, int x_lane, real skew_ns);
+    int idle_cycles = $urandom_range(16, 8);
+
+    clear_stream();
+    lead_in(c, 1 - x_lane, 16 * $urandom_range(40, 8));
+    lead_in(c, x_lane, 16 * $urandom_range(40, 8));
+    u_stream.stream.push_idle(idle_cycles);
+    first_word_lost(c, $sformatf("stop of %0d cycles in traffic at skew %0.3f ns, X on lane %0d",
+                                 idle_cycles, skew_ns, x_lane));
+  endtask
+
+  // Per skew, both lane resets with X on each lane, and two stops. The
+  // counters are read around the resets and around the stops.
+  task automatic skew_first_lost(real skews[], int c);
+    bit [31:0]   block[8];
+    int unsigned expected[8];
+
+    first_lost_cases  = 0;
+    first_lost_losses = 0;
+    clear_stream();
+    restart_counters(block, expected, "");
+    foreach (skews[i]) begin
+      set_lane_skew(skews[i]);
+      for (int k = 0; k < 4; k++)
+        idle_reset_first_lost(c, k / 2, (i + k) % 2, skews[i]);
+      clear_stream();
+      restart_counters(block, expected, $sformatf("lane resets and X with its word 1 lost at skew %0.3f ns",
+                                                  skews[i]));
+      for (int k = 0; k < 2; k++)
+        stop_first_lost(c, (i + k) % 2, skews[i]);
+      clear_stream();
+      restart_counters(block, expected, $sformatf("stops in traffic and X with its word 1 lost at skew %0.3f ns",
+                                                  skews[i]));
+    end
+    $display("zlarin_tb: packets behind X lost in %0d of %0d restarts", first_lost_losses, first_lost_cases);
+  endtask
+
   task automatic test_skew();
     int        c = 33;
     int        other = 34;
@@ -2994,6 +3176,7 @@
     real       framing[];
     real       chains[] = '{-1.0, 2.0, 2.5, 0.6};
     real       rounds[] = '{1.76, -1.28, 0.5, 2.56, -0.6};
+    real       first_lost[] = '{-1.23, -1.06, -0.35, 0.10, 0.33, 0.60, 1.79, 2.48};
     int        tail_first = 60;
     int        tail_last = 100;
     int        pause_at = -1;
@@ -3009,6 +3192,8 @@
     // alone, and +framing_ns=X at one skew. +skew_chains runs chains of
     // three and four faults in a row alone. +skew_rounds runs the rounds
     // of faults behind packets alone, and +rounds_ns=X at one skew.
+    // +skew_first_lost runs the restarts that lose the first word of a
+    // lane alone, and +first_lost_ns=X at one skew.
     framing = new[skews.size() + 2];
     foreach (skews[i])
       framing[i] = skews[i];
@@ -3016,43 +3201,58 @@
     framing[skews.size() + 1] = 0.6;
     if ($value$plusargs("skew_ns=%f", only)) begin
       void'($value$plusargs("skew_step=%d", first));
-      skews   = '{only};
-      stops   = '{};
-      framing = '{};
-      chains  = '{};
-      rounds  = '{};
+      skews      = '{only};
+      stops      = '{};
+      framing    = '{};
+      chains     = '{};
+      rounds     = '{};
+      first_lost = '{};
     end
     if ($test$plusargs("skew_stop")) begin
-      skews   = '{};
-      framing = '{};
-      chains  = '{};
-      rounds  = '{};
+      skews      = '{};
+      framing    = '{};
+      chains     = '{};
+      rounds     = '{};
+      first_lost = '{};
     end
     if ($test$plusargs("skew_framing")) begin
-      skews  = '{};
-      stops  = '{};
-      chains = '{};
-      rounds = '{};
+      skews      = '{};
+      stops      = '{};
+      chains     = '{};
+      rounds     = '{};
+      first_lost = '{};
     end
     if ($test$plusargs("skew_chains")) begin
-      skews   = '{};
-      stops   = '{};
-      framing = '{};
-      rounds  = '{};
+      skews      = '{};
+      stops      = '{};
+      framing    = '{};
+      rounds     = '{};
+      first_lost = '{};
     end
     if ($test$plusargs("skew_rounds")) begin
-      skews   = '{};
-      stops   = '{};
-      framing = '{};
-      chains  = '{};
+      skews      = '{};
+      stops      = '{};
+      framing    = '{};
+      chains     = '{};
+      first_lost = '{};
     end
     if ($test$plusargs("skew_lost")) begin
-      skews   = '{};
-      stops   = '{};
-      framing = '{};
-      chains  = '{};
-      rounds  = '{};
+      skews      = '{};
+      stops      = '{};
+      framing    = '{};
+      chains     = '{};
+      rounds     = '{};
+      first_lost = '{};
     end
+    if ($test$plusargs("skew_first_lost")) begin
+      skews      = '{};
+      stops      = '{};
+      framing    = '{};
+      chains     = '{};
+      rounds     = '{};
+    end
+    if (first_lost.size() > 0 && $value$plusargs("first_lost_ns=%f", only))
+      first_lost = '{only};
     if (rounds.size() > 0 && $value$plusargs("rounds_ns=%f", only))
       rounds = '{only};
     if ($value$plusargs("framing_ns=%f", only)) begin
@@ -3086,6 +3286,9 @@
           for (int from_end = 2; from_end <= 6; from_end += 2)
             restart_lost_word(c, other, (i + reset_at) % 2, lost_skews[i], reset_at, from_end);
       end
+
+    if (first_lost.size() > 0)
+      skew_first_lost(first_lost, c);
 
     if (framing.size() > 0) begin
       configure_conn(35, 24'($urandom));

@@ -442,8 +442,12 @@ test=core_reset     Core reset with the AXI slave in the sixth beat of a burst, 
                     and nothing acknowledged unwritten; all four resets together at
                     minimum length; the core reset's start swept over a register write
                     in 1-cycle steps, with a request in the first ring cycle after a
-                    reset and a probe after each. Every core reset is followed by a
-                    probe before the connections are enabled again.
+                    reset and a probe after each. Each of these core resets is
+                    followed by a probe before the connections are enabled again.
+                    Last (``+core_first_lost`` alone), eight core resets on an idle
+                    stream at -1.23, -1.06, -0.35, +0.10, +0.33, +0.60, +1.79 and
+                    +2.48 ns, with the first packet after set-up opening on lane 0
+                    and lane 1 in turn and losing its word 1 (section 4.1).
 test=skew           Lane skew in thirteen steps from -1.28 to +2.56 ns, from the middle   L2
                     of the range to its ends, each set on an idle stream and measured at
                     the pins. In each step, one word lost in a running stream (one
@@ -461,6 +465,12 @@ test=skew           Lane skew in thirteen steps from -1.28 to +2.56 ns, from the
                     not valid, loses a lane 0 word 2, 4 or 6 words before its eop, and
                     may have opened before a packet boundary proved the lane order. One
                     resync, and the packet behind it must be acknowledged within 2 us.
+                    Then (``+skew_first_lost`` alone, ``+first_lost_ns=X`` at one
+                    skew) restarts whose first packet loses its word 1, at the eight
+                    skews of the core_reset run (section 4.1). At each skew, four
+                    follow a lane reset on an idle stream and 90 core cycles, with
+                    each lane reset and the packet on each lane, and two follow a
+                    stop of 8 to 16 idle cycles in traffic of a valid connection.
                     Then framing faults at the same skews and at +0.189 and +0.6 ns. A
                     packet
                     of 28 words for a connection that is not valid opens on lane 1 and
@@ -535,8 +545,12 @@ it to 95 us. A case of the skew
 run whose packet is lost waits 2 us for its ACK, so the run lengthens
 where the block loses packets. ``signoff run signoff/zlarin_rmt.toml
 --only bench -j 6`` gave 31.3 s for the twelve runs together
-(rtl_simulation_s), against a limit of 40 s. The
-watchdog ends a run at 500 us of simulated time.
+(rtl_simulation_s), against a limit of 40 s. The restarts of section 4.1
+take the skew run to 251 us and the core_reset run to 82 us, and the
+twelve runs to 950 us. With ``-j 2``, on a machine that was also running a
+layout job, the check then gave 55.6 s, with the backpressure run at
+15.4 s against 8.5 s before, so the 40 s limit was not confirmed for that
+bench. The watchdog ends a run at 500 us of simulated time.
 
 ``+skew_ns=X +skew_step=N`` repeats step N of the skew run alone at a
 skew of X ns, with that step's lane and idle gap. ``+skew_stop`` runs the
@@ -549,7 +563,69 @@ leading lane of each stop for three cycles, N lane 0 cycles after its
 reset (section 8). The skew run prints how many framing faults, restarts,
 chains of faults, rounds of faults and short stops lost a packet, and the
 lanes run how many floods with a gap did. ``+skew_lost`` runs the
-lost words after a restart alone.
+lost words after a restart alone. The skew and core_reset runs print how
+many restarts lost a packet behind a first packet whose word 1 was lost.
+
+4.1 First word of a lane lost at a restart
+------------------------------------------
+
+These cases restart the stream after a gap with packet X, a WRITE ONLY of
+60 to 600 bytes for connection 23, which is not valid. X opens on lane 0
+or lane 1, and its word 1, the first word of the other lane, is lost at
+the MAC, so that lane carries no valid word in its first cycle. From the
+next lane cycle on, both lanes carry a word in every cycle, and each word
+carries the pair tag of its stream position. Right behind X's eop, with
+no idle word, follow six packets for connection 23 (Y1 to Y6, 10 to 400
+bytes) and three for a valid connection at its expected PSN (Z1 to Z3),
+after which the stream falls idle. The gap is one of the three below.
+
+* A lane reset at minimum length on an idle stream, followed by 90 core
+  cycles (skew run).
+* A stop of 8 to 16 idle cycles after packets of the valid connection
+  that prove the lane order (skew run).
+* A core reset on an idle stream, followed by the set-up of the valid
+  connection, so that X is the first packet after it (core_reset run).
+
+Every case requires the results below. The counters are read over the
+ring around each group of cases at one skew (the four lane resets, the
+two stops, or one core reset) and compared with the model.
+
+================================  ==========================================================
+Item                              Required
+================================  ==========================================================
+X                                 one resync, and RX_PACKETS and FRAME_ERRORS both one higher
+                                  or both unchanged (section 6)
+Y1 to Y6                          each a connection drop
+Z1 to Z3                          written with OKAY and acknowledged within 2 us of the
+                                  last word sent
+HEADER_ERRORS, ICRC_ERRORS        unchanged
+LANE0_OVERFLOWS, LANE1_OVERFLOWS  unchanged
+================================  ==========================================================
+
+The results on seed 1 are listed below. The beat assembler of commit
+b87f7a5 paired the first words of the two lanes after a gap by their tags
+alone. The current one is that of commit 49b8c39.
+
+==============  ========================  ===========  ===========================================
+Beat assembler  Cases                     Z lost in    Other mismatches
+==============  ========================  ===========  ===========================================
+b87f7a5         32 lane resets            32 of 32     no connection drop of any Y, HEADER_ERRORS
+                                                       and LANE_RESYNCS far above the model
+b87f7a5         16 stops in traffic       0 of 16      not known, because the log keeps only the
+                                                       first 40 of 135 mismatches
+b87f7a5         8 core resets             8 of 8       as for the lane resets
+49b8c39         32 lane resets            0 of 32      at -0.35 ns, two Y missing from
+                                                       RX_PACKETS and CONN_DROPS, and
+                                                       LANE0_OVERFLOWS 2
+49b8c39         16 stops in traffic       0 of 16      none
+49b8c39         8 core resets             0 of 8       none
+==============  ========================  ===========  ===========================================
+
+The stops keep a lane order that the packets before them proved, and on
+the assembler of commit b87f7a5 every Z behind them is acknowledged, so
+they do not show its fault.
+They stay in the run as a check of a lost word after a stop. The miss at
+-0.35 ns is listed in section 8.
 
 5. Throughput figure
 ====================
@@ -617,6 +693,12 @@ expect, as stated.
   that holds the first sop after the restart. A sop on lane 1 after idle
   has its lane 0 word far behind, so it is taken as not launched within
   0.3 ns.
+* A restart whose first packet loses its word 1, the first word of the
+  other lane, is a lost word in a running stream. The packet ends with an
+  error and one resync, and reception resumes at the next sop. Its sop
+  word may be dropped with the slip before any beat of it is formed, so
+  the packet counts in RX_PACKETS and FRAME_ERRORS together or in neither,
+  as a lone sop word does below.
 * Words lost together are one loss. Two neighbouring words, of one pair
   or of two, count one resync, even when idle cycles hold back the second
   tag fault.
@@ -777,6 +859,22 @@ commit ef110f5                    lanes, losses on one lane                   th
                                                                               rises by 1 for 6 cases that lost words
                                                                               at -1.28 ns and by 3 for 4 at +2.56 ns
 ================================  ==========================================  ==========================================
+
+On the beat assembler of commit 49b8c39 the skew run fails on seed 1 in
+its restarts that lose a first word (section 4.1). The first mismatches
+are shown below. The four lane resets at -0.35 ns are read as one group,
+so the case that lost the two packets is not known. No Z packet is lost.
+
+.. code-block:: text
+
+   MISMATCH: 69175.80 ns lane resets and X with its word 1 lost at skew -0.350 ns: CONN_DROPS rose by 22, expected 24
+   MISMATCH: 69435.80 ns lane resets and X with its word 1 lost at skew -0.350 ns: LANE0_OVERFLOWS rose by 2, expected 0
+   MISMATCH: 69565.80 ns lane resets and X with its word 1 lost at skew -0.350 ns: RX_PACKETS and FRAME_ERRORS rose by -2 and 0 beyond the model, expected equal, 0 to 4
+
+The run also ends with LANE0_OVERFLOWS at 2 against 0. ``+skew_first_lost``
+alone gives the same three mismatches from 20305.80 ns. An overflow at
+line rate means that lane 0 was not popped for a whole FIFO's worth of
+cycles, which the RX front must never do.
 
 The excuse of the lane 0 word behind a lost word (excused0 held at 0) is
 caught only by the lost words after a restart in the skew run, at +1.1 and

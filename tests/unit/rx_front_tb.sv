@@ -454,10 +454,9 @@ module rx_front_tb;
   // either the first lane 1 word is lost (the lane 1 anchor is then three
   // positions after the lane 0 anchor, with unequal tags) or the first two
   // lane 0 words are lost (three positions before it, equal tags). Paired
-  // by the tags alone, the anchors give a proven order a whole pair off,
-  // which framing never moves. Halfway through each burst the stream stops
-  // for a while without a flush, and the order must be right behind that
-  // stop.
+  // by the tags alone, the anchors would give an order a whole pair off.
+  // Only the first packet of a burst loses words, and every later one must
+  // arrive, also behind the stop without a flush halfway through.
   typedef struct {
     int first_packet;
     int last_packet;
@@ -507,15 +506,9 @@ module rx_front_tb;
       lost = 0;
       for (int p = bursts[g].first_packet; p <= bursts[g].last_packet; p++)
         lost += !got[p];
-      $display("burst %0d: packets %0d to %0d, lead word %0d, follow word %0d, lost %0d, from %0d on required",
+      $display("burst %0d: packets %0d to %0d, lead word %0d, follow word %0d, stop before %0d, lost %0d",
                g, bursts[g].first_packet, bursts[g].last_packet, bursts[g].lead_word,
-               bursts[g].follow_word, lost, bursts[g].stop_packet);
-      // the wrong order must have been taken, or nothing was tested
-      if (got[bursts[g].first_packet + 1]) begin
-        $display("BENCH FAIL: burst %0d: packet %0d received, so the anchors were not paired a pair off",
-                 g, bursts[g].first_packet + 1);
-        errors++;
-      end
+               bursts[g].follow_word, bursts[g].stop_packet, lost);
     end
     $display("received %0d packets of %0d sent, resyncs %0d, overflows %0d/%0d",
              received.size(), packets.size(), count_resyncs, count_overflow0, count_overflow1);
@@ -839,7 +832,7 @@ module rx_front_tb;
           b.last_packet = packets.size() - 1;
           bursts.push_back(b);
           for (int p = b.first_packet; p <= b.last_packet; p++)
-            required.push_back(p >= b.stop_packet);
+            required.push_back(p > b.first_packet);
 
           schedule(0);
           gap_slots.push_back(slot_pair.size());
