@@ -83,27 +83,47 @@
   // acknowledged within 2 us of the last word sent. X forms no beat when
   // its sop word is dropped with the slip, so it counts in RX_PACKETS and
   // FRAME_ERRORS together or in neither.
+  // With sop_lost set, X loses its words 0 and 2 instead, the sop and the
+  // next word of its lane. X is then never seen, and the boundary behind
+  // it counts the one resync.
   int first_lost_cases;
   int first_lost_losses;
   int first_lost_open;
+  int sop_lost_cases;
+  int sop_lost_losses;
 
-  task automatic first_word_lost(int c, string what);
-    packet_t   p = roce::default_packet();
-    frame_t    frame;
-    bit [23:0] first_psn;
-    bit [23:0] last_psn;
-    realtime   limit;
-    string     missing = "";
+  task automatic first_word_lost(int c, string what, bit sop_lost = 1'b0);
+    packet_t         p = roce::default_packet();
+    frame_t          frame;
+    longint unsigned start = u_stream.stream.next_word;
+    bit [23:0]       first_psn;
+    bit [23:0]       last_psn;
+    realtime         limit;
+    string           missing = "";
 
     p.dest_qp        = {17'h1CAFE, 7'(INVALID_CONN)};
     p.payload_length = $urandom_range(600, 60);
     p.payload_seed   = $urandom;
     frame = roce::build_frame(p);
-    u_stream.stream.push_frame(frame, 1'b0, 1'b0, 1, 1);
     model.count[CNT_LANE_RESYNCS]++;
-    count_slack[CNT_RX_PACKETS]++;
-    count_slack[CNT_FRAME_ERRORS]++;
-    first_lost_open++;
+    if (sop_lost) begin
+      int lane = int'(start % 2);
+      int found = 0;
+      u_stream.stream.push_frame(frame, 1'b0, 1'b0, 0, 1);
+      foreach (u_stream.stream.lane_queue[lane][i])
+        if (u_stream.stream.lane_queue[lane][i].index == longint'(start + 2)) begin
+          u_stream.stream.lane_queue[lane][i].lost = 1'b1;
+          found++;
+        end
+      if (found != 1)
+        mismatch($sformatf("%s: word 2 of X found %0d times on lane %0d", what, found, lane));
+    end
+    else begin
+      u_stream.stream.push_frame(frame, 1'b0, 1'b0, 1, 1);
+      count_slack[CNT_RX_PACKETS]++;
+      count_slack[CNT_FRAME_ERRORS]++;
+      first_lost_open++;
+    end
     for (int i = 0; i < 6; i++) begin
       p.payload_length = $urandom_range(400, 10);
       p.payload_seed   = $urandom;
@@ -125,9 +145,15 @@
                            psn - first_psn + 1, c, psn));
         missing = $sformatf("%s Z%0d", missing, psn - first_psn + 1);
       end
-    first_lost_cases++;
+    if (sop_lost)
+      sop_lost_cases++;
+    else
+      first_lost_cases++;
     if (missing != "") begin
-      first_lost_losses++;
+      if (sop_lost)
+        sop_lost_losses++;
+      else
+        first_lost_losses++;
       $display("zlarin_tb: %s: packets%s not acknowledged", what, missing);
     end
     resend_lost(c, first_psn, last_psn);
@@ -3117,14 +3143,15 @@
   endtask
 
   // A lane reset on an idle stream, 90 core cycles, then X on lane x_lane
-  task automatic idle_reset_first_lost(int c, int reset_lane, int x_lane, real skew_ns);
+  task automatic idle_reset_first_lost(int c, int reset_lane, int x_lane, real skew_ns, bit sop_lost = 1'b0);
     clear_stream();
     if (u_stream.stream.next_lane() != x_lane)
       shift_lane();
     pulse_lane_reset(reset_lane);
     wait_core(90);
-    first_word_lost(c, $sformatf("lane %0d reset on an idle stream at skew %0.3f ns, X on lane %0d",
-                                 reset_lane, skew_ns, x_lane));
+    first_word_lost(c, $sformatf("lane %0d reset on an idle stream at skew %0.3f ns, X on lane %0d%s",
+                                 reset_lane, skew_ns, x_lane, sop_lost ? " without words 0 and 2" : ""),
+                    sop_lost);
   endtask
 
   // Packets of connection c at line rate, a stop of 8 to 16 lane cycles,
@@ -3140,14 +3167,17 @@
                                  idle_cycles, skew_ns, x_lane));
   endtask
 
-  // Per skew, both lane resets with X on each lane, and two stops. The
-  // counters are read around the resets and around the stops.
+  // Per skew, both lane resets with X on each lane, two lane resets whose
+  // X loses its words 0 and 2, and two stops. The counters are read
+  // around each group.
   task automatic skew_first_lost(real skews[], int c);
     bit [31:0]   block[8];
     int unsigned expected[8];
 
     first_lost_cases  = 0;
     first_lost_losses = 0;
+    sop_lost_cases    = 0;
+    sop_lost_losses   = 0;
     clear_stream();
     restart_counters(block, expected, "");
     foreach (skews[i]) begin
@@ -3157,6 +3187,13 @@
       clear_stream();
       restart_counters(block, expected, $sformatf("lane resets and X with its word 1 lost at skew %0.3f ns",
                                                   skews[i]));
+
+      for (int k = 0; k < 2; k++)
+        idle_reset_first_lost(c, k, (i + k) % 2, skews[i], 1'b1);
+      clear_stream();
+      restart_counters(block, expected, $sformatf("lane resets and X with its words 0 and 2 lost at skew %0.3f ns",
+                                                  skews[i]));
+
       for (int k = 0; k < 2; k++)
         stop_first_lost(c, (i + k) % 2, skews[i]);
       clear_stream();
@@ -3164,6 +3201,8 @@
                                                   skews[i]));
     end
     $display("zlarin_tb: packets behind X lost in %0d of %0d restarts", first_lost_losses, first_lost_cases);
+    $display("zlarin_tb: packets behind X without words 0 and 2 lost in %0d of %0d restarts", sop_lost_losses,
+             sop_lost_cases);
   endtask
 
   task automatic test_skew();

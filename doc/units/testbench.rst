@@ -466,11 +466,14 @@ test=skew           Lane skew in thirteen steps from -1.28 to +2.56 ns, from the
                     may have opened before a packet boundary proved the lane order. One
                     resync, and the packet behind it must be acknowledged within 2 us.
                     Then (``+skew_first_lost`` alone, ``+first_lost_ns=X`` at one
-                    skew) restarts whose first packet loses its word 1, at the eight
-                    skews of the core_reset run (section 4.1). At each skew, four
-                    follow a lane reset on an idle stream and 90 core cycles, with
-                    each lane reset and the packet on each lane, and two follow a
-                    stop of 8 to 16 idle cycles in traffic of a valid connection.
+                    skew) restarts whose first packet loses its word 1 or its words
+                    0 and 2, at the eight skews of the core_reset run (section 4.1).
+                    At each skew, four that lose word 1 follow a lane reset on an
+                    idle stream and 90 core cycles, with each lane reset and the
+                    packet on each lane. Two that lose words 0 and 2 follow a reset
+                    of each lane in the same way, with the packet on lane 0 after
+                    one and on lane 1 after the other. Two that lose word 1 follow
+                    a stop of 8 to 16 idle cycles in traffic of a valid connection.
                     Then framing faults at the same skews and at +0.189 and +0.6 ns. A
                     packet
                     of 28 words for a connection that is not valid opens on lane 1 and
@@ -534,23 +537,19 @@ or later is a mismatch (interface specification, sections 3.5 and 7). The
 run prints the number of such NAKs and of wrong replays.
 
 The resets run is given ``+verilator+rand+reset+2``, so that the design
-starts from random register contents. On bd61440 each run took 0.6 to
-8.5 s of wall time with Verilator (20 to 242 us of simulated time, 853 us
-in all). The
-backpressure run is the longest, because setting up its 64 round-robin
-connections takes about 190 us of ring traffic, part of which runs beside
-its first phases. The skew run took 6.8 s (208 us), and the lanes run
-2.7 s (89 us). The neighbouring losses added to the lanes run since take
-it to 95 us. A case of the skew
-run whose packet is lost waits 2 us for its ACK, so the run lengthens
-where the block loses packets. ``signoff run signoff/zlarin_rmt.toml
---only bench -j 6`` gave 31.3 s for the twelve runs together
-(rtl_simulation_s), against a limit of 40 s. The restarts of section 4.1
-take the skew run to 251 us and the core_reset run to 82 us, and the
-twelve runs to 950 us. With ``-j 2``, on a machine that was also running a
-layout job, the check then gave 55.6 s, with the backpressure run at
-15.4 s against 8.5 s before, so the 40 s limit was not confirmed for that
-bench. The watchdog ends a run at 500 us of simulated time.
+starts from random register contents. On the current bench and RTL each
+run took 1.1 to 10.9 s of wall time with Verilator (20 to 268 us of
+simulated time, 967 us in all). The skew run is the longest at 10.9 s (268
+us), and the backpressure run follows at 10.1 s (242 us), because setting
+up its 64 round-robin connections takes about 190 us of ring traffic, part
+of which runs beside its first phases. The core_reset run took 3.6 s (82
+us) and the lanes run 4.3 s (95 us). A case of the skew run whose packet
+is lost waits 2 us for its ACK, so the run lengthens where the block loses
+packets. ``signoff run signoff/zlarin_rmt.toml --only bench -j 2`` gave
+43.5 s for the twelve runs together (rtl_simulation_s), against a limit of
+40 s, on a machine that was also running a layout job. The restarts of
+words 0 and 2 add 17 us to the skew run. The watchdog ends a run at 500 us
+of simulated time.
 
 ``+skew_ns=X +skew_step=N`` repeats step N of the skew run alone at a
 skew of X ns, with that step's lane and idle gap. ``+skew_stop`` runs the
@@ -564,37 +563,54 @@ reset (section 8). The skew run prints how many framing faults, restarts,
 chains of faults, rounds of faults and short stops lost a packet, and the
 lanes run how many floods with a gap did. ``+skew_lost`` runs the
 lost words after a restart alone. The skew and core_reset runs print how
-many restarts lost a packet behind a first packet whose word 1 was lost.
+many restarts lost a packet behind a first packet whose word 1 was lost,
+and the skew run also how many did so behind one whose words 0 and 2 were
+lost.
 
-4.1 First word of a lane lost at a restart
-------------------------------------------
+4.1 First words lost at a restart
+---------------------------------
 
 These cases restart the stream after a gap with packet X, a WRITE ONLY of
 60 to 600 bytes for connection 23, which is not valid. X opens on lane 0
-or lane 1, and its word 1, the first word of the other lane, is lost at
-the MAC, so that lane carries no valid word in its first cycle. From the
-next lane cycle on, both lanes carry a word in every cycle, and each word
-carries the pair tag of its stream position. Right behind X's eop, with
-no idle word, follow six packets for connection 23 (Y1 to Y6, 10 to 400
-bytes) and three for a valid connection at its expected PSN (Z1 to Z3),
-after which the stream falls idle. The gap is one of the three below.
+or lane 1 and loses words at the MAC, so their lane carries no valid word
+in those lane cycles. Every other lane cycle from X's first on carries a
+word on both lanes, and each word carries the pair tag of its stream
+position. Right behind X's eop, with no idle word, follow six packets for
+connection 23 (Y1 to Y6, 10 to 400 bytes) and three for a valid connection
+at its expected PSN (Z1 to Z3), after which the stream falls idle. The two
+loss patterns are listed below.
+
+=============  =============================================  ================================================
+Pattern        Words of X lost                                Outcome of X required
+=============  =============================================  ================================================
+word 1         word 1, the first word of the other lane       ended with an error and one resync, counted in
+                                                              RX_PACKETS and FRAME_ERRORS together or in
+                                                              neither (section 6)
+words 0 and 2  the sop and the next word of the same lane     never seen, and one resync
+=============  =============================================  ================================================
+
+Where words 0 and 2 are lost, neither first word after the gap is a sop,
+so the assembler pairs the lanes in the tag order and checks the boundary
+between X and Y1 (RX front, section 4.3). That boundary moves the order and
+counts the resync. The gaps are listed below.
 
 * A lane reset at minimum length on an idle stream, followed by 90 core
-  cycles (skew run).
+  cycles (skew run, both patterns).
 * A stop of 8 to 16 idle cycles after packets of the valid connection
-  that prove the lane order (skew run).
+  that prove the lane order (skew run, word 1).
 * A core reset on an idle stream, followed by the set-up of the valid
-  connection, so that X is the first packet after it (core_reset run).
+  connection, so that X is the first packet after it (core_reset run,
+  word 1).
 
 Every case requires the results below. The counters are read over the
-ring around each group of cases at one skew (the four lane resets, the
-two stops, or one core reset) and compared with the model.
+ring around each group of cases at one skew (the four lane resets of word
+1, the two of words 0 and 2, the two stops, or one core reset) and
+compared with the model.
 
 ================================  ==========================================================
 Item                              Required
 ================================  ==========================================================
-X                                 one resync, and RX_PACKETS and FRAME_ERRORS both one higher
-                                  or both unchanged (section 6)
+X                                 as its pattern gives above
 Y1 to Y6                          each a connection drop
 Z1 to Z3                          written with OKAY and acknowledged within 2 us of the
                                   last word sent
@@ -602,30 +618,37 @@ HEADER_ERRORS, ICRC_ERRORS        unchanged
 LANE0_OVERFLOWS, LANE1_OVERFLOWS  unchanged
 ================================  ==========================================================
 
-The results on seed 1 are listed below. The beat assembler of commit
-b87f7a5 paired the first words of the two lanes after a gap by their tags
-alone. The current one is that of commit 49b8c39.
+The results on seeds 1 to 4 (``+skew_first_lost`` and ``+core_first_lost``
+alone) are listed below. The beat assembler of commit b87f7a5 paired the
+first words of the two lanes after a gap by their tags alone. The current
+one is that of commit 5452541. The counts of cases are per seed.
 
-==============  ========================  ===========  ===========================================
-Beat assembler  Cases                     Z lost in    Other mismatches
-==============  ========================  ===========  ===========================================
-b87f7a5         32 lane resets            32 of 32     no connection drop of any Y, HEADER_ERRORS
-                                                       and LANE_RESYNCS far above the model
-b87f7a5         16 stops in traffic       0 of 16      not known, because the log keeps only the
-                                                       first 40 of 135 mismatches
-b87f7a5         8 core resets             8 of 8       as for the lane resets
-49b8c39         32 lane resets            0 of 32      at -0.35 ns, two Y missing from
-                                                       RX_PACKETS and CONN_DROPS, and
-                                                       LANE0_OVERFLOWS 2
-49b8c39         16 stops in traffic       0 of 16      none
-49b8c39         8 core resets             0 of 8       none
-==============  ========================  ===========  ===========================================
+==============  ===============================  ==========  ==========================================
+Beat assembler  Cases                            Z lost in   Other mismatches
+==============  ===============================  ==========  ==========================================
+b87f7a5         32 lane resets, word 1           32 of 32    no connection drop of any Y, HEADER_ERRORS
+                                                             and LANE_RESYNCS far above the model
+b87f7a5         16 lane resets, words 0 and 2    16 of 16    as for word 1
+b87f7a5         16 stops in traffic, word 1      0 of 16     not known, because the log keeps only the
+                                                             first 40 mismatches
+b87f7a5         8 core resets, word 1            8 of 8      as for the lane resets
+5452541         32 lane resets, word 1           0 of 32     none
+5452541         16 lane resets, words 0 and 2    0 of 16     on seed 1 at -1.23 ns, one Y missing from
+                                                             CONN_DROPS, one resync and one frame error
+                                                             above the model, LANE1_OVERFLOWS 1; none
+                                                             on seeds 2 to 4
+5452541         16 stops in traffic, word 1      0 of 16     none
+5452541         8 core resets, word 1            0 of 8      none
+==============  ===============================  ==========  ==========================================
 
-The stops keep a lane order that the packets before them proved, and on
-the assembler of commit b87f7a5 every Z behind them is acknowledged, so
-they do not show its fault.
-They stay in the run as a check of a lost word after a stop. The miss at
--0.35 ns is listed in section 8.
+The miss at -1.23 ns is listed in section 8. A copy of the current
+assembler that prints its doubt check shows that every case of words 0 and
+2 on seeds 1 to 4 pairs its anchors in doubt and moves the order at the
+boundary behind X. Of the 64 cases, 30 move it at an eop followed by a
+word without sop and 34 at a sop after a word without eop. The stops keep
+a lane order that the packets before them proved, and on the assembler of
+commit b87f7a5 every Z behind them is acknowledged, so they do not show
+its fault. They stay in the run as a check of a lost word after a stop.
 
 5. Throughput figure
 ====================
@@ -858,23 +881,35 @@ commit ef110f5                    lanes, losses on one lane                   th
                                                                               lost in 8 of 72 cases, and LANE_RESYNCS
                                                                               rises by 1 for 6 cases that lost words
                                                                               at -1.28 ns and by 3 for 4 at +2.56 ns
+commit 5452541                    skew, lane resets with X's words 0 and 2    at -1.23 ns on seed 1 with
+                                  lost (section 4.1)                          ``+skew_first_lost`` alone, one Y missing
+                                                                              from CONN_DROPS, LANE_RESYNCS 3 against
+                                                                              2, one frame error above the model and
+                                                                              LANE1_OVERFLOWS 1; no Z lost; seeds 2 to
+                                                                              4, and the whole skew run on seed 1, pass
 ================================  ==========================================  ==========================================
 
-On the beat assembler of commit 49b8c39 the skew run fails on seed 1 in
-its restarts that lose a first word (section 4.1). The first mismatches
-are shown below. The four lane resets at -0.35 ns are read as one group,
-so the case that lost the two packets is not known. No Z packet is lost.
+The miss of commit 5452541 is shown below. It falls in the first of the
+two cases at -1.23 ns, a lane 0 reset with X on lane 0, and is repeated
+by ``+skew_first_lost +first_lost_ns=-1.23`` on seed 1.
 
 .. code-block:: text
 
-   MISMATCH: 69175.80 ns lane resets and X with its word 1 lost at skew -0.350 ns: CONN_DROPS rose by 22, expected 24
-   MISMATCH: 69435.80 ns lane resets and X with its word 1 lost at skew -0.350 ns: LANE0_OVERFLOWS rose by 2, expected 0
-   MISMATCH: 69565.80 ns lane resets and X with its word 1 lost at skew -0.350 ns: RX_PACKETS and FRAME_ERRORS rose by -2 and 0 beyond the model, expected equal, 0 to 4
+   MISMATCH: 12070.80 ns lane resets and X with its words 0 and 2 lost at skew -1.230 ns: CONN_DROPS rose by 11, expected 12
+   MISMATCH: 12200.80 ns lane resets and X with its words 0 and 2 lost at skew -1.230 ns: LANE_RESYNCS rose by 3, expected 2
+   MISMATCH: 12460.80 ns lane resets and X with its words 0 and 2 lost at skew -1.230 ns: LANE1_OVERFLOWS rose by 1, expected 0
 
-The run also ends with LANE0_OVERFLOWS at 2 against 0. ``+skew_first_lost``
-alone gives the same three mismatches from 20305.80 ns. An overflow at
-line rate means that lane 0 was not popped for a whole FIFO's worth of
-cycles, which the RX front must never do.
+A trace of the assembler shows the cause. Lane 1 leads by 1.23 ns, and
+X's first lane 0 word is three positions behind lane 1's, so lane 1's
+anchor waits four core cycles at its head before the pairing in doubt.
+The lanes are then popped in pairs, so lane 1 does not catch up, and at
+X's eop the doubt check holds both heads for one more cycle. Lane 1's
+FIFO of 10 entries loses a word. The lost count reaches the head about
+ten cycles after the realign, inside a Y, which ends with an error and
+one more resync. The stream is found again at the next sop, so Z1 to Z3
+arrive. The RX front description gives depth 10 for one lost word over
+the whole skew range, and this case loses two words of one lane at a
+restart.
 
 The excuse of the lane 0 word behind a lost word (excused0 held at 0) is
 caught only by the lost words after a restart in the skew run, at +1.1 and
