@@ -85,6 +85,9 @@ Run  Commit      Stage         WNS (ps)   TNS (ns)     Hold     Overflow  DRC   
 32   2b11639     placement     -5.5       -2.9 (b)     --       --        --     (54.8% util.)      32_route_parasitics.rst
 32   2b11639     clock tree    -120.6     -4.9 (b)     +27.9    --        --     161,319 inst.      32_route_parasitics.rst
 32   f15fa53     global route  -41.4 (k)  --           +10.1    24        --     163,255 inst.      32_route_parasitics.rst
+33   5452541     placement     -100.1     -3.0 (b)     --       --        --     (54.8% util.)      33_restart_pairing.rst
+33   5452541     clock tree    -101.8     -4.3 (b)     -16.3    --        --     160,836 inst.      33_restart_pairing.rst
+33   5452541     global route  (l)        --           --       34        --     --                 33_restart_pairing.rst
 ===  ==========  ============  =========  ===========  =======  ========  =====  =================  ===================================
 
 Runs 01 and 02 were made on the working tree while the units were being
@@ -209,6 +212,12 @@ route row is the repair's end on the global route's parasitics (core_clk
 at SS, hold at SS), with overflow before the repair; the stage's report,
 on placement parasitics, gives -136.7 ps with the TX pins. Its detailed
 route was running at the landing.
+Run 33 is ``make signoff`` at 12 threads on 5452541, the current RTL
+with the anchor pairing by sop bits, read as run 31. Its placement row is
+core_clk (the global placer diverged and went back an iteration), its
+clock tree row is with the TX pins and hold at SS (core_clk -9.6 ps at the
+end of the repair). (l) Its global route row gives the overflowed gcells of
+the first route; the stage's repair was running at the landing.
 Run 22 is the ECO stage of a16f01e on a copy of run 19's routed
 database (3642ebc), at 4 threads: setup at SS and hold at FF without the
 TX pins, with the extracted parasitics.
