@@ -312,6 +312,10 @@
     frame_t    others[$];
     int        d_a = 0;
     int        d_b = 0;
+    int        holder = 20;
+    bit [7:0]  held_entry;
+    int        candidate;
+    int        neighbours[$];
 
     start_run(1'b1, 1'b1);
 
@@ -388,6 +392,54 @@
       send_expect(others[d_b], RESULT_OOO_DROP, "descriptor entry taken by another connection");
       fill_gaps(conn_a);
       fill_gaps(conn_b);
+    end
+
+    // The held entry and the eight entries one bit away from it, each met
+    // by a packet whose PSN has that index bit set. A lookup that leaves a
+    // PSN bit out of the index then sees the wrong entry, so the taken one
+    // stores a packet or a free one drops it.
+    configure_conn(holder, 24'($urandom));
+    frames.delete();
+    for (int i = 0; i < 3; i++)
+      frames.push_back(make_only(holder, 128));
+    held_entry = 8'(model.descriptor_index(holder, frame_psn(frames[2])));
+    send_expect(frames[2], RESULT_OOO_STORED, "holder of the descriptor entry");
+    neighbours.delete();
+    for (int k = 8; k >= 0; k--) begin
+      bit [7:0] entry     = (k == 8) ? held_entry : held_entry ^ (8'd1 << k);
+      int       index_bit = (k == 8) ? 7 : k;
+      bit [7:0] psn_low   = 8'h0;
+      found = 1'b0;
+      for (candidate = 24; candidate < 128; candidate++) begin
+        psn_low = entry ^ 8'(hash_key(candidate));
+        if (candidate != conn_b && psn_low[index_bit] && !(candidate inside {neighbours})) begin
+          found = 1'b1;
+          break;
+        end
+      end
+      if (!found) begin
+        mismatch($sformatf("no connection whose PSN sets bit %0d of entry %h", index_bit, entry));
+        break;
+      end
+      neighbours.push_back(candidate);
+      configure_conn(candidate, {16'($urandom), psn_low} - 24'd2);
+      others.delete();
+      for (int i = 0; i < 3; i++)
+        others.push_back(make_only(candidate, 128));
+      if (model.descriptor_index(candidate, frame_psn(others[2])) != int'(entry))
+        mismatch($sformatf("connection %0d misses descriptor entry %h", candidate, entry));
+      if (k == 8)
+        send_expect(others[2], RESULT_OOO_DROP, "held descriptor entry, PSN bit 7 set");
+      else
+        send_expect(others[2], RESULT_OOO_STORED,
+                    $sformatf("entry one bit from a held one, PSN bit %0d set", k));
+    end
+    fill_gaps(holder);
+    wait_acked(holder, frame_psn(frames[2]), 3000.0, "holder of the descriptor entry");
+    foreach (neighbours[i]) begin
+      fill_gaps(neighbours[i]);
+      wait_acked(neighbours[i], model.conn[neighbours[i]].epsn - 24'd1, 3000.0,
+                 "entries one bit from a held one");
     end
 
     // the out-of-order share fills before the gap filler arrives

@@ -25,22 +25,23 @@ functions at each call site, and the inlined runs took most of an hour to
 compile. Register accesses are queued to one software process for the same
 reason.
 
-==================================  ======================================================
-File                                Content
-==================================  ======================================================
-model/reference/roce_pkg.sv         frame builder, parser and ICRC (class ``roce``)
-model/reference/zlarin_ref_pkg.sv   reference model (class ``zlarin_ref``), register map
-tb/zlarin_tb_pkg.sv                 lane word queues, memory image, requester, TX checker
-tb/rx_stream.sv                     drives both RX lanes from the word queues
-tb/axi_memory.sv                    AXI4 write slave with back-pressure, errors and checks
-tb/ring_master.sv                   ring frames in, ring frames out, register access
-tb/zlarin_tb.sv                     clocks, resets, design, output checks, software
-tb/zlarin_tests.svh                 the runs
-tests/cases/gen_icrc_cases.py       generator of the known-answer frames
-tests/cases/icrc_cases.hex          known-answer frames, read by the errors run
-tests/cases/runt_faults.sh          faulty runt bursts that the lanes run must fail
-tests/cases/hunt_wait_mutant.sh     a hunt wait that never counts, which the skew run must fail
-==================================  ======================================================
+========================================  ======================================================
+File                                      Content
+========================================  ======================================================
+model/reference/roce_pkg.sv               frame builder, parser and ICRC (class ``roce``)
+model/reference/zlarin_ref_pkg.sv         reference model (class ``zlarin_ref``), register map
+tb/zlarin_tb_pkg.sv                       lane word queues, memory image, requester, TX checker
+tb/rx_stream.sv                           drives both RX lanes from the word queues
+tb/axi_memory.sv                          AXI4 write slave with back-pressure, errors and checks
+tb/ring_master.sv                         ring frames in, ring frames out, register access
+tb/zlarin_tb.sv                           clocks, resets, design, output checks, software
+tb/zlarin_tests.svh                       the runs
+tests/cases/gen_icrc_cases.py             generator of the known-answer frames
+tests/cases/icrc_cases.hex                known-answer frames, read by the errors run
+tests/cases/runt_faults.sh                faulty runt bursts that the lanes run must fail
+tests/cases/hunt_wait_mutant.sh           a hunt wait that never counts, which the skew run must fail
+tests/cases/descriptor_index_mutant.sh    a short occupancy index, which the ooo run must fail
+========================================  ======================================================
 
 1.1 Clocks and resets
 ---------------------
@@ -288,6 +289,10 @@ test=ooo            Connection 5: a gap filler followed by a packet whose header
                     packet holds the other's gap filler's descriptor entry; both
                     fillers must be accepted. A waiting packet that takes the entry of
                     another connection's out-of-order packet, which is dropped.
+                    Connection 20's waiting packet holds an entry. Nine connections
+                    then send a packet to that entry and to each of the eight entries
+                    one bit away from it, with that index bit set in the PSN. The
+                    first is dropped and the others are stored.
                     Connection 9: five 4 KB packets fill OOO_LIMIT.CHUNKS, a sixth and
                     another connection's are dropped, tables 0 and 1 are read back, and
                     the gap filler is still accepted. OOO_LIMIT.PACKETS of 3. The
@@ -942,6 +947,22 @@ with cut probes of 70 to 140 words; with the wait removed it fails at
 tests/cases/hunt_wait_mutant.sh repeats eight of the stop runs on seed 1
 (section 9).
 
+A descriptor occupancy lookup that leaves PSN bit 7 out of its index
+(``read_entry`` of sequence_unit.sv built from ``psn[6:0]``) looks at the
+entry 0x80 away whenever the arriving PSN has bit 7 set. The earlier ooo
+run passed with it on seed 1, the seed of the sign-off bench, because its
+colliding packet drew a PSN with bit 7 clear. The ooo run now also sends
+packets to a held entry and to the eight entries one bit away from it,
+each with that index bit set in its PSN. On seed 1 the mutant stores the
+packet on the held entry, which the block acknowledges although the model
+dropped it (``ACK for connection 24 PSN 716df8, which has not
+completed``), and the packets of connection 20 on the held entry and of
+connection 64 on the entry 0x80 away are never acknowledged.
+tests/cases/descriptor_index_mutant.sh runs the ooo run on seeds 1 to 3
+on the RTL and on that copy. Run by hand on seeds 1 to 6, every run
+passed on the RTL and failed on the copy, seeds 3 and 4 already in the
+older collision step.
+
 9. Coverage
 ===========
 
@@ -1019,6 +1040,11 @@ lane paused 30, 34, 38 or 42 cycles after the reset, which gives eight runs
 on each. Every run must pass on the RTL, and the copy must fail at least
 one with a lane overflow or a packet lost behind a stop. Its only
 argument is the output folder (build/hunt_wait_mutant by default).
+tests/cases/descriptor_index_mutant.sh builds the bench on the RTL and on
+a copy whose descriptor occupancy lookup leaves PSN bit 7 out of its
+index. It runs the ooo run on seeds 1, 2 and 3 on each. Every run must
+pass on the RTL and fail on the copy. Its only argument is the output
+folder (build/descriptor_index_mutant by default).
 
 10. Faults found
 ================
