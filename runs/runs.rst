@@ -325,4 +325,14 @@ a13d799     4        4 passed     62 minutes at nice 10 beside run 32's global r
                                   coverage 99.20% and 98.74%, 26 of 30 and 17 of 20 mutants
 482b277     4        4 passed     72 minutes at nice 10 beside run 32's detailed route, with
                                   up to 18 GB of swap in use; results as for a13d799
+95d459e     4        1 passed,    beside run 33's tree and global route stages; the function
+                     3 not ended  checks passed (18 of 18 bench items, coverage 99.17% and
+                                  98.68%, 26 of 30 and 17 of 20 mutants); the flow to
+                                  placement, the early sign-off run and the floorplan check
+                                  had not ended when the session ended
+cbe3cf2     8        4 passed     75 minutes at nice 10 on an idle machine; the ooo run's
+                                  one-bit descriptor entry step; core_clk -100.1 ps and TNS
+                                  -3.0 ns at SS, 54.8% utilization after placement, as in run
+                                  33; 18 of 18 bench items (39.1 s of simulation), coverage
+                                  99.17% and 98.68%, 26 of 30 and 17 of 20 mutants
 ==========  =======  ===========  ============================================================

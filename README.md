@@ -62,11 +62,11 @@ are of the RTL before the receive-path changes.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, sustained workload (`FIGURE gbps`) | at least 200 Gb/s | 200.00 Gb/s; the backpressure run's line-rate phases of four- and five-word packets over 64 connections and on one also give 200.00 Gb/s with no drop counter moving | CI rehearsal of a13d799 |
-| Bench runs passing | all 12 | 12 of 12 (18 of 18 items), 29.7 s of simulation together | same run |
-| Coverage, all runs | 90% of lines and of branches | 99.20% lines, 98.74% branches, no exclusions | same run |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 26 of 30 (86.7%), 17 of 20 (85%); the survivors and the reasons why no specified input shows them are in doc/units/testbench.rst, section 8 | same run (16 of 20 on 2b11639, before the lanes run's neighbouring losses) |
-| CI rehearsal | all steps pass | 4 passed, 0 failed, in 72 minutes beside run 32's detailed route: the flow to placement, the early sign-off run, the floorplan check and the function checks; a13d799 and 2b11639 also passed, in 62 and 71 minutes | clean export of 482b277, HOME unset, 4 threads at nice 10 |
+| Throughput, sustained workload (`FIGURE gbps`) | at least 200 Gb/s | 200.00 Gb/s; the backpressure run's line-rate phases of four- and five-word packets over 64 connections and on one also give 200.00 Gb/s with no drop counter moving | CI rehearsal of cbe3cf2 |
+| Bench runs passing | all 12 | 12 of 12 (18 of 18 items), 39.1 s of simulation together | same run |
+| Coverage, all runs | 90% of lines and of branches | 99.17% lines, 98.68% branches, no exclusions | same run |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 26 of 30 (86.7%), 17 of 20 (85%); the survivors and the reasons why no specified input shows them are in the testbench description, section 8, which also gives a descriptor index mutant that the ooo run now catches | same run |
+| CI rehearsal | all steps pass | 4 passed, 0 failed, in 75 minutes: the flow to placement, the early sign-off run, the floorplan check and the function checks | clean export of cbe3cf2, HOME unset, 8 threads at nice 10 |
 | Synthesized cells | about 48,000 planned (ceiling 96,000) | 143,364 cells, 21,950.8 um2 with scan, 31,071 flip-flops (missed, 3.0 times) | run 33, 5452541 |
 | Setup at SS after placement | WNS no worse than -47 ps | run 33 at 12 threads: core_clk -100.1 ps (missed), u_parser.stage_valid to u_reorder.u_links.admit_ok, after the global placer diverged and went back an iteration, TX pins -84.0 ps against an ideal tx_fclk, TNS -3.0 ns, 54.8% utilization; run 32 and the CI rehearsals of 2b11639 and a13d799 (RTL before 49b8c39, 8 and 4 threads): core_clk -5.5 ps | run 33 and run 32 |
 | Setup after the tree and its repair, and after the global route stage | no violation | run 33 (5452541): -101.8 ps at SS after the tree's repair with the TX pins, TNS -4.3 ns, core_clk -9.6 ps at the repair's end; its global route stage had not ended; run 32 (f15fa53): -120.6 ps after the tree's repair and core_clk -41.4 ps at the end of the global route stage's repair on the global route's parasitics, 73 endpoints (missed); run 31 (50ecf5c): -104.0 ps on placement parasitics, which extraction put at -412.8 ps | runs 33, 32 and 31 |
