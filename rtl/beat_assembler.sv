@@ -117,6 +117,9 @@ module beat_assembler (
   logic         excused1;
   logic         flushed;
 
+  // a stall drain that left a proven order
+  logic         kept;
+
   // a restart order taken without a sop at either anchor
   logic         doubt;
   logic         doubt_lane;
@@ -244,7 +247,11 @@ module beat_assembler (
   // in the other, so that lane is taken first (behind). With no sop at
   // either anchor, the gap lies inside a packet or the sop was lost, and
   // the order is kept in doubt up to the first packet boundary that the
-  // hunt meets.
+  // hunt meets. A stall in a proven order means that a word was lost
+  // before the stop, which spends the one lost word of a running stream.
+  // The anchors of its restart are then taken as neighbours, so that a
+  // framing fault of the sender at an anchor or at the first boundary
+  // moves no order.
   logic first_eop;
   logic first_sop;
   logic second_sop;
@@ -254,8 +261,8 @@ module beat_assembler (
   assign first_sop  = tags_differ ? lane1_ctrl[CTRL_SOP] : lane0_ctrl[CTRL_SOP];
   assign first_eop  = tags_differ ? lane1_ctrl[CTRL_EOP] : lane0_ctrl[CTRL_EOP];
   assign second_sop = tags_differ ? lane0_ctrl[CTRL_SOP] : lane1_ctrl[CTRL_SOP];
-  assign behind     = anchors && second_sop && !first_eop;
-  assign in_doubt   = anchors && !first_sop && !second_sop;
+  assign behind     = anchors && second_sop && !first_eop && !kept;
+  assign in_doubt   = anchors && !first_sop && !second_sop && !kept;
 
   // ---------------------------------------------------------------- admission
   // admit_ok counts an admission from the cycle after the admit pulse, so a
@@ -421,8 +428,9 @@ module beat_assembler (
         mode_next = MODE_DRAIN;
       end else if (anchors) begin
         // A count on an anchor is a loss from before the gap. It moves no
-        // position after the gap, but the overflow is still counted once.
-        slip      = (anchor0 && lane0_lost != 4'd0) || (anchor1 && lane1_lost != 4'd0);
+        // position after the gap, but the overflow is still counted once,
+        // at the stall if a stall in a proven order led here.
+        slip      = ((anchor0 && lane0_lost != 4'd0) || (anchor1 && lane1_lost != 4'd0)) && !kept;
         pair      = 1'b1;
         mode_next = MODE_HUNT;
       end else if (anchor0 || anchor1) begin
@@ -469,8 +477,11 @@ module beat_assembler (
         // lane's next word after the gap, or that the order is a pair off.
         // The lanes are drained now, so that no word from before the gap
         // waits at a head or holds a FIFO entry that the restart needs,
-        // and the restart is paired at its anchors.
+        // and the restart is paired at its anchors. In a proven order the
+        // stall shows a lost word, which is counted here unless a tag fault
+        // of the same loss was counted with no word taken since.
         stalled     = 1'b1;
+        slip        = !unproven && !doubt && !skipped;
         abandon     = (packet == PACKET_OPEN);
         held_next   = 1'b0;
         packet_next = PACKET_IDLE;
@@ -806,6 +817,7 @@ module beat_assembler (
       excused0         <= 1'b0;
       excused1         <= 1'b0;
       flushed          <= 1'b1;
+      kept             <= 1'b0;
       doubt            <= 1'b0;
       doubt_lane       <= 1'b0;
       realign          <= '0;
@@ -960,6 +972,11 @@ module beat_assembler (
         unproven <= 1'b1;
       else if (proof || flush)
         unproven <= 1'b0;
+
+      if (pair || flush)
+        kept <= 1'b0;
+      else if (stalled)
+        kept <= !unproven && !doubt;
 
       // restart order in doubt, and its realignment
       if (pair) begin
