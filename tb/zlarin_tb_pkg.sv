@@ -447,6 +447,7 @@ package zlarin_tb_pkg;
     last_response_t last_response[CONNECTIONS];
     int unsigned    replays_seen[CONNECTIONS];
     int unsigned    words_seen[CONNECTIONS];
+    int unsigned    naks_seen[CONNECTIONS];
     bit             last_ack_valid[CONNECTIONS];
     bit [23:0]      last_ack_psn[CONNECTIONS];
     bit             probe[CONNECTIONS];
@@ -466,6 +467,7 @@ package zlarin_tb_pkg;
         last_ack_valid[c] = 1'b0;
         last_ack_psn[c]   = 24'h0;
         words_seen[c]     = 0;
+        naks_seen[c]      = 0;
         probe[c]          = 1'b0;
       end
       core_reset();
@@ -581,6 +583,7 @@ package zlarin_tb_pkg;
           check_ack(c, psn);
       end else begin
         tx_naks++;
+        naks_seen[c]++;
         if (failed != (syndrome != SYN_SEQUENCE))
           bench_log::mismatch($sformatf("NAK %h on connection %0d has failed flag %b", syndrome, c, failed));
         if (syndrome == SYN_SEQUENCE && !probe[c])

@@ -3257,6 +3257,215 @@
              sop_lost_cases);
   endtask
 
+  // Rounds of a lost word
+  localparam int FAULT_CONN = 40;
+
+  int slip_cases;
+  int slip_losses;
+
+  // A frame of exactly words stream words
+  function automatic frame_t frame_of_words(packet_t p, int words, string what);
+    frame_t frame;
+    int     room = (16 * words - (roce::has_reth(p.opcode) ? 74 : 58)) / 4 * 4;
+    p.payload_length = room - 4 * $urandom_range(room / 4 < 3 ? room / 4 : 3);
+    p.payload_seed   = $urandom;
+    frame = roce::build_frame(p);
+    if ((frame.size() + 15) / 16 != words)
+      mismatch($sformatf("%s: frame of %0d bytes is not %0d words", what, frame.size(), words));
+    return frame;
+  endfunction
+
+  // Idle cycles on both lanes in front of stream word index
+  function automatic void insert_idle(longint unsigned index, int cycles, string what);
+    lane_word_t idle_word = '{data: '0, ctrl: '0, idle: 1'b1, lost: 1'b0, mark: 1'b0, index: -1};
+    for (int lane = 0; lane < 2; lane++) begin
+      int position = -1;
+      foreach (u_stream.stream.lane_queue[lane][i])
+        if (position < 0 && !u_stream.stream.lane_queue[lane][i].idle &&
+            u_stream.stream.lane_queue[lane][i].index >= longint'(index))
+          position = i;
+      if (position < 0)
+        mismatch($sformatf("%s: no word from %0d on lane %0d", what, index, lane));
+      else
+        for (int k = 0; k < cycles; k++)
+          u_stream.stream.lane_queue[lane].insert(position, idle_word);
+    end
+  endfunction
+
+  // Counters that a round moves, compared with the model around it. A
+  // framing fault among the words discarded after the slip may count one
+  // more resync (resync_slack), which the model then takes. unseen is the
+  // number of connection drops that the block did not count.
+  task automatic slip_counters(ref bit [31:0] block[8], ref int unsigned expected[8], input string what,
+                               input int resync_slack, output longint unseen);
+    unseen = 0;
+    foreach (RESTART_COUNTERS[i]) begin
+      bit [31:0] value;
+      longint    rise;
+      longint    low;
+      string     note = "";
+      reg_read(REG_COUNTERS + 16'(4 * RESTART_COUNTERS[i]), value);
+      rise = longint'(value - block[i]);
+      low  = longint'(model.count[RESTART_COUNTERS[i]] - expected[i]);
+      if (RESTART_COUNTERS[i] == CNT_CONN_DROPS && rise < low) begin
+        unseen = low - rise;
+        note   = $sformatf(", so %0d of Y1 to Y6 were not seen", unseen);
+      end
+      if (RESTART_COUNTERS[i] == CNT_LANE_RESYNCS && rise > low && rise <= low + resync_slack)
+        model.count[CNT_LANE_RESYNCS] += int'(rise - low);
+      else if (what != "" && rise != low) begin
+        if (RESTART_COUNTERS[i] == CNT_LANE_RESYNCS && resync_slack > 0)
+          note = $sformatf(" to %0d", low + resync_slack);
+        mismatch($sformatf("%s: %s rose by %0d, expected %0d%s", what, counter_name(RESTART_COUNTERS[i]),
+                           rise, low, note));
+      end
+      block[i]    = value;
+      expected[i] = model.count[RESTART_COUNTERS[i]];
+    end
+  endtask
+
+  // A word lost in a running stream with framing faults before the next
+  // sop. Packets W (8 words) and P (17 words) of connection F carry the
+  // frame error bit and open on lane 0 after an idle gap. P loses its word
+  // 8, and both lanes pause for 30 to 60 cycles behind its word 9. Its
+  // words 10 to 16 follow, then strays words with no sop. With cut set, P
+  // ends without its eop one or two words early and a four-word packet of
+  // F opens right behind it. Six packets of a connection that is not valid
+  // (Y1 to Y6) and three of connection c (Z1 to Z3) follow at line rate.
+  // Reception resumes at the first sop after the slip, so every Y is a
+  // connection drop and every Z must be acknowledged within 2 us of the
+  // last word sent. The slip counts one resync.
+  task automatic slip_round(int c, int round, int strays, bit cut, real skew_ns, ref bit [31:0] block[8],
+                            ref int unsigned expected[8]);
+    packet_t         p = roce::default_packet();
+    packet_t         short_packet;
+    frame_t          frame;
+    longint unsigned start;
+    longint unsigned middle;
+    int              idle_slots = $urandom_range(60, 30);
+    int              cut_words = 15 + round % 2;
+    int unsigned     naks_before = check.naks_seen[c];
+    bit [23:0]       first_psn;
+    bit [23:0]       last_psn;
+    longint          unseen;
+    realtime         limit;
+    string           what;
+    string           missing = "";
+
+    if (cut)
+      what = $sformatf("P cut after %0d words and a four-word packet", cut_words);
+    else if (strays == 0)
+      what = "Y1 right behind the eop of P";
+    else if (strays == 1)
+      what = "one word with no sop behind the eop of P";
+    else
+      what = $sformatf("%0d words with no sop behind the eop of P", strays);
+    what = $sformatf("lost word round %0d at skew %0.3f ns, %s", round, skew_ns, what);
+
+    // earlier traffic and an idle gap
+    clear_stream();
+    lead_in(c, 1, 16 * $urandom_range(40, 8));
+    lead_in(c, 0, 16 * $urandom_range(40, 8));
+    u_stream.stream.push_idle(int'(real'($urandom_range(120, 20)) * core_period_ns / rx_period_ns));
+
+    // W and P
+    p.dest_qp = {17'h1CAFE, 7'(FAULT_CONN)};
+    send_expect(frame_of_words(p, 8, what), RESULT_FRAME_ERROR, {"packet W, ", what}, 1'b1);
+    start = u_stream.stream.next_word;
+    frame = frame_of_words(p, 17, what);
+    void'(model.receive(frame, 1'b1));
+    if (cut)
+      u_stream.stream.push_part(frame, cut_words, 1'b1);
+    else
+      u_stream.stream.push_frame(frame, 1'b1, 1'b0);
+    model.count[CNT_LANE_RESYNCS]++;
+    begin
+      int found = 0;
+      foreach (u_stream.stream.lane_queue[0][i])
+        if (u_stream.stream.lane_queue[0][i].index == longint'(start + 8)) begin
+          u_stream.stream.lane_queue[0][i].lost = 1'b1;
+          found++;
+        end
+      if (start % 2 != 0)
+        mismatch($sformatf("%s: P opens on lane 1", what));
+      if (found != 1)
+        mismatch($sformatf("%s: word 8 of P found %0d times on lane 0", what, found));
+    end
+    insert_idle(start + 10, idle_slots, what);
+
+    // framing fault of the sender
+    if (cut) begin
+      short_packet = p;
+      short_packet.opcode = OP_WRITE_MIDDLE;
+      send_expect(frame_of_words(short_packet, 4, what), RESULT_FRAME_ERROR, {"four-word packet, ", what},
+                  1'b1);
+    end
+    else
+      push_strays(strays);
+
+    // Y1 to Y6, then Z1 to Z3
+    p.dest_qp = {17'h1CAFE, 7'(INVALID_CONN)};
+    for (int i = 0; i < 6; i++) begin
+      p.payload_length = $urandom_range(400, 10);
+      p.payload_seed   = $urandom;
+      send_expect(roce::build_frame(p), RESULT_CONN, $sformatf("packet Y%0d, %s", i + 1, what));
+    end
+    first_psn = req.next_psn[c];
+    middle    = u_stream.stream.next_word + 2;
+    for (int i = 0; i < 3; i++)
+      send_expect(make_only(c, 4 * $urandom_range(150, 1)), RESULT_IN_ORDER,
+                  $sformatf("packet Z%0d, %s", i + 1, what));
+    last_psn = req.next_psn[c] - 24'd1;
+
+    wait_stream_empty();
+    limit = $realtime + 2000.0;
+    while (!check.acked(c, last_psn) && $realtime < limit)
+      @(posedge core_clk);
+    for (bit [23:0] psn = first_psn; psn != last_psn + 24'd1; psn++)
+      if (!check.acked(c, psn)) begin
+        mismatch($sformatf("%s, packet Z%0d: no ACK of connection %0d PSN %h within 2000 ns", what,
+                           psn - first_psn + 1, c, psn));
+        missing = $sformatf("%s Z%0d", missing, psn - first_psn + 1);
+      end
+    if (check.naks_seen[c] != naks_before)
+      mismatch($sformatf("%s: connection %0d sent %0d NAKs, expected none", what, c,
+                         check.naks_seen[c] - naks_before));
+    clear_stream();
+    skew_seen(middle, skew_ns, what);
+    slip_counters(block, expected, what, cut || strays > 0, unseen);
+
+    slip_cases++;
+    if (missing != "" || unseen != 0) begin
+      slip_losses++;
+      if (missing == "")
+        missing = " none";
+      $display("zlarin_tb: %s: %0d of Y1 to Y6 not seen, Z not acknowledged:%s", what, unseen, missing);
+      resend_lost(c, first_psn, last_psn);
+      clear_stream();
+      slip_counters(block, expected, "", 0, unseen);
+    end
+  endtask
+
+  // One round per skew. strays of -1 stands for the cut P, and the round
+  // with none is the control, with Y1 right behind the eop of P.
+  task automatic slip_rounds(real skews[], int c);
+    int          strays[12] = '{3, 1, -1, 4, 2, 0, 3, -1, 1, 4, 2, -1};
+    bit [31:0]   block[8];
+    int unsigned expected[8];
+    longint      unseen;
+
+    slip_cases  = 0;
+    slip_losses = 0;
+    clear_stream();
+    slip_counters(block, expected, "", 0, unseen);
+    foreach (strays[i]) begin
+      real skew_ns = skews[i % skews.size()];
+      set_lane_skew(skew_ns);
+      slip_round(c, i + 1, strays[i] < 0 ? 0 : strays[i], strays[i] < 0, skew_ns, block, expected);
+    end
+    $display("zlarin_tb: packets lost behind %0d of %0d rounds of a lost word", slip_losses, slip_cases);
+  endtask
+
   task automatic test_skew();
     int        c = 33;
     int        other = 34;
@@ -3268,6 +3477,7 @@
     real       chains[] = '{-1.0, 2.0, 2.5, 0.6};
     real       rounds[] = '{1.76, -1.28, 0.5, 2.56, -0.6};
     real       first_lost[] = '{-1.23, -1.06, -0.35, 0.10, 0.33, 0.60, 1.79, 2.48};
+    real       slips[] = '{-1.28, 2.56, -1.0, 2.1, -0.6, 1.6, -0.2, 1.2, 0.3, 0.8, -1.25, 2.4};
     int        tail_first = 60;
     int        tail_last = 100;
     int        pause_at = -1;
@@ -3284,7 +3494,8 @@
     // three and four faults in a row alone. +skew_rounds runs the rounds
     // of faults behind packets alone, and +rounds_ns=X at one skew.
     // +skew_first_lost runs the restarts that lose the first word of a
-    // lane alone, and +first_lost_ns=X at one skew.
+    // lane alone, and +first_lost_ns=X at one skew. +skew_slips runs the
+    // rounds of a lost word alone, and +slips_ns=X at one skew.
     framing = new[skews.size() + 2];
     foreach (skews[i])
       framing[i] = skews[i];
@@ -3298,6 +3509,7 @@
       chains     = '{};
       rounds     = '{};
       first_lost = '{};
+      slips      = '{};
     end
     if ($test$plusargs("skew_stop")) begin
       skews      = '{};
@@ -3305,6 +3517,7 @@
       chains     = '{};
       rounds     = '{};
       first_lost = '{};
+      slips      = '{};
     end
     if ($test$plusargs("skew_framing")) begin
       skews      = '{};
@@ -3312,6 +3525,7 @@
       chains     = '{};
       rounds     = '{};
       first_lost = '{};
+      slips      = '{};
     end
     if ($test$plusargs("skew_chains")) begin
       skews      = '{};
@@ -3319,6 +3533,7 @@
       framing    = '{};
       rounds     = '{};
       first_lost = '{};
+      slips      = '{};
     end
     if ($test$plusargs("skew_rounds")) begin
       skews      = '{};
@@ -3326,6 +3541,7 @@
       framing    = '{};
       chains     = '{};
       first_lost = '{};
+      slips      = '{};
     end
     if ($test$plusargs("skew_lost")) begin
       skews      = '{};
@@ -3334,6 +3550,7 @@
       chains     = '{};
       rounds     = '{};
       first_lost = '{};
+      slips      = '{};
     end
     if ($test$plusargs("skew_first_lost")) begin
       skews      = '{};
@@ -3341,7 +3558,18 @@
       framing    = '{};
       chains     = '{};
       rounds     = '{};
+      slips      = '{};
     end
+    if ($test$plusargs("skew_slips")) begin
+      skews      = '{};
+      stops      = '{};
+      framing    = '{};
+      chains     = '{};
+      rounds     = '{};
+      first_lost = '{};
+    end
+    if (slips.size() > 0 && $value$plusargs("slips_ns=%f", only))
+      slips = '{only};
     if (first_lost.size() > 0 && $value$plusargs("first_lost_ns=%f", only))
       first_lost = '{only};
     if (rounds.size() > 0 && $value$plusargs("rounds_ns=%f", only))
@@ -3427,6 +3655,11 @@
     model.count[CNT_LANE_RESYNCS] += resyncs_after - resyncs_before;
     if (skews.size() > 0)
       wait_acked(c, req.next_psn[c] - 24'd1, 3000.0, "packets after the skew steps");
+
+    if (slips.size() > 0) begin
+      configure_conn(41, 24'($urandom));
+      slip_rounds(slips, 41);
+    end
 
     finish_run();
   endtask

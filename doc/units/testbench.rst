@@ -524,7 +524,14 @@ test=skew           Lane skew in thirteen steps from -1.28 to +2.56 ns, from the
                     the leading lane pauses for three cycles 30 cycles after the reset.
                     Then 11 short stops at each end of the range: a cut probe of 190 to
                     230 words runs past the flush bound, and a packet one idle cycle
-                    behind it must be acknowledged within 2 us.
+                    behind it must be acknowledged within 2 us. Last (``+skew_slips``
+                    alone, ``+slips_ns=X`` at one skew), twelve rounds at skews from
+                    -1.28 to +2.56 ns, in which a packet loses a word in a running
+                    stream and framing faults of the sender follow before the next sop
+                    (section 4.2). Six packets of a connection that is not valid must
+                    each be a connection drop, three of a valid connection must be
+                    acknowledged within 2 us with no NAK, and the lost word must count
+                    a resync.
 ==================  ====================================================================  ============
 
 The duplicates run ends with 24 rounds on the order of a NAK 0x60 and the
@@ -553,8 +560,11 @@ is lost waits 2 us for its ACK, so the run lengthens where the block loses
 packets. ``signoff run signoff/zlarin_rmt.toml --only bench -j 2`` gave
 43.5 s for the twelve runs together (rtl_simulation_s), against a limit of
 40 s, on a machine that was also running a layout job. The restarts of
-words 0 and 2 add 17 us to the skew run. The watchdog ends a run at 500 us
-of simulated time.
+words 0 and 2 add 17 us to the skew run. The rounds of a lost word add
+32 us, which took 0.3 to 1.5 s of wall time in three pairs of runs with
+and without them (section 4.2), and with them the same command gave
+25.5 s for the twelve runs on a less loaded machine. The watchdog ends a
+run at 500 us of simulated time.
 
 ``+skew_ns=X +skew_step=N`` repeats step N of the skew run alone at a
 skew of X ns, with that step's lane and idle gap. ``+skew_stop`` runs the
@@ -565,9 +575,9 @@ and ``+framing_ns=X`` at one skew. ``+stop_idle=N`` puts N idle cycles
 behind the short stops instead of one, and ``+stop_pause=N`` pauses the
 leading lane of each stop for three cycles, N lane 0 cycles after its
 reset (section 8). The skew run prints how many framing faults, restarts,
-chains of faults, rounds of faults and short stops lost a packet, and the
-lanes run how many floods with a gap did. ``+skew_lost`` runs the
-lost words after a restart alone. The skew and core_reset runs print how
+chains of faults, rounds of faults, short stops and rounds of a lost word
+lost a packet, and the lanes run how many floods with a gap did.
+``+skew_lost`` runs the lost words after a restart alone. The skew and core_reset runs print how
 many restarts lost a packet behind a first packet whose word 1 was lost,
 and the skew run also how many did so behind one whose words 0 and 2 were
 lost.
@@ -654,6 +664,129 @@ word without sop and 34 at a sop after a word without eop. The stops keep
 a lane order that the packets before them proved, and on the assembler of
 commit b87f7a5 every Z behind them is acknowledged, so they do not show
 its fault. They stay in the run as a check of a lost word after a stop.
+
+4.2 Lost word ahead of framing faults
+-------------------------------------
+
+These rounds check section 2.2 of the interface specification for a word
+lost in a running stream. The packet in progress must end with an error,
+the slip must count one resync, and every word up to the next sop must be
+discarded, however the sender frames those words. Section 2.1 lets both
+lanes pause inside a packet, because only words with valid asserted are
+stream words.
+
+A round starts after packets of connection 41, which is valid, and an idle
+gap of 20 to 120 core cycles on both lanes. The stream of a round is
+listed below in order. Every word carries the pair tag of its stream
+position, and idle words lie only where the list places them.
+
+==========  ===================================================================
+Item        Words
+==========  ===================================================================
+W           8 words for connection 40 (not valid), opening on lane 0, with the
+            frame error bit on its eop
+P           17 words for connection 40, with the frame error bit on its eop.
+            Word 8 (lane 0) is lost at the MAC, so lane 0 carries no valid
+            word in that cycle. Behind word 9 both lanes are idle for 30 to
+            60 cycles, and words 10 to 16 follow
+fault       one to four words with no sop behind the eop of P, or, in the cut
+            rounds, P without its eop (15 or 16 words) and a four-word WRITE
+            MIDDLE for connection 40 with the frame error bit right behind it
+Y1 to Y6    WRITE ONLY of 10 to 400 bytes for connection 23 (not valid)
+Z1 to Z3    WRITE ONLY for connection 41 at its expected PSN
+==========  ===================================================================
+
+The rounds run at the skews and with the faults below, one round each. The
+control round sends Y1 right behind the eop of P.
+
+=====  =========  ===========================
+Round  Skew (ns)  Fault
+=====  =========  ===========================
+1      -1.28      three words with no sop
+2      +2.56      one word with no sop
+3      -1.00      cut P, 16 words
+4      +2.10      four words with no sop
+5      -0.60      two words with no sop
+6      +1.60      none (control)
+7      -0.20      three words with no sop
+8      +1.20      cut P, 15 words
+9      +0.30      one word with no sop
+10     +0.80      four words with no sop
+11     -1.25      two words with no sop
+12     +2.40      cut P, 15 words
+=====  =========  ===========================
+
+The results required of every round are listed below. The counters are
+read over the ring before and after each round and compared with the
+model, and the skew is measured at the pins on a pair of Z1.
+
+===================================  ==================================================
+Item                                 Required
+===================================  ==================================================
+W, P and the four-word packet        each seen and dropped as a frame error
+Y1 to Y6                             each a connection drop, so CONN_DROPS rises by 6
+Z1 to Z3                             written with OKAY and acknowledged within 2 us of
+                                     the last word sent, no NAK on connection 41
+LANE_RESYNCS                         one for the lost word, and one more or none in the
+                                     rounds with a fault (section 6)
+HEADER_ERRORS, ICRC_ERRORS,          unchanged
+LANE0_OVERFLOWS, LANE1_OVERFLOWS
+===================================  ==================================================
+
+On the current beat assembler (commit 5452541) every round fails on seed
+1, the seed of the sign-off bench. Nine rounds lose Y packets, and the
+three rounds that lose none count no resync for the lost word.
+``signoff run signoff/zlarin_rmt.toml --only bench -j 2`` passes the other
+eleven runs and fails the skew run, whose first mismatches are shown
+below.
+
+.. code-block:: text
+
+   MISMATCH: 269390.80 ns lost word round 1 at skew -1.280 ns, 3 words with no sop behind the eop of P: RX_PACKETS rose by 10, expected 13
+   MISMATCH: 269910.80 ns lost word round 1 at skew -1.280 ns, 3 words with no sop behind the eop of P: CONN_DROPS rose by 3, expected 6, so 3 of Y1 to Y6 were not seen
+
+The rounds of seed 1 are listed below, in the skew run and alone
+(``+skew_slips``), where the rounds draw other lengths and gaps. The other
+mismatches are those of the skew run.
+
+=====  =========  ===========  ===========  ==============================================
+Round  Skew (ns)  Y not seen   Y not seen   Other mismatches
+                  (skew run)   (alone)
+=====  =========  ===========  ===========  ==============================================
+1      -1.28      3            4            none
+2      +2.56      2            3            LANE0_OVERFLOWS 1
+3      -1.00      3            6            LANE_RESYNCS 3, a frame error above the model;
+                                            alone, Z1 to Z3 not acknowledged and a NAK
+                                            0x60 for Z1
+4      +2.10      4            3            LANE_RESYNCS 3, HEADER_ERRORS 2
+5      -0.60      3            3            none
+6      +1.60      0            0            LANE_RESYNCS 0 against 1
+7      -0.20      4            3            none
+8      +1.20      0            0            LANE_RESYNCS 0 against 1
+9      +0.30      4            5            none
+10     +0.80      3            4            LANE_RESYNCS 3, HEADER_ERRORS 1, a frame error
+                                            above the model
+11     -1.25      4            4            none
+12     +2.40      0            0            LANE_RESYNCS 0 against 1
+=====  =========  ===========  ===========  ==============================================
+
+Alone on seeds 2 to 4 the same nine rounds lose 2 to 6 Y packets and the
+same three count no resync. On seeds 3 and 4 round 10 also loses Z1 to
+Z3, with a NAK 0x60 for Z1.
+
+A round that loses Y packets counts one to three resyncs, and some see
+header errors, because Y frames are paired a whole pair off. In the
+control round and the rounds of a P cut after 15 words, no packet is lost,
+but the lost word is not counted. The RX front description (sections 4.3
+and 4.5) accounts for both, although no trace of the assembler was taken
+in these rounds. Lane 0 is empty for eight cycles
+behind the lost word while lane 1 holds word 9, which the assembler takes
+as a stop of the stream, so it drains without a count. The words after the
+pause carry the gap mark and neither is a sop, so the lanes are paired in
+doubt. The eop of P followed by a word with no sop on lane 1, or a sop on
+lane 0 after a word without eop (the P cut after 16 words), then moves
+the order by a whole pair and counts a resync, although the order was
+right.
 
 5. Throughput figure
 ====================
@@ -755,6 +888,13 @@ expect, as stated.
   Without a bound the promise could not fail, and a block that waits for
   the stream to fall idle would pass while it drops every packet at line
   rate.
+* A word lost in a running stream counts one resync, also when both lanes
+  pause behind it, because the pair tag of the next word of its lane does
+  not toggle. A framing fault among the words discarded after the slip
+  (words with no sop behind an eop, or a sop behind a packet cut short)
+  may count one more resync or none. The specification does not say
+  whether the assembler still judges the framing of the words that it
+  discards.
 * The slips counted after a restart in mid-stream outside -0.34 to +1.28 ns
   are not bounded. The skew run reads LANE_RESYNCS around each such restart
   and requires none inside that range.
@@ -886,6 +1026,9 @@ commit ef110f5                    lanes, losses on one lane                   th
                                                                               lost in 8 of 72 cases, and LANE_RESYNCS
                                                                               rises by 1 for 6 cases that lost words
                                                                               at -1.28 ns and by 3 for 4 at +2.56 ns
+commit 5452541                    skew, rounds of a lost word (section 4.2)   every round on seed 1: 2 to 4 of Y1 to Y6
+                                                                              not seen in nine rounds, LANE_RESYNCS 0
+                                                                              against 1 in the other three
 commit 5452541                    skew, lane resets with X's words 0 and 2    at -1.23 ns on seed 1 with
                                   lost (section 4.1)                          ``+skew_first_lost`` alone, one Y missing
                                                                               from CONN_DROPS, LANE_RESYNCS 3 against
@@ -894,9 +1037,9 @@ commit 5452541                    skew, lane resets with X's words 0 and 2    at
                                                                               4, and the whole skew run on seed 1, pass
 ================================  ==========================================  ==========================================
 
-The miss of commit 5452541 is shown below. It falls in the first of the
-two cases at -1.23 ns, a lane 0 reset with X on lane 0, and is repeated
-by ``+skew_first_lost +first_lost_ns=-1.23`` on seed 1.
+The miss of commit 5452541 at -1.23 ns is shown below. It falls in the
+first of the two cases at that skew, a lane 0 reset with X on lane 0, and
+is repeated by ``+skew_first_lost +first_lost_ns=-1.23`` on seed 1.
 
 .. code-block:: text
 
