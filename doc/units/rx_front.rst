@@ -306,6 +306,7 @@ order that the tags give.
 =========================================  ===================================
 Anchors                                    Pairing
 =========================================  ===================================
+any, after a stall in a proven order       tag order (``kept``)
 second is a sop, first has no eop          second lane first (``behind``), the
                                            position after it was lost: the
                                            tag fault ends the packet with one
@@ -314,6 +315,13 @@ neither is a sop                           tag order, in doubt up to the first
                                            packet boundary
 any other                                  tag order
 =========================================  ===================================
+
+A stall in a proven order (section 4.5) shows that a word was lost before
+the stop, which spends the one lost word of a running stream. The anchors
+of its restart are therefore neighbours, and they are paired in tag order
+whatever their sop and eop bits show. A framing fault of the sender at an
+anchor or at the first packet boundary after such a restart is then
+handled as in a proven order, so it costs only the packet that it hits.
 
 A sop at the second anchor after a first anchor without eop is a framing
 fault in the tag order and a lost word in the other. Taken as the lost
@@ -326,9 +334,14 @@ second lane (``doubt_lane``), or a sop on the first lane after a word
 without eop, shows the other pairing. That boundary is a framing fault,
 counted as one resync. The second lane then drops two words
 (``realign``), the hunt takes the sop that follows, and the order waits
-for a proof. A framing fault of the sender at that boundary moves a right
-order in the same way, and the unproven order is then given up at its
-second fault as any other.
+for a proof. The doubt check is made at every pairing at anchors without a
+sop except the restart after a stall in a proven order, so after a flush,
+in an order that is not yet proven, and where both anchors carry lost
+counts. There, a framing fault of the sender at the first boundary moves
+a right order in the same way, and the unproven order is then given up at
+its second fault as any other. At those pairings a lost first word of the
+second lane is within the one lost word that the stream may have, so the
+two cases cannot be told apart at the boundary.
 
 An order paired at a gap or at anchors is proven at once. A one-lane pause
 right after the restart (the MAC holds a lane that runs ahead) gives a
@@ -457,7 +470,12 @@ empty, or B is a word without the gap mark   B comes without the gap mark, or no
                                              lane alone, and the count is stepped
                                              over as for any lost count
 A's lane empty for eight cycles while B's    the stream stopped (stall drain):
-lane holds a word, in hunt or run            drain, no count
+lane holds a word, in hunt or run            drain. In a proven order the lost
+                                             word is counted, unless a tag
+                                             fault of the same loss was counted
+                                             with no word taken since, and the
+                                             restart's anchors are paired in
+                                             tag order
 sop inside a packet, or a non-sop word       the order is kept: hunt. A second
 after an eop in run                          fault before a proof in an unproven
                                              order means that the lanes are off
@@ -486,8 +504,10 @@ the stop, so that no word from before the gap waits at a head across it or
 holds a FIFO entry that the restart needs. The restart is then paired at
 its anchors, whose gap marks show that the counted words were lost before
 the gap, so the count moves no position after the gap and is counted as
-one resync at the pairing. Words drained at a
-stop are not counted, and a packet that they hold is not seen. A stop of
+one resync at the pairing, or at the stall where a stall in a proven order
+has already counted the loss. Words drained at a stop are not counted
+again. A packet that they hold is ended with an error if its first beat
+was formed, and is not seen otherwise. A stop of
 the same length also gives up an order a pair off (section 4.3). Where
 the other lane is empty at the stop too, no stall is seen, and the count
 comes with an anchor at the restart, as in the table.

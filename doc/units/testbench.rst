@@ -733,8 +733,8 @@ HEADER_ERRORS, ICRC_ERRORS,          unchanged
 LANE0_OVERFLOWS, LANE1_OVERFLOWS
 ===================================  ==================================================
 
-On the current beat assembler (commit 5452541) every round fails on seed
-1, the seed of the sign-off bench. Nine rounds lose Y packets, and the
+On the beat assembler of commit 5452541 every round fails on seed 1, the
+seed of the sign-off bench. Nine rounds lose Y packets, and the
 three rounds that lose none count no resync for the lost word.
 ``signoff run signoff/zlarin_rmt.toml --only bench -j 2`` passes the other
 eleven runs and fails the skew run, whose first mismatches are shown
@@ -778,15 +778,21 @@ A round that loses Y packets counts one to three resyncs, and some see
 header errors, because Y frames are paired a whole pair off. In the
 control round and the rounds of a P cut after 15 words, no packet is lost,
 but the lost word is not counted. The RX front description (sections 4.3
-and 4.5) accounts for both, although no trace of the assembler was taken
-in these rounds. Lane 0 is empty for eight cycles
+and 4.5) of that commit accounts for both, although no trace of the
+assembler was taken in these rounds. Lane 0 is empty for eight cycles
 behind the lost word while lane 1 holds word 9, which the assembler takes
-as a stop of the stream, so it drains without a count. The words after the
-pause carry the gap mark and neither is a sop, so the lanes are paired in
-doubt. The eop of P followed by a word with no sop on lane 1, or a sop on
-lane 0 after a word without eop (the P cut after 16 words), then moves
-the order by a whole pair and counts a resync, although the order was
-right.
+as a stop of the stream, so it drained without a count. The words after
+the pause carry the gap mark and neither is a sop, so the lanes were
+paired in doubt. The eop of P followed by a word with no sop on lane 1, or
+a sop on lane 0 after a word without eop (the P cut after 16 words), then
+moved the order by a whole pair and counted a resync, although the order
+was right.
+
+The beat assembler of commit 4eb3918 counts the lost word at such a stall
+in a proven order and pairs the anchors of its restart in tag order (RX
+front, sections 4.3 and 4.5). With it, the twelve rounds pass on seed 1
+in the skew run and alone (``+skew_slips``) on seeds 1 to 4, and the whole
+skew run passes on seed 1.
 
 5. Throughput figure
 ====================

@@ -96,7 +96,7 @@ Known weaknesses, besides the misses in the table:
 - A restart that loses its sop and the next word of that lane is received from the next sop, but at -1.23 ns on seed 1 of the skew run's restart part alone, lane 1's FIFO overflowed once while the assembler's doubt check held both lanes, and one packet behind was ended with an error and an extra resync (doc/units/testbench.rst, section 8). Two lost words at a restart lie outside the one lost word that the interface specification promises, and the case stays in the bench as a listed miss.
 - The bench's stops in traffic before a lost first word keep an order that earlier packets proved, so they do not reach the stall drain, and they pass on the assembler before 49b8c39 too. The stall drain's restart uses the same pairing at anchors, which the lane and core reset cases test.
 - The bench's twelve runs took 43.5 s together on a machine running a layout, against the 40 s that the sign-off command advises; it notes this and passes.
-- An order that is not yet proven can be taken a pair off where the sender itself sends an eop, exactly four words without a sop and a sop before the first packet of five words or more. A framing fault of the sender at the first packet boundary after a restart whose anchors carry no sop moves a right order by a pair, which is given up at its second fault (RX front, section 4.3).
+- An order that is not yet proven can be taken a pair off where the sender itself sends an eop, exactly four words without a sop and a sop before the first packet of five words or more. Where a restart whose anchors carry no sop follows a flush, an order not yet proven or lost counts on both anchors, a framing fault of the sender at its first packet boundary moves a right order by a pair, which is given up at its second fault, because a lost first word of one lane there looks the same (RX front, section 4.3). After a stall in a proven order, such as a word lost right before a pause of both lanes inside a packet, the anchors are paired as neighbours and such a fault costs only its packet.
 - In an order that is not yet proven, the first word after a gap at a packet boundary drains both lanes up to their anchors and pairs them again without a resync count (`regap`); whether a word lost there can go uncounted has not been examined.
 - The hunt wait of the beat assembler matters only when one lane pauses alone and the lane skew moves across its range while the stream runs; the interface specification bounds the skew of each pair but does not say whether it may move, and only the mutant script runs that case (doc/units/testbench.rst, section 8).
 - Sixteen outstanding bursts cover a write response round trip of about 45 cycles at one burst every 2.7 cycles, so write responses much slower than the bench's 10 to 40 cycles would limit the rate of the shortest packets.
