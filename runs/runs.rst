@@ -88,6 +88,9 @@ Run  Commit      Stage         WNS (ps)   TNS (ns)     Hold     Overflow  DRC   
 33   5452541     placement     -100.1     -3.0 (b)     --       --        --     (54.8% util.)      33_restart_pairing.rst
 33   5452541     clock tree    -101.8     -4.3 (b)     -16.3    --        --     160,836 inst.      33_restart_pairing.rst
 33   5452541     global route  (l)        --           --       34        --     --                 33_restart_pairing.rst
+34   4eb3918     placement     -89.0      -2.9 (b)     --       --        --     (54.8% util.)      34_stall_pairing.rst
+34   4eb3918     clock tree    -115.5     -18.2        +11.4    --        --     161,404 inst.      34_stall_pairing.rst
+34   4eb3918     global route  (m)        --           --       45        --     --                 34_stall_pairing.rst
 ===  ==========  ============  =========  ===========  =======  ========  =====  =================  ===================================
 
 Runs 01 and 02 were made on the working tree while the units were being
@@ -218,6 +221,10 @@ core_clk (the global placer diverged and went back an iteration), its
 clock tree row is with the TX pins and hold at SS (core_clk -9.6 ps at the
 end of the repair). (l) Its global route row gives the overflowed gcells of
 the first route; the stage's repair was running at the landing.
+Run 34 is ``make signoff`` at 8 threads on 4eb3918, the final receive
+path. Its placement row is core_clk, its clock tree row is with the TX
+pins and hold at SS (core_clk -56.3 ps at the end of the repair). (m) Its
+global route row gives the overflow of the first route (39 gcells).
 Run 22 is the ECO stage of a16f01e on a copy of run 19's routed
 database (3642ebc), at 4 threads: setup at SS and hold at FF without the
 TX pins, with the extracted parasitics.
@@ -335,4 +342,10 @@ cbe3cf2     8        4 passed     75 minutes at nice 10 on an idle machine; the 
                                   -3.0 ns at SS, 54.8% utilization after placement, as in run
                                   33; 18 of 18 bench items (39.1 s of simulation), coverage
                                   99.17% and 98.68%, 26 of 30 and 17 of 20 mutants
+8ea4a50     8        4 passed,    in parts: the function checks on a clean export of 8ea4a50
+                     in parts     with HOME unset (18 of 18 bench items, 38.3 s of
+                                  simulation, coverage 99.18% and 98.68%, 26 of 30 and 17 of
+                                  20 mutants); the flow to placement is run 34's (4eb3918,
+                                  the same flow inputs, 8 threads), and the early sign-off
+                                  run and the floorplan check passed on its placed database
 ==========  =======  ===========  ============================================================

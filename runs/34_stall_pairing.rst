@@ -1,0 +1,69 @@
+.. ===========================================================================
+.. 34_stall_pairing.rst -- layout of the stall pairing in a proven order
+.. ===========================================================================
+
+=====================================================
+Run 34: layout of the stall pairing in a proven order
+=====================================================
+
+Run 34 is ``make signoff THREADS=8`` in a clean export of 4eb3918. Its RTL
+is the final receive path: the beat assembler of 5452541, which pairs the
+anchors by their sop bits, with the change of 4eb3918, which counts the
+word lost at a stall in a proven order and pairs the restart's anchors in
+tag order. The flow is that of run 33 (f15fa53 and later). Nothing was
+taken from an earlier run. A swap file of 32 GB was added to the
+machine's 47 GB before the run, because the detailed router filled the
+memory in runs 30 and 32.
+
+1. Stages
+=========
+
+The run began at 01:56. The figures of the stages that ended are listed
+below, next to run 33 (5452541, 12 threads).
+
+=======================================  ==================  ==================
+Figure                                   Run 33              Run 34
+=======================================  ==================  ==================
+synthesized cells                        143,364             143,849
+cell area after placement                --                  23,174.1 um2
+core_clk WNS after placement, SS         -100.1 ps           -89.0 ps
+TX pins after placement, SS              -84.0 ps            -80.0 ps
+TNS after placement                      -3.0 ns             -2.9 ns
+utilization after placement              54.8%               54.8%
+core_clk WNS at the end of the tree's    -9.6 ps             -56.3 ps
+repair, SS
+setup WNS after the tree's repair, SS    -101.8 ps (TX)      -115.5 ps
+hold WNS after the tree's repair, SS     -16.3 ps            +11.4 ps
+hold buffers of the tree's repair        2,238               2,692
+core_clk latency after the tree, SS      165.8 to 349.9 ps   169.0 to 354.6 ps
+overflow after the first global route    36 in 34 gcells     45 in 39 gcells
+=======================================  ==================  ==================
+
+The placement's worst core_clk path runs from u_sequence.op_loop[3] to
+u_sequence.result1[55]. The placement repair met +10.0 ps before the
+detailed placement, which lost the rest. After the tree's repair 705
+endpoints stay below zero, the worst from u_commit.u_aligner to
+u_commit.u_responses.queue_count. The FF hold figure of the stage
+(-109.2 ps) is the two-corner session's reading of the TX pins, which
+mixes the corners of tx_fclk.
+
+The first global route left its overflow in the same place as runs 31 and
+33, 35 of the 39 gcells in the column at x 253.7 um between the two
+register files, on M6:
+
+::
+
+  M6             1702270        671395           39.44%             1 /  0 / 37
+  Total          9580795       3286420           34.30%             2 /  2 / 45
+  Overflowed gcells after the global route: 39; repair uses its parasitics
+
+2. Landing checks on the same inputs
+====================================
+
+The flow inputs of 8ea4a50 are those of 4eb3918, so run 34's placement is
+the one that CI places at 8 threads. The early sign-off run and the
+floorplan check passed on it. The function checks of the sign-off command
+passed on a clean export of 8ea4a50 with HOME unset: bench 18 of 18 items
+(38.3 s of simulation, FIGURE gbps 200), coverage 99.18% of lines and
+98.68% of branches, mutants 26 of 30 and 17 of 20, with the survivors
+listed in the testbench description, section 8.

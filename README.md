@@ -16,10 +16,12 @@ register ring.
 and the flow from synthesis to GDS with its hand-off views are written,
 and the project's own checks run in `make signoff`. The RTL was frozen
 at e3a1171, with coverage in CI from then on, and has changed since only
-for faults that tests and runs found. The current RTL (5452541) holds
+for faults that tests and runs found. The current RTL (4eb3918) holds
 the receive-path changes of 7d1de6c, 890222c, dcd63df and 0127ddd, the
-beat assembler of ef110f5, 2fb17fc, bd61440, 49b8c39, d0745bf and
-5452541 and the ack unit of 4446345. A restart after an idle gap whose
+beat assembler of ef110f5, 2fb17fc, bd61440, 49b8c39, d0745bf, 5452541
+and 4eb3918 and the ack unit of 4446345. A word lost right before a
+pause of both lanes inside a packet is counted, and the framing faults
+of the sender that follow it resume at the next sop. A restart after an idle gap whose
 first word on one lane was lost, after a lane reset, a core reset or a
 stop, is received from the next sop, and so is one that lost its sop and
 the next word of that lane. Framing faults resume at the next sop at every lane skew, also
@@ -32,14 +34,15 @@ is not checked against the region, nor against the rkey when its DMA
 length is 0, and an ACK behind a due NAK 0x60 of its connection leaves
 after that NAK.
 
-The current RTL and flow are not yet laid out to the end. Run 33, `make
-signoff THREADS=12` on a clean export of 5452541, had placed the design
-(core_clk -100.1 ps at SS after a divergence of the global placer), built
-and repaired its tree (core_clk -9.6 ps at the repair's end) and started
-the global route stage's repair with 34 overflowed gcells when the landing
-ended it, so it has no routed figures (runs/33_restart_pairing.rst). Run
-32 (bd61440) ended its global route stage but was lost with its machine
-in the detailed route (runs/32_route_parasitics.rst).
+The current RTL and flow are not yet laid out to the end. Run 34, `make
+signoff THREADS=8` on a clean export of 4eb3918, the final receive path,
+placed the design (core_clk -89.0 ps at SS), built and repaired its tree
+(core_clk -56.3 ps at the repair's end) and left 45 overflow in 39 gcells
+after its first global route (runs/34_stall_pairing.rst). It was still
+running at this landing, so it has no routed figures, and the sign-off
+command has not run on it. Run 33 (5452541) was stopped in its global
+route stage, and run 32 (bd61440) was lost with its machine in the
+detailed route (runs/33_restart_pairing.rst, runs/32_route_parasitics.rst).
 The latest layout is run 31, `make signoff THREADS=8` on a
 clean export of 50ecf5c, with the beat assembler of ef110f5 (before
 2fb17fc and bd61440) and without 2b11639's fence join, on a floorplan
@@ -62,22 +65,22 @@ are of the RTL before the receive-path changes.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, sustained workload (`FIGURE gbps`) | at least 200 Gb/s | 200.00 Gb/s; the backpressure run's line-rate phases of four- and five-word packets over 64 connections and on one also give 200.00 Gb/s with no drop counter moving | CI rehearsal of cbe3cf2 |
-| Bench runs passing | all 12 | 12 of 12 (18 of 18 items), 39.1 s of simulation together | same run |
-| Coverage, all runs | 90% of lines and of branches | 99.17% lines, 98.68% branches, no exclusions | same run |
+| Throughput, sustained workload (`FIGURE gbps`) | at least 200 Gb/s | 200.00 Gb/s; the backpressure run's line-rate phases of four- and five-word packets over 64 connections and on one also give 200.00 Gb/s with no drop counter moving | function checks of 8ea4a50 |
+| Bench runs passing | all 12 | 12 of 12 (18 of 18 items), 38.3 s of simulation together; the skew run holds twelve rounds of a word lost before a pause of both lanes, followed by framing faults, which fail on 5452541 | same run |
+| Coverage, all runs | 90% of lines and of branches | 99.18% lines, 98.68% branches, no exclusions | same run |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 26 of 30 (86.7%), 17 of 20 (85%); the survivors and the reasons why no specified input shows them are in the testbench description, section 8, which also gives a descriptor index mutant that the ooo run now catches | same run |
-| CI rehearsal | all steps pass | 4 passed, 0 failed, in 75 minutes: the flow to placement, the early sign-off run, the floorplan check and the function checks | clean export of cbe3cf2, HOME unset, 8 threads at nice 10 |
-| Synthesized cells | about 48,000 planned (ceiling 96,000) | 143,364 cells, 21,950.8 um2 with scan, 31,071 flip-flops (missed, 3.0 times) | run 33, 5452541 |
-| Setup at SS after placement | WNS no worse than -47 ps | run 33 at 12 threads: core_clk -100.1 ps (missed), u_parser.stage_valid to u_reorder.u_links.admit_ok, after the global placer diverged and went back an iteration, TX pins -84.0 ps against an ideal tx_fclk, TNS -3.0 ns, 54.8% utilization; run 32 and the CI rehearsals of 2b11639 and a13d799 (RTL before 49b8c39, 8 and 4 threads): core_clk -5.5 ps | run 33 and run 32 |
-| Setup after the tree and its repair, and after the global route stage | no violation | run 33 (5452541): -101.8 ps at SS after the tree's repair with the TX pins, TNS -4.3 ns, core_clk -9.6 ps at the repair's end; its global route stage had not ended; run 32 (f15fa53): -120.6 ps after the tree's repair and core_clk -41.4 ps at the end of the global route stage's repair on the global route's parasitics, 73 endpoints (missed); run 31 (50ecf5c): -104.0 ps on placement parasitics, which extraction put at -412.8 ps | runs 33, 32 and 31 |
-| Hold after the tree and its repair | no violation | 5452541: -16.3 ps at SS after the tree's repair (missed), run 33; 2b11639: +27.9 ps at SS after the tree's repair, run 32; 50ecf5c: -32.2 ps after the tree's repair and -52.4 ps after the global route stage (missed), run 31; the TX pins read -93.2 ps (run 32) and -178.3 ps (run 31) at FF in the flow's two-corner session, which mixes the corners of tx_fclk | runs 32 and 31 |
+| CI rehearsal | all steps pass | 4 passed, 0 failed: the function checks on a clean export of 8ea4a50 with HOME unset, and the flow to placement, the early sign-off run and the floorplan check as run 34 (4eb3918, the same flow inputs, 8 threads); the last whole rehearsal, of cbe3cf2, passed in 75 minutes | 8ea4a50 and run 34; cbe3cf2 |
+| Synthesized cells | about 48,000 planned (ceiling 96,000) | 143,849 cells, 21,962.1 um2 with scan, 31,072 flip-flops (missed, 3.0 times) | run 34, 4eb3918 |
+| Setup at SS after placement | WNS no worse than -47 ps | run 34 (4eb3918, 8 threads): core_clk -89.0 ps (missed), u_sequence.op_loop[3] to u_sequence.result1[55], TX pins -80.0 ps against an ideal tx_fclk, TNS -2.9 ns, 54.8% utilization; run 33 (5452541, 12 threads): core_clk -100.1 ps; run 32 and the CI rehearsals of 2b11639 and a13d799 (RTL before 49b8c39, 8 and 4 threads): core_clk -5.5 ps | runs 34, 33 and 32 |
+| Setup after the tree and its repair, and after the global route stage | no violation | run 34 (4eb3918): -115.5 ps at SS after the tree's repair with the TX pins, TNS -18.2 ns, core_clk -56.3 ps at the repair's end with 705 endpoints below zero (missed); its global route stage had not ended at this landing; run 33 (5452541): -101.8 ps and core_clk -9.6 ps after the tree's repair; run 32 (f15fa53): -120.6 ps after the tree's repair and core_clk -41.4 ps at the end of the global route stage's repair on the global route's parasitics, 73 endpoints (missed); run 31 (50ecf5c): -104.0 ps on placement parasitics, which extraction put at -412.8 ps | runs 34, 33, 32 and 31 |
+| Hold after the tree and its repair | no violation | 4eb3918: +11.4 ps at SS after the tree's repair, 2,692 hold buffers, run 34; 5452541: -16.3 ps at SS after the tree's repair (missed), run 33; 2b11639: +27.9 ps at SS after the tree's repair, run 32; 50ecf5c: -32.2 ps after the tree's repair and -52.4 ps after the global route stage (missed), run 31; the TX pins read -93.2 ps (run 32) and -178.3 ps (run 31) at FF in the flow's two-corner session, which mixes the corners of tx_fclk | runs 34, 33, 32 and 31 |
 | RX capture spread per lane | 150 ps | routed: 96.6 and 152.2 ps at SS (lane 1 missed), 48.8 and 78.8 ps at FF (late arrivals; early 86.6, 137.7, 43.4 and 71.2 ps); lane 1's port buffers stood outside its fence, mended in 2b11639, not yet laid out | checks/rx_skew.tcl on run 31's final database (50ecf5c), extracted |
 | rx_fclk insertion | 350 ps | routed: 228.0 and 232.5 ps at SS, 146.5 and 154.0 ps at FF | same run |
 | TX pin window | within 120 ps of tx_fclk | routed: -80.3 to -61.1 ps at SS, -42.6 to -32.0 ps at FF | checks/tx_window.tcl on run 31's final database, extracted |
 | tx_fclk insertion | 420 ps | routed: 541.2 ps at SS (missed), 347.1 ps at FF; run 30 gave 728.7 ps and run 19 668.5 ps at SS | same run |
 | core_clk insertion and skew | 350 ps and 80 ps | routed: 392.1 ps insertion (mean 337.8 ps), 112.4 ps late and 82.7 ps early skew at SS (missed); run 30 gave 597.6 ps and 202.8 ps, run 19 568.1 ps and 197.0 ps | checks/core_clock.tcl on run 31's final database (50ecf5c) |
 | Setup and hold at SS and FF, both modes, routed | no violation | 50ecf5c, func only, the flow's ECO stage on extracted parasitics: setup -412.8 ps at SS before the ECO and -143.5 ps after it (worst u_parser.block_crc and u_sequence.result1), hold +20.3 ps at SS and -6.5 ps at FF after it (missed), run 31; 39b8fbd: -661.7 and -423.6 ps, run 30; the last sign-off run (run 19, 3642ebc, before its ECO): setup -201.0 ps at func SS (2,151 endpoints, TNS -106.7 ns), hold -53.1 ps at FF and -21.4 ps at SS; shift -20.5 ps setup and -43.2 ps hold at SS (missed) | run 31; runs/19_routed_database.rst |
-| Global route overflow | none | 5452541: 36 in 34 gcells after the first route (missed), 28 on M6 in the same column, run 33; 50ecf5c: 12 in 12 gcells (missed), 8 of them in the gcell column between the two register files on the south edge, run 31; 39b8fbd: 205, run 30 | runs 31 and 30 |
+| Global route overflow | none | 4eb3918: 45 in 39 gcells after the first route (missed), 37 on M6, 35 of the gcells in the column at x 253.7 um between the two register files, run 34; 5452541: 36 in 34 gcells, run 33; 50ecf5c: 12 in 12 gcells (missed), 8 of them in the gcell column between the two register files on the south edge, run 31; 39b8fbd: 205, run 30 | runs 34, 33, 31 and 30 |
 | Detailed route | no violation | 50ecf5c: 0 (69,494 after the first pass), run 31; 39b8fbd: 0, run 30 | runs 31 and 30 |
 | Static IR drop per rail | 3% | routed: 6.93% VDD and 6.88% VSS at the window bitmap macro (missed), run 19's sign-off run with one-cut stacks on every fourth pair; placed, with the current grid (two cuts a via) at SS and the register files at 6.64 mW: 1.71% VDD and 2.20% VSS on run 29's database, 3.04% and 2.51% on run 27's (RTL before the changes, narrower core), with a1d7528's estimate settings; not measured on a routed run | run 19; runs 29 and 27 |
 | Routing layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7, supply M8 and M9 | checks/floorplan_check.tcl, CI rehearsal of a13d799 |
@@ -94,7 +97,7 @@ Known weaknesses, besides the misses in the table:
 - A lane 0 word lost in the rest of a cut packet just before the first sop after a mid-stream restart loses that sop's packet too (seen at -0.34 ns, the word lost two words before the eop), because the word after the lost one looks like the first after a gap, which the assembler checks before the tag.
 - Where the lane without the restart's sop loses its first two words after an idle gap, the anchors are five positions apart, which the pair tags and sop bits read as neighbours, so the order is taken as proven a whole pair off. It then loses every packet up to the next stop of the stream longer than about eight core cycles, where the stall drain pairs the lanes again (RX front, section 4.3). The interface specification promises one lost word, and no bench makes this case. A single lost word at a restart, and the restart's sop lost with the next word of its lane, are received from the next sop on.
 - A restart that loses its sop and the next word of that lane is received from the next sop, but at -1.23 ns on seed 1 of the skew run's restart part alone, lane 1's FIFO overflowed once while the assembler's doubt check held both lanes, and one packet behind was ended with an error and an extra resync (doc/units/testbench.rst, section 8). Two lost words at a restart lie outside the one lost word that the interface specification promises, and the case stays in the bench as a listed miss.
-- The bench's stops in traffic before a lost first word keep an order that earlier packets proved, so they do not reach the stall drain, and they pass on the assembler before 49b8c39 too. The stall drain's restart uses the same pairing at anchors, which the lane and core reset cases test.
+- The bench's stops in traffic before a lost first word keep an order that earlier packets proved, so they do not reach the stall drain, and they pass on the assembler before 49b8c39 too. The stall drain in a proven order is reached by the skew run's rounds of a lost word (doc/units/testbench.rst, section 4.2), whose restarts follow a word lost right before the stop. A stall drain from an order not yet proven pairs its restart with the same rules as a restart after a reset, which the lane and core reset cases test.
 - The bench's twelve runs took 43.5 s together on a machine running a layout, against the 40 s that the sign-off command advises; it notes this and passes.
 - An order that is not yet proven can be taken a pair off where the sender itself sends an eop, exactly four words without a sop and a sop before the first packet of five words or more. Where a restart whose anchors carry no sop follows a flush, an order not yet proven or lost counts on both anchors, a framing fault of the sender at its first packet boundary moves a right order by a pair, which is given up at its second fault, because a lost first word of one lane there looks the same (RX front, section 4.3). After a stall in a proven order, such as a word lost right before a pause of both lanes inside a packet, the anchors are paired as neighbours and such a fault costs only its packet.
 - In an order that is not yet proven, the first word after a gap at a packet boundary drains both lanes up to their anchors and pairs them again without a resync count (`regap`); whether a word lost there can go uncounted has not been examined.
