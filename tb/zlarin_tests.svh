@@ -3328,13 +3328,14 @@
   // sop. Packets W (8 words) and P (17 words) of connection F carry the
   // frame error bit and open on lane 0 after an idle gap. P loses its word
   // 8, and both lanes pause for 30 to 60 cycles behind its word 9. Its
-  // words 10 to 16 follow, then strays words with no sop. With cut set, P
-  // ends without its eop one or two words early and a four-word packet of
-  // F opens right behind it. Six packets of a connection that is not valid
-  // (Y1 to Y6) and three of connection c (Z1 to Z3) follow at line rate.
-  // Reception resumes at the first sop after the slip, so every Y is a
-  // connection drop and every Z must be acknowledged within 2 us of the
-  // last word sent. The slip counts one resync.
+  // words 10 to 16 follow, then as many words with no sop as strays gives.
+  // With cut set, P ends without its eop one or two words early and a
+  // four-word packet of F opens right behind it. Six packets of a
+  // connection that is not valid (Y1 to Y6) and three of connection c (Z1
+  // to Z3) follow at line rate. Reception resumes at the first sop after
+  // the slip, so every Y is a connection drop and every Z must be
+  // acknowledged within 2 us of the last word sent. The slip counts one
+  // resync.
   task automatic slip_round(int c, int round, int strays, bit cut, real skew_ns, ref bit [31:0] block[8],
                             ref int unsigned expected[8]);
     packet_t         p = roce::default_packet();
