@@ -37,6 +37,10 @@ hold WNS after the tree's repair, SS     -16.3 ps            +11.4 ps
 hold buffers of the tree's repair        2,238               2,692
 core_clk latency after the tree, SS      165.8 to 349.9 ps   169.0 to 354.6 ps
 overflow after the first global route    36 in 34 gcells     45 in 39 gcells
+core_clk at the start and end of the     --                  -320.3 ps,
+global route stage's repair                                  -179.5 ps
+setup WNS of the stage report, SS        --                  -131.4 ps (TX)
+hold WNS of the stage report, SS         --                  -9.1 ps
 =======================================  ==================  ==================
 
 The placement's worst core_clk path runs from u_sequence.op_loop[3] to
@@ -67,3 +71,24 @@ passed on a clean export of 8ea4a50 with HOME unset: bench 18 of 18 items
 (38.3 s of simulation, FIGURE gbps 200), coverage 99.18% of lines and
 98.68% of branches, mutants 26 of 30 and 17 of 20, with the survivors
 listed in the testbench description, section 8.
+
+3. Global route stage
+=====================
+
+The repair on the global route's parasitics started at -320.3 ps on
+core_clk (1,939 endpoints, worst u_ack.word_nak_low[5]) and ended at
+-179.5 ps with 1,035 endpoints below zero, where run 32 (bd61440) ended at
+-41.4 ps. It buffered 1,266 nets for slew, capacitance and long wires
+and resized 2,092 instances, 1,805 of them by threshold voltage:
+
+::
+
+       0* | ... | -320.311 |   -25201.6 |   -94751.9 |   1939 | u_ack.word_nak_low\[5\]$_DFF_P_/D
+    final | ... | -179.519 |    -8284.4 |   -32652.2 |   1035 | u_ack.word_nak_low\[5\]$_DFF_P_/D
+
+The incremental route wrote no overflow report. As in run 32, the stage's
+closing report fell back to placement parasitics (EST-0005), which give
+-131.4 ps at SS with the TX pins, core_clk -119.1 ps from
+u_commit.u_aligner.burst_left[3] to u_commit.u_responses.g_entry[15].psn[0],
+and -9.1 ps of hold at SS. The stage ended at about 05:00, and the
+detailed route started at 05:04.

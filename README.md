@@ -37,10 +37,12 @@ after that NAK.
 The current RTL and flow are not yet laid out to the end. Run 34, `make
 signoff THREADS=8` on a clean export of 4eb3918, the final receive path,
 placed the design (core_clk -89.0 ps at SS), built and repaired its tree
-(core_clk -56.3 ps at the repair's end) and left 45 overflow in 39 gcells
-after its first global route (runs/34_stall_pairing.rst). It was still
-running at this landing, so it has no routed figures, and the sign-off
-command has not run on it. Run 33 (5452541) was stopped in its global
+(core_clk -56.3 ps at the repair's end), left 45 overflow in 39 gcells
+after its first global route, and ended its global route stage with
+core_clk at -179.5 ps on the global route's parasitics
+(runs/34_stall_pairing.rst). It was in its detailed route at this
+landing, so it has no routed figures, and the sign-off command has not
+run on it. Run 33 (5452541) was stopped in its global
 route stage, and run 32 (bd61440) was lost with its machine in the
 detailed route (runs/33_restart_pairing.rst, runs/32_route_parasitics.rst).
 The latest layout is run 31, `make signoff THREADS=8` on a
@@ -72,7 +74,7 @@ are of the RTL before the receive-path changes.
 | CI rehearsal | all steps pass | 4 passed, 0 failed: the function checks on a clean export of 8ea4a50 with HOME unset, and the flow to placement, the early sign-off run and the floorplan check as run 34 (4eb3918, the same flow inputs, 8 threads); the last whole rehearsal, of cbe3cf2, passed in 75 minutes | 8ea4a50 and run 34; cbe3cf2 |
 | Synthesized cells | about 48,000 planned (ceiling 96,000) | 143,849 cells, 21,962.1 um2 with scan, 31,072 flip-flops (missed, 3.0 times) | run 34, 4eb3918 |
 | Setup at SS after placement | WNS no worse than -47 ps | run 34 (4eb3918, 8 threads): core_clk -89.0 ps (missed), u_sequence.op_loop[3] to u_sequence.result1[55], TX pins -80.0 ps against an ideal tx_fclk, TNS -2.9 ns, 54.8% utilization; run 33 (5452541, 12 threads): core_clk -100.1 ps; run 32 and the CI rehearsals of 2b11639 and a13d799 (RTL before 49b8c39, 8 and 4 threads): core_clk -5.5 ps | runs 34, 33 and 32 |
-| Setup after the tree and its repair, and after the global route stage | no violation | run 34 (4eb3918): -115.5 ps at SS after the tree's repair with the TX pins, TNS -18.2 ns, core_clk -56.3 ps at the repair's end with 705 endpoints below zero (missed); its global route stage had not ended at this landing; run 33 (5452541): -101.8 ps and core_clk -9.6 ps after the tree's repair; run 32 (f15fa53): -120.6 ps after the tree's repair and core_clk -41.4 ps at the end of the global route stage's repair on the global route's parasitics, 73 endpoints (missed); run 31 (50ecf5c): -104.0 ps on placement parasitics, which extraction put at -412.8 ps | runs 34, 33, 32 and 31 |
+| Setup after the tree and its repair, and after the global route stage | no violation | run 34 (4eb3918): -115.5 ps at SS after the tree's repair with the TX pins, TNS -18.2 ns, core_clk -56.3 ps at the repair's end with 705 endpoints below zero, and core_clk -179.5 ps at the end of the global route stage's repair on the global route's parasitics, 1,035 endpoints (missed); run 33 (5452541): -101.8 ps and core_clk -9.6 ps after the tree's repair; run 32 (f15fa53): -120.6 ps after the tree's repair and core_clk -41.4 ps at the end of the global route stage's repair on the global route's parasitics, 73 endpoints (missed); run 31 (50ecf5c): -104.0 ps on placement parasitics, which extraction put at -412.8 ps | runs 34, 33, 32 and 31 |
 | Hold after the tree and its repair | no violation | 4eb3918: +11.4 ps at SS after the tree's repair, 2,692 hold buffers, run 34; 5452541: -16.3 ps at SS after the tree's repair (missed), run 33; 2b11639: +27.9 ps at SS after the tree's repair, run 32; 50ecf5c: -32.2 ps after the tree's repair and -52.4 ps after the global route stage (missed), run 31; the TX pins read -93.2 ps (run 32) and -178.3 ps (run 31) at FF in the flow's two-corner session, which mixes the corners of tx_fclk | runs 34, 33, 32 and 31 |
 | RX capture spread per lane | 150 ps | routed: 96.6 and 152.2 ps at SS (lane 1 missed), 48.8 and 78.8 ps at FF (late arrivals; early 86.6, 137.7, 43.4 and 71.2 ps); lane 1's port buffers stood outside its fence, mended in 2b11639, not yet laid out | checks/rx_skew.tcl on run 31's final database (50ecf5c), extracted |
 | rx_fclk insertion | 350 ps | routed: 228.0 and 232.5 ps at SS, 146.5 and 154.0 ps at FF | same run |
