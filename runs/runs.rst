@@ -351,4 +351,9 @@ cbe3cf2     8        4 passed     75 minutes at nice 10 on an idle machine; the 
                                   20 mutants); the flow to placement is run 34's (4eb3918,
                                   the same flow inputs, 8 threads), and the early sign-off
                                   run and the floorplan check passed on its placed database
+2f334e2     8        4 passed     62 minutes at nice 10 beside run 34's global route stage;
+                                  the final receive path; core_clk -89.0 ps, TNS -2.9 ns at
+                                  SS, 54.8% utilization after placement, as in run 34; 18 of
+                                  18 bench items (35.3 s of simulation), coverage 99.18% and
+                                  98.68%, 26 of 30 and 17 of 20 mutants
 ==========  =======  ===========  ============================================================

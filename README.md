@@ -67,11 +67,11 @@ are of the RTL before the receive-path changes.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, sustained workload (`FIGURE gbps`) | at least 200 Gb/s | 200.00 Gb/s; the backpressure run's line-rate phases of four- and five-word packets over 64 connections and on one also give 200.00 Gb/s with no drop counter moving | function checks of 8ea4a50 |
-| Bench runs passing | all 12 | 12 of 12 (18 of 18 items), 38.3 s of simulation together; the skew run holds twelve rounds of a word lost before a pause of both lanes, followed by framing faults, which fail on 5452541 | same run |
+| Throughput, sustained workload (`FIGURE gbps`) | at least 200 Gb/s | 200.00 Gb/s; the backpressure run's line-rate phases of four- and five-word packets over 64 connections and on one also give 200.00 Gb/s with no drop counter moving | CI rehearsal of 2f334e2 |
+| Bench runs passing | all 12 | 12 of 12 (18 of 18 items), 35.3 s of simulation together; the skew run holds twelve rounds of a word lost before a pause of both lanes, followed by framing faults, which fail on 5452541 | same run |
 | Coverage, all runs | 90% of lines and of branches | 99.18% lines, 98.68% branches, no exclusions | same run |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 26 of 30 (86.7%), 17 of 20 (85%); the survivors and the reasons why no specified input shows them are in the testbench description, section 8, which also gives a descriptor index mutant that the ooo run now catches | same run |
-| CI rehearsal | all steps pass | 4 passed, 0 failed: the function checks on a clean export of 8ea4a50 with HOME unset, and the flow to placement, the early sign-off run and the floorplan check as run 34 (4eb3918, the same flow inputs, 8 threads); the last whole rehearsal, of cbe3cf2, passed in 75 minutes | 8ea4a50 and run 34; cbe3cf2 |
+| CI rehearsal | all steps pass | 4 passed, 0 failed, in 62 minutes: the flow to placement (core_clk -89.0 ps, as run 34), the early sign-off run, the floorplan check and the function checks | clean export of 2f334e2, HOME unset, 8 threads at nice 10, beside run 34 |
 | Synthesized cells | about 48,000 planned (ceiling 96,000) | 143,849 cells, 21,962.1 um2 with scan, 31,072 flip-flops (missed, 3.0 times) | run 34, 4eb3918 |
 | Setup at SS after placement | WNS no worse than -47 ps | run 34 (4eb3918, 8 threads): core_clk -89.0 ps (missed), u_sequence.op_loop[3] to u_sequence.result1[55], TX pins -80.0 ps against an ideal tx_fclk, TNS -2.9 ns, 54.8% utilization; run 33 (5452541, 12 threads): core_clk -100.1 ps; run 32 and the CI rehearsals of 2b11639 and a13d799 (RTL before 49b8c39, 8 and 4 threads): core_clk -5.5 ps | runs 34, 33 and 32 |
 | Setup after the tree and its repair, and after the global route stage | no violation | run 34 (4eb3918): -115.5 ps at SS after the tree's repair with the TX pins, TNS -18.2 ns, core_clk -56.3 ps at the repair's end with 705 endpoints below zero, and core_clk -179.5 ps at the end of the global route stage's repair on the global route's parasitics, 1,035 endpoints (missed); run 33 (5452541): -101.8 ps and core_clk -9.6 ps after the tree's repair; run 32 (f15fa53): -120.6 ps after the tree's repair and core_clk -41.4 ps at the end of the global route stage's repair on the global route's parasitics, 73 endpoints (missed); run 31 (50ecf5c): -104.0 ps on placement parasitics, which extraction put at -412.8 ps | runs 34, 33, 32 and 31 |
