@@ -70,7 +70,10 @@ floorplan check passed on it. The function checks of the sign-off command
 passed on a clean export of 8ea4a50 with HOME unset: bench 18 of 18 items
 (38.3 s of simulation, FIGURE gbps 200), coverage 99.18% of lines and
 98.68% of branches, mutants 26 of 30 and 17 of 20, with the survivors
-listed in the testbench description, section 8.
+listed in the testbench description, section 8. A whole CI rehearsal of
+2f334e2 (a clean export, HOME unset, 8 threads at nice 10, beside the
+global route stage) then passed its 4 steps in 62 minutes, with the same
+placement (core_clk -89.0 ps) and 35.3 s of bench simulation.
 
 3. Global route stage
 =====================
@@ -92,3 +95,32 @@ closing report fell back to placement parasitics (EST-0005), which give
 u_commit.u_aligner.burst_left[3] to u_commit.u_responses.g_entry[15].psn[0],
 and -9.1 ps of hold at SS. The stage ended at about 05:00, and the
 detailed route started at 05:04.
+
+4. Detailed route
+=================
+
+The detailed route began at 05:04 at 8 threads. Its first pass (pass 0) ended
+after 35 minutes with 74,770 violations (run 31: 69,494, run 32: 71,583),
+with the machine's 47 GB full and 13.9 GB of swap in use at the start of
+the second pass:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 74770.
+  [INFO DRT-0199]   Number of violations = 14766.
+
+The second pass ended at 06:24 with 14,766 violations (run 30: 13,245
+after its second pass), and the third pass began. Run 30's detailed route
+needed six passes and 2 h 25 min to reach no violation.
+
+5. Not reached
+==============
+
+The detailed route was still running at this landing, which ends the
+run. The ECO, final, GDS and view stages, the project's own layout and
+simulation checks and the sign-off command have not run on this RTL, so
+no routed or extracted figure of it exists, and the routed
+figures in the README remain those of run 31 (50ecf5c) and run 19
+(3642ebc). The stages are content-stamped, so ``make signoff THREADS=8``
+in the same export, with build/ kept, goes on from the saved global route
+database (6_groute.odb) at the detailed route.

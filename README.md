@@ -111,7 +111,7 @@ Known weaknesses, besides the misses in the table:
 - A connection retired with waiting packets keeps their chunks until a core reset (interface specification, section 5.3).
 - The scan shift check learns each chain's polarity rather than computing it, and the four-state check covers one power-up reset with quiet inputs.
 - Timing of the TX pins in a flow session with both corners loaded is wrong, and only the one-corner check and the sign-off command judge it.
-- The detailed router's first passes peak at 47 GB, the whole of the machine's memory, and need a swap file (runs 18, 19, 25 and 26).
+- The detailed router's first passes peak at 47 GB, the whole of the machine's memory, and need a swap file (runs 18, 19, 25, 26, 32 and 34; run 34 had a swap file of 32 GB, of which 15.7 GB was in use in its second pass).
 - The ECO stage repairs setup by threshold voltage swaps alone and inserts no hold buffers, because no detailed route of the whole routed block worked incrementally (runs 19 and 21).
 - East-west routes over the register file column and the context column can use M6 only, and the supply stacks there take about a third of its tracks (doc/design_review.rst, finding F1; runs 25 to 27).
 
