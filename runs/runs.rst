@@ -90,7 +90,7 @@ Run  Commit      Stage         WNS (ps)   TNS (ns)     Hold     Overflow  DRC   
 33   5452541     global route  (l)        --           --       34        --     --                 33_restart_pairing.rst
 34   4eb3918     placement     -89.0      -2.9 (b)     --       --        --     (54.8% util.)      34_stall_pairing.rst
 34   4eb3918     clock tree    -115.5     -18.2        +11.4    --        --     161,404 inst.      34_stall_pairing.rst
-34   4eb3918     global route  -179.5 (m) --           -9.1     45        --     163,278 inst.      34_stall_pairing.rst
+34   4eb3918     global route  -179.5     --           -9.1     45 (m)    --     163,278 inst.      34_stall_pairing.rst
 34   4eb3918     detailed (n)  --         --           --       --        14766  --                 34_stall_pairing.rst
 ===  ==========  ============  =========  ===========  =======  ========  =====  =================  ===================================
 
