@@ -108,10 +108,12 @@ the second pass:
 
   [INFO DRT-0199]   Number of violations = 74770.
   [INFO DRT-0199]   Number of violations = 14766.
+  [INFO DRT-0199]   Number of violations = 11694.
 
-The second pass ended at 06:24 with 14,766 violations (run 30: 13,245
-after its second pass), and the third pass began. Run 30's detailed route
-needed six passes and 2 h 25 min to reach no violation.
+The second pass ended at 06:24 with 14,766 violations and the third at
+06:54 with 11,694 (run 30: 13,245 and 10,209), and the fourth pass began.
+Run 30's detailed route needed six passes and 2 h 25 min to reach no
+violation.
 
 5. Not reached
 ==============

@@ -91,7 +91,7 @@ Run  Commit      Stage         WNS (ps)   TNS (ns)     Hold     Overflow  DRC   
 34   4eb3918     placement     -89.0      -2.9 (b)     --       --        --     (54.8% util.)      34_stall_pairing.rst
 34   4eb3918     clock tree    -115.5     -18.2        +11.4    --        --     161,404 inst.      34_stall_pairing.rst
 34   4eb3918     global route  -179.5     --           -9.1     45 (m)    --     163,278 inst.      34_stall_pairing.rst
-34   4eb3918     detailed (n)  --         --           --       --        14766  --                 34_stall_pairing.rst
+34   4eb3918     detailed (n)  --         --           --       --        11694  --                 34_stall_pairing.rst
 ===  ==========  ============  =========  ===========  =======  ========  =====  =================  ===================================
 
 Runs 01 and 02 were made on the working tree while the units were being
@@ -228,8 +228,8 @@ pins and hold at SS (core_clk -56.3 ps at the end of the repair). (m) Its
 global route row gives core_clk at the end of the stage's repair on the
 global route's parasitics (1,035 endpoints), hold at SS from the stage
 report, and the overflow of the first route (39 gcells). (n) Its detailed
-route row is the violation count after the router's second pass; the
-third pass was running at the landing.
+route row is the violation count after the router's third pass; the
+fourth pass was running at the landing.
 Run 22 is the ECO stage of a16f01e on a copy of run 19's routed
 database (3642ebc), at 4 threads: setup at SS and hold at FF without the
 TX pins, with the extracted parasitics.
